@@ -1,0 +1,692 @@
+Badajoz-SDI interface specification
+===================================
+
+Badajoz-SDI receives four level-A 3G-SDI links that together carry one
+2160p60 picture in two-sample interleave. It checks each link, rebuilds
+raster order, compares every sample with a regenerated test pattern and sends
+the raster to the picture processor. This document gives everything that can
+be seen at the ports and through the register ring. A testbench and a
+reference model can be written from it alone.
+
+Ports
+-----
+
+All ports are listed for the top level ``badajoz``. Every input except the
+clocks is sampled on the rising edge of the clock named in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lclk0`` to ``lclk3``
+     - in
+     - 1
+     -
+     - forwarded link clock, 74.25 MHz or 74.25/1.001 MHz
+   * - ``link0_data`` to ``link3_data``
+     - in
+     - 40
+     - ``lclkN``
+     - raw serial bits of link N, bit 0 first on the wire
+   * - ``link0_rst_n`` to ``link3_rst_n``
+     - in
+     - 1
+     - async
+     - reset of link N, active low
+   * - ``cclk``
+     - in
+     - 1
+     -
+     - core clock, 105 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rclk``
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz, from the host controller
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``rclk``
+     - register ring input
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``rclk``
+     - register ring output
+   * - ``raster_data``
+     - out
+     - 160
+     - ``cclk``
+     - 16 samples of 10 bits, sample 16b+i in bits 10i+9 to 10i
+   * - ``raster_valid``, ``raster_ready``
+     - out, in
+     - 1, 1
+     - ``cclk``
+     - stream handshake
+   * - ``raster_line_start``
+     - out
+     - 1
+     - ``cclk``
+     - the beat is the first of a picture line
+   * - ``raster_frame_start``
+     - out
+     - 1
+     - ``cclk``
+     - the beat is the first of picture line 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     -
+     - scan chains; ``scan_out`` is low in functional operation
+
+Link input
+----------
+
+Each link carries one 1920x1080 sub-image of the picture in level-A mapping.
+Every ``lclk`` edge delivers 40 bits, the first bit on the wire in bit 0. The
+serial stream is SMPTE scrambled: the transmitter applies the scrambler
+G1(x) = x^9 + x^4 + 1 and then NRZI, G2(x) = x + 1. The receiver inverts both
+in bit order, so a descrambled bit is ``d(n) = y(n) ^ y(n-4) ^ y(n-9)`` where
+``y(n) = r(n) ^ r(n-1)`` and ``r`` is the received bit sequence. Descrambled
+bits form 10-bit words, least significant bit first. Words alternate between
+the chroma stream C and the luma stream Y, so one ``lclk`` cycle carries four
+words in the order C, Y, C, Y once the stream is aligned.
+
+A line N of the sub-image has 1,100 ``lclk`` cycles, which is 2,200 words in
+each stream, numbered as in SMPTE 274M:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words of each stream
+     - content
+   * - 0 to 1919
+     - active samples of line N
+   * - 1920 to 1923
+     - EAV: 3FF, 000, 000, XYZ
+   * - 1924, 1925
+     - LN0, LN1: the line number N
+   * - 1926, 1927
+     - CR0, CR1: the line's CRC
+   * - 1928 to 2195
+     - horizontal ancillary space (268 words)
+   * - 2196 to 2199
+     - SAV: 3FF, 000, 000, XYZ, which opens the active samples of line N+1
+
+In the multiplexed stream a timing reference appears as the word sequence
+3FF 3FF 000 000 000 000 XYZ XYZ. XYZ carries F in bit 8, V in bit 7 and H in
+bit 6 (H is 1 in EAV and 0 in SAV). Bit 9 is 1 and bits 5 to 0 are protection
+bits, which are not checked. The V bit of an SAV is that of the line that it
+opens. The line number is LN[6:0] in bits 8 to 2 of LN0 and LN[10:7] in bits
+5 to 2 of LN1, the same in both streams. Lines run from 1 to 1125, and lines
+42 to 1121 are active (V = 0).
+
+The line CRC of each stream is CRC-18 with the polynomial
+x^18 + x^5 + x^4 + 1, cleared before word 0, taken over bits 0 to 9 of words
+0 to 1925 of that stream (active samples, EAV and LN), least significant bit
+first. CR0 carries CRC bits 8 to 0 in its bits 8 to 0, CR1 carries CRC bits
+17 to 9, and bit 9 of each is the inverse of bit 8. A line has a CRC error
+when either received word differs from the computed one.
+
+An ancillary data packet in either stream starts with the flag 000 3FF 3FF,
+followed by DID, SDID (or DBN), DC and DC user words, and ends with the
+checksum CS. CS bits 8 to 0 are the 9-bit sum of bits 8 to 0 of DID through
+the last user word, and CS bit 9 is the inverse of CS bit 8. A packet has a
+checksum error when CS differs. Packets are checked in the horizontal
+ancillary space (words 1928 to 2195) of every line, and a packet must end
+inside it.
+
+Link receiver
+-------------
+
+Alignment. The framer searches the descrambled stream for 3FF 3FF 000 000
+000 000 at every bit position. It is locked once two timing references in a
+row are found at the same bit position. While locked, a timing reference at
+another position counts as a miss, and so does a line of 1,100 cycles with no
+timing reference at all. Three misses in a row end the lock, and the framer
+then aligns to the next timing reference that it finds. Words are decoded
+only while the framer is locked.
+
+Line number. The active samples of a line arrive before its LN words, so a
+line start is tagged with the predicted number: the LN received in the
+previous line plus one, wrapping from 1125 to 1. The first line after lock
+has no prediction and is not written.
+
+Writing. A link writes active lines into its elastic buffer while the link
+run bit (link ``CONTROL.RUN``) and the analysis run bit (top
+``CONTROL.RUN``) are both set. A line is written when the SAV that opens it
+has V = 0 and its predicted number lies in 42 to 1121. Writing begins with
+the first such line that starts after both bits are set. A line is written
+as 960 sample entries, each holding four consecutive active words (C, Y, C,
+Y), followed by one status entry. The status entry is written at the SAV that
+ends the line, once its CRC words and its ancillary space have been checked.
+It carries the results of that line: CRC error in C, CRC error in Y, any
+checksum error in the line's ancillary space, and truncation. A line
+interrupted by loss of lock is not written further and gets no status entry.
+
+The port-to-write latency is six ``lclk`` cycles in every link, fixed by
+construction. The instrument reports skew between links from it.
+
+Full buffer. The buffer holds 256 entries. When a write finds the buffer full
+the writer discards entries until the next line start, and the status entry
+of the truncated line, where it still fits, has its truncation bit set.
+
+Release
+-------
+
+The release unit forms lockstep pops across the four buffers. A buffer head
+is ready when it is a line start. A head that is neither a line start nor
+part of a released line (a stray sample entry or status entry) is flushed to
+the next line start at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - behaviour
+   * - acquire
+     - No expected line. When at least three ready heads carry the same line
+       number L, L becomes the expected line. Ready heads that differ are not
+       flushed before that.
+   * - wait
+     - A ready head whose line differs from the expected line is flushed to
+       its next line start and counted in ``FLUSH_LINKn``. When all four
+       heads are ready with the expected line, that line is released.
+   * - pop
+     - The four buffers are popped together, 961 times for the line: 960
+       sample entries and the status entry. The expected line then becomes
+       the released line plus one, wrapping from 1121 to 42.
+
+While a head waits in acquire or wait, a buffer that passes 192 entries
+flushes every ready head, increments ``HIGH_WATER`` and returns the release
+to acquire, so that the expected line is discarded.
+
+During pop, every popped entry is checked. Pops 1 to 959 must be plain sample
+entries and pop 960 a status entry, in all four links, and no buffer may be
+reset. On any violation the line pair is aborted: all four buffers are
+flushed to their next line start, the pair's record gets the abandoned flag,
+``PAIRS_ABORTED`` increments and the release returns to acquire. No entry of
+another line is ever delivered as part of a released line. When the violation
+was a line start popped early, that line start is lost with the aborted
+pair.
+
+A release takes one ``cclk`` cycle from the buffers' registered flags, and
+pops never take an entry from an empty buffer.
+
+Skew and rate. The time at which each link wrote the line start of the
+released line is taken in ``cclk`` cycles. ``SKEW.LAST`` is the spread of the
+four times (latest minus earliest) for the last released line and
+``SKEW.MAX`` the largest since the run began, each within one cycle. Each
+link's line period is measured over 8 lines. A link whose period differs by
+more than 6 ``cclk`` cycles from at least two of the others is flagged in
+``RELEASE_STATUS.RATE``.
+
+Line pair and raster order
+--------------------------
+
+Line L of the links (42 to 1121) is line pair p = L - 42, which holds picture
+lines 2p and 2p+1. Links 0 and 1 carry picture line 2p and links 2 and 3 carry
+picture line 2p+1. Pop t (0 to 959) of line L holds, for each picture line,
+samples 8t to 8t+7 in multiplexed order: the link 0 (or 2) entry gives
+samples 8t to 8t+3 and the link 1 (or 3) entry gives samples 8t+4 to 8t+7.
+Sample s of a picture line (0 to 7679) is C for even s and Y for odd s, and
+belongs to pixel floor(s/2). C is Cb when s mod 4 is 0 and Cr when it is 2.
+
+The raster stream emits each line pair as 960 beats, picture line 2p in
+beats 0 to 479 and picture line 2p+1 in beats 480 to 959. Beat b of a picture
+line holds samples 16b to 16b+15. ``raster_line_start`` is high on beats 0
+and 480, and ``raster_frame_start`` on beat 0 of pair 0.
+
+The stream follows the usual valid and ready rules. Data and the start flags
+are held while ``raster_valid`` is high and ``raster_ready`` low, and a beat
+transfers in a cycle where both are high. With ``raster_ready`` held high,
+the 960 beats of a pair leave in 960 consecutive cycles.
+
+Stall budget. Reading a pair may begin once its last pop is written, and the
+line buffer holds two pairs. The receiver may hold ``raster_ready`` low for
+up to 595 cycles in every line pair, or up to 793 cycles in a single pair. A
+pair that is still being read when the writer starts the pair two later is
+abandoned. No further beat of it is sent, the next beat sent is a line start,
+its record gets the abandoned flag and ``PAIRS_ABANDONED`` increments.
+
+Test pattern
+------------
+
+The expected value of sample s of picture line y (pixel x = floor(s/2)) is
+set by ``CONTROL.PATTERN``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - pattern
+     - Y samples
+     - C samples
+   * - 0
+     - flat field
+     - ``FLAT.Y``
+     - ``FLAT.C``
+   * - 1
+     - ramp
+     - 64 + ((x + y) mod 512)
+     - 512
+   * - 2
+     - colour bars
+     - by bar, below
+     - by bar, below
+   * - 3
+     - PRBS
+     - by sequence, below
+     - by sequence, below
+
+Colour bars are eight bars of 480 pixels, bar floor(x/480), with 75% values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Y
+     - 721
+     - 646
+     - 525
+     - 450
+     - 335
+     - 260
+     - 139
+     - 64
+   * - Cb
+     - 512
+     - 176
+     - 625
+     - 289
+     - 735
+     - 399
+     - 848
+     - 512
+   * - Cr
+     - 512
+     - 567
+     - 176
+     - 231
+     - 793
+     - 848
+     - 457
+     - 512
+
+PRBS. For picture line y the bit sequence q is q(i) = bit i of (y + 1) for i
+from 0 to 22, and q(i) = q(i-23) ^ q(i-18) from i = 23 on. Sample s takes
+bits q(10s) to q(10s+8) as its bits 0 to 8, and its bit 9 is the inverse of
+bit 8. Bits q(10s+9) are not used.
+
+Compare, log and records
+------------------------
+
+Every sample of every beat that leaves is compared with its expected value.
+Samples of abandoned or aborted pairs that did not leave are not compared.
+
+Mismatch log. Writing ``LOG_ARM`` clears the log and arms it. From the next
+beat on, the log keeps the first ``LOG_DEPTH`` mismatching samples in raster
+order, up to 16 from one beat, and then stops. ``LOG_DEPTH`` is 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - log entry bits
+     - field
+   * - 11:0
+     - picture line y
+   * - 24:12
+     - sample s
+   * - 34:25
+     - received value
+   * - 44:35
+     - expected value
+   * - 63:45
+     - zero
+
+Error map. Each line pair has a 64-bit record, written once the pair's last
+beat has left or the pair has been abandoned or aborted. Records are cleared
+to zero when ``CONTROL.RUN`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record bits
+     - field
+   * - 13:0
+     - number of mismatching samples in the pair
+   * - 26:14
+     - sample s of the first mismatch, 8191 when there is none
+   * - 27
+     - the first mismatch is on picture line 2p+1
+   * - 35:28
+     - CRC error of link k: bit 28+2k for C, bit 29+2k for Y
+   * - 39:36
+     - checksum error of link k in bit 36+k
+   * - 43:40
+     - link k's line was truncated, bit 40+k
+   * - 44
+     - the pair was abandoned or aborted
+   * - 45
+     - parity error in the line buffer
+   * - 46
+     - record written
+   * - 63:47
+     - zero
+
+The link fields come from the status entries popped with the pair. An aborted
+pair whose status entries were not popped has them zero.
+
+Register ring
+-------------
+
+The ring runs on ``rclk``. A frame is eight valid bytes at ``ring_in``;
+cycles with ``ring_in_valid`` low between them are ignored. The frame passes
+the top node, link nodes 0 to 3 and the top again, and leaves at
+``ring_out`` as a response frame of eight bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - bit 7 write, bits 2:0 node (0 top, 1 to 4 link 0 to 3)
+     - unchanged
+   * - 1, 2
+     - register address, high byte first
+     - unchanged
+   * - 3 to 6
+     - write data, bits 7:0 first
+     - read data, or the write data unchanged
+   * - 7
+     - 00
+     - status
+
+Status 80 is done, 81 means that the register's domain did not answer
+(timeout, no ``lclk``, or the domain in reset), 82 means that the address is
+not decoded or the register is read-only for a write, and 83 means that the
+domain's crossing is still waiting for a late acknowledge. A frame that
+leaves with status 00 was addressed to no node. Only one frame may be in the
+ring. A frame that starts at ``ring_in`` before the response of the previous
+one has left ``ring_out`` is discarded whole and counted in
+``RING_DROPPED``.
+
+A node that takes a frame holds it until the access ends. Registers that live
+on ``lclk`` or ``cclk`` are reached through a request and acknowledge
+handshake. An access ends with status 81 when no acknowledge arrives within
+64 ``rclk`` cycles, or for a link register once the ``lclk`` detector has
+seen no edge for 16 ``rclk`` cycles. After such an error the crossing stays
+busy until the late acknowledge arrives and is discarded. Accesses to that
+domain in the meantime end at once with status 83. A write that ended with
+81 may still take effect.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - clock
+     - content
+   * - 0000
+     - ``ID``
+     - RO
+     - rclk
+     - 5344_01xx, xx = ``LOG_DEPTH``
+   * - 0001
+     - ``CONTROL``
+     - RW
+     - rclk
+     - bit 0 ``RUN``, bits 2:1 ``PATTERN``
+   * - 0002
+     - ``FLAT``
+     - RW
+     - rclk
+     - bits 9:0 ``Y``, bits 25:16 ``C``
+   * - 0003
+     - ``LOG_ARM``
+     - WO
+     - cclk
+     - any write arms the log; reads return 82
+   * - 0004
+     - ``LOG_STATUS``
+     - RO
+     - cclk
+     - bits 7:0 entries held, bit 8 full, bit 9 armed
+   * - 0005
+     - ``RELEASE_STATUS``
+     - RO
+     - cclk
+     - bits 10:0 expected line, bit 16 acquired, bits 23:20 ``RATE``
+   * - 0006
+     - ``SKEW``
+     - RO
+     - cclk
+     - bits 11:0 ``LAST``, bits 27:16 ``MAX``
+   * - 0008
+     - ``PAIRS_OUT``
+     - RO
+     - cclk
+     - pairs whose 960 beats left
+   * - 0009
+     - ``PAIRS_ABANDONED``
+     - RO
+     - cclk
+     - pairs abandoned for a stall
+   * - 000A
+     - ``PAIRS_ABORTED``
+     - RO
+     - cclk
+     - released pairs aborted
+   * - 000B
+     - ``HIGH_WATER``
+     - RO
+     - cclk
+     - high-water flushes
+   * - 000C to 000F
+     - ``FLUSH_LINK0`` to ``FLUSH_LINK3``
+     - RO
+     - cclk
+     - heads flushed for a line mismatch
+   * - 0010
+     - ``MISMATCHES``
+     - RO
+     - cclk
+     - mismatching samples
+   * - 0011
+     - ``PARITY_ERRORS``
+     - RO
+     - cclk
+     - beats with a line-buffer parity error
+   * - 0012
+     - ``RING_DROPPED``
+     - RO
+     - rclk
+     - frames discarded at ``ring_in``
+   * - 0100 + 2i, 0101 + 2i
+     - log entry i
+     - RO
+     - cclk
+     - bits 31:0, then bits 63:32; zero for i at or beyond the entries held
+   * - 1000 + 2p, 1001 + 2p
+     - record of pair p
+     - RO
+     - cclk
+     - bits 31:0, then bits 63:32, p from 0 to 1079
+
+``PATTERN`` and ``FLAT`` are taken into the core when ``RUN`` goes from 0 to
+1. The cclk counters are 32 bits, wrap, and clear when ``RUN`` goes from 0 to
+1. ``RING_DROPPED`` clears on ring reset only.
+
+Link registers (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - clock
+     - content
+   * - 0000
+     - ``ID``
+     - RO
+     - rclk
+     - 5344_4C00
+   * - 0001
+     - ``CONTROL``
+     - RW
+     - rclk
+     - bit 0 ``RUN``
+   * - 0002
+     - ``STATUS``
+     - RO
+     - lclk
+     - bit 0 locked, bit 1 writing
+   * - 0003
+     - ``LINES``
+     - RO
+     - lclk
+     - lines written
+   * - 0004
+     - ``CRC_C``
+     - RO
+     - lclk
+     - lines with a C CRC error
+   * - 0005
+     - ``CRC_Y``
+     - RO
+     - lclk
+     - lines with a Y CRC error
+   * - 0006
+     - ``CHECKSUM``
+     - RO
+     - lclk
+     - ancillary packets with a checksum error
+   * - 0007
+     - ``LOCK_LOSS``
+     - RO
+     - lclk
+     - times the lock ended
+   * - 0008
+     - ``TRUNCATED``
+     - RO
+     - lclk
+     - lines truncated by a full buffer
+
+Link counters are 16 bits and saturate. They count only while the link run
+and analysis run bits are both set, they clear when that condition begins,
+and they hold their values after it ends. The framer and the CRC and
+checksum state also restart when it begins, so that ring accesses while
+stopped change no counter.
+
+Run and stop
+------------
+
+Setting ``CONTROL.RUN`` starts the analysis. Clearing it stops the release
+at once. A pair being written is aborted and one being read is abandoned,
+each with its record written. ``raster_out`` still delivers the beats it
+holds, and ``raster_valid`` then stays low. The buffers are emptied, and the
+core clock stops once every buffer has been empty for 16 cycles and
+``raster_out`` is empty. While stopped, ``raster_valid`` stays low, also
+while a ring access runs the core clock.
+
+Every root clock is gated. An ``lclk`` runs while its link and the analysis
+run, the core clock while the analysis runs or drains, and ``rclk`` while a
+frame is in the ring or a crossing is outstanding. Each also runs while a
+ring access waits for it. In the idle state (no video, ``lclk`` running,
+``RUN`` clear and no ring traffic) every gate is closed.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain. It must stay low for at least 160 ns, which covers four cycles of the
+slowest clock (``rclk``), so that every synchronizer, pipeline and
+handshake that it reaches is cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - also clears
+   * - ``linkN_rst_n``
+     - link N's lclk logic, counters and the buffer's write side
+     - the buffer's read side and the link's ring crossing
+   * - ``core_rst_n``
+     - all cclk logic, the line buffer state, log and counters
+     - every buffer's write side and the top's ring crossing
+   * - ``ring_rst_n``
+     - all rclk logic and every configuration register
+     - the ring crossings' far ends
+
+A reset of one domain alone leaves the others running. Because
+``ring_rst_n`` clears ``CONTROL.RUN``, it also stops the analysis. No port
+accepts a transfer while the logic behind it is in reset: ``raster_valid`` is
+low, and a ring frame that starts at ``ring_in`` while ``ring_rst_n`` is low
+or in the first two ``rclk`` cycles after its release is discarded. A link
+in reset reports no head, so no line is released, and an aborted pair
+follows if that link was part of a released line. Ring accesses to a domain
+that is in reset end with status 81. Register contents after a reset are the
+reset values: zero, except ``ID``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ring read of a counter while it counts
+     - the value at the moment the request is taken in its domain
+   * - ring read of a record in the cycle it is written
+     - the write goes first and the read returns the new record
+   * - ring read of a record while the records are cleared
+     - zero
+   * - ring read of the log while it logs
+     - entries below the count are final, the rest read zero
+   * - ``LOG_ARM`` while logging
+     - the log clears and restarts from the next beat
+   * - write of ``PATTERN`` or ``FLAT`` while running
+     - takes effect at the next run
+   * - a second ring frame while one is in the ring
+     - discarded and counted in ``RING_DROPPED``
+   * - reset during a ring access to its domain
+     - the access ends with status 81
+   * - reset during a raster beat
+     - ``core_rst_n`` drops ``raster_valid`` at once; the beat is lost
