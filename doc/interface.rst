@@ -261,8 +261,8 @@ are held while ``raster_valid`` is high and ``raster_ready`` low, and a beat
 transfers in a cycle where both are high. With ``raster_ready`` held high,
 the 960 beats of a pair leave in 960 consecutive cycles.
 
-Stall budget. Reading a pair may begin once its last pop is written, and the
-line buffer holds two pairs. The receiver may hold ``raster_ready`` low for
+Stall budget. Reading a pair may begin once its last sample entry (pop 959)
+is written, and the line buffer holds two pairs. The receiver may hold ``raster_ready`` low for
 up to 595 cycles in every line pair, or up to 793 cycles in a single pair. A
 pair that is still being read when the writer starts the pair two later is
 abandoned. No further beat of it is sent, the next beat sent is a line start,

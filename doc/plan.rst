@@ -269,3 +269,380 @@ The top synchronizes ``core_rst_n`` and ``ring_rst_n`` on the ungated
 under the same names. Each domain's reset is also synchronized into every
 domain that it meets at a buffer or handshake, and clears that end too.
 ``test_mode`` holds every synchronized reset inactive.
+
+Sizes and margins
+-----------------
+
+Die outline
+~~~~~~~~~~~
+
+The standard cells are estimated at about 72,500 (four partitions of about
+14,000 and 16,500 in the top) at an average of 22.6 um2, which is 1.64 mm2.
+The macro sizes are taken from the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 8
+     - 0.770
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - 10
+     - 2.642
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - 2
+     - 0.528
+   * - total
+     -
+     - 20
+     - 3.940
+
+At 52% starting utilization the die needs (1.64 + 3.94) / 0.52 = 10.73 mm2.
+A 2:1 rectangle of that area is 4,632 x 2,316 um, which is rounded up to
+4,640 x 2,320 um. The outline will be corrected once the first synthesis
+gives the real cell count.
+
+A partition of 1,130 x 866 um (0.979 mm2) holds about 14,000 cells
+(0.316 mm2) and its two 256x32 macros (0.193 mm2), which is also 52%.
+
+Partition pitch and rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four copies of ``sdi_link`` are placed abreast, and their pins must fall
+on the top's routing tracks. The pitch is therefore a whole number of the
+0.48 um vertical tracks (Metal2 and Metal4). A pitch of 2,415 tracks is
+1,159.2 um, which leaves plain channels of 1,159.2 - 1,130 = 29.2 um, inside
+the 30 um allowed. The first partition's origin is (14.88, 10.08), which is
+31 vertical tracks and 24 horizontal tracks of 0.42 um. The last partition
+ends at 14.88 + 3 x 1,159.2 + 1,130 = 4,622.48 um.
+
+The macro rows are 386 um tall, which holds the 385.37 um line-buffer macro
+with 0.63 um to spare. The line-buffer macros stand at a pitch of 745.5 um,
+which leaves 60 um between neighbours for their pin access.
+
+Line buffer
+~~~~~~~~~~~
+
+A picture line holds 3,840 pixels, which is 7,680 samples. Packed three to a
+32-bit word this is 2,560 words, and a line pair is 5,120 words. Two pairs
+fill the ten 1024x32 macros (10 x 1,024 = 10,240 words), one pair being
+written while the other is read. Each line occupies 256 rows of ten words.
+
+Pop t completes the words that end at samples up to 8t + 7, which is
+floor((8t + 8) / 3) - floor(8t / 3) words of each line, two or three. They
+are consecutive words w to w + 2 at most, on macros w to w + 2 (mod 10) for
+picture line 2p and on macros w + 5 to w + 7 (mod 10) for line 2p + 1. The
+two sets are disjoint, so each macro's write port takes at most one word per
+pop. The reader uses the B ports in the other bank.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each link writes one entry per ``lclk`` cycle during the 960 active cycles of
+a line, and a line takes 961 entries with its status entry. The release pops
+the four buffers together at up to one entry per ``cclk`` cycle. A released
+line therefore drains as fast as the latest link fills it. The buffer only
+has to absorb the skew between links.
+
+When the latest link writes its line start, a link that wrote its line
+start S ``lclk`` cycles earlier holds S entries. The pointer crossing, the
+read-ahead and the registered flags add an estimated 8 entries before the
+release can act. With the high-water mark at 192 entries, the release
+therefore accepts a skew of up to about 192 - 8 = 184 ``lclk`` cycles
+(2.48 us) before a waiting head is flushed. The 64 entries above the mark
+(862 ns of writes) absorb the writes that arrive while the flush takes
+effect, so that a high-water flush does not also truncate a line. A full
+buffer is only reached when the release cannot pop, for example when one
+link stops in the middle of a released line, and the truncation rule then
+applies.
+
+Line period and stall budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line of 1,100 ``lclk`` cycles at 13.468 ns lasts 14.815 us, which is 1,555
+``cclk`` cycles at 9.524 ns. Its 960 active cycles last 1,357 ``cclk`` cycles.
+A pair leaves in 960 beats, which allows 1,555 - 960 = 595 cycles of stall in
+each pair. Because the line buffer holds two pairs, the reading of one pair
+may run from its last sample pop (pop 959) until the writer returns to its
+bank, two line periods after its first pop. The status entries that follow are
+skipped by ``lb_write`` and do not delay the reading. That window is
+2 x 1,555 - 1,357 = 1,753 cycles, which allows a single stall of
+1,753 - 960 = 793 cycles. At 74.25/1.001 MHz all periods are 0.1% longer
+and both figures grow by one or two cycles. The figures for 74.25 MHz are the
+ones stated.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the links on the south edge to the
+raster port on the north edge. Coordinates are in um from the die's
+south-west corner, and all figures will be corrected from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - place and contents
+   * - partitions
+     - ``u_link0`` to ``u_link3`` in R0, 1,130 x 866 um each, at
+       x = 14.88 + 1,159.2 k, y = 10.08, with 29.2 um channels between them
+   * - release band
+     - y 886 to 970. The ``release`` logic in the middle, the registers that
+       face the partitions' ``buf_*`` pins, and the cclk trunks to the
+       partitions.
+   * - lower macro row
+     - y 970 to 1,356. LB0 to LB4 in MX (pins up) at x = 875 + 745.5 i, and
+       EM0 in MX at x = 30.
+   * - central channel
+     - y 1,356 to 1,674. ``lb_write``, the read capture rows of both macro
+       rows, the realignment buffer, ``pattern_gen``, ``compare``,
+       ``mismatch_log`` and ``error_map``.
+   * - upper macro row
+     - y 1,674 to 2,060. LB5 to LB9 in R0 (pins down) above LB0 to LB4, and
+       EM1 in R0 above EM0.
+   * - north band
+     - y 2,060 to 2,320. ``raster_out`` and the raster port registers.
+   * - west strip
+     - Along the west edge beside EM0 and EM1. The ``cclk`` and ``rclk``
+       root gates and the top ring node.
+
+Both macro rows turn their pins toward the central channel, so the read
+capture flops sit in two rows along its edges, and the writer reaches both
+rows from the middle. LB4 ends at x = 875 + 4 x 745.5 + 685.49 = 4,542.49,
+and EM0 ends at 814.48, 60.5 um west of LB0.
+
+Inside a partition the front end fills the southern part from the link pins
+upward. EB0 (MX) and EB1 (R0) lie in the middle and face an 80 um channel
+that holds the write packer on ``lclk`` and the read side on ``cclk``. The
+``cclk`` output registers form a band along the north edge under the
+``buf_*`` pins. The link pins are on the south edge, ``ring_in`` on the west,
+``ring_out`` on the east, and ``cclk``, ``rclk``, the resets and ``buf_*`` on
+the north.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, and paths
+are timed with 5% OCV at the slow corner (1.08 V, 125 C). Hold is also
+timed at the fast corner. A scan flop's setup is about 0.32 ns at the slow
+corner, and its hold at most about 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - link capture
+     - data valid from 2.6 ns before to 2.4 ns after the ``lclk`` edge at the
+       pin, setup and hold each keep 1 ns at both corners
+   * - SRAM read
+     - 7.4 ns clock-to-output, about 1.1 ns left for wire, setup and skew
+   * - release and pop
+     - 1.0 ns partition register to pin, 5.0 ns top wire and logic, 1.0 ns
+       pin to register, all derated
+   * - raster
+     - 3.8 ns output delay and 3.8 ns input delay on ``raster_ready``,
+       against the mean ``cclk`` arrival
+   * - ring
+     - 20 ns each way at 40 ns
+   * - crossings and resets
+     - ``set_max_delay`` 9.5 ns, hold not timed
+
+Link capture. The input delay is 13.468 - 2.6 = 10.868 ns at most and 2.4 ns
+at least, against the ``lclk`` pin. At the slow corner the setup uncertainty
+of 0.40 ns, a setup of 0.32 ns, about 0.23 ns of OCV (5% of about 4.5 ns of
+clock and data) and the 1 ns margin leave 2.6 - 1.95 = 0.65 ns by which the
+data may arrive after the capture clock at the flop. On the hold side the
+uncertainty of 0.05 ns, a hold of 0.15 ns, about 0.1 ns of OCV and the 1 ns
+margin leave 2.4 - 1.3 = 1.1 ns by which it may arrive earlier. Each data path
+is padded with delay cells until it arrives about 0.2 ns ahead of the capture
+clock, near the middle of that range, at the slow corner. Clock and data scale
+together at the fast corner, and the difference stays in range there.
+
+SRAM read. 7.4 ns plus 5% is 7.77 ns, and 9.524 - 7.77 - 0.29 - 0.32 =
+1.15 ns remains for the wire from ``DOUT`` to its flop and for the skew
+between the macro's clock pin and that flop. Each ``DOUT`` bit is therefore
+registered beside its pin with no logic between, and macro inputs come
+straight from flops.
+
+Release and pop. The three budgets take 7.0 of the 9.524 ns. Of the
+2.52 ns left, the uncertainty takes 0.29 ns, the capturing scan flop's setup
+about 0.32 ns, and 5% OCV on about 7 ns of data and 7 ns of clock about
+0.7 ns. This leaves 1.21 ns, which holds the 0.7 ns of ``cclk`` skew allowed
+between partitions with 0.5 ns to spare. Because the sub-budgets are already
+derated figures, the data half of the OCV term is counted twice, and that
+stays as margin.
+
+Raster. With 3.8 ns outside the block, 9.524 - 3.8 - 0.29 = 5.43 ns remain
+from the mean ``cclk`` arrival for each output register's clock-to-output, its
+wire to the pin, and the amount by which its clock arrives after the mean.
+``raster_ready`` has 5.43 - 0.32 = 5.1 ns for its wire and the skid buffer's
+select, which is why it drives one flop and a select only.
+
+Ring. 40 - 20 - 1.2 = 18.8 ns remain on each side for the path between the
+port and its register. Each ring node adds one register stage.
+
+Crossings. Gray pointer, handshake and synchronized reset paths are
+bounded by ``set_max_delay -ignore_clock_latency`` of 9.5 ns with
+``set_false_path -hold``. 9.5 ns is below the shortest period on either side
+(``cclk``, 9.524 ns). All bits of a Gray pointer therefore settle within one
+period of the receiving clock, and its synchronizer does not sample two
+changes at once.
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - root gate
+     - planned insertion
+     - limit
+     - skew limit
+   * - ``lclk0`` to ``lclk3``
+     - at the partition's ``lclk`` pin
+     - 2.0 to 2.5 ns
+     - 4.6 ns
+     - 0.5 ns, capture flops within 0.3 ns
+   * - ``cclk``
+     - near the ``cclk`` port
+     - about 1.2 ns in a partition under about 2.6 ns of top trunk
+     - 5.1 ns
+     - 0.7 ns across the block, macro clock pins and partition flops
+       included
+   * - ``rclk``
+     - near the ``rclk`` port
+     - none planned
+     - none
+     - none
+
+Each ``lclk`` tree lies wholly inside its partition. The 40 capture flops
+stand in a row beside the link pins and hang from one branch of the tree, so
+they stay within 0.3 ns of each other. An insertion of 2.0 to 2.5 ns leaves
+more than 2 ns of the limit, and a short tree also keeps the padding of the
+capture data paths short.
+
+The ``cclk`` tree is built in two parts. Inside the partition it reaches the
+read side, the two buffer macros and the output band in about 1.2 ns, which
+the partition's timing views carry. At the top a trunk of about 2.6 ns runs
+from the root gate through the release band to each partition's ``cclk``
+pin, and the top's sinks, the twelve macros included, are balanced to the
+sum of about 3.8 ns. This leaves 1.3 ns of the 5.1 ns limit. The flat timing
+across the hierarchy checks the balance, because the partition's flops are
+seen only there.
+
+Each root is gated by ``clock_gate`` (``sg13g2_slgcp_1``) with
+``test_mode`` on its test enable. The gate, its enable and request
+synchronizers, the reset synchronizers and the ring's first input stage are
+the only logic on an ungated clock.
+
+Power
+-----
+
+Idle is defined as no video, all ``lclk`` running, the analysis stopped and
+no ring traffic. In that state all root gates are closed and the macros are
+deselected. Only the ungated logic listed above and leakage then remain. Idle
+standard-cell power must be at most 15% of the power at full load. Full load
+is measured from the activity of the sustained workload run and idle from the
+idle run.
+
+The grids use Metal5 horizontally and TopMetal1 vertically. The partition's
+supply pins are its TopMetal1 straps, and the top's TopMetal1 straps over
+each partition lie on the same tracks, so the two grids join by overlap. The
+strap pitch is 77.28 um for each net. It is 1,159.2 / 15, so the straps fall
+alike on all four copies, and it is also a whole number of vertical tracks
+(161). Metal5 straps cross each SRAM to reach its Metal4 supply pins.
+
+The IR-drop limit of 3% per rail is shared as 1% inside a partition and 2%
+at the top, since the drops of the two levels add. The top's analysis is fed
+at the points given in the integration notes (Power).
+
+Reset lengths
+-------------
+
+Every reset must stay low for at least 160 ns. A reset clears its
+domain asynchronously, and it also clears the far end of each buffer and
+handshake that its domain meets, which runs on another clock. There its
+effect passes a two-flop synchronizer and the handshake register behind it.
+The length is chosen so that no far end needs to take the reset
+asynchronously. Even where a far end samples the reset as a level, one cycle
+for the first sampling edge, two for the synchronizer flops and one for the
+handshake register are enough. The slowest clock that a reset meets is
+``rclk`` at 40 ns, and four of its cycles are 160 ns. This is also 11.9
+``lclk`` cycles and 16.8 ``cclk`` cycles, and the faster domains are cleared
+well within that time.
+
+Verification
+------------
+
+The reference model is written in Python from the interface specification
+alone and is bit exact at the links, the raster port and the error records.
+It generates the golden files in ``tests/cases/golden/``: one stream for each
+link (one 40-bit word per ``lclk`` cycle), the raster beats and the error
+records of the pairs.
+
+The self-checking testbench drives the four links with scrambled NRZI streams
+and checks each raster beat, the records, the log, the counters and the ring
+status codes against the interface specification. Each run is chosen by a
+plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=workload``
+     - sustained PRBS video on four links, all beats checked, prints
+       ``FIGURE line_pair_cycles`` (960 expected), activity for full load
+   * - ``+test=idle``
+     - no video with the analysis stopped, ``raster_valid`` low, ring reads
+       still answered, activity for idle
+   * - ``+test=golden``
+     - the golden link streams in, raster and records compared with the
+       golden files
+   * - ``+test=links``
+     - skewed links with ``lclk`` slower than ``cclk``, lock loss, a link
+       reset mid-line, mixed rates, a link enabled before the analysis, a
+       truncated line inside a released line, 180 ``lclk`` cycles of skew
+       read back from ``SKEW``
+   * - ``+test=ring``
+     - accesses into a stopped core, a link with ``RUN`` clear and a link
+       with ``lclk`` stopped (81, then 83 until the late acknowledge), an
+       access in the first cycle after ``ring_rst_n``
+   * - ``+test=resets``
+     - each reset alone and all together at 160 ns, mid-traffic, from a
+       random start state and in each cycle of a crossing transfer, with an
+       access in the first cycle after each reset
+   * - ``+test=line_number``
+     - one corrupted line number on the leading and on a lagging link, line
+       jumps, the wrap from 1121 to 42
+   * - ``+test=crc``
+     - CRC errors on lines 1121 and 42 of one link in records 1079 and 0,
+       checksum errors
+   * - ``+test=stall``
+     - 595 cycles of stall in each pair and 793 in one pair without loss, a
+       longer stall that abandons and flags one pair
+   * - ``+test=mismatch``
+     - 16 mismatches in one beat, a full log, mismatch counts and first
+       columns in the records
+   * - ``+test=stop``
+     - a stop while streaming, no beat repeated, counter reads while stopped
+       change no counter
+
+Project scripts cover what sign-off does not measure: a scan shift
+simulation through each chain, a four-state simulation in Icarus in which no
+control output is unknown after reset, flat timing across the hierarchy with
+the release path, clock insertion and skew, the per-link capture slack at
+both corners, the idle-to-full power ratio, and the floorplan check in CI.
+Sign-off itself runs with the ``signoff`` command for ``sdi_link`` and for
+``badajoz``.

@@ -1,0 +1,175 @@
+Badajoz-SDI design review
+=========================
+
+The plan was reviewed before any design work against the statement of work
+alone. Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were
+kept. Findings R1 to R10 come from that review. Findings C1 to C6 were found
+on a later reading of the plan, and nothing was run to find them. The plan
+and the interface specification carry all the fixes below.
+
+A serious finding loses or corrupts video, records, register reads or error
+counts, hangs the ring or stops the analyzer. A minor one costs a margin, a
+target or the accuracy of a reported figure. Each serious finding names a
+testbench run that fails without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The top pops on a count that does not yet show its previous pop, so
+       about one pop in six takes an empty buffer. With a single head
+       register the pop rate falls to one in three cycles, and a leading
+       buffer overflows within half a line.
+     - serious
+     - A prefetch queue of at least 6 entries reports its occupancy, and
+       ``release`` pops only where each count less its pops in flight is
+       at least 1 (implementation plan, Release interface).
+     - ``+test=links`` with skewed links and lclk slower than cclk fails on
+       a repeated or missing beat. ``+test=workload`` fails when
+       ``line_pair_cycles`` is not 960.
+   * - R2
+     - One link loses lock or is reset mid-line. The other three buffers
+       fill, lose their next line start, and the two groups of links then
+       miss each other's line starts forever.
+     - serious
+     - A full buffer discards to the next line start and marks the line
+       truncated. A waiting head is flushed when any buffer passes 192
+       entries. Writes start only when link and analysis both run, and a
+       rate mismatch is reported.
+     - ``+test=links`` (lock loss, link reset mid-line, mixed rates, a link
+       enabled before the analysis) fails when the raster does not resume.
+   * - R3
+     - A ring access into a stopped core or a stopped link finds its request
+       synchronizer behind a closed gate, so the frame is not answered. A
+       frame right after ``ring_rst_n`` meets a node still in reset.
+     - serious
+     - Each gate also opens for a pending access, with its synchronizer on
+       the ungated clock. A timeout and the lclk-present detector end an
+       access to a dead domain with status 81. Reset synchronizers run on
+       ungated clocks.
+     - ``+test=ring`` fails when a read of a record, a link counter or a
+       stopped link gets no response or a wrong status.
+   * - R4
+     - ``core_rst_n`` alone moves the read pointer from 290 to 0 against a
+       write pointer of 300. The Gray code jumps six bits and the read side
+       sees 300 entries in a 256-entry buffer. Handshakes reset on one side
+       make phantom or repeated accesses.
+     - serious
+     - Either domain's reset clears both ends of each buffer and
+       handshake, synchronized into the other domain. No head is reported
+       and no access accepted until both ends are out of reset.
+     - ``+test=resets`` (each reset alone and together at 160 ns, mid-traffic
+       and in each cycle of a crossing) fails on a wrong beat, record or
+       register read.
+   * - R5
+     - Bit 9 of one link's line number flips (100 reads as 612). Dropping the
+       head that is behind then discards lines 100 to 611 on the other
+       three links.
+     - serious
+     - After acquisition the release follows the expected line and flushes
+       a head that differs. Acquisition needs three heads that agree.
+     - ``+test=line_number`` fails when more than the bad line's pair is
+       lost or when the wrap from 1121 to 42 breaks.
+   * - R6
+     - CRC results ride on the next line's entries, so line 1121's results
+       are not written and record 0 gets those of blanking line 41.
+     - serious
+     - Each line ends with a tagged status entry that is popped with it and
+       credited to the record of its line, 961 pops a line.
+     - ``+test=crc`` fails unless CRC errors on lines 1121 and 42 of one
+       link show in records 1079 and 0.
+   * - R7
+     - A receiver that stalls 700 cycles in each pair ends pair 1 at cycle
+       3,320 against a deadline of 3,309, and all later pairs are
+       abandoned.
+     - minor
+     - The stall budget is stated as 595 cycles per pair sustained and 793
+       in a single pair (interface specification, Line pair and raster
+       order).
+     - ``+test=stall``
+   * - R8
+     - The lclk gates follow link run alone, so idle with links enabled
+       keeps four clock roots running.
+     - minor
+     - An lclk gate opens on link run and analysis run, or for a pending
+       access.
+     - ``+test=idle``, and the idle-to-full power ratio from its activity
+   * - R9
+     - A release budget of 1.0 + 6.0 + 1.0 ns leaves 0.22 ns for skew
+       between partitions against the 0.7 ns allowed.
+     - minor
+     - The top's share is 5.0 ns and all sub-budgets are derated figures,
+       which leaves 1.21 ns (implementation plan, Timing budgets).
+     - release-path timing in the flat timing script
+   * - R10
+     - The 385.37 um macro does not fit a 385 um row, and a 1,160 um
+       partition pitch puts the copies' pins off the 0.48 um track grid and
+       off a 75.6 um strap pitch.
+     - minor
+     - Rows of 386 um, partition pitch 1,159.2 um (2,415 tracks) from
+       (14.88, 10.08), and a TopMetal1 strap pitch that divides it.
+     - floorplan check in CI
+   * - C1
+     - A released line that loses one link to a link reset or a truncation
+       is completed with the samples of another line.
+     - serious
+     - Every pop is checked against its tags. On any violation or buffer
+       reset all four buffers are flushed to their next line start, the pair
+       is aborted and flagged, and the release acquires again (interface
+       specification, Release).
+     - ``+test=links`` (a link that loses lock mid-line after release) fails
+       on any beat holding another line's samples.
+   * - C2
+     - Stopping the analysis froze ``raster_valid`` high, so the receiver
+       took the same beat again in each cycle.
+     - serious
+     - On a stop the current pairs are aborted or abandoned, ``raster_out``
+       delivers what it holds, and ``raster_valid`` then stays low, also
+       while a ring access runs the core clock (interface specification,
+       Run and stop).
+     - ``+test=stop`` fails on a repeated beat or on ``raster_valid`` high
+       while stopped.
+   * - C3
+     - One bad line number on the leading link could stop the picture for
+       good. The expected line survived a high-water flush, and the leading
+       link's next line was then flushed as a mismatch each time.
+     - serious
+     - A high-water flush discards the expected line and returns to acquire.
+       In acquire no head is flushed for a mismatch until three heads agree
+       (interface specification, Release).
+     - ``+test=line_number`` with the error on the leading link fails when
+       the raster does not resume.
+   * - C4
+     - A late acknowledge after a ring timeout completed the next access to
+       that domain with the wrong data.
+     - serious
+     - After an error completion the crossing stays busy until the late
+       acknowledge arrives and is discarded. Accesses meanwhile end with
+       status 83, and a timed-out write may still take effect (interface
+       specification, Register ring).
+     - ``+test=ring`` with a stopped lclk fails on a wrong read value or a
+       status other than 81 then 83.
+   * - C5
+     - Skew taken from head arrivals saturates near 135 lclk cycles, so
+       larger skew was reported wrongly.
+     - minor
+     - Skew is taken from the time each link wrote the line start, carried
+       to cclk by a toggle per line start (``buf_mark``) (interface
+       specification, Release).
+     - ``+test=links`` with 180 lclk cycles of skew between links
+   * - C6
+     - Reading a link counter while the analysis is stopped opened the lclk
+       gate and ran the link logic in fragments, which counted false errors.
+     - serious
+     - Counters count only while link run and analysis run are both set,
+       and the framer, CRC and checksum state restart when that condition
+       begins (interface specification, Link registers).
+     - ``+test=stop`` fails when a counter read while stopped changes any
+       counter.

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# runs every CI step, keeps going after a failure, and ends with the counts
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# verdict line of a signoff run: PASS, OPEN and PARTIAL exit 0, FAIL and ERROR do not
+signoff_step() {
+    signoff run "$@"
+}
+
+step model python3 -m pytest -q model
+step function signoff_step signoff/badajoz.toml --only lock,design,bench,mutants
+step partition-place make ci-place
+step floorplan-check make check-floorplan
+step early-sdi_link make early-sdi_link
+step early-badajoz make early-badajoz
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
