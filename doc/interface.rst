@@ -208,9 +208,12 @@ the next line start at once.
        number L, L becomes the expected line. Ready heads that differ are not
        flushed before that.
    * - wait
-     - A ready head whose line differs from the expected line is flushed to
-       its next line start and counted in ``FLUSH_LINKn``. When all four
-       heads are ready with the expected line, that line is released.
+     - When all four heads are ready with the expected line, that line is
+       released. When at least three ready heads carry the same line number
+       L other than the expected line (the source jumped), L becomes the
+       expected line. Otherwise a ready head whose line differs from the
+       expected line is flushed to its next line start and counted in
+       ``FLUSH_LINKn``.
    * - pop
      - The four buffers are popped together, 961 times for the line: 960
        sample entries and the status entry. The expected line then becomes
@@ -222,7 +225,9 @@ to acquire, so that the expected line is discarded.
 
 During pop, every popped entry is checked. Pops 1 to 959 must be plain sample
 entries and pop 960 a status entry, in all four links, and no buffer may be
-reset. On any violation the line pair is aborted: all four buffers are
+reset. A buffer that reaches 192 entries during pop is a violation too,
+because a link that stopped delivering would otherwise hold the release. On
+any violation the line pair is aborted: all four buffers are
 flushed to their next line start, the pair's record gets the abandoned flag,
 ``PAIRS_ABORTED`` increments and the release returns to acquire. No entry of
 another line is ever delivered as part of a released line. When the violation

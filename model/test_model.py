@@ -1,0 +1,521 @@
+import filecmp
+import os
+import random
+
+import pytest
+
+import badajoz_model as model
+import make_golden
+
+GOLDEN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "golden")
+
+
+# crc-18
+
+def crc_by_division(words):
+    generator = 1 << 18 | 1 << 5 | 1 << 4 | 1
+    message = 0
+    for word in words:
+        for bit in range(10):
+            message = message << 1 | (word >> bit) & 1
+    remainder = message << 18
+    while remainder.bit_length() > 18:
+        remainder ^= generator << (remainder.bit_length() - 19)
+    return int(format(remainder, "018b")[::-1], 2)
+
+
+def crc_by_bits(words):
+    crc = 0
+    for word in words:
+        crc = model.crc18_bits(crc, word)
+    return crc
+
+
+def blanking_stream(line):
+    words = [0x200] * model.ACTIVE_WORDS + [0x3FF, 0x000, 0x000, model.xyz_word(0, 1, 1)]
+    return words + list(model.line_number_words(line))
+
+
+def test_crc_two_ways():
+    sequences = [
+        [0x3FF, 0x000, 0x000, 0x274],
+        [0x001],
+        blanking_stream(40),
+        [random.Random(seed).randrange(4, 0x3FC) for seed in range(1926)],
+    ]
+    for words in sequences:
+        assert model.crc18(words) == crc_by_division(words) == crc_by_bits(words)
+
+
+def test_crc_single_bit():
+    # one bit at the very end leaves x^18 mod G, which reads reversed
+    assert crc_by_division([0x200]) == model.crc18([0x200])
+    assert model.crc18([0x200]) == int(format(0b110001, "018b")[::-1], 2)
+
+
+def test_crc_words_close_the_division():
+    words = blanking_stream(1121)
+    chroma_crc = model.crc18(words)
+    closing = list(model.crc_words(chroma_crc))
+    crc = chroma_crc
+    for word in closing:
+        crc = model.crc18_bits(crc, word, 9)
+    assert crc == 0
+    assert closing[0] >> 9 == 1 - (closing[0] >> 8 & 1)
+
+
+# timing reference, line number, checksum
+
+def test_timing_reference_words():
+    assert model.xyz_word(0, 0, 0) == 0x200
+    assert model.xyz_word(0, 0, 1) == 0x274
+    assert model.xyz_word(0, 1, 0) == 0x2AC
+    assert model.xyz_word(0, 1, 1) == 0x2D8
+
+
+def test_line_number_words():
+    assert model.line_number_words(1121) == (0x184, 0x220)
+    for line in (1, 42, 127, 128, 1121, 1125):
+        assert model.decode_line_number(*model.line_number_words(line)) == line
+
+
+def test_checksum():
+    users = [model.parity_word(value) for value in (1, 2, 3, 4)]
+    assert users == [0x101, 0x102, 0x203, 0x104]
+    packet = model.ancillary_packet(0x41, 0x01, users)
+    assert packet[3:6] == [0x241, 0x101, 0x104]
+    assert packet[-1] == 0x150
+    blank = [0x040] * 20
+    assert model.check_ancillary(blank + packet + blank) == (1, 0)
+    broken = packet[:-1] + [model.with_inverse_bit9(packet[-1] + 1)]
+    assert model.check_ancillary(blank + broken + blank) == (1, 1)
+    assert model.check_ancillary(blank + packet[:-1]) == (1, 1)
+
+
+# scrambler and nrzi
+
+def bits_of(words):
+    return "".join(format(word, "010b")[::-1] for word in words)
+
+
+def test_scrambler_round_trip():
+    generator = random.Random(7)
+    words = [generator.randrange(1024) for _ in range(4000)]
+    cycles = model.Transmitter().encode(words)
+    raw = "".join(format(cycle, "040b")[::-1] for cycle in cycles)
+    assert model.descramble(cycles) == bits_of(words)
+    assert raw != bits_of(words)
+
+
+def test_nrzi_polarity_and_error_spread():
+    words = [0x200, 0x040] * 200
+    cycles = model.Transmitter().encode(words)
+    reference = model.descramble(cycles)
+
+    # inverted line: only the first bit's nrzi history differs
+    inverted = model.descramble([cycle ^ (1 << 40) - 1 for cycle in cycles])
+    assert [index for index in range(len(reference)) if inverted[index] != reference[index]] == [0, 4, 9]
+
+    # one raw bit error reaches exactly six descrambled bits
+    position = 1234
+    damaged = list(cycles)
+    damaged[position // 40] ^= 1 << (position % 40)
+    result = model.descramble(damaged)
+    wrong = [index for index in range(len(reference)) if result[index] != reference[index]]
+    assert wrong == [position + offset for offset in (0, 1, 4, 5, 9, 10)]
+
+
+def test_scrambler_known_start():
+    # one set bit scrambles to ones at bits 0, 4, 8 and 9, which nrzi holds as levels
+    cycles = model.Transmitter().encode([0x001, 0, 0, 0])
+    assert cycles[0] & 0x3FF == 0b0100001111
+
+
+# test patterns
+
+def prbs_by_register(picture_line, samples):
+    state = picture_line + 1
+    bits = []
+    for index in range(10 * samples):
+        if index < 23:
+            bits.append(state >> index & 1)
+        else:
+            bits.append(bits[index - 23] ^ bits[index - 18])
+    values = []
+    for sample in range(samples):
+        window = bits[10 * sample:10 * sample + 9]
+        value = sum(bit << position for position, bit in enumerate(window))
+        values.append(value | (1 - window[8]) << 9)
+    return values
+
+
+def test_prbs_known_values():
+    line = model.prbs_line(0)
+    assert line[0] == 0x201
+    assert line[1] == 0x200
+    assert line[2] == 0x208
+    for picture_line in (0, 1, 3, 2159):
+        assert list(model.prbs_line(picture_line)[:700]) == prbs_by_register(picture_line, 700)
+    assert all(0x100 <= value <= 0x2FF for value in model.prbs_line(5))
+
+
+def test_colour_bars():
+    bars = model.PATTERN_BARS
+    assert model.expected_sample(bars, 0, 0) == 512
+    assert model.expected_sample(bars, 0, 1) == 721
+    assert model.expected_sample(bars, 0, 2) == 512
+    assert model.expected_sample(bars, 9, 960) == 176
+    assert model.expected_sample(bars, 9, 961) == 646
+    assert model.expected_sample(bars, 9, 962) == 567
+    assert model.expected_sample(bars, 100, 959) == 721
+    assert model.expected_sample(bars, 100, 4 * 960) == 735
+    assert model.expected_sample(bars, 100, 4 * 960 + 2) == 793
+    assert model.expected_sample(bars, 2159, 6720) == 512
+    assert model.expected_sample(bars, 2159, 7679) == 64
+    assert [model.expected_sample(bars, 0, 960 * bar + 1) for bar in range(8)] == list(model.BAR_Y)
+
+
+def test_ramp_and_flat():
+    assert model.expected_sample(model.PATTERN_RAMP, 10, 1) == 74
+    assert model.expected_sample(model.PATTERN_RAMP, 10, 1023) == 73
+    assert model.expected_sample(model.PATTERN_RAMP, 10, 1022) == 512
+    assert model.expected_sample(model.PATTERN_FLAT, 3, 5, (0x123, 0x321)) == 0x123
+    assert model.expected_sample(model.PATTERN_FLAT, 3, 6, (0x123, 0x321)) == 0x321
+
+
+# line buffer
+
+def test_line_buffer_locations_unique():
+    seen = set()
+    for bank in (0, 1):
+        for odd in (0, 1):
+            for word in range(model.LINE_SAMPLES // 3):
+                seen.add(model.lb_location(word, odd, bank))
+    assert len(seen) == 2 * 2 * 2560 == 10 * 1024
+
+
+def test_line_buffer_writes_never_collide():
+    for pop in range(model.LINE_ENTRIES):
+        words = model.words_completed(pop)
+        assert 1 <= len(words) <= 3
+        macros = [model.lb_location(word, odd, 0)[0] for odd in (0, 1) for word in words]
+        assert len(set(macros)) == len(macros)
+
+
+def test_line_buffer_round_trip_and_parity():
+    generator = random.Random(3)
+    lines = [[generator.randrange(1024) for _ in range(model.LINE_SAMPLES)] for _ in range(2)]
+    buffer = model.LineBuffer()
+    buffer.write_pair(1, lines)
+    for odd in (0, 1):
+        beats, parity_beats = buffer.read_line(1, odd)
+        assert sum(beats, []) == lines[odd]
+        assert not parity_beats
+
+    # one flipped bit in word 16 (samples 48 to 50) marks beat 3
+    macro, address = model.lb_location(16, 1, 1)
+    buffer.macros[macro][address] ^= 1 << 17
+    beats, parity_beats = buffer.read_line(1, 1)
+    assert parity_beats == {3}
+    word = model.pack_word([0x3FF, 0, 1])
+    assert word >> 30 & 1 == 0 and word >> 31 & 1 == 1
+
+
+# release on entry streams
+
+def synthetic_line(link, line, tag=None, samples=model.LINE_ENTRIES, status=True, flags=0):
+    tag = line if tag is None else tag
+    values = []
+    for index in range(samples):
+        words = (line & 0x3FF, index & 0x3FF, link, 0x155)
+        values.append(model.sample_entry(words, tag, index == 0))
+    if status:
+        values.append(model.status_entry(flags, tag))
+    return values
+
+
+def schedule(link, lines, period=model.LCLK_PERIOD, offset=0.0, first_slot=0):
+    """Events for a link writing one line per slot of 1,100 cycles, None leaving a slot empty."""
+    events = []
+    for slot, values in enumerate(lines, first_slot):
+        if values is None:
+            continue
+        base = slot * model.LINE_CYCLES
+        for index, value in enumerate(values):
+            cycle = base + index if index < model.LINE_ENTRIES else base + model.LINE_CYCLES - 1
+            events.append((offset + cycle * period, link, model.Entry(value)))
+    return events
+
+
+class Recorder:
+    def __init__(self):
+        self.pairs = []
+        self.release = model.Release(self.pair)
+
+    def pair(self, line, data, status, aborted):
+        if not aborted:
+            for link in range(4):
+                for index, value in enumerate(data[link]):
+                    assert value & 0x3FF == line & 0x3FF
+                    assert value >> 10 & 0x3FF == index
+                    assert value >> 20 & 0x3FF == link
+        self.pairs.append((line, aborted, tuple(status)))
+
+    def play(self, events):
+        for time, link, entry in sorted(events, key=lambda event: (event[0], event[1])):
+            if entry is None:
+                self.release.reset_link(link)
+            else:
+                self.release.write(link, model.Entry(entry.value, time))
+        return self
+
+    @property
+    def released(self):
+        return [line for line, aborted, _ in self.pairs if not aborted]
+
+    @property
+    def aborted(self):
+        return [line for line, aborted, _ in self.pairs if aborted]
+
+
+def normal_links(lines):
+    return [schedule(link, [synthetic_line(link, line) for line in lines]) for link in range(4)]
+
+
+def test_release_in_order():
+    recorder = Recorder().play(sum(normal_links(range(42, 47)), []))
+    assert recorder.released == [42, 43, 44, 45, 46]
+    assert recorder.release.expected == 47
+    assert recorder.release.counters["high_water"] == 0
+    assert recorder.release.flush_link == [0, 0, 0, 0]
+
+
+def test_release_wraps_to_first_active_line():
+    recorder = Recorder().play(sum(normal_links([1120, 1121, 42, 43]), []))
+    assert recorder.released == [1120, 1121, 42, 43]
+
+
+def test_status_reaches_own_pair():
+    links = [schedule(link, [synthetic_line(link, line, flags=(link + 1) if line == 1121 else 0)
+                             for line in (1120, 1121)]) for link in range(4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.pairs[1] == (1121, False, (1, 2, 3, 4))
+    assert recorder.pairs[0][2] == (0, 0, 0, 0)
+
+
+def test_acquire_on_three_heads():
+    links = normal_links(range(100, 104))
+    links[3] = schedule(3, [None] + [synthetic_line(3, line) for line in range(101, 104)])
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [101, 102, 103]
+    assert recorder.release.counters["high_water"] == 1
+
+
+def test_late_link_acquires_once_three_agree():
+    links = normal_links(range(100, 104))
+    links[3] = schedule(3, [synthetic_line(3, line) for line in range(100, 104)], offset=1500.0)
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [100, 101, 102, 103]
+    assert recorder.release.skew_max == int(1500.0 // model.CCLK_PERIOD)
+
+
+def test_skew_beyond_high_water_never_releases():
+    links = normal_links(range(100, 104))
+    links[3] = schedule(3, [synthetic_line(3, line) for line in range(100, 104)], offset=3000.0)
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == []
+    assert recorder.release.counters["high_water"] >= 4
+
+
+def test_single_line_number_error():
+    links = normal_links(range(98, 105))
+    links[2] = schedule(2, [synthetic_line(2, line, 612 if line == 100 else None) for line in range(98, 105)])
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [98, 99, 101, 102, 103, 104]
+    assert recorder.release.flush_link == [0, 0, 1, 0]
+    assert recorder.release.counters["high_water"] == 1
+    assert recorder.aborted == []
+
+
+def test_source_jumps_back():
+    tags = [98, 99, 100, 101, 96, 97, 98, 99, 100, 101, 102, 103]
+    links = [schedule(link, [synthetic_line(link, tag) for tag in tags]) for link in range(4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [98, 99, 100, 101, 102, 103]
+    assert recorder.release.flush_link == [6, 6, 6, 6]
+
+
+def test_stray_head_is_flushed_uncounted():
+    links = normal_links(range(42, 44))
+    links[0] = schedule(0, [synthetic_line(0, 41)[-11:]] + [synthetic_line(0, line) for line in range(42, 44)])
+    links[1:] = [schedule(link, [None] + [synthetic_line(link, line) for line in range(42, 44)])
+                 for link in range(1, 4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [42, 43]
+    assert recorder.release.flush_link == [0, 0, 0, 0]
+
+
+def test_early_status_aborts():
+    links = normal_links(range(42, 46))
+    links[1] = schedule(1, [synthetic_line(1, line, samples=900 if line == 43 else model.LINE_ENTRIES)
+                            for line in range(42, 46)])
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.pairs[1] == (43, True, (0, 0, 0, 0))
+    assert recorder.released == [42, 44, 45]
+    assert recorder.release.counters["aborted"] == 1
+
+
+def test_early_line_start_is_lost_with_the_pair():
+    links = normal_links(range(42, 47))
+    links[1] = schedule(1, [synthetic_line(1, line, samples=900 if line == 43 else model.LINE_ENTRIES,
+                                           status=line != 43) for line in range(42, 47)])
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.aborted == [43]
+    assert recorder.released == [42, 45, 46]
+    assert recorder.release.counters["high_water"] == 1
+
+
+def test_lock_loss_mid_line():
+    lines = range(98, 110)
+    links = normal_links(lines)
+    cut = [synthetic_line(2, 98), synthetic_line(2, 99), synthetic_line(2, 100, samples=500, status=False),
+           None, None, None] + [synthetic_line(2, line) for line in range(104, 110)]
+    links[2] = schedule(2, cut)
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.aborted == [100]
+    assert recorder.released[:2] == [98, 99]
+    assert recorder.released[2:] and recorder.released[-1] == 109
+    assert all(line >= 105 for line in recorder.released[2:])
+    truncated = [recorder.release.buffers[link].truncated for link in range(4)]
+    assert truncated[2] == 0 and min(truncated[0], truncated[1], truncated[3]) > 0
+
+
+def test_link_reset_mid_pop():
+    links = normal_links(range(98, 104))
+    reset_time = (2 * model.LINE_CYCLES + 300.5) * model.LCLK_PERIOD
+    kept = [event for event in links[1] if not 2 * model.LINE_CYCLES < event[0] / model.LCLK_PERIOD < 4 * model.LINE_CYCLES]
+    links[1] = kept + [(reset_time, 1, None)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.aborted == [100]
+    assert recorder.released == [98, 99, 102, 103]
+    assert recorder.release.counters["aborted"] == 1
+
+
+def test_mixed_rates_flag_and_high_water():
+    lines = range(100, 120)
+    links = [schedule(link, [synthetic_line(link, line) for line in lines],
+                      period=model.LCLK_PERIOD * (1.001 if link == 3 else 1.0),
+                      offset=185 * model.LCLK_PERIOD if link == 3 else 0.0) for link in range(4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.release.rate == 0b1000
+    assert recorder.release.counters["high_water"] >= 1
+    assert recorder.released[0] == 100
+    assert all(buffer.truncated == 0 for buffer in recorder.release.buffers)
+
+
+def test_rate_flags():
+    assert model.rate_flags([100.0, 100.0, 100.0, 107.0]) == 0b1000
+    assert model.rate_flags([100.0, 100.0, 106.0, 106.0]) == 0
+    assert model.rate_flags([100.0, 110.0, 120.0, 130.0]) == 0b1111
+
+
+def test_full_buffer_truncates():
+    buffer = model.ElasticBuffer(depth=4)
+    values = synthetic_line(0, 42, samples=6) + synthetic_line(0, 43, samples=2)
+    for value in values:
+        buffer.write(model.Entry(value))
+    assert buffer.truncated == 2
+    assert [entry.status for entry in buffer.queue] == [0, 0, 0, 0]
+    buffer.queue.popleft()
+    buffer.queue.popleft()
+    for value in synthetic_line(0, 44, samples=1):
+        buffer.write(model.Entry(value))
+    assert len(buffer) == 4
+
+    spare = model.ElasticBuffer(depth=8)
+    values = synthetic_line(0, 42, samples=10)
+    for value in values[:-1]:
+        spare.write(model.Entry(value))
+    spare.queue.popleft()
+    spare.write(model.Entry(values[-1]))
+    assert spare.queue[-1].status and spare.queue[-1].flags == model.STATUS_TRUNCATED
+
+
+# link receiver and whole block
+
+def golden_events(**faults):
+    events = []
+    receivers = []
+    for link in range(4):
+        cycles = make_golden.link_cycles(link, **faults)
+        link_events, receiver = model.link_events(link, cycles)
+        events += link_events
+        receivers.append(receiver)
+    return events, receivers
+
+
+def test_receiver_on_golden_stream():
+    events, receivers = golden_events()
+    assert [receiver.lock_cycles for receiver in receivers] == [[1098]] * 4
+    first = [entry for _, link, entry in events if link == 0]
+    assert len(first) == 4 * model.LINE_POPS
+    assert first[0].sol and first[0].line == 42
+    status = [(entry.line, entry.flags) for _, link, entry in events if entry.status and link == 1]
+    assert status == [(42, 0), (43, model.STATUS_CRC_Y), (44, 0), (45, 0)]
+    last = max(entry.time for _, _, entry in events)
+    assert last == 6 * model.LINE_CYCLES - 1 + model.WRITE_LATENCY
+    assert receivers[2].counters["checksum"] == 1
+    assert receivers[2].counters["packets"] == 10
+
+
+def test_golden_results():
+    events, _ = golden_events()
+    analyzer = model.Analyzer()
+    analyzer.run(events)
+    assert analyzer.pair_order == [0, 1, 2, 3]
+    assert analyzer.counters["mismatches"] == 1
+    record = analyzer.records[1]
+    assert record & 0x3FFF == 1
+    assert record >> 14 & 0x1FFF == 204
+    assert record >> 27 & 1 == 1
+    assert record >> 28 & 0xFF == 0b00001000
+    assert analyzer.records[2] >> 36 & 0xF == 0b0100
+    assert analyzer.records[0] == model.error_record()
+    assert len(analyzer.log.entries) == 1
+    assert analyzer.log.entries[0] & 0xFFF == 3
+    assert analyzer.log.entries[0] >> 12 & 0x1FFF == 204
+    assert len(analyzer.beats) == 4 * model.PAIR_BEATS
+    picture_line, beat, samples, start, frame = analyzer.beats[0]
+    assert (picture_line, beat, start, frame) == (0, 0, True, True)
+    assert samples == list(model.prbs_line(0)[:16])
+
+
+def test_late_start_loses_first_line():
+    cycles = make_golden.link_cycles(0)
+    receiver = model.LinkReceiver(start_cycle=1099)
+    entries = receiver.receive(cycles)
+    assert receiver.lock_cycles == [2198]
+    assert entries[0].sol and entries[0].line == 43
+
+
+@pytest.mark.parametrize("line, stream", [(1121, 0), (42, 1)])
+def test_crc_error_on_edge_lines(line, stream):
+    lines = range(line - 2, line + 2)
+    events, _ = golden_events(lines=lines, crc_fault=(2, line), checksum_fault=None,
+                              sample_fault=None, crc_stream=stream)
+    analyzer = model.Analyzer()
+    analyzer.run(events)
+    pair = line - model.FIRST_ACTIVE_LINE
+    assert pair in analyzer.records
+    assert analyzer.records[pair] >> 28 & 0xFF == 1 << (4 + stream)
+    assert all(analyzer.records[other] >> 28 & 0xFF == 0 for other in analyzer.records if other != pair)
+    assert analyzer.counters["mismatches"] == 0
+
+
+def test_golden_files_regenerate(tmp_path):
+    assert os.path.isdir(GOLDEN), "golden files are missing"
+    assert make_golden.main(str(tmp_path)) == 0
+    names = sorted(os.listdir(GOLDEN))
+    assert names == ["link0.hex", "link1.hex", "link2.hex", "link3.hex", "log.hex", "raster.hex", "records.hex"]
+    match, mismatch, errors = filecmp.cmpfiles(GOLDEN, str(tmp_path), names, shallow=False)
+    assert mismatch == [] and errors == []
