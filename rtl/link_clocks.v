@@ -1,0 +1,100 @@
+module link_clocks (
+    input  lclk,
+    input  cclk,
+    input  rclk,
+    input  link_rst_n,
+    input  core_rst_n,
+    input  ring_rst_n,
+    input  test_mode,
+    input  link_run,
+    input  analysis_run,
+    input  ring_pending,
+    output lclk_gated,
+    output link_rst_l_n,
+    output write_rst_l_n,
+    output cross_rst_l_n,
+    output read_rst_c_n,
+    output cross_rst_r_n,
+    output run,
+    output restart
+);
+
+    wire [1:0] run_sync;
+    reg        gate_enable;
+    reg        run_previous;
+
+    // reset synchronizers, lclk ones on the ungated clock
+    reset_sync u_link_rst (
+        .clk       (lclk),
+        .rst_n     (link_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (link_rst_l_n)
+    );
+
+    reset_sync u_write_rst (
+        .clk       (lclk),
+        .rst_n     (link_rst_n & core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (write_rst_l_n)
+    );
+
+    reset_sync u_cross_rst_l (
+        .clk       (lclk),
+        .rst_n     (link_rst_n & ring_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (cross_rst_l_n)
+    );
+
+    // the partition's cclk and rclk pins are already gated at the top
+    reset_sync u_read_rst (
+        .clk       (cclk),
+        .rst_n     (link_rst_n & core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (read_rst_c_n)
+    );
+
+    reset_sync u_cross_rst_r (
+        .clk       (rclk),
+        .rst_n     (link_rst_n & ring_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (cross_rst_r_n)
+    );
+
+    // run enables
+    sync_2ff #(
+        .WIDTH (2)
+    ) u_run_sync (
+        .clk   (lclk),
+        .rst_n (link_rst_l_n),
+        .d     ({link_run, analysis_run}),
+        .q     (run_sync)
+    );
+
+    assign run = run_sync[1] & run_sync[0];
+
+    // root gate
+    always @(posedge lclk or negedge link_rst_l_n) begin
+        if (!link_rst_l_n)
+            gate_enable <= 1'b0;
+        else
+            gate_enable <= run | ring_pending;
+    end
+
+    clock_gate u_lclk_gate (
+        .clk       (lclk),
+        .enable    (gate_enable),
+        .test_mode (test_mode),
+        .gated_clk (lclk_gated)
+    );
+
+    // run start
+    always @(posedge lclk_gated or negedge link_rst_l_n) begin
+        if (!link_rst_l_n)
+            run_previous <= 1'b0;
+        else
+            run_previous <= run;
+    end
+
+    assign restart = run & ~run_previous;
+
+endmodule
