@@ -213,7 +213,9 @@ the next line start at once.
        L other than the expected line (the source jumped), L becomes the
        expected line. Otherwise a ready head whose line differs from the
        expected line is flushed to its next line start and counted in
-       ``FLUSH_LINKn``.
+       ``FLUSH_LINKn``, but only while another ready head carries the
+       expected line. Without one it waits, since heads of a jumped source
+       arrive in different cycles.
    * - pop
      - The four buffers are popped together, 961 times for the line: 960
        sample entries and the status entry. The expected line then becomes

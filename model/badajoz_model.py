@@ -466,14 +466,19 @@ class ElasticBuffer:
 class Release:
     """Acquire, wait and pop across the four buffers.
 
-    Pops are taken as soon as all four buffers hold an entry, which stands for
-    a core clock faster than the links. A buffer is high once it holds 192
-    entries or more. A head that would be released in the same step is not
-    waiting, so the high-water flush is applied only after the acquire and
-    wait rules. Flushes for the high-water mark and for stray entries are not
-    counted in FLUSH_LINKn. A pair aborted before pop 960 completes in all
-    four links has its link fields zero. The line buffer bank alternates on
-    every released pair, aborted ones included.
+    The rules are applied once per cclk cycle, after every write and link
+    reset that falls in that cycle, so heads written in one cycle are voted on
+    together. Pops are taken as soon as all four buffers hold an entry, which
+    stands for a core clock faster than the links. A buffer is high once it
+    holds 192 entries or more. A head that would be released in the same step
+    is not waiting, so the high-water flush is applied only after the acquire
+    and wait rules. During pop a high buffer aborts the pair before the pops
+    of that cycle are taken, also in the cycle of the release itself, and a
+    pair aborted before its first pop loses its line starts. Flushes for the
+    high-water mark and for stray entries are not counted in FLUSH_LINKn. A
+    pair aborted before pop 960 completes in all four links has its link
+    fields zero. The line buffer bank alternates on every released pair,
+    aborted ones included.
     """
 
     def __init__(self, on_pair=None, depth=BUFFER_DEPTH):
@@ -492,17 +497,26 @@ class Release:
         self.rate = 0
         self.released = []
 
-    def write(self, link, entry):
-        self.buffers[link].write(entry)
-        self._update_rate()
+    def run(self, events):
+        """Play (time in ns, link, Entry or None for a link reset) in time order."""
+        cycle = None
+        for time, link, entry in sorted(events, key=lambda event: (event[0], event[1])):
+            now = int(time // CCLK_PERIOD)
+            if now != cycle:
+                self.service()
+                cycle = now
+            if entry is None:
+                self._reset_link(link)
+            else:
+                self.buffers[link].write(Entry(entry.value, time))
+                self._update_rate()
         self.service()
 
-    def reset_link(self, link):
+    def _reset_link(self, link):
         self.buffers[link].reset()
         self.flushing[link] = False
         if self.state == "pop":
             self._abort()
-        self.service()
 
     def _head(self, link):
         queue = self.buffers[link].queue
@@ -531,13 +545,22 @@ class Release:
                 ready[link] = head.line
         return ready
 
+    def _high(self):
+        return any(len(buffer) >= HIGH_WATER_MARK for buffer in self.buffers)
+
     def service(self):
-        while self._step():
-            pass
+        # raise rather than hang when two rules undo each other
+        for _ in range(4 * BUFFER_DEPTH):
+            if not self._step():
+                return
+        raise RuntimeError("release makes no progress in state %s" % self.state)
 
     def _step(self):
         self._drain()
         if self.state == "pop":
+            if self._high():
+                self._abort()
+                return True
             if all(self.buffers[link].queue for link in range(4)):
                 self._pop()
                 return True
@@ -561,17 +584,25 @@ class Release:
                 return True
         if self.state == "wait":
             wrong = [link for link, line in ready.items() if line != self.expected]
+            if len(ready) == 4 and not wrong:
+                self._release()
+                return True
+
+            # source jumped
+            votes = collections.Counter(ready[link] for link in wrong)
+            jumped = [line for line, count in votes.items() if count >= 3]
+            if jumped:
+                self.expected = jumped[0]
+                return True
+
             if wrong:
                 for link in wrong:
                     self._flush(link)
                     self.flush_link[link] += 1
                 return True
-            if len(ready) == 4:
-                self._release()
-                return True
 
         # high water while waiting
-        if ready and any(len(buffer) >= HIGH_WATER_MARK for buffer in self.buffers):
+        if ready and self._high():
             for link in ready:
                 self._flush(link)
             self.counters["high_water"] += 1
@@ -594,6 +625,7 @@ class Release:
     def _pop(self):
         entries = [self.buffers[link].queue.popleft() for link in range(4)]
         index = self.pops
+        self.pops += 1
         if index == 0:
             bad = not all(entry.sol and entry.line == self.line for entry in entries)
         elif index < LINE_POPS - 1:
@@ -605,7 +637,6 @@ class Release:
             return
         for link in range(4):
             self.popped[link].append(entries[link])
-        self.pops += 1
         if self.pops == LINE_POPS:
             status = [self.popped[link][-1].flags for link in range(4)]
             data = [[entry.data for entry in self.popped[link][:LINE_ENTRIES]] for link in range(4)]
@@ -620,6 +651,9 @@ class Release:
     def _abort(self):
         line = self.line
         for link in range(4):
+            # line start of a pair aborted before its first pop
+            if self.pops == 0 and self.buffers[link].queue:
+                self.buffers[link].queue.popleft()
             self.flushing[link] = True
         self.counters["aborted"] += 1
         self.state = "acquire"
@@ -824,12 +858,7 @@ class Analyzer:
         self.bank = 0
 
     def run(self, events):
-        """Play (time in ns, link, Entry or None for a link reset) in time order."""
-        for time, link, entry in sorted(events, key=lambda event: (event[0], event[1])):
-            if entry is None:
-                self.release.reset_link(link)
-            else:
-                self.release.write(link, Entry(entry.value, time))
+        self.release.run(events)
 
     def _pair(self, line, data, status, aborted):
         pair = line - FIRST_ACTIVE_LINE

@@ -262,11 +262,7 @@ class Recorder:
         self.pairs.append((line, aborted, tuple(status)))
 
     def play(self, events):
-        for time, link, entry in sorted(events, key=lambda event: (event[0], event[1])):
-            if entry is None:
-                self.release.reset_link(link)
-            else:
-                self.release.write(link, model.Entry(entry.value, time))
+        self.release.run(events)
         return self
 
     @property
@@ -341,8 +337,24 @@ def test_source_jumps_back():
     tags = [98, 99, 100, 101, 96, 97, 98, 99, 100, 101, 102, 103]
     links = [schedule(link, [synthetic_line(link, tag) for tag in tags]) for link in range(4)]
     recorder = Recorder().play(sum(links, []))
-    assert recorder.released == [98, 99, 100, 101, 102, 103]
-    assert recorder.release.flush_link == [6, 6, 6, 6]
+    assert recorder.released == tags
+    assert recorder.release.flush_link == [0, 0, 0, 0]
+
+
+@pytest.mark.parametrize("offsets, first, flushes", [
+    ((0, 0, 0, 0), 110, [0, 0, 0, 0]),
+    ((0, 0, 0, 100), 110, [0, 0, 0, 0]),
+    ((0, 100, 100, 100), 111, [1, 0, 0, 0]),
+])
+def test_source_jumps_forward(offsets, first, flushes):
+    tags = [98, 99, 100, 110, 111, 112, 113]
+    links = [schedule(link, [synthetic_line(link, tag) for tag in tags], offset=offsets[link] * model.LCLK_PERIOD)
+             for link in range(4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [98, 99, 100] + list(range(first, 114))
+    assert recorder.aborted == []
+    assert recorder.release.flush_link == flushes
+    assert recorder.release.expected == 114
 
 
 def test_stray_head_is_flushed_uncounted():
@@ -383,16 +395,46 @@ def test_lock_loss_mid_line():
     links[2] = schedule(2, cut)
     recorder = Recorder().play(sum(links, []))
     assert recorder.aborted == [100]
-    assert recorder.released[:2] == [98, 99]
-    assert recorder.released[2:] and recorder.released[-1] == 109
-    assert all(line >= 105 for line in recorder.released[2:])
-    truncated = [recorder.release.buffers[link].truncated for link in range(4)]
-    assert truncated[2] == 0 and min(truncated[0], truncated[1], truncated[3]) > 0
+    assert recorder.released == [98, 99] + list(range(104, 110))
+    assert recorder.release.counters["high_water"] == 3
+    assert [buffer.truncated for buffer in recorder.release.buffers] == [0, 0, 0, 0]
+
+
+def test_stopped_link_aborts_at_high_water():
+    links = normal_links(range(98, 104))
+    links[2] = schedule(2, [synthetic_line(2, 98), synthetic_line(2, 99),
+                            synthetic_line(2, 100, samples=500, status=False)])
+    events = sorted(sum(links, []), key=lambda event: (event[0], event[1]))
+    mark = (2 * model.LINE_CYCLES + 500 + model.HIGH_WATER_MARK) * model.LCLK_PERIOD
+    recorder = Recorder().play([event for event in events if event[0] < mark - 10 * model.LCLK_PERIOD])
+    assert recorder.release.state == "pop"
+    assert recorder.aborted == []
+
+    recorder.play([event for event in events if mark - 10 * model.LCLK_PERIOD <= event[0] < mark])
+    assert recorder.aborted == [100]
+    assert recorder.release.state == "acquire"
+    assert max(len(buffer) for buffer in recorder.release.buffers) < model.HIGH_WATER_MARK
+
+    recorder.play([event for event in events if event[0] >= mark])
+    assert recorder.released == [98, 99]
+    assert recorder.release.counters["aborted"] == 1
+    assert [buffer.truncated for buffer in recorder.release.buffers] == [0, 0, 0, 0]
+
+
+def test_release_at_high_water_aborts_before_first_pop():
+    # link 3 writes its line start in the cclk cycle in which link 0 writes its 192nd entry
+    links = normal_links(range(100, 102))
+    links[3] = schedule(3, [synthetic_line(3, line) for line in range(100, 102)],
+                        offset=191 * model.LCLK_PERIOD + 1.0)
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == []
+    assert recorder.aborted == [100, 101]
+    assert all(len(buffer) == 0 for buffer in recorder.release.buffers)
 
 
 def test_link_reset_mid_pop():
     links = normal_links(range(98, 104))
-    reset_time = (2 * model.LINE_CYCLES + 300.5) * model.LCLK_PERIOD
+    reset_time = (2 * model.LINE_CYCLES + 100.5) * model.LCLK_PERIOD
     kept = [event for event in links[1] if not 2 * model.LINE_CYCLES < event[0] / model.LCLK_PERIOD < 4 * model.LINE_CYCLES]
     links[1] = kept + [(reset_time, 1, None)]
     recorder = Recorder().play(sum(links, []))
