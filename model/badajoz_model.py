@@ -584,7 +584,8 @@ class Release:
                 return True
         if self.state == "wait":
             wrong = [link for link, line in ready.items() if line != self.expected]
-            if len(ready) == 4 and not wrong:
+            matching = [link for link, line in ready.items() if line == self.expected]
+            if len(matching) == 4:
                 self._release()
                 return True
 
@@ -595,7 +596,9 @@ class Release:
                 self.expected = jumped[0]
                 return True
 
-            if wrong:
+            # flush a mismatching head only beside one on the expected line, since
+            # the heads of a jumped source arrive in different cycles
+            if wrong and matching:
                 for link in wrong:
                     self._flush(link)
                     self.flush_link[link] += 1

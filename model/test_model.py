@@ -344,7 +344,7 @@ def test_source_jumps_back():
 @pytest.mark.parametrize("offsets, first, flushes", [
     ((0, 0, 0, 0), 110, [0, 0, 0, 0]),
     ((0, 0, 0, 100), 110, [0, 0, 0, 0]),
-    ((0, 100, 100, 100), 111, [1, 0, 0, 0]),
+    ((0, 100, 100, 100), 110, [0, 0, 0, 0]),
 ])
 def test_source_jumps_forward(offsets, first, flushes):
     tags = [98, 99, 100, 110, 111, 112, 113]
@@ -355,6 +355,52 @@ def test_source_jumps_forward(offsets, first, flushes):
     assert recorder.aborted == []
     assert recorder.release.flush_link == flushes
     assert recorder.release.expected == 114
+
+
+@pytest.mark.parametrize("offsets", [(0, 10, 20, 30), (0, 30, 60, 90), (0, 10, 40, 50), (30, 20, 10, 0)])
+def test_forward_jump_with_heads_in_different_cycles(offsets):
+    # after the jump the links lie offsets ns apart, and each jumped head arrives in a separate cclk cycle
+    before = [97, 98, 99]
+    after = [110, 111, 112, 113]
+    links = [schedule(link, [synthetic_line(link, tag) for tag in before])
+             + schedule(link, [synthetic_line(link, tag) for tag in after], offset=offsets[link],
+                        first_slot=len(before))
+             for link in range(4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == before + after
+    assert recorder.aborted == []
+    assert recorder.release.flush_link == [0, 0, 0, 0]
+    assert recorder.release.counters["high_water"] == 0
+    assert recorder.release.expected == 114
+
+
+def test_mismatching_head_ahead_of_the_expected_line():
+    lines = range(98, 105)
+    links = [schedule(link, [synthetic_line(link, line, 612 if link == 2 and line == 100 else None)
+                             for line in lines], offset=0.0 if link == 2 else 30.0) for link in range(4)]
+    events = sorted(sum(links, []), key=lambda event: (event[0], event[1]))
+    mark = 2 * model.LINE_CYCLES * model.LCLK_PERIOD + 20.0
+    recorder = Recorder().play([event for event in events if event[0] < mark])
+    assert recorder.released == [98, 99]
+    assert recorder.release.state == "wait" and recorder.release.expected == 100
+    assert [entry.line for entry in recorder.release.buffers[2].queue][:1] == [612]
+    assert recorder.release.flush_link == [0, 0, 0, 0]
+
+    recorder.play([event for event in events if event[0] >= mark])
+    assert recorder.released == [98, 99, 101, 102, 103, 104]
+    assert recorder.release.flush_link == [0, 0, 1, 0]
+    assert recorder.release.counters["high_water"] == 1
+
+
+def test_lone_mismatching_head_waits_for_high_water():
+    lines = range(98, 104)
+    links = [schedule(0, [synthetic_line(0, line, 612 if line == 100 else None) for line in lines])]
+    links += [schedule(link, [synthetic_line(link, line) if line != 100 else None for line in lines])
+              for link in range(1, 4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.released == [98, 99, 101, 102, 103]
+    assert recorder.release.flush_link == [0, 0, 0, 0]
+    assert recorder.release.counters["high_water"] == 1
 
 
 def test_stray_head_is_flushed_uncounted():
