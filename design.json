@@ -1,36 +1,143 @@
 {
   "top": "badajoz",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/badajoz.v",
+    "rtl/release_unit.v",
+    "rtl/lb_write.v",
+    "rtl/line_buffer.v",
+    "rtl/lb_read.v",
+    "rtl/raster_out.v",
+    "rtl/pattern_gen.v",
+    "rtl/compare.v",
+    "rtl/mismatch_log.v",
+    "rtl/error_map.v",
+    "rtl/top_ring*.v",
+    "rtl/sram_2p_1024x32.v",
+    "rtl/sram_1p_1024x64.v",
+    "rtl/sdi_link.v",
+    "rtl/link_*.v",
+    "rtl/sram_2p_256x32.v",
+    "rtl/clock_gate.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "cclk", "period_ns": 9.524, "target_ns": 9.524},
-    {"port": "lclk0", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "lclk1", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "lclk2", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "lclk3", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "rclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "cclk",
+      "period_ns": 9.524,
+      "target_ns": 9.524
+    },
+    {
+      "port": "lclk0",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "lclk1",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "lclk2",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "lclk3",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "rclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "link0_rst_n", "active": "low", "sync": false},
-    {"port": "link1_rst_n", "active": "low", "sync": false},
-    {"port": "link2_rst_n", "active": "low", "sync": false},
-    {"port": "link3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "link0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "link1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "link2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "link3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "badajoz_tb",
-    "files": ["tb/badajoz_tb.sv"],
+    "files": [
+      "tb/badajoz_tb_pkg.sv",
+      "tb/sdi_source.sv",
+      "tb/ring_host.sv",
+      "tb/raster_monitor.sv",
+      "tb/badajoz_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/golden"],
+    "data": [
+      "tests/cases/golden"
+    ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=golden",
+      "+test=ring +seed=3",
+      "+test=lock",
+      "+test=resets_link_core +seed=1",
+      "+test=resets_ring_all +seed=2",
+      "+test=lines",
+      "+test=wrap",
+      "+test=stall",
+      "+test=errors",
+      "+test=stop"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/badajoz_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist", "sdi_link"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "sdi_link"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/badajoz/config.mk", "sdc": ["sdc/badajoz_func.sdc", "sdc/badajoz_shift.sdc"]},
-  "goal": {"figure": "bench_line_pair_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/badajoz/config.mk",
+    "sdc": [
+      "sdc/badajoz_func.sdc",
+      "sdc/badajoz_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
