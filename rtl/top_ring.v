@@ -574,10 +574,11 @@ module top_ring #(
                 CORE_IDLE: begin
                     if (core_pending) begin
                         case (request_kind)
+                            // the acknowledge closes the core gate, so it waits
+                            // until the log has taken the arm two cycles later
                             KIND_ARM: begin
                                 arm_pulse <= 1'b1;
-                                core_result <= 32'd0;
-                                ack_toggle <= ~ack_toggle;
+                                core_state <= CORE_LOG;
                             end
                             KIND_STATUS: begin
                                 core_result <= status_value;
