@@ -360,7 +360,7 @@ Samples of abandoned or aborted pairs that did not leave are not compared.
 
 Mismatch log. Writing ``LOG_ARM`` clears the log and arms it. From the next
 beat on, the log keeps the first ``LOG_DEPTH`` mismatching samples in raster
-order, up to 16 from one beat, and then stops. ``LOG_DEPTH`` is 24.
+order, up to 16 from one beat, and then stops. ``LOG_DEPTH`` is 16.
 
 .. list-table::
    :header-rows: 1

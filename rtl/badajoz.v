@@ -1,5 +1,5 @@
 module badajoz #(
-    parameter LOG_DEPTH = 24
+    parameter LOG_DEPTH = 16
 ) (
     // links, south edge
     input          lclk0,

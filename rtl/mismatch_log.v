@@ -1,5 +1,5 @@
 module mismatch_log #(
-    parameter LOG_DEPTH = 24
+    parameter LOG_DEPTH = 16
 ) (
     input          clk,
     input          rst_n,

@@ -1,5 +1,5 @@
 module top_ring #(
-    parameter LOG_DEPTH = 24
+    parameter LOG_DEPTH = 16
 ) (
     input         rclk,
     input         cclk,
