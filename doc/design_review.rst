@@ -31,9 +31,9 @@ testbench run that fails without its fix.
      - A prefetch queue of at least 6 entries reports its occupancy, and
        ``release`` pops only where each count less its pops in flight is
        at least 1 (implementation plan, Release interface).
-     - ``+test=links`` with skewed links and lclk slower than cclk fails on
-       a repeated or missing beat. ``+test=workload`` fails when
-       ``line_pair_cycles`` is not 960.
+     - ``+test=workload`` (skewed links, lclk slower than cclk) fails on a
+       repeated or missing beat, and when ``line_pair_cycles`` is not
+       960. ``+test=golden`` checks every beat against the model.
    * - R2
      - One link loses lock or is reset mid-line. The other three buffers
        fill, lose their next line start, and the two groups of links then
@@ -43,8 +43,9 @@ testbench run that fails without its fix.
        truncated. A waiting head is flushed when any buffer passes 192
        entries. Writes start only when link and analysis both run, and a
        rate mismatch is reported.
-     - ``+test=links`` (lock loss, link reset mid-line, mixed rates, a link
-       enabled before the analysis) fails when the raster does not resume.
+     - ``+test=lock`` (links enabled before the analysis, lock loss),
+       ``+test=resets_link_core`` (link reset mid-line) and ``+test=stall``
+       (mixed rates, ``RATE``) fail when the raster does not resume.
    * - R3
      - A ring access into a stopped core or a stopped link finds its request
        synchronizer behind a closed gate, so the frame is not answered. A
@@ -65,7 +66,8 @@ testbench run that fails without its fix.
      - Either domain's reset clears both ends of each buffer and
        handshake, synchronized into the other domain. No head is reported
        and no access accepted until both ends are out of reset.
-     - ``+test=resets`` (each reset alone and together at 160 ns, mid-traffic
+     - ``+test=resets_link_core``, ``+test=resets_ring_all`` and
+       ``+test=ring`` (each reset alone and together at 160 ns, mid-traffic
        and in each cycle of a crossing) fails on a wrong beat, record or
        register read.
    * - R5
@@ -75,15 +77,15 @@ testbench run that fails without its fix.
      - serious
      - After acquisition the release follows the expected line and flushes
        a head that differs. Acquisition needs three heads that agree.
-     - ``+test=line_number`` fails when more than the bad line's pair is
-       lost or when the wrap from 1121 to 42 breaks.
+     - ``+test=lines`` fails when more than the bad line's pair is lost,
+       and ``+test=wrap`` when the wrap from 1121 to 42 breaks.
    * - R6
      - CRC results ride on the next line's entries, so line 1121's results
        are not written and record 0 gets those of blanking line 41.
      - serious
      - Each line ends with a tagged status entry that is popped with it and
        credited to the record of its line, 961 pops a line.
-     - ``+test=crc`` fails unless CRC errors on lines 1121 and 42 of one
+     - ``+test=wrap`` fails unless CRC errors on lines 1121 and 42 of one
        link show in records 1079 and 0.
    * - R7
      - A receiver that stalls 700 cycles in each pair ends pair 1 at cycle
@@ -124,7 +126,7 @@ testbench run that fails without its fix.
        reset all four buffers are flushed to their next line start, the pair
        is aborted and flagged, and the release acquires again (interface
        specification, Release).
-     - ``+test=links`` (a link that loses lock mid-line after release) fails
+     - ``+test=lock`` (a link that loses lock mid-line after release) fails
        on any beat holding another line's samples.
    * - C2
      - Stopping the analysis froze ``raster_valid`` high, so the receiver
@@ -144,7 +146,7 @@ testbench run that fails without its fix.
      - A high-water flush discards the expected line and returns to acquire.
        In acquire no head is flushed for a mismatch until three heads agree
        (interface specification, Release).
-     - ``+test=line_number`` with the error on the leading link fails when
+     - ``+test=lines`` with the error on the leading link fails when
        the raster does not resume.
    * - C4
      - A late acknowledge after a ring timeout completed the next access to
@@ -163,7 +165,8 @@ testbench run that fails without its fix.
      - Skew is taken from the time each link wrote the line start, carried
        to cclk by a toggle per line start (``buf_mark``) (interface
        specification, Release).
-     - ``+test=links`` with 180 lclk cycles of skew between links
+     - ``+test=errors`` fails unless 180 lclk cycles of skew between links
+       read back from ``SKEW``
    * - C6
      - Reading a link counter while the analysis is stopped opened the lclk
        gate and ran the link logic in fragments, which counted false errors.

@@ -602,42 +602,44 @@ plusarg.
    * - run
      - checks
    * - ``+test=workload``
-     - sustained PRBS video on four links, all beats checked, prints
-       ``FIGURE line_pair_cycles`` (960 expected), activity for full load
+     - four skewed PRBS links with ``lclk`` slower than ``cclk``, every beat
+       checked, prints ``FIGURE line_pair_cycles`` (960 expected), records,
+       counters and ``SKEW``, activity for full load
    * - ``+test=idle``
      - no video with the analysis stopped, ``raster_valid`` low, ring reads
-       still answered, activity for idle
+       still answered, prints ``FIGURE idle_start_ns`` and ``idle_end_ns``
    * - ``+test=golden``
-     - the golden link streams in, raster and records compared with the
-       golden files
-   * - ``+test=links``
-     - skewed links with ``lclk`` slower than ``cclk``, lock loss, a link
-       reset mid-line, mixed rates, a link enabled before the analysis, a
-       truncated line inside a released line, 180 ``lclk`` cycles of skew
-       read back from ``SKEW``
-   * - ``+test=ring``
+     - the model's link streams in, every beat, record and log entry
+       compared with the model's files
+   * - ``+test=ring +seed=3``
      - accesses into a stopped core, a link with ``RUN`` clear and a link
-       with ``lclk`` stopped (81, then 83 until the late acknowledge), an
-       access in the first cycle after ``ring_rst_n``
-   * - ``+test=resets``
-     - each reset alone and all together at 160 ns, mid-traffic, from a
-       random start state and in each cycle of a crossing transfer, with an
-       access in the first cycle after each reset
-   * - ``+test=line_number``
-     - one corrupted line number on the leading and on a lagging link, line
-       jumps, the wrap from 1121 to 42
-   * - ``+test=crc``
-     - CRC errors on lines 1121 and 42 of one link in records 1079 and 0,
-       checksum errors
+       with ``lclk`` stopped (81, then 83 until the late acknowledge), a
+       dropped second frame, an access in the first cycle after
+       ``ring_rst_n``, resets swept across every cycle of a crossing
+   * - ``+test=lock``
+     - links enabled before the analysis, a bit slip on one link inside a
+       released line
+   * - ``+test=resets_link_core +seed=1``
+     - link and core resets alone at 160 ns in mid-traffic at random points,
+       with an access in the first cycle after each release
+   * - ``+test=resets_ring_all +seed=2``
+     - the ring reset alone and all resets together, the same way
+   * - ``+test=lines``
+     - one corrupted line number on the leading and on a lagging link, a
+       source that jumps lines
+   * - ``+test=wrap``
+     - the wrap from 1121 to 42, CRC errors on lines 1121 and 42 in records
+       1079 and 0, checksum errors
    * - ``+test=stall``
-     - 595 cycles of stall in each pair and 793 in one pair without loss, a
-       longer stall that abandons and flags one pair
-   * - ``+test=mismatch``
-     - 16 mismatches in one beat, a full log, mismatch counts and first
-       columns in the records
+     - 595 cycles of stall in each pair, 793 in one pair without loss, a
+       longer stall that abandons one pair, one link at 74.25/1.001 MHz
+       flagged in ``RATE``
+   * - ``+test=errors``
+     - 16 mismatches in one beat, a full log, records, ``MISMATCHES``, 180
+       ``lclk`` cycles of skew read back from ``SKEW``
    * - ``+test=stop``
-     - a stop while streaming, no beat repeated, counter reads while stopped
-       change no counter
+     - a stop while a pair is read, no beat repeated, counter reads while
+       stopped change no counter, restart
 
 Project scripts cover what sign-off does not measure: a scan shift
 simulation through each chain, a four-state simulation in Icarus in which no
