@@ -11,14 +11,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "lclk",
-      "period_ns": 13.468,
-      "target_ns": 13.468
-    },
-    {
       "port": "cclk",
       "period_ns": 9.524,
       "target_ns": 9.524
+    },
+    {
+      "port": "lclk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
     },
     {
       "port": "rclk",
@@ -72,7 +72,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=golden",
+      "+test=ring +seed=3",
+      "+test=lock",
+      "+test=resets_link_core +seed=1",
+      "+test=resets_ring_all +seed=2",
+      "+test=lines",
+      "+test=wrap",
+      "+test=stall",
+      "+test=errors",
+      "+test=stop"
     ]
   },
   "spec": "doc/interface.rst",
