@@ -7,6 +7,14 @@ synth = "build/flow/badajoz/synth.v"
 odb = "build/flow/badajoz/final.odb"
 gds = "build/flow/badajoz/final.gds"
 
+# scan inputs get half a cclk period in func mode once the chains are stitched
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.762]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["sdc/badajoz_func.sdc"]

@@ -1,0 +1,7 @@
+run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,standard cell area (um2)
+r01_partition_grid,pdn (failed),,,,not run,not run,
+r02_top_partition_supply,pdn (failed),,,,not run,not run,
+r03_repair_supplies,place (check failed),,,,not run,not run,
+r04_sdi_link_place,place,0.532,0.00,-0.294,not run,not run,153364
+r05_badajoz_place,place,0.009,0.00,-0.294,not run,not run,689543
+r06_early_constraints,synth (early failed),,,,not run,not run,

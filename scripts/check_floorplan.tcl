@@ -1,0 +1,235 @@
+set level $::env(LEVEL)
+source flow/common/setup.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+    global failures
+    incr failures
+    puts "FAIL $message"
+}
+
+proc um {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc near {value target tolerance} {
+    return [expr {abs($value - $target) <= $tolerance}]
+}
+
+# plan figures
+# macros are listed by master, in the order of their instance names, with the
+# lower-left corner and orientation of each
+set halo 5.0
+if {$level eq "sdi_link"} {
+    set die {1130.0 866.0}
+    set utilization {47.0 65.0}
+    set max_layer Metal5
+    set placements {
+        RM_IHPSG13_2P_256x32_c2_bm_bist {{213.6 257.04 MX} {213.6 474.01 R0}}
+    }
+    set sides {
+        south {link_data* lclk link_rst_n scan_in* scan_out*}
+        north {cclk rclk core_rst_n ring_rst_n analysis_run ring_busy buf_* scan_en test_mode}
+        west {ring_in_*}
+        east {ring_out_*}
+    }
+    set keep_out {}
+} else {
+    set die {4640.0 2320.0}
+    set utilization {47.0 65.0}
+    set max_layer TopMetal1
+    set placements {
+        sdi_link {{14.88 10.08 R0} {1174.08 10.08 R0} {2333.28 10.08 R0} {3492.48 10.08 R0}}
+        RM_IHPSG13_2P_1024x32_c2_bm_bist {
+            {875.0 970.63 MX} {1620.5 970.63 MX} {2366.0 970.63 MX} {3111.5 970.63 MX} {3857.0 970.63 MX}
+            {875.0 1674.0 R0} {1620.5 1674.0 R0} {2366.0 1674.0 R0} {3111.5 1674.0 R0} {3857.0 1674.0 R0}
+        }
+        RM_IHPSG13_1P_1024x64_c2_bm_bist {{30.0 1019.54 MX} {30.0 1674.0 R0}}
+    }
+    set sides {
+        south {link*_data* lclk* link*_rst_n}
+        north {raster_*}
+        west {cclk rclk core_rst_n ring_rst_n ring_in_* ring_out_* scan_en test_mode}
+    }
+    # the partition row with its plain channels holds no top cell
+    set keep_out {0.0 0.0 4640.0 886.0}
+}
+
+# outline
+set die_box [$block getDieArea]
+set width [um [$die_box dx]]
+set height [um [$die_box dy]]
+if {![near $width [lindex $die 0] 0.01] || ![near $height [lindex $die 1] 0.01]} {
+    fail "outline: die is $width x $height um, the plan has [join $die { x }] um"
+}
+if {$level eq "badajoz" && ![near [expr {$width / $height}] 2.0 0.02]} {
+    fail "outline: the die is not a 2:1 rectangle"
+}
+
+# macro places and orientations
+set macro_area 0.0
+dict for {master places} $placements {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend names [$inst getName]
+        }
+    }
+    set names [lsort -dictionary $names]
+    if {[llength $names] != [llength $places]} {
+        fail "macros: [llength $names] instances of $master, the plan has [llength $places]"
+        continue
+    }
+    foreach name $names place $places {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        lassign $place x y orient
+        if {![near [um [$box xMin]] $x 0.005] || ![near [um [$box yMin]] $y 0.005]} {
+            fail "macros: $name at ([um [$box xMin]], [um [$box yMin]]), the plan has ($x, $y)"
+        }
+        if {[$inst getOrient] ne $orient} {
+            fail "macros: $name stands in [$inst getOrient], the plan has $orient"
+        }
+        if {$master ne "sdi_link"} {
+            set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+        }
+    }
+}
+
+# keep-outs
+# no standard cell within the halo of a macro or inside the partition row
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$inst getName] [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+            [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+    }
+}
+if {[llength $keep_out]} {
+    lappend macro_boxes [list "partition row" {*}$keep_out]
+}
+set cell_area 0.0
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+    foreach keep $macro_boxes {
+        lassign $keep name x_min y_min x_max y_max
+        if {[um [$box xMax]] > $x_min && [um [$box xMin]] < $x_max && [um [$box yMax]] > $y_min && [um [$box yMin]] < $y_max} {
+            incr intruders
+            if {$intruders <= 10} {
+                fail "keep-out: [$inst getName] lies in the keep-out of $name"
+            }
+        }
+    }
+}
+if {$intruders > 10} {
+    fail "keep-out: [expr {$intruders - 10}] more cells in keep-outs"
+}
+
+# utilization
+# the top's own cells and macros are counted over the core above the partition row
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {[llength $keep_out]} {
+    set core_area [expr {$core_area - [um [$core dx]] * ([lindex $keep_out 3] - [um [$core yMin]])}]
+}
+set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: %.1f%%" $used]
+if {$used < [lindex $utilization 0] || $used > [lindex $utilization 1]} {
+    fail [format "utilization: %.1f%%, the plan allows %s%% to %s%%" $used {*}$utilization]
+}
+
+# pin sides
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    dict for {edge patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set side $edge
+            }
+        }
+    }
+    if {$side eq "" && [string match scan_* $name]} {
+        regexp {\[(\d+)\]} $name -> bit
+        set side [expr {$level eq "sdi_link" || $bit < 16 ? "south" : "west"}]
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        fail "pins: $name is not placed"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set found [expr {[$box yMin] == [$die_box yMin] ? "south" : [$box yMax] == [$die_box yMax] ? "north" :
+        [$box xMin] == [$die_box xMin] ? "west" : [$box xMax] == [$die_box xMax] ? "east" : "inside"}]
+    if {$side eq ""} {
+        fail "pins: $name has no side in the plan"
+    } elseif {$found ne $side} {
+        fail "pins: $name is on the $found edge, the plan has $side"
+    }
+}
+
+# scan flops
+# until the chains are stitched, every flop must already be a scan flop
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+        incr scan
+    } elseif {[string match sg13g2_df* $master]} {
+        incr plain
+    }
+}
+puts "scan flops: $scan, plain flops: $plain"
+if {$plain || !$scan} {
+    fail "chains: $plain flops are not scan flops"
+}
+
+# routing layers
+set tech [ord::get_db_tech]
+set max_level [[$tech findLayer $max_layer] getRoutingLevel]
+if {[$block getMinRoutingLayer] != 2 || [$block getMaxRoutingLayer] != $max_level} {
+    fail "layers: signals route on levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer], the plan has Metal2 to $max_layer"
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ne "TopMetal1"} {
+                    fail "layers: supply pin [$bterm getName] on $layer, the plan has TopMetal1"
+                }
+            } elseif {[[$box getTechLayer] getRoutingLevel] > $max_level} {
+                fail "layers: pin [$bterm getName] on $layer, above $max_layer"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                fail "layers: [$net getName] has a TopMetal2 shape, which belongs to the chip"
+                break
+            }
+        }
+    }
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures in $level"
+    exit 1
+}
+puts "check_floorplan: $level passed"

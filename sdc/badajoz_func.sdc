@@ -1,0 +1,82 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+foreach link {0 1 2 3} {
+    create_clock -name lclk$link -period 13.468 [get_ports lclk$link]
+}
+create_clock -name cclk -period 9.524 [get_ports cclk]
+create_clock -name rclk -period 40.0 [get_ports rclk]
+set_clock_uncertainty -setup 0.405 [get_clocks lclk*]
+set_clock_uncertainty -setup 0.286 [get_clocks cclk]
+set_clock_uncertainty -setup 1.2 [get_clocks rclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# scan_en and test_mode are low in functional operation
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# link inputs on lclk0 to lclk3
+# the deserializer's data is valid from 2.6 ns before to 2.4 ns after the lclk
+# edge at the pin, so the budget is taken against the pin and not the tree
+foreach link {0 1 2 3} {
+    set_input_delay -clock lclk$link -max 10.868 [get_ports "link${link}_data\[*\]"]
+    set_input_delay -clock lclk$link -min 2.4 [get_ports "link${link}_data\[*\]"]
+}
+
+# raster stream on cclk
+set core_arrival [at_mean_arrival cclk]
+set raster_outputs [get_ports {raster_data[*] raster_valid raster_line_start raster_frame_start}]
+set_output_delay {*}$core_arrival -max 3.8 $raster_outputs
+set_output_delay {*}$core_arrival -min 0.0 $raster_outputs
+set_input_delay {*}$core_arrival -max 3.8 [get_ports raster_ready]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports raster_ready]
+
+# register ring on rclk
+set ring_arrival [at_mean_arrival rclk]
+set_input_delay {*}$ring_arrival -max 20.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_arrival -max 20.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# scan inputs
+# scan_in reaches only the chains, which scan_en holds off in this mode, so it
+# gets a plain half-period cclk budget to keep every input timed
+set_input_delay {*}$core_arrival -max 4.762 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_in[*]}]
+
+# asynchronous resets
+# every reset is asserted asynchronously and released through a synchronizer
+# in each domain it clears, so only the spread of its arrival is bounded and
+# no hold check applies
+set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
+
+# partition inputs taken through synchronizers
+# the synchronized core and ring resets and the analysis run bit enter each
+# partition's link clock domain through its own synchronizers, so they are
+# bounded like a crossing and have no hold check
+set partition_async [get_pins {u_link*/core_rst_n u_link*/ring_rst_n u_link*/analysis_run}]
+set_max_delay 9.5 -ignore_clock_latency -to $partition_async
+set_false_path -hold -to $partition_async
+
+# clock domain crossings
+# cclk and rclk meet at the ring's request and acknowledge handshakes and at
+# the run settings. Each crossing ends in a two-flop synchronizer or is
+# qualified by one, so the bound keeps every bit within one cclk period and
+# the synchronizer covers hold.
+set_max_delay 9.5 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks rclk]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks rclk]
+set_max_delay 9.5 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]

@@ -1,0 +1,78 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+# every clock port is driven by the tester at 25 MHz while the chains shift
+foreach link {0 1 2 3} {
+    create_clock -name lclk$link -period 40.0 [get_ports lclk$link]
+}
+create_clock -name cclk -period 40.0 [get_ports cclk]
+create_clock -name rclk -period 40.0 [get_ports rclk]
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# shift mode holds scan_en and test_mode high
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ports of each clock
+foreach link {0 1 2 3} {
+    set link_arrival($link) [at_mean_arrival lclk$link]
+    set_input_delay {*}$link_arrival($link) -max 12.0 [get_ports "link${link}_data\[*\]"]
+    set_input_delay {*}$link_arrival($link) -min 0.0 [get_ports "link${link}_data\[*\]"]
+}
+set core_arrival [at_mean_arrival cclk]
+set ring_arrival [at_mean_arrival rclk]
+set raster_outputs [get_ports {raster_data[*] raster_valid raster_line_start raster_frame_start}]
+set_output_delay {*}$core_arrival -max 12.0 $raster_outputs
+set_output_delay {*}$core_arrival -min 0.0 $raster_outputs
+set_input_delay {*}$core_arrival -max 12.0 [get_ports raster_ready]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports raster_ready]
+set_input_delay {*}$ring_arrival -max 12.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_arrival -max 12.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# scan ports
+# a chain keeps to one clock, and which clock each chain has is settled when
+# the chains are stitched, so the scan ports are timed against every clock
+foreach arrival [list $link_arrival(0) $link_arrival(1) $link_arrival(2) $link_arrival(3) $core_arrival $ring_arrival] {
+    set_input_delay {*}$arrival -max 12.0 -add_delay [get_ports {scan_in[*]}]
+    set_input_delay {*}$arrival -min 0.0 -add_delay [get_ports {scan_in[*]}]
+    set_output_delay {*}$arrival -max 12.0 -add_delay [get_ports {scan_out[*]}]
+    set_output_delay {*}$arrival -min 0.0 -add_delay [get_ports {scan_out[*]}]
+}
+
+# asynchronous resets
+# every reset is asserted asynchronously and released through a synchronizer
+# in each domain it clears, so only the spread of its arrival is bounded and
+# no hold check applies
+set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
+
+# partition inputs taken through synchronizers
+# the synchronized core and ring resets and the analysis run bit enter each
+# partition's link clock domain through its own synchronizers, so they are
+# bounded like a crossing and have no hold check
+set partition_async [get_pins {u_link*/core_rst_n u_link*/ring_rst_n u_link*/analysis_run}]
+set_max_delay 9.5 -ignore_clock_latency -to $partition_async
+set_false_path -hold -to $partition_async
+
+# clock domain crossings
+# the crossings keep their functional bounds, because the tester drives the
+# clock ports without a fixed phase between them
+set_max_delay 9.5 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks rclk]
+set_false_path -hold -from [get_clocks cclk] -to [get_clocks rclk]
+set_max_delay 9.5 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks cclk]
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks cclk]
