@@ -128,8 +128,7 @@
   "flow": {
     "config": "flow/badajoz/config.mk",
     "sdc": [
-      "sdc/badajoz_func.sdc",
-      "sdc/badajoz_shift.sdc"
+      "sdc/badajoz_func.sdc"
     ]
   },
   "goal": {

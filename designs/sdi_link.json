@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/sdi_link/config.mk",
     "sdc": [
-      "sdc/sdi_link_func.sdc",
-      "sdc/sdi_link_shift.sdc"
+      "sdc/sdi_link_func.sdc"
     ]
   },
   "goal": {
