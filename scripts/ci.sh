@@ -33,6 +33,8 @@ step function-sdi_link signoff_step signoff/sdi_link.toml --only lock,design,ben
 step partition-place make ci-place
 step floorplan-check make check-floorplan
 step check-bad-inputs make test-checks
+step xcheck make xcheck
+step xcheck-bad-input make xcheck-bad
 step early-sdi_link make early-sdi_link
 step early-badajoz make early-badajoz
 
