@@ -47,7 +47,7 @@ $(BUILD)/badajoz/synth.v: $(BADAJOZ_RTL) flow/badajoz/config.mk sdc/badajoz_func
 COMMON := flow/common/setup.tcl flow/common/pins.tcl
 define run_stage
 	$(OPENROAD) flow/$*/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 || (tail -30 $(BUILD)/$*/$(1).log; false)
-	@grep -E '^(Design area|worst)' $(BUILD)/$*/$(1).log || true
+	@grep -E '^(Design area|worst|Total +[0-9])' $(BUILD)/$*/$(1).log || true
 endef
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl $(COMMON) sdc/%_func.sdc
@@ -61,6 +61,17 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/scan.odb flow/%/pdn.tcl
 
 $(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/%/place.tcl flow/common/report.tcl
 	$(call run_stage,place)
+
+# clock trees and global routing, so far for the partition only
+.PHONY: cts-sdi_link grt-sdi_link
+cts-sdi_link: $(BUILD)/sdi_link/cts.odb
+grt-sdi_link: $(BUILD)/sdi_link/grt.odb
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/%/cts.tcl flow/common/report.tcl
+	$(call run_stage,cts)
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/%/grt.tcl flow/common/report.tcl
+	$(call run_stage,grt)
 
 # the top reads the partition's abstract, written from its placed database
 # for now, one corner a session
@@ -92,7 +103,8 @@ ci-place: $(BUILD)/sdi_link/place.odb
 
 check-floorplan: $(BUILD)/sdi_link/place.odb $(BUILD)/badajoz/place.odb
 	status=0; for level in $(LEVELS); do \
-		LEVEL=$$level CHECK_DB=$(BUILD)/$$level/place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		LEVEL=$$level CHECK_DB=$(BUILD)/$$level/place.odb PARTITION_DB=$(BUILD)/sdi_link/place.odb \
+			$(OPENROAD) scripts/check_floorplan.tcl \
 			> $(BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
 		grep -E '^(FAIL|check_floorplan|utilization|scan flops)' $(BUILD)/$$level/check_floorplan.log; \
 	done; exit $$status
@@ -112,3 +124,13 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# four-state check of the control outputs after reset, and its bad input
+.PHONY: xcheck xcheck-bad
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-bad:
+	mkdir -p build/xcheck
+	! scripts/xcheck.sh tests/cases/xcheck_no_reset.patch > build/xcheck/no_reset.out 2>&1
+	grep -F 'FAIL raster_valid is unknown' build/xcheck/no_reset.out

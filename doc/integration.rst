@@ -11,10 +11,10 @@ ring that continues through other blocks.
 
 The block is the top level ``badajoz``. It contains four placements of the
 hardened link partition ``sdi_link`` (``u_link0`` to ``u_link3``), twelve SRAM
-macros and about 16,500 cells in the top itself, about 72,500 cells and
-twenty macros in all. The outline is a 2:1 rectangle near
-4,640 x 2,320 um, which will be corrected from the first synthesis. The
-block routes signals on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
+macros and about 41,600 placed cells in the top itself, about 76,200 cells
+and twenty macros in all. The outline is a 2:1 rectangle of
+4,492.32 x 2,246.16 um. The block routes signals on Metal1 to TopMetal1 and
+leaves TopMetal2 to the chip.
 The behaviour at the ports is given in the interface specification.
 
 Edges and pins
@@ -32,8 +32,8 @@ to. Coordinates are from the block's south-west corner.
      - pins, in order
    * - link N (0 to 3)
      - south
-     - Under partition N, between x = 14.88 + 1,159.2 N and
-       x = 1,144.88 + 1,159.2 N. From west to east: ``linkN_rst_n``,
+     - Under partition N, between x = 14.88 + 1,123.2 N and
+       x = 1,108.80 + 1,123.2 N. From west to east: ``linkN_rst_n``,
        ``linkN_data[0]`` to ``linkN_data[19]``, ``lclkN``,
        ``linkN_data[20]`` to ``linkN_data[39]``.
    * - partition N scan
@@ -50,7 +50,7 @@ to. Coordinates are from the block's south-west corner.
      - west
      - From south to north: ``core_rst_n``, ``cclk``, ``rclk``,
        ``ring_rst_n``, within the height of the central channel
-       (y 1,356 to 1,674).
+       (y 1,118.88 to 1,553.58).
    * - ring
      - west
      - North of the clocks: ``ring_in_valid``, ``ring_in_data[0]`` to
@@ -71,17 +71,55 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V nominal). Its grid
-uses Metal5 horizontally and TopMetal1 vertically. The block's supply pins are
-its TopMetal1 straps, which run the full height of the block at a pitch of
-77.28 um for each net. This pitch divides the partition pitch of 1,159.2 um
-fifteen times, so the straps of all four partitions fall on the top's
-straps and the two grids join by overlap.
+uses Metal5 horizontally and TopMetal1 vertically, and the Metal1 rails of the
+standard cells rise straight to TopMetal1. The block's supply pins are its
+TopMetal1 straps, 2.2 um wide, which run the full height of the block at a
+pitch of 74.88 um for each net. ``VSS`` straps are centred at
+x = 36.12 + 74.88 k (60 straps) and ``VDD`` straps at x = 73.56 + 74.88 k
+(59 straps). The pitch divides the partition pitch of 1,123.2 um fifteen
+times, so the straps of all four partitions fall on the top's straps and the
+two grids join by overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch for each net (um)
+     - connected to
+   * - TopMetal1
+     - vertical
+     - 2.2
+     - 74.88
+     - Metal1 rails, Metal5 straps, chip's TopMetal2
+   * - Metal5, core
+     - horizontal
+     - 1.2
+     - 120.96
+     - TopMetal1 where they cross
+   * - Metal5, over each SRAM
+     - horizontal
+     - 2.2
+     - 10
+     - the macro's Metal4 supply pins and TopMetal1
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56
+     - TopMetal1
+
+The core Metal5 straps lie midway between two rails, ``VSS`` centred at
+y = 35.91 + 120.96 k and ``VDD`` at y = 96.39 + 120.96 k, and stop short of
+the macros and partitions. They take about 3% of the Metal5 tracks. They join the TopMetal1 straps across the block, but the drop that
+they save has not been analysed.
 
 The chip is assumed to feed the block from TopMetal2 straps that run east to
 west over it, at a pitch of 160 um for each net. ``VDD`` straps are centred at
-y = 80 + 160 j and ``VSS`` straps at y = 160 + 160 j (j = 0, 1, ...), up to
-the north edge. The chip connects each of them with TopVia2 to each block
-TopMetal1 strap of the same net that it crosses. The IR analysis of the top
+y = 80 + 160 j and ``VSS`` straps at y = 160 + 160 j (j = 0 to 13), so that 14
+straps of each net cross the block. The chip connects each of them with
+TopVia2 to each block TopMetal1 strap of the same net that it crosses, which
+gives 826 feed points on ``VDD`` and 840 on ``VSS``. The IR analysis of the top
 takes these crossings as its sources, on TopMetal1, and treats them
 as ideal. The chip's drop above TopMetal1 is not part of the block's
 budget.

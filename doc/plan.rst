@@ -276,9 +276,38 @@ Sizes and margins
 Die outline
 ~~~~~~~~~~~
 
-The standard cells are estimated at about 72,500 (four partitions of about
-14,000 and 16,500 in the top) at an average of 22.6 um2, which is 1.64 mm2.
-The macro sizes are taken from the kit's LEF:
+The outline is sized from the first synthesis with ``LOG_DEPTH`` = 16 and
+from the cell area of its first placement, which includes the scan flops and
+the buffers that repair adds. The plan had estimated about 14,000 cells in
+each partition and 16,500 in the top, 72,500 in all at an average of
+22.6 um2 (1.64 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimated cells
+     - synthesized cells
+     - placed cells
+     - placed area (um2)
+   * - ``sdi_link``, each copy
+     - 14,000
+     - 8,132
+     - 8,650
+     - 153,364
+   * - ``badajoz``, own cells
+     - 16,500
+     - 39,909
+     - 42,685
+     - 689,543
+   * - block, flat
+     - 72,500
+     - 72,437
+     - 77,285
+     - 1,302,999
+
+The total is close to the estimate, but the top holds far more of it than
+planned. The macro sizes are taken from the kit's LEF:
 
 .. list-table::
    :header-rows: 1
@@ -304,28 +333,52 @@ The macro sizes are taken from the kit's LEF:
      - 20
      - 3.940
 
-At 52% starting utilization the die needs (1.64 + 3.94) / 0.52 = 10.73 mm2.
-A 2:1 rectangle of that area is 4,632 x 2,316 um, which is rounded up to
-4,640 x 2,320 um. The outline will be corrected once the first synthesis
-gives the real cell count.
+Counted flat, the block holds 1.303 + 3.940 = 5.243 mm2. At 52% starting
+utilization its core needs 5.243 / 0.52 = 10.08 mm2, and a 2:1 die around
+that core is about 4,503 x 2,251 um. The partition row and the routing grids
+set the exact die at 4,492.32 x 2,246.16 um (below). Its core of
+4,488.00 x 2,237.76 um (9,350 sites in 592 rows) is 10.04 mm2, so the block
+starts at 5.243 / 10.04 = 52.2%.
 
-A partition of 1,130 x 866 um (0.979 mm2) holds about 14,000 cells
-(0.316 mm2) and its two 256x32 macros (0.193 mm2), which is also 52%.
+A partition holds 153,364 um2 of cells and two 256x32 macros of 96,267 um2
+each, 345,898 um2 in all, which needs 665,188 um2 of core at 52%. The
+partitions stand abreast across the die, so the die sets their width and the
+height is cut to the area. The core is 1,090.08 um wide (2,271 sites) and
+needs 665,188 / 1,090.08 = 610.2 um of height, which is 161 rows of 3.78 um
+(608.58 um). With margins of 1.92 um at the sides, 3.78 um at the bottom and
+4.2 um at the top, a partition is 1,093.92 x 616.56 um and starts at
+345,898 / 663,401 = 52.1%.
 
 Partition pitch and rows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four copies of ``sdi_link`` are placed abreast, and their pins must fall
 on the top's routing tracks. The pitch is therefore a whole number of the
-0.48 um vertical tracks (Metal2 and Metal4). A pitch of 2,415 tracks is
-1,159.2 um, which leaves plain channels of 1,159.2 - 1,130 = 29.2 um, inside
-the 30 um allowed. The first partition's origin is (14.88, 10.08), which is
-31 vertical tracks and 24 horizontal tracks of 0.42 um. The last partition
-ends at 14.88 + 3 x 1,159.2 + 1,130 = 4,622.48 um.
+0.48 um vertical tracks (Metal2 and Metal4). The TopMetal1 strap pitch must
+divide it as well, so that the top's straps lie on the supply straps of all
+four copies. A die of about 4,503 um with margins of about 15 um leaves about
+1,125 um of pitch for each partition. The nearest track count with a divisor
+that gives a strap pitch near 75 um is 2,340 = 15 x 156. The pitch is
+therefore 1,123.2 um, and the straps of each net are 156 tracks (74.88 um)
+apart. A channel of 61 tracks (29.28 um) stays inside the 30 um allowed and
+leaves the partition 2,279 tracks (1,093.92 um) wide.
+
+The first partition's origin is (14.88, 10.08), which is 31 vertical tracks
+and 24 horizontal tracks of 0.42 um. The last partition ends at
+14.88 + 3 x 1,123.2 + 1,093.92 = 4,478.40 um. An east margin of 13.92 um
+(29 tracks) makes the die 4,492.32 um wide, and its height of 2,246.16 um is
+5,348 horizontal tracks.
 
 The macro rows are 386 um tall, which holds the 385.37 um line-buffer macro
-with 0.63 um to spare. The line-buffer macros stand at a pitch of 745.5 um,
-which leaves 60 um between neighbours for their pin access.
+with 0.63 um to spare. Across the die a row holds one error map macro and
+five line-buffer macros:
+29.76 + 784.48 + 44.00 + 5 x 685.49 + 4 x 44.11 + 30.19 = 4,492.32 um.
+The line-buffer macros stand at a pitch of 729.6 um (1,520 tracks), and every
+macro's x is a whole number of tracks. In the top, row pieces narrower than
+80 um are removed, because a TopMetal1 strap of each net is only certain to
+cross a piece that is wider than the 74.88 um strap pitch. The 44 um gaps
+between macros, the strips at the die edges beside the macro rows and the
+channels between partitions therefore carry wires only.
 
 Line buffer
 ~~~~~~~~~~~
@@ -383,8 +436,7 @@ Floorplan
 
 The floorplan follows the data flow from the links on the south edge to the
 raster port on the north edge. Coordinates are in um from the die's
-south-west corner, and all figures will be corrected from the first
-synthesis.
+south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -393,40 +445,59 @@ synthesis.
    * - region
      - place and contents
    * - partitions
-     - ``u_link0`` to ``u_link3`` in R0, 1,130 x 866 um each, at
-       x = 14.88 + 1,159.2 k, y = 10.08, with 29.2 um channels between them
+     - ``u_link0`` to ``u_link3`` in R0, 1,093.92 x 616.56 um each, at
+       x = 14.88 + 1,123.2 k, y = 10.08, with 29.28 um channels between
+       them. No top cell stands below y = 636.72.
    * - release band
-     - y 886 to 970. The ``release`` logic in the middle, the registers that
-       face the partitions' ``buf_*`` pins, and the cclk trunks to the
-       partitions.
+     - y 636.72 to 732.88. The ``release`` logic in the middle, the
+       registers that face the partitions' ``buf_*`` pins, and the cclk
+       trunks to the partitions.
    * - lower macro row
-     - y 970 to 1,356. LB0 to LB4 in MX (pins up) at x = 875 + 745.5 i, and
-       EM0 in MX at x = 30.
+     - y 732.88 to 1,118.88. LB0 to LB4 in MX (pins up) at
+       x = 858.24 + 729.6 i, and EM0 in MX at x = 29.76.
    * - central channel
-     - y 1,356 to 1,674. ``lb_write``, the read capture rows of both macro
-       rows, the realignment buffer, ``pattern_gen``, ``compare``,
+     - y 1,118.88 to 1,553.58. ``lb_write``, the read capture rows of both
+       macro rows, the realignment buffer, ``pattern_gen``, ``compare``,
        ``mismatch_log`` and ``error_map``.
    * - upper macro row
-     - y 1,674 to 2,060. LB5 to LB9 in R0 (pins down) above LB0 to LB4, and
-       EM1 in R0 above EM0.
+     - y 1,553.58 to 1,939.58. LB5 to LB9 in R0 (pins down) above LB0 to
+       LB4, and EM1 in R0 above EM0.
    * - north band
-     - y 2,060 to 2,320. ``raster_out`` and the raster port registers.
-   * - west strip
-     - Along the west edge beside EM0 and EM1. The ``cclk`` and ``rclk``
-       root gates and the top ring node.
+     - y 1,939.58 to 2,246.16. ``raster_out`` and the raster port
+       registers, with the parts of ``lb_read`` and ``compare`` that the
+       placer draws toward them.
+   * - west edge
+     - The clock, ring and test pins, within the height of the central
+       channel. The top ring node and the ``rclk`` root gate stand in the
+       west part of the channel, and the ``cclk`` root gate in the release
+       band.
 
 Both macro rows turn their pins toward the central channel, so the read
 capture flops sit in two rows along its edges, and the writer reaches both
-rows from the middle. LB4 ends at x = 875 + 4 x 745.5 + 685.49 = 4,542.49,
-and EM0 ends at 814.48, 60.5 um west of LB0.
+rows from the middle. LB4 ends at x = 858.24 + 4 x 729.6 + 685.49 = 4,462.13,
+and EM0 ends at 814.24, 44 um west of LB0. The lower line-buffer macros stand
+at y = 1,118.88 - 385.37 = 733.51 and EM0 at 1,118.88 - 336.46 = 782.42, so
+that their pin edges meet the channel.
 
-Inside a partition the front end fills the southern part from the link pins
-upward. EB0 (MX) and EB1 (R0) lie in the middle and face an 80 um channel
-that holds the write packer on ``lclk`` and the read side on ``cclk``. The
-``cclk`` output registers form a band along the north edge under the
-``buf_*`` pins. The link pins are on the south edge, ``ring_in`` on the west,
-``ring_out`` on the east, and ``cclk``, ``rclk``, the resets and ``buf_*`` on
-the north.
+Above y = 636.72 the die has 1,609.44 um, of which the two macro rows take
+772 um and the three bands share 837.44 um. The first placement put about
+66,000 um2 of cells in the release band and beside the lower row,
+361,000 um2 in the central channel and 230,000 um2 in the north band. The
+central channel therefore takes 434.70 um (115 rows), the north band
+306.58 um and the release band 96.16 um. The channel is the widest band
+because it also takes the pins of all twelve macros and the 160-bit paths
+between them.
+
+Inside a partition the front end fills the southern 116 um from the link pins
+upward. EB0 (MX) at y = 120.96 and EB1 (R0) at y = 337.93 lie in the middle
+at x = 195.36 and face an 80 um channel that holds the write packer on
+``lclk`` and the read side on ``cclk``. The ``cclk`` output registers form a
+band along the north edge (y 474.90 to 616.56) under the ``buf_*`` pins. The
+north band is the taller one because the read side's prefetch queue and the
+ring node sit there with the output registers. The link pins are on the south
+edge, ``ring_in`` on the west and ``ring_out`` on the east (both centred at
+y = 545.7, so that the ring crosses each channel straight), and ``cclk``,
+``rclk``, the resets and ``buf_*`` on the north.
 
 Timing budgets
 --------------

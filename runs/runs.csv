@@ -5,3 +5,6 @@ r03_repair_supplies,place (check failed),,,,not run,not run,
 r04_sdi_link_place,place,0.532,0.00,-0.294,not run,not run,153364
 r05_badajoz_place,place,0.009,0.00,-0.294,not run,not run,689543
 r06_early_constraints,synth (early failed),,,,not run,not run,
+r07_outline_from_synthesis,place (sdi_link),0.522,0.00,-0.295,not run,not run,153576
+r07_outline_from_synthesis,place (badajoz),0.021,0.00,-0.289,0,not run,670120
+r08_sdi_link_cts_grt,global route (sdi_link),0.456,0.00,0.005,0,not run,171073

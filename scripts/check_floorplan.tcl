@@ -23,11 +23,11 @@ proc near {value target tolerance} {
 # lower-left corner and orientation of each
 set halo 5.0
 if {$level eq "sdi_link"} {
-    set die {1130.0 866.0}
+    set die {1093.92 616.56}
     set utilization {47.0 65.0}
     set max_layer Metal5
     set placements {
-        RM_IHPSG13_2P_256x32_c2_bm_bist {{213.6 257.04 MX} {213.6 474.01 R0}}
+        RM_IHPSG13_2P_256x32_c2_bm_bist {{195.36 120.96 MX} {195.36 337.93 R0}}
     }
     set sides {
         south {link_data* lclk link_rst_n scan_in* scan_out*}
@@ -37,16 +37,16 @@ if {$level eq "sdi_link"} {
     }
     set keep_out {}
 } else {
-    set die {4640.0 2320.0}
+    set die {4492.32 2246.16}
     set utilization {47.0 65.0}
     set max_layer TopMetal1
     set placements {
-        sdi_link {{14.88 10.08 R0} {1174.08 10.08 R0} {2333.28 10.08 R0} {3492.48 10.08 R0}}
+        sdi_link {{14.88 10.08 R0} {1138.08 10.08 R0} {2261.28 10.08 R0} {3384.48 10.08 R0}}
         RM_IHPSG13_2P_1024x32_c2_bm_bist {
-            {875.0 970.63 MX} {1620.5 970.63 MX} {2366.0 970.63 MX} {3111.5 970.63 MX} {3857.0 970.63 MX}
-            {875.0 1674.0 R0} {1620.5 1674.0 R0} {2366.0 1674.0 R0} {3111.5 1674.0 R0} {3857.0 1674.0 R0}
+            {858.24 733.51 MX} {1587.84 733.51 MX} {2317.44 733.51 MX} {3047.04 733.51 MX} {3776.64 733.51 MX}
+            {858.24 1553.58 R0} {1587.84 1553.58 R0} {2317.44 1553.58 R0} {3047.04 1553.58 R0} {3776.64 1553.58 R0}
         }
-        RM_IHPSG13_1P_1024x64_c2_bm_bist {{30.0 1019.54 MX} {30.0 1674.0 R0}}
+        RM_IHPSG13_1P_1024x64_c2_bm_bist {{29.76 782.42 MX} {29.76 1553.58 R0}}
     }
     set sides {
         south {link*_data* lclk* link*_rst_n}
@@ -54,7 +54,7 @@ if {$level eq "sdi_link"} {
         west {cclk rclk core_rst_n ring_rst_n ring_in_* ring_out_* scan_en test_mode}
     }
     # the partition row with its plain channels holds no top cell
-    set keep_out {0.0 0.0 4640.0 886.0}
+    set keep_out {0.0 0.0 4492.32 636.72}
 }
 
 # outline
@@ -135,13 +135,32 @@ if {$intruders > 10} {
 }
 
 # utilization
-# the top's own cells and macros are counted over the core above the partition row
+# the top is counted flat, with every cell and macro of each partition copy,
+# over its whole core
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-if {[llength $keep_out]} {
-    set core_area [expr {$core_area - [um [$core dx]] * ([lindex $keep_out 3] - [um [$core yMin]])}]
+set content [expr {$cell_area + $macro_area}]
+if {$level eq "badajoz"} {
+    set copies 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sdi_link"} {
+            incr copies
+        }
+    }
+    set partition_area 0.0
+    if {![info exists ::env(PARTITION_DB)] || ![file readable $::env(PARTITION_DB)]} {
+        fail "utilization: no partition database to count the partitions' cells from (PARTITION_DB)"
+    } else {
+        set partition_db [odb::dbDatabase_create]
+        odb::read_db $partition_db $::env(PARTITION_DB)
+        foreach inst [[[$partition_db getChip] getBlock] getInsts] {
+            set box [$inst getBBox]
+            set partition_area [expr {$partition_area + [um [$box getDX]] * [um [$box getDY]]}]
+        }
+    }
+    set content [expr {$content + $copies * $partition_area}]
 }
-set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set used [expr {100.0 * $content / $core_area}]
 puts [format "utilization: %.1f%%" $used]
 if {$used < [lindex $utilization 0] || $used > [lindex $utilization 1]} {
     fail [format "utilization: %.1f%%, the plan allows %s%% to %s%%" $used {*}$utilization]

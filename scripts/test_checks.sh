@@ -23,6 +23,7 @@ cases=(
     "floorplan_flipped_macro.tcl scripts/check_floorplan.tcl stands in MX, the plan has R0"
     "floorplan_pin_side.tcl scripts/check_floorplan.tcl pins: buf_pop is on the south edge"
     "floorplan_layers.tcl scripts/check_floorplan.tcl layers: signals route on levels 2 to 6"
+    "floorplan_outline.tcl scripts/check_floorplan.tcl outline: die is 1130"
 )
 
 for entry in "${cases[@]}"; do

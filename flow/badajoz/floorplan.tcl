@@ -7,7 +7,7 @@ link_design badajoz
 read_constraints
 
 # outline
-initialize_floorplan -die_area {0 0 4640 2320} -core_area {1.92 3.78 4637.76 2313.36} -site CoreSite
+initialize_floorplan -die_area {0 0 4492.32 2246.16} -core_area {1.92 3.78 4489.92 2241.54} -site CoreSite
 make_layer_tracks
 
 # synthesis buffers, resized and rebuilt in placement
@@ -24,43 +24,56 @@ proc instances_of {master} {
 }
 
 # link partitions
-# abreast along the south edge at a pitch of 1159.2 um (2,415 tracks), so
+# abreast along the south edge at a pitch of 1123.2 um (2,340 tracks), so
 # that every copy's pins and supply straps land on the top's grids
 set links [instances_of sdi_link]
 if {[llength $links] != 4} {
     error "expected four link partitions, found [llength $links]"
 }
 foreach link $links index {0 1 2 3} {
-    place_macro -macro_name $link -location [list [expr {14.88 + 1159.2 * $index}] 10.08] -orientation R0 -exact
+    place_macro -macro_name $link -location [list [expr {14.88 + 1123.2 * $index}] 10.08] -orientation R0 -exact
 }
 
 # line buffer and error map
 # the lower row faces its pins up and the upper row down, both into the
-# central channel between y = 1356 and 1674, where the writer, the read
+# central channel between y = 1118.88 and 1553.58, where the writer, the read
 # capture and the compare logic sit
 set line_buffers [instances_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set error_maps [instances_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
 if {[llength $line_buffers] != 10 || [llength $error_maps] != 2} {
     error "expected ten line buffer and two error map macros"
 }
-set channel_bottom 1356.0
-set channel_top 1674.0
+set channel_bottom 1118.88
+set channel_top 1553.58
 foreach index {0 1 2 3 4} {
-    set x [expr {875.0 + 745.5 * $index}]
+    set x [expr {858.24 + 729.6 * $index}]
     place_macro -macro_name [lindex $line_buffers $index] -location [list $x [expr {$channel_bottom - 385.37}]] -orientation MX -exact
     place_macro -macro_name [lindex $line_buffers [expr {$index + 5}]] -location [list $x $channel_top] -orientation R0 -exact
 }
-place_macro -macro_name [lindex $error_maps 0] -location [list 30.0 [expr {$channel_bottom - 336.46}]] -orientation MX -exact
-place_macro -macro_name [lindex $error_maps 1] -location [list 30.0 $channel_top] -orientation R0 -exact
+place_macro -macro_name [lindex $error_maps 0] -location [list 29.76 [expr {$channel_bottom - 336.46}]] -orientation MX -exact
+place_macro -macro_name [lindex $error_maps 1] -location [list 29.76 $channel_top] -orientation R0 -exact
 
 # rows clear of the macros
 cut_rows -halo_width_x 5 -halo_width_y 5
 
+# narrow row pieces
+# pieces narrower than 80 um, in the gaps between macros and at the die edges,
+# are removed. The TopMetal1 straps of one net are 74.88 um apart, so such a
+# piece may have no strap of one net for its rails, and pdngen cannot repair
+# that once the grid has Metal5 straps (PDN-0179).
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < [ord::microns_to_dbu 80]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # partition row kept free of top cells
 # the channels between partitions stay plain, and the top's logic starts in
-# the band above them at y = 886
-set block [ord::get_db_block]
-set partition_row [odb::dbBlockage_create $block 0 0 [ord::microns_to_dbu 4640] [ord::microns_to_dbu 886]]
+# the band 10.08 um above them
+set die [$block getDieArea]
+set row_top [expr {[[[$block findInst [lindex $links 0]] getBBox] yMax] + [ord::microns_to_dbu 10.08]}]
+set partition_row [odb::dbBlockage_create $block 0 0 [$die xMax] $row_top]
 
 # ports
 # each link and its chains sit right under the partition pins they feed, the
@@ -87,11 +100,11 @@ foreach link $links {
 set raster_data [ports_matching {raster_data*}]
 set raster_pins [concat [lrange $raster_data 0 79] [ports_matching {raster_valid raster_line_start raster_frame_start raster_ready}] \
     [lrange $raster_data 80 159]]
-place_edge_pins $raster_pins north 2320.0 7.2
+place_edge_pins $raster_pins north [expr {[ord::dbu_to_microns [$die xMax]] / 2}] 7.2
 set west_pins [concat [ports_matching {scan_en test_mode}] [lrange [ports_matching {scan_in*}] 16 19] \
     [lrange [ports_matching {scan_out*}] 16 19] [ports_matching {core_rst_n cclk rclk ring_rst_n}] \
     [ports_matching {ring_in_valid ring_in_data*}] [ports_matching {ring_out_valid ring_out_data*}]]
-place_edge_pins $west_pins west 1515.0 5.04
+place_edge_pins $west_pins west [expr {($channel_bottom + $channel_top) / 2}] 5.04
 
 report_design_area
 write_stage floorplan

@@ -16,8 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # join by overlap
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 77.28 -spacing 36.44 -offset 34.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 74.88 -spacing 35.24 -offset 34.2 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps
+# midway between two rails, as in the partition
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 120.96 -spacing 59.28 -offset 32.13
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # line buffer and error map macros
 # their supply pins stand upright on Metal4 along the pin edge, so Metal5

@@ -1,5 +1,4 @@
-estimate_parasitics -placement
-set report_dir $build/reports
+set report_dir $build/reports/$stage
 file mkdir $report_dir
 
 report_design_area

@@ -9,7 +9,7 @@ read_constraints
 # outline
 # the die is the partition's slot in the top's south row, and the core keeps
 # whole sites and rows inside it
-initialize_floorplan -die_area {0 0 1130 866} -core_area {1.92 3.78 1128.0 861.84} -site CoreSite
+initialize_floorplan -die_area {0 0 1093.92 616.56} -core_area {1.92 3.78 1092.0 612.36} -site CoreSite
 make_layer_tracks
 
 # synthesis buffers, resized and rebuilt in placement
@@ -31,8 +31,8 @@ if {[llength $buffers] != 2} {
 }
 set macro_height 136.97
 set channel 80.0
-set macro_x 213.6
-set lower_y 257.04
+set macro_x 195.36
+set lower_y 120.96
 set upper_y [expr {$lower_y + $macro_height + $channel}]
 place_macro -macro_name [lindex $buffers 0] -location [list $macro_x $lower_y] -orientation MX -exact
 place_macro -macro_name [lindex $buffers 1] -location [list $macro_x $upper_y] -orientation R0 -exact
@@ -46,12 +46,12 @@ cut_rows -halo_width_x 5 -halo_width_y 5
 # the top's band on the north
 set link_data [ports_matching {link_data*}]
 set link_pins [concat [ports_matching link_rst_n] [lrange $link_data 0 19] [ports_matching lclk] [lrange $link_data 20 39]]
-place_edge_pins $link_pins south 565.0 4.8
-place_edge_pins [ports_matching {scan_in* scan_out*}] south 720.0 4.8
+place_edge_pins $link_pins south 546.96 4.8
+place_edge_pins [ports_matching {scan_in* scan_out*}] south 701.96 4.8
 set north_pins [ports_matching {cclk rclk core_rst_n ring_rst_n analysis_run ring_busy buf_* scan_en test_mode}]
-place_edge_pins $north_pins north 565.0 2.4
-place_edge_pins [ports_matching {ring_in_*}] west 770.0 2.52
-place_edge_pins [ports_matching {ring_out_*}] east 770.0 2.52
+place_edge_pins $north_pins north 546.96 2.4
+place_edge_pins [ports_matching {ring_in_*}] west 545.7 2.52
+place_edge_pins [ports_matching {ring_out_*}] east 545.7 2.52
 
 report_design_area
 write_stage floorplan

@@ -35,4 +35,8 @@ global_connect
 
 write_stage place
 write_def $build/place.def
+
+# reports
+estimate_parasitics -placement
+set stage place
 source flow/common/report.tcl
