@@ -115,8 +115,9 @@ testbench run that fails without its fix.
        partition pitch puts the copies' pins off the 0.48 um track grid and
        off a 75.6 um strap pitch.
      - minor
-     - Rows of 386 um, partition pitch 1,159.2 um (2,415 tracks) from
-       (14.88, 10.08), and a TopMetal1 strap pitch that divides it.
+     - Rows of 386 um, a partition pitch on the track grid (now 1,123.2 um,
+       2,340 tracks, after the outline was sized from the first synthesis),
+       and a TopMetal1 strap pitch that divides it (74.88 um).
      - floorplan check in CI
    * - C1
      - A released line that loses one link to a link reset or a truncation

@@ -630,9 +630,11 @@ idle run.
 The grids use Metal5 horizontally and TopMetal1 vertically. The partition's
 supply pins are its TopMetal1 straps, and the top's TopMetal1 straps over
 each partition lie on the same tracks, so the two grids join by overlap. The
-strap pitch is 77.28 um for each net. It is 1,159.2 / 15, so the straps fall
+strap pitch is 74.88 um for each net. It is 1,123.2 / 15, so the straps fall
 alike on all four copies, and it is also a whole number of vertical tracks
-(161). Metal5 straps cross each SRAM to reach its Metal4 supply pins.
+(156). Metal5 core straps, 1.2 um wide at 120.96 um for each net, join the
+TopMetal1 straps where they cross and take about 3% of the Metal5 tracks.
+Metal5 macro grids cross each SRAM to reach its Metal4 supply pins.
 
 The IR-drop limit of 3% per rail is shared as 1% inside a partition and 2%
 at the top, since the drops of the two levels add. The top's analysis is fed
