@@ -11,7 +11,10 @@ and the interface specification carry all the fixes below.
 A serious finding loses or corrupts video, records, register reads or error
 counts, hangs the ring or stops the analyzer. A minor one costs a margin, a
 target or the accuracy of a reported figure. Each serious finding names a
-testbench run that fails without its fix.
+testbench run that fails without its fix. For R1 to R6 and C1 to C6 this was
+shown by taking each fix out again as a planted fault of the sign-off
+configuration: every one of the twelve makes its named run fail, and the
+sign-off run's fault check repeats that.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +130,9 @@ testbench run that fails without its fix.
        reset all four buffers are flushed to their next line start, the pair
        is aborted and flagged, and the release acquires again (interface
        specification, Release).
-     - ``+test=lock`` (a link that loses lock mid-line after release) fails
-       on any beat holding another line's samples.
+     - ``+test=lock`` (a link that loses lock mid-line after release, and a
+       line that ends 20 cycles early inside a released pair) fails on any
+       beat holding another line's samples.
    * - C2
      - Stopping the analysis froze ``raster_valid`` high, so the receiver
        took the same beat again in each cycle.
@@ -176,4 +180,5 @@ testbench run that fails without its fix.
        and the framer, CRC and checksum state restart when that condition
        begins (interface specification, Link registers).
      - ``+test=stop`` fails when a counter read while stopped changes any
-       counter.
+       counter, with the link's stream gone silent a few cycles short of
+       losing lock when the analysis stops.
