@@ -180,8 +180,11 @@ as 960 sample entries, each holding four consecutive active words (C, Y, C,
 Y), followed by one status entry. The status entry is written at the SAV that
 ends the line, once its CRC words and its ancillary space have been checked.
 It carries the results of that line: CRC error in C, CRC error in Y, any
-checksum error in the line's ancillary space, and truncation. A line
-interrupted by loss of lock is not written further and gets no status entry.
+checksum error in the line's ancillary space, and truncation. A line whose
+active part ends early at a timing reference is written as far as it came and
+then gets its status entry; one that closes without an EAV has both CRC error
+bits set. A line interrupted by loss of lock is not written further and gets
+no status entry.
 
 The port-to-write latency is six ``lclk`` cycles in every link, fixed by
 construction. The instrument reports skew between links from it.
