@@ -12,19 +12,23 @@ BADAJOZ_RTL ?= $(call rtl_files,design.json)
 SDI_LINK_RTL ?= $(call rtl_files,$(firstword $(wildcard designs/sdi_link.json) design.json))
 
 .PHONY: all early early-sdi_link early-badajoz ci ci-place check-floorplan test-checks clean-flow
-all: place
+all: gds abstract-sdi_link
 
 # stages of each level
-STAGES := synth floorplan scan pdn place
+STAGES := synth floorplan scan pdn gpl stitch place cts grt route final gds
 LEVELS := sdi_link badajoz
-.PHONY: $(STAGES) $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) abstract-sdi_link
+stage_file = $(BUILD)/$(2)/$(if $(filter synth,$(1)),synth.v,$(if $(filter gds,$(1)),final.gds,$(1).odb))
+.PHONY: $(STAGES) $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) abstract-sdi_link abstract-badajoz
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
-$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).$(if $(filter synth,$(stage)),v,odb))))
-abstract-sdi_link: $(BUILD)/sdi_link/sdi_link.lef
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(call stage_file,$(stage),$(level)))))
+abstract-sdi_link: $(BUILD)/sdi_link/abstract.done
+abstract-badajoz: $(BUILD)/badajoz/abstract.done
 
 # synthesis
 # each level is synthesized from a clean ORFS work area, so that a change of
-# its configuration always takes effect, and ORFS stops at the netlist
+# its configuration always takes effect, and ORFS stops at the netlist. ABC
+# takes its period from the configuration, so a change of the constraints
+# alone does not synthesize again.
 define synthesize
 	rm -rf $(ORFS_WORK)/*/ihp-sg13g2/$(1)
 	mkdir -p $(BUILD)/$(1)
@@ -37,17 +41,17 @@ define synthesize
 	@grep -E '^ +[0-9]+ .*cells$$' $(BUILD)/$(1)/synth_stat.txt | head -1 | awk '{print "$(1): " $$1 " cells after synthesis"}'
 endef
 
-$(BUILD)/sdi_link/synth.v: $(SDI_LINK_RTL) flow/sdi_link/config.mk sdc/sdi_link_func.sdc
+$(BUILD)/sdi_link/synth.v: $(SDI_LINK_RTL) flow/sdi_link/config.mk
 	$(call synthesize,sdi_link,$(SDI_LINK_RTL))
 
-$(BUILD)/badajoz/synth.v: $(BADAJOZ_RTL) flow/badajoz/config.mk sdc/badajoz_func.sdc
+$(BUILD)/badajoz/synth.v: $(BADAJOZ_RTL) flow/badajoz/config.mk
 	$(call synthesize,badajoz,$(BADAJOZ_RTL))
 
 # own stages in OpenROAD, each from the database of the stage before
 COMMON := flow/common/setup.tcl flow/common/pins.tcl
 define run_stage
 	$(OPENROAD) flow/$*/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 || (tail -30 $(BUILD)/$*/$(1).log; false)
-	@grep -E '^(Design area|worst|Total +[0-9])' $(BUILD)/$*/$(1).log || true
+	@grep -E '^(Design area|worst|Total +[0-9]|link capture|chain [0-9]|[a-z]+clk[0-9]*: )' $(BUILD)/$*/$(1).log || true
 endef
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl $(COMMON) sdc/%_func.sdc
@@ -59,40 +63,115 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/%/scan.tcl
 $(BUILD)/%/pdn.odb: $(BUILD)/%/scan.odb flow/%/pdn.tcl
 	$(call run_stage,pdn)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/%/place.tcl flow/common/report.tcl
+$(BUILD)/%/gpl.odb: $(BUILD)/%/pdn.odb flow/%/gpl.tcl
+	$(call run_stage,gpl)
+
+# scan chains stitched by location, and their order for the shift simulation
+$(BUILD)/%/stitch.odb: $(BUILD)/%/gpl.odb flow/%/stitch.tcl flow/common/stitch.tcl
+	$(call run_stage,stitch)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/stitch.odb flow/%/place.tcl flow/common/port_buffers.tcl flow/common/report.tcl
 	$(call run_stage,place)
 
-# clock trees and global routing, so far for the partition only
-.PHONY: cts-sdi_link grt-sdi_link
-cts-sdi_link: $(BUILD)/sdi_link/cts.odb
-grt-sdi_link: $(BUILD)/sdi_link/grt.odb
-
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/%/cts.tcl flow/common/report.tcl
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/%/cts.tcl flow/common/clocks.tcl flow/common/report.tcl
 	$(call run_stage,cts)
 
-$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/%/grt.tcl flow/common/report.tcl
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/%/grt.tcl flow/common/antennas.tcl flow/common/clocks.tcl flow/common/report.tcl
 	$(call run_stage,grt)
 
-# the top reads the partition's abstract, written from its placed database
-# for now, one corner a session
-$(BUILD)/badajoz/floorplan.odb: $(BUILD)/sdi_link/sdi_link.lef
-$(BUILD)/sdi_link/sdi_link.lef: $(BUILD)/sdi_link/place.odb flow/sdi_link/abstract.tcl
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/%/route.tcl
+	$(call run_stage,route)
+
+# fill, netlist, DEF and parasitics
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/%/final.tcl flow/common/report.tcl
+	$(call run_stage,final)
+
+# GDS
+# the kit's cell and macro layouts are merged into the DEF, as in the stock
+# flow's 6_final.gds. The SRAMs' bit-cell placeholders have no layout of
+# their own and may stay empty.
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sdi_link_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
+badajoz_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+sdi_link_GDS_LEFS := $(foreach macro,$(sdi_link_MACROS),$(SRAM)/lef/$(macro).lef)
+sdi_link_GDS_FILES := $(KIT)/gds/sg13g2_stdcell.gds $(foreach macro,$(sdi_link_MACROS),$(SRAM)/gds/$(macro).gds)
+badajoz_GDS_LEFS := $(foreach macro,$(badajoz_MACROS),$(SRAM)/lef/$(macro).lef) $(abspath $(BUILD)/sdi_link/sdi_link.lef)
+badajoz_GDS_FILES := $(sdi_link_GDS_FILES) $(foreach macro,$(badajoz_MACROS),$(SRAM)/gds/$(macro).gds) $(BUILD)/sdi_link/final.gds
+$(BUILD)/badajoz/final.gds: $(BUILD)/sdi_link/final.gds
+
+# the DEF is streamed from a folder of its own, because KLayout also reads
+# every LEF beside it
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb
+	mkdir -p $(BUILD)/$*/stream
+	cp $(BUILD)/$*/final.def $(BUILD)/$*/stream/$*.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt --output $(BUILD)/$*/stream/klayout.lyt \
+		--lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $($*_GDS_LEFS) \
+		--reference-dir $(abspath $(BUILD)/$*/stream) --map-files $(KIT)/sg13g2.map > $(BUILD)/$*/gds.log 2>&1
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+		klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/stream/$*.def -rd "in_files=$($*_GDS_FILES)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/$*/stream/klayout.lyt -rd layer_map=$(KIT)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/gds.log 2>&1 || (tail -30 $(BUILD)/$*/gds.log; false)
+
+# abstracts
+# LEF and one Liberty view a corner, each corner in a session of its own,
+# from the final database. The LEF is replaced only when it changes, so that
+# a partition change that keeps its outline and pins takes the top back to
+# its clock tree and not to its floorplan.
+define write_abstract
 	for corner in slow typ fast; do \
-		CORNER=$$corner $(OPENROAD) flow/sdi_link/abstract.tcl > $(BUILD)/sdi_link/abstract_$$corner.log 2>&1 \
-			|| { tail -30 $(BUILD)/sdi_link/abstract_$$corner.log; exit 1; }; \
+		LEVEL=$(1) CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(BUILD)/$(1)/abstract_$$corner.log; exit 1; }; \
 	done
+	cmp -s $(BUILD)/$(1)/$(1)_new.lef $(BUILD)/$(1)/$(1).lef || cp $(BUILD)/$(1)/$(1)_new.lef $(BUILD)/$(1)/$(1).lef
+	touch $@
+endef
+
+$(BUILD)/%/abstract.done: $(BUILD)/%/final.odb flow/common/abstract.tcl sdc/%_func.sdc
+	$(call write_abstract,$*)
+
+$(BUILD)/sdi_link/sdi_link.lef: $(BUILD)/sdi_link/abstract.done ;
+$(BUILD)/badajoz/badajoz.lef: $(BUILD)/badajoz/abstract.done ;
+
+# the top reads the partition's final abstract
+$(BUILD)/badajoz/floorplan.odb: $(BUILD)/sdi_link/sdi_link.lef
+$(BUILD)/badajoz/cts.odb: $(BUILD)/sdi_link/abstract.done
 
 # layout pictures
-KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-sdi_link_LEFS := $(KIT_LEFS) $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-badajoz_LEFS := $(KIT_LEFS) $(SRAM_LEF)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
-	$(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(BUILD)/sdi_link/sdi_link.lef
+KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef
+sdi_link_LEFS := $(KIT_LEFS) $(sdi_link_GDS_LEFS)
+badajoz_LEFS := $(KIT_LEFS) $(badajoz_GDS_LEFS)
 .PHONY: images
-images: runs/sdi_link_place.png runs/badajoz_place.png
+images: runs/sdi_link_place.png runs/badajoz_place.png runs/sdi_link_route.png runs/badajoz_route.png
 runs/%_place.png: $(BUILD)/%/place.odb flow/common/image.py
 	klayout -b -r flow/common/image.py -rd source=$(BUILD)/$*/place.def -rd "lefs=$(abspath $($*_LEFS))" \
 		-rd image=$@ -rd image_width=$(if $(filter badajoz,$*),800,500)
+runs/%_route.png: $(BUILD)/%/final.odb flow/common/image.py
+	klayout -b -r flow/common/image.py -rd source=$(BUILD)/$*/final.def -rd "lefs=$(abspath $($*_LEFS))" \
+		-rd image=$@ -rd image_width=$(if $(filter badajoz,$*),800,500)
+
+# sign-off of both levels, the partition first because the top's check of
+# levels reads its run
+.PHONY: signoff handoff
+signoff: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract.done $(BUILD)/badajoz/final.gds
+	status=0; \
+	$(SIGNOFF) signoff/sdi_link.toml --out build/signoff/sdi_link -j 8 || status=1; \
+	$(SIGNOFF) signoff/badajoz.toml --out build/signoff/badajoz -j 8 || status=1; \
+	exit $$status
+
+# hand-off views of each level
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/abstract.done)
+	for level in $(LEVELS); do \
+		mkdir -p build/handoff/$$level; \
+		cp $(BUILD)/$$level/final.gds build/handoff/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib build/handoff/$$level/; \
+		cp $(BUILD)/$$level/final.v build/handoff/$$level/$$level.v; \
+		cp $(BUILD)/$$level/final.spef build/handoff/$$level/$$level.spef; \
+		for mode in func shift; do \
+			LEVEL=$$level MODE=$$mode OUT=build/handoff/$$level/$${level}_$$mode.sdc $(OPENROAD) flow/common/handoff_sdc.tcl \
+				> build/handoff/$$level/sdc_$$mode.log 2>&1 || { tail -20 build/handoff/$$level/sdc_$$mode.log; exit 1; }; \
+		done; \
+	done
 
 # checks
 # ci-place runs the partition through placement and fails on an unconstrained
@@ -134,3 +213,65 @@ xcheck-bad:
 	mkdir -p build/xcheck
 	! scripts/xcheck.sh tests/cases/xcheck_no_reset.patch > build/xcheck/no_reset.out 2>&1
 	grep -F 'FAIL raster_valid is unknown' build/xcheck/no_reset.out
+
+# scan shift through every chain, and its bad input
+.PHONY: scan-shift scan-shift-bad
+SCAN_NETLIST_sdi_link ?= $(BUILD)/sdi_link/final.v
+SCAN_NETLIST_badajoz ?= $(BUILD)/badajoz/final.v
+SCAN_CHAINS_sdi_link ?= $(BUILD)/sdi_link/scan_chains.txt
+SCAN_CHAINS_badajoz ?= $(BUILD)/badajoz/scan_chains.txt
+scan-shift:
+	scripts/scan_shift.sh sdi_link $(SCAN_NETLIST_sdi_link) $(SCAN_CHAINS_sdi_link)
+	PARTITION_NETLIST=$(SCAN_NETLIST_sdi_link) PARTITION_CHAINS=$(SCAN_CHAINS_sdi_link) \
+		scripts/scan_shift.sh badajoz $(SCAN_NETLIST_badajoz) $(SCAN_CHAINS_badajoz)
+
+scan-shift-bad:
+	mkdir -p build/scan/broken
+	python3 tests/cases/scan_broken_chain.py $(SCAN_NETLIST_sdi_link) $(SCAN_CHAINS_sdi_link) build/scan/broken/sdi_link.v
+	! SCAN_BUILD=build/scan/broken scripts/scan_shift.sh sdi_link build/scan/broken/sdi_link.v $(SCAN_CHAINS_sdi_link) \
+		> build/scan/broken/scan_shift.out 2>&1
+	grep -E '^chain [0-9]+ length [0-9]+ bits [0-9]+ FAIL' build/scan/broken/scan_shift.out
+
+# own measurements on the final layout: clock trees, link capture slack, flat
+# timing and the idle power ratio, each with the bad input that must fail it.
+# MEASURE_ARGS can point them at other views, for example
+# "--estimate badajoz --top-db build/flow/badajoz/place.odb" before the top is routed.
+.PHONY: clock-report clock-report-bad capture-slack capture-slack-bad flat-timing flat-timing-bad power-ratio power-ratio-bad
+MEASURE := build/measure
+MEASURE_ARGS ?=
+
+clock-report:
+	scripts/timing_view.py clock $(MEASURE_ARGS)
+
+clock-report-bad:
+	mkdir -p $(MEASURE)
+	! scripts/timing_view.py clock $(MEASURE_ARGS) --doctor tests/cases/clock_late_capture_branch.tcl \
+		--out $(MEASURE)/clock_bad > $(MEASURE)/clock_bad.out 2>&1
+	grep -E '^lclk2 capture skew .*FAIL' $(MEASURE)/clock_bad.out
+
+capture-slack:
+	scripts/timing_view.py capture $(MEASURE_ARGS)
+
+capture-slack-bad:
+	mkdir -p $(MEASURE)
+	! scripts/timing_view.py capture $(MEASURE_ARGS) --doctor tests/cases/capture_late_data_bit.tcl \
+		--out $(MEASURE)/capture_bad > $(MEASURE)/capture_bad.out 2>&1
+	grep -E '^1 +slow +-[0-9.]+ .*FAIL' $(MEASURE)/capture_bad.out
+
+flat-timing:
+	scripts/timing_view.py flat $(MEASURE_ARGS)
+
+flat-timing-bad:
+	mkdir -p $(MEASURE)
+	! scripts/timing_view.py flat $(MEASURE_ARGS) --doctor tests/cases/flat_slow_release.tcl \
+		--out $(MEASURE)/flat_bad > $(MEASURE)/flat_bad.out 2>&1
+	grep -E '^  release u_link3 setup +-[0-9]' $(MEASURE)/flat_bad.out
+
+power-ratio:
+	scripts/power_ratio.py $(MEASURE_ARGS)
+
+power-ratio-bad:
+	mkdir -p $(MEASURE)
+	! scripts/power_ratio.py --reports tests/cases/power_idle_high_idle.rpt tests/cases/power_idle_high_workload.rpt \
+		> $(MEASURE)/power_bad.out 2>&1
+	grep -E '^idle / full, cells .*FAIL' $(MEASURE)/power_bad.out

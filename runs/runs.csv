@@ -8,3 +8,7 @@ r06_early_constraints,synth (early failed),,,,not run,not run,
 r07_outline_from_synthesis,place (sdi_link),0.522,0.00,-0.295,not run,not run,153576
 r07_outline_from_synthesis,place (badajoz),0.021,0.00,-0.289,0,not run,670120
 r08_sdi_link_cts_grt,global route (sdi_link),0.456,0.00,0.005,0,not run,171073
+r09_ring_reset_timing,place (sdi_link),0.489,0.00,-0.270,not run,not run,157202
+r10_scan_stitching,place (sdi_link),0.305,0.00,-0.270,not run,not run,157202
+r11_sdi_link_to_gds,sign-off run 1 (sdi_link),-0.053,-0.095,0.005,0,0,175953
+r11_sdi_link_to_gds,sign-off run 3 (sdi_link),0.288,0.00,0.021,0,0,184610

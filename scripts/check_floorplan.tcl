@@ -199,21 +199,179 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# scan flops
-# until the chains are stitched, every flop must already be a scan flop
+# scan chains
+# every flop is a scan flop on one of the level's chains, each chain keeps to
+# one clock, chains of a clock differ by one flop at most, and no chain ends
+# on a synchronizer's first stage. Buffers may stand anywhere on a chain.
+set chain_clocks [dict get {
+    sdi_link {0 lclk 1 lclk 2 cclk 3 rclk}
+    badajoz {16 cclk 17 cclk 18 cclk 19 rclk}
+} $level]
+read_constraints
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# a chain passes buffers, and the AND with scan_en in front of each scan_out
+proc passes {iterm} {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A"} {
+        return 0
+    }
+    if {[is_buffer $inst]} {
+        return 1
+    }
+    if {[string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+        set other [[$inst findITerm B] getNet]
+        return [expr {$other ne "NULL" && [driving_root $other] eq [[[ord::get_db_block] findBTerm scan_en] getNet]}]
+    }
+    return 0
+}
+
+# the scan flops and scan_out ports that a net reaches through buffers
+proc chain_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[passes $iterm]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[chain_loads $out]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found $inst
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [$bterm getName]
+        }
+    }
+    return $found
+}
+
+# the net that drives a pin, through buffers
+proc driving_root {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            if {$input ne "NULL" && [passes $input]} {
+                set in [$input getNet]
+                return [expr {$in eq "NULL" ? $net : [driving_root $in]}]
+            }
+        }
+    }
+    return $net
+}
+
+proc clock_of {inst} {
+    set pin [get_pins "[plain_name $inst]/CLK"]
+    return [join [lmap clock [get_property $pin clocks] {get_full_name $clock}] ,]
+}
+
+proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+set scan_flops 0
 set plain 0
-set scan 0
+set enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
-        incr scan
+        incr scan_flops
+        set sce [[$inst findITerm SCE] getNet]
+        if {$sce eq "NULL" || [driving_root $sce] ne $enable} {
+            fail "chains: [plain_name $inst] does not take scan_en"
+        }
     } elseif {[string match sg13g2_df* $master]} {
         incr plain
     }
 }
-puts "scan flops: $scan, plain flops: $plain"
-if {$plain || !$scan} {
+puts "scan flops: $scan_flops, plain flops: $plain"
+if {$plain} {
     fail "chains: $plain flops are not scan flops"
+}
+
+set chained 0
+set lengths {}
+set traced {}
+dict for {bit expected} $chain_clocks {
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set chain {}
+    set end ""
+    while {$net ne "NULL" && [llength $chain] <= $scan_flops} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            fail "chains: chain $bit splits or stops after [llength $chain] flops"
+            break
+        }
+        set next [lindex $loads 0]
+        if {[string match scan_out* $next]} {
+            set end $next
+            break
+        }
+        lappend chain $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {$end ne "scan_out\[$bit\]"} {
+        fail "chains: chain $bit does not reach scan_out\[$bit\]"
+    }
+    set clocks [lsort -unique [lmap inst $chain {clock_of $inst}]]
+    if {$clocks ne [list $expected]} {
+        fail "chains: chain $bit mixes clocks {$clocks}, the plan has $expected"
+    }
+
+    # the register that drives scan_out, found from the port
+    set root [driving_root [[$block findBTerm "scan_out\[$bit\]"] getNet]]
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set last [$iterm getInst]
+            if {[regexp {\.stage1(\[\d+\])?(\$|$)} [plain_name $last]] || [regexp {\.stage1(\[\d+\])?$} [plain_name $root]]} {
+                fail "chains: chain $bit ends on the synchronizer's first stage [plain_name $last]"
+            }
+        }
+    }
+    dict lappend lengths $expected [llength $chain]
+    dict set traced $bit [lmap inst $chain {plain_name $inst}]
+    incr chained [llength $chain]
+    puts "chain $bit: [llength $chain] flops on $expected"
+}
+if {$chained != $scan_flops} {
+    fail "chains: [expr {$scan_flops - $chained}] scan flops are on no chain"
+}
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+        fail "chains: the $clock chains are not balanced ([join $counts {, }] flops)"
+    }
+}
+
+# chain order file of the shift simulation
+set order_file $build/scan_chains.txt
+if {[info exists ::env(CHAIN_FILE)]} {
+    set order_file $::env(CHAIN_FILE)
+}
+if {![file readable $order_file]} {
+    fail "chains: no chain order file $order_file"
+} else {
+    set listed {}
+    set source [open $order_file]
+    foreach line [split [read $source] \n] {
+        if {[llength $line] == 3} {
+            lassign $line bit position name
+            dict lappend listed $bit $name
+        }
+    }
+    close $source
+    dict for {bit names} $traced {
+        if {![dict exists $listed $bit] || [dict get $listed $bit] ne $names} {
+            fail "chains: chain $bit differs from $order_file"
+        }
+    }
 }
 
 # routing layers

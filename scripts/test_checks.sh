@@ -24,6 +24,9 @@ cases=(
     "floorplan_pin_side.tcl scripts/check_floorplan.tcl pins: buf_pop is on the south edge"
     "floorplan_layers.tcl scripts/check_floorplan.tcl layers: signals route on levels 2 to 6"
     "floorplan_outline.tcl scripts/check_floorplan.tcl outline: die is 1130"
+    "place_chain_clock.tcl scripts/check_floorplan.tcl mixes clocks"
+    "place_chain_end_sync.tcl scripts/check_floorplan.tcl ends on the synchronizer's first stage"
+    "place_chain_enable.tcl scripts/check_floorplan.tcl does not take scan_en"
 )
 
 for entry in "${cases[@]}"; do

@@ -21,7 +21,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # scan_en and test_mode are low in functional operation
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The flow sets time_scan_paths and leaves both free, so that hold repair
+# also covers the chains' shift paths, which take the same clock trees, and
+# so that the enables' nets are buffered like any other.
+if {!([info exists ::time_scan_paths] && $::time_scan_paths)} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -50,26 +55,49 @@ set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in_data[*] ring_in_va
 set_output_delay {*}$ring_arrival -max 20.0 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# scan inputs
-# scan_in reaches only the chains, which scan_en holds off in this mode, so it
-# gets a plain half-period cclk budget to keep every input timed
-set_input_delay {*}$core_arrival -max 4.762 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_in[*]}]
+# scan chains
+# the top's own chains 16 to 18 run on cclk and 19 on rclk, and chains 4k to
+# 4k+3 pass through u_linkk on lclkk, lclkk, cclk and rclk. scan_en holds them
+# off in this mode, so each port gets half a cclk period against its chain's
+# clock to keep every port timed.
+set chain_arrivals {}
+foreach link {0 1 2 3} {
+    set link_arrival [at_mean_arrival lclk$link]
+    lappend chain_arrivals $link_arrival $link_arrival $core_arrival $ring_arrival
+}
+lappend chain_arrivals $core_arrival $core_arrival $core_arrival $ring_arrival
+for {set chain 0} {$chain < 20} {incr chain} {
+    set arrival [lindex $chain_arrivals $chain]
+    set_input_delay {*}$arrival -max 4.762 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max 4.762 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # asynchronous resets
-# every reset is asserted asynchronously and released through a synchronizer
-# in each domain it clears, so only the spread of its arrival is bounded and
-# no hold check applies
+# each reset port reaches only reset synchronizers: core_rst_n and ring_rst_n
+# those of the top's ring node, and link0_rst_n to link3_rst_n those inside
+# their partition. Only the spread of their arrival is bounded, and the
+# synchronizers stand in for the hold check.
 set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 
 # partition inputs taken through synchronizers
-# the synchronized core and ring resets and the analysis run bit enter each
-# partition's link clock domain through its own synchronizers, so they are
-# bounded like a crossing and have no hold check
-set partition_async [get_pins {u_link*/core_rst_n u_link*/ring_rst_n u_link*/analysis_run}]
+# core_rst_n reaches only the partition's reset synchronizers (write side on
+# lclk, read side on cclk), and analysis_run, an rclk register, only its run
+# synchronizer on lclk, so both are bounded like a crossing and have no hold
+# check. ring_rst_n is left out: it clears the partitions' rclk registers
+# directly and is timed as an rclk path.
+set partition_async [get_pins {u_link*/core_rst_n u_link*/analysis_run}]
 set_max_delay 9.5 -ignore_clock_latency -to $partition_async
 set_false_path -hold -to $partition_async
+
+# ring reset into the partitions' lclk domains
+# the released ring reset also reaches each partition's lclk synchronizer of
+# the ring crossing, which is the only rclk to lclk path at this level, so it
+# is bounded like any other crossing
+set_max_delay 9.5 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks {lclk0 lclk1 lclk2 lclk3}]
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks {lclk0 lclk1 lclk2 lclk3}]
 
 # clock domain crossings
 # cclk and rclk meet at the ring's request and acknowledge handshakes and at

@@ -44,28 +44,36 @@ set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in_data[*] ring_in_va
 set_output_delay {*}$ring_arrival -max 12.0 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# scan ports
-# a chain keeps to one clock, and which clock each chain has is settled when
-# the chains are stitched, so the scan ports are timed against every clock
-foreach arrival [list $link_arrival(0) $link_arrival(1) $link_arrival(2) $link_arrival(3) $core_arrival $ring_arrival] {
-    set_input_delay {*}$arrival -max 12.0 -add_delay [get_ports {scan_in[*]}]
-    set_input_delay {*}$arrival -min 0.0 -add_delay [get_ports {scan_in[*]}]
-    set_output_delay {*}$arrival -max 12.0 -add_delay [get_ports {scan_out[*]}]
-    set_output_delay {*}$arrival -min 0.0 -add_delay [get_ports {scan_out[*]}]
+# scan chains
+# the top's own chains 16 to 18 shift on cclk and 19 on rclk, and chains 4k
+# to 4k+3 pass through u_linkk on lclkk, lclkk, cclk and rclk
+set chain_arrivals {}
+foreach link {0 1 2 3} {
+    lappend chain_arrivals $link_arrival($link) $link_arrival($link) $core_arrival $ring_arrival
+}
+lappend chain_arrivals $core_arrival $core_arrival $core_arrival $ring_arrival
+for {set chain 0} {$chain < 20} {incr chain} {
+    set arrival [lindex $chain_arrivals $chain]
+    set_input_delay {*}$arrival -max 12.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max 12.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
 # asynchronous resets
-# every reset is asserted asynchronously and released through a synchronizer
-# in each domain it clears, so only the spread of its arrival is bounded and
-# no hold check applies
+# each reset port reaches only reset synchronizers: core_rst_n and ring_rst_n
+# those of the top's ring node, and link0_rst_n to link3_rst_n those inside
+# their partition. Only the spread of their arrival is bounded, and the
+# synchronizers stand in for the hold check.
 set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 
 # partition inputs taken through synchronizers
-# the synchronized core and ring resets and the analysis run bit enter each
-# partition's link clock domain through its own synchronizers, so they are
-# bounded like a crossing and have no hold check
-set partition_async [get_pins {u_link*/core_rst_n u_link*/ring_rst_n u_link*/analysis_run}]
+# core_rst_n reaches only the partition's reset synchronizers, and
+# analysis_run only its run synchronizer on lclk, so both are bounded like a
+# crossing and have no hold check. ring_rst_n clears the partitions' rclk
+# registers directly and is timed as an rclk path.
+set partition_async [get_pins {u_link*/core_rst_n u_link*/analysis_run}]
 set_max_delay 9.5 -ignore_clock_latency -to $partition_async
 set_false_path -hold -to $partition_async
 

@@ -19,7 +19,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # scan_en and test_mode are low in functional operation
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The flow sets time_scan_paths and leaves both free, so that hold repair
+# also covers the chains' shift paths, which take the same clock trees, and
+# so that the enables' nets are buffered like any other.
+if {!([info exists ::time_scan_paths] && $::time_scan_paths)} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -57,18 +62,36 @@ set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in_data[*] ring_in_va
 set_output_delay {*}$ring_arrival -max 20.0 [get_ports {ring_out_data[*] ring_out_valid ring_busy}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out_data[*] ring_out_valid ring_busy}]
 
-# scan inputs
-# scan_in reaches only the chains, which scan_en holds off in this mode, so it
-# gets a plain half-period cclk budget to keep every input timed
-set_input_delay {*}$core_arrival -max 4.762 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_in[*]}]
+# ring reset on rclk
+# the top releases ring_rst_n from its own rclk synchronizer, and the ring
+# node's registers take it directly, so its release is timed for recovery and
+# removal like ring_in. It also reaches the lclk synchronizer of the ring
+# crossing under the 9.5 ns bound from the rclk edge, so the top gets 6.0 ns
+# to the pin instead of ring_in's 20 ns.
+set_input_delay {*}$ring_arrival -max 6.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_arrival -min 0.0 [get_ports ring_rst_n]
+
+# scan chains
+# chains 0 and 1 run on lclk, chain 2 on cclk and chain 3 on rclk. scan_en
+# holds them off in this mode, so each port gets half a cclk period against
+# its chain's clock to keep every port timed.
+set link_arrival [at_mean_arrival lclk]
+set chain_arrivals [list $link_arrival $link_arrival $core_arrival $ring_arrival]
+foreach chain {0 1 2 3} arrival $chain_arrivals {
+    set_input_delay {*}$arrival -max 4.762 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max 4.762 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # asynchronous inputs
-# the resets are asserted asynchronously and released through synchronizers,
-# and analysis_run is a static setting taken through synchronizers, so only the
-# spread of their arrival is bounded and no hold check applies
-set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link_rst_n core_rst_n ring_rst_n analysis_run}]
-set_false_path -hold -from [get_ports {link_rst_n core_rst_n ring_rst_n analysis_run}]
+# link_rst_n is the raw link reset, and core_rst_n, though released on cclk
+# by the top, reaches only the reset synchronizers of the write side (lclk)
+# and the read side (cclk). analysis_run is a static setting that reaches
+# only the run synchronizer on lclk. Only the spread of their arrival is
+# bounded, and the synchronizers stand in for the hold check.
+set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link_rst_n core_rst_n analysis_run}]
+set_false_path -hold -from [get_ports {link_rst_n core_rst_n analysis_run}]
 
 # clock domain crossings
 # lclk to cclk carries the Gray write pointer and the line-start toggle into

@@ -39,22 +39,28 @@ set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_in_data[*] ring_in_va
 set_output_delay {*}$ring_arrival -max 12.0 [get_ports {ring_out_data[*] ring_out_valid ring_busy}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {ring_out_data[*] ring_out_valid ring_busy}]
 
-# scan ports
-# a chain keeps to one clock, and which clock each chain has is settled when
-# the chains are stitched, so the scan ports are timed against all three
-foreach arrival [list $link_arrival $core_arrival $ring_arrival] {
-    set_input_delay {*}$arrival -max 12.0 -add_delay [get_ports {scan_in[*]}]
-    set_input_delay {*}$arrival -min 0.0 -add_delay [get_ports {scan_in[*]}]
-    set_output_delay {*}$arrival -max 12.0 -add_delay [get_ports {scan_out[*]}]
-    set_output_delay {*}$arrival -min 0.0 -add_delay [get_ports {scan_out[*]}]
+# ring reset held inactive
+# the top drives ring_rst_n from its rclk reset synchronizer, whose output
+# test_mode holds high while the chains shift
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# scan chains
+# chains 0 and 1 shift on lclk, chain 2 on cclk and chain 3 on rclk
+set chain_arrivals [list $link_arrival $link_arrival $core_arrival $ring_arrival]
+foreach chain {0 1 2 3} arrival $chain_arrivals {
+    set_input_delay {*}$arrival -max 12.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$arrival -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$arrival -max 12.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$arrival -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
 # asynchronous inputs
-# the resets are asserted asynchronously and released through synchronizers,
-# and analysis_run is a static setting taken through synchronizers, so only the
-# spread of their arrival is bounded and no hold check applies
-set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link_rst_n core_rst_n ring_rst_n analysis_run}]
-set_false_path -hold -from [get_ports {link_rst_n core_rst_n ring_rst_n analysis_run}]
+# link_rst_n is the raw link reset, core_rst_n reaches only the reset
+# synchronizers of the write and read sides, and analysis_run only the run
+# synchronizer, so only the spread of their arrival is bounded and the
+# synchronizers stand in for the hold check
+set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link_rst_n core_rst_n analysis_run}]
+set_false_path -hold -from [get_ports {link_rst_n core_rst_n analysis_run}]
 
 # clock domain crossings
 # the crossings keep their functional bounds, because the tester drives the

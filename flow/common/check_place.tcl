@@ -11,9 +11,10 @@ proc fail {message} {
 }
 
 # constraints that name nothing
+# the constraints as sign-off reads them, with scan_en and test_mode held
 sta::redirect_string_begin
 set read_error [catch {
-    read_constraints
+    read_constraints 0
     if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
         read_sdc $::env(EXTRA_SDC)
     }

@@ -35,8 +35,11 @@ if {$level eq "badajoz"} {
     read_lef build/flow/sdi_link/sdi_link.lef
 }
 
-proc read_constraints {} {
+# the functional constraints, by default with scan_en and test_mode left
+# free so that the chains' shift paths are timed and repaired with the rest
+proc read_constraints {{scan_free 1}} {
     global level platform
+    set ::time_scan_paths $scan_free
     read_sdc sdc/${level}_func.sdc
     source $platform/setRC.tcl
     # the kit's cells kept out of repair, as in the platform

@@ -1,0 +1,89 @@
+set level badajoz
+set clock_tree_built 1
+source flow/common/setup.tcl
+source flow/common/clocks.tcl
+open_stage cts
+
+# antenna diodes at the partitions
+# the partition's abstract carries no antenna figures, so check_antennas
+# cannot see the gates behind its pins or the wire behind its outputs. Each
+# partition input that the top drives gets a diode beside its pin, and each
+# top gate that a partition output drives gets one beside it. Nets from the
+# block's own ports are left out, as they run 10 um at most.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sdi_link"} {
+        continue
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set targets {}
+        if {[$iterm isInputSignal]} {
+            set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+            lappend targets [list [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}] [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lappend targets [[$load getInst] getLocation]
+                }
+            }
+        }
+        foreach target $targets {
+            set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+            [$diode findITerm A] connect $net
+            $diode setLocation {*}$target
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+}
+puts "partition antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# routing layers
+# as in placement, Metal2 and Metal3 are given less to the global router
+# because the cells' pins crowd them
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# global route
+# without -allow_congestion the stage stops on overflow, so detailed routing
+# only starts from a clean global route
+file mkdir $build/reports/grt
+global_route -congestion_report_file $build/reports/grt/congestion.rpt -verbose
+
+source flow/common/antennas.tcl
+
+# repair on global-route parasitics
+# after the antenna repair, so that the diodes' load is seen. The slew margin
+# is wider than in placement, because a long net can still lose a fifth of
+# its slew headroom between global and detailed routing.
+estimate_parasitics -global_routing
+report_block_clock cclk
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt/congestion_repair.rpt
+check_antennas
+
+# supplies of the cells added by repair
+global_connect
+
+write_stage grt
+
+# reports
+estimate_parasitics -global_routing
+set stage grt
+source flow/common/report.tcl

@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+"""Clock insertion and skew, link capture slack and flat timing of the final
+layout, with the partition's netlist and parasitics in every copy."""
+
+import argparse
+import glob
+import os
+import subprocess
+import sys
+from collections import defaultdict
+
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+LIMITS = {
+    "lclk_insertion": 4.6,
+    "lclk_skew": 0.5,
+    "capture_skew": 0.3,
+    "cclk_insertion": 5.1,
+    "cclk_skew": 0.7,
+}
+CAPTURE_FLOPS = 40
+MACROS = 20
+ESTIMATED = False
+
+
+class Unmeasured(Exception):
+    pass
+
+
+def session(script, env, log):
+    with open(log, "w") as output:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", script],
+                                env={**os.environ, **env}, stdout=output, stderr=subprocess.STDOUT)
+    with open(log) as output:
+        lines = output.read().splitlines()
+    if result.returncode != 0 or not any(line.endswith(" done") for line in lines):
+        tail = "\n".join(lines[-15:])
+        raise Unmeasured(f"{script} stopped (exit {result.returncode}), see {log}\n{tail}")
+    return lines
+
+
+def openroad(script, env, log):
+    with open(log, "w") as output:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", script],
+                                env={**os.environ, **env}, stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        raise Unmeasured(f"{script} stopped (exit {result.returncode}), see {log}")
+
+
+def require(path, what):
+    if not path or not os.path.isfile(path):
+        raise Unmeasured(f"no {what}: {path}")
+    return path
+
+
+class Inputs:
+    """Netlists and parasitics of both levels, one set for each corner."""
+
+    views = "build/measure/views"
+
+    def __init__(self, args, out):
+        self.args = args
+        self.out = out
+        self.notes = []
+        self.spefs = {}
+        self.netlists = {}
+        os.makedirs(self.views, exist_ok=True)
+        levels = {"badajoz": (args.top_db, args.top_netlist, args.top_spef),
+                  "sdi_link": (args.partition_db, args.partition_netlist, args.partition_spef)}
+        if args.estimate == []:
+            args.estimate = list(levels)
+        for level, (database, netlist, spef) in levels.items():
+            if level in (args.estimate or []):
+                require(database, f"{level} database")
+                self.netlists[level] = os.path.join(self.views, f"{level}_estimated.v")
+                self.spefs[level] = {None: os.path.join(self.views, f"{level}_estimated.spef")}
+                self.write_view(database, "estimate", self.spefs[level][None], self.netlists[level])
+                self.notes.append(f"{level}: ESTIMATED parasitics and netlist from {database}")
+            else:
+                self.netlists[level] = require(netlist, f"{level} netlist")
+                self.spefs[level] = {"source": spef, "database": database}
+
+    @staticmethod
+    def stale(target, source):
+        return not os.path.isfile(target) or os.path.getmtime(target) < os.path.getmtime(source)
+
+    def write_view(self, database, kind, spef, netlist=""):
+        """Parasitics, and a netlist for an estimate, written under temporary
+        names first, so that a run beside this one never reads half a file."""
+        if not self.stale(spef, database) and (not netlist or not self.stale(netlist, database)):
+            return
+        temporary = f".{os.getpid()}"
+        log = spef.replace(".spef", ".log")
+        openroad("scripts/parasitics.tcl", {"DB": database, "KIND": kind, "SPEF": spef + temporary,
+                                            "NETLIST": netlist + temporary if netlist else ""}, log)
+        if netlist:
+            os.replace(netlist + temporary, netlist)
+        os.replace(spef + temporary, spef)
+
+    def spef(self, level, corner):
+        known = self.spefs[level]
+        if None in known:
+            return known[None]
+        if corner in known:
+            return known[corner]
+        # given on the command line, else sign-off's extraction if it is not
+        # older than the netlist, else our own
+        database = known["database"]
+        found = [path for path in sorted(glob.glob(f"build/signoff/{level}/parasitics/*{corner}*.spef"))
+                 if not self.stale(path, self.netlists[level])]
+        if known["source"]:
+            path = require(known["source"].format(corner=CORNER_NAMES[corner]), f"{level} parasitics")
+            self.notes.append(f"{level} {corner}: parasitics {path}")
+        elif found:
+            path = found[0]
+            self.notes.append(f"{level} {corner}: sign-off's extracted parasitics {path}")
+        else:
+            require(database, f"{level} database to extract")
+            path = os.path.join(self.views, f"{level}_extracted.spef")
+            self.write_view(database, "extract", path)
+            self.notes.append(f"{level} {corner}: own extraction of {database} (nominal RC, one rule corner)")
+        known[corner] = path
+        return path
+
+    def environment(self, corner, mode="func"):
+        return {"CORNER": corner, "MODE": mode, "REPORT_DIR": self.out,
+                "TOP_NETLIST": self.netlists["badajoz"], "PARTITION_NETLIST": self.netlists["sdi_link"],
+                "TOP_SPEF": self.spef("badajoz", corner), "PARTITION_SPEF": self.spef("sdi_link", corner),
+                "DOCTOR": self.args.doctor or ""}
+
+    def label(self):
+        if self.args.estimate:
+            return f"ESTIMATED parasitics of {' and '.join(self.args.estimate)}"
+        return "extracted parasitics"
+
+
+def verdict(passed):
+    return ("PASS" if passed else "FAIL") + ("(estimated)" if ESTIMATED else "")
+
+
+def clock_report(inputs, out):
+    lines = session("scripts/clock_report.tcl", inputs.environment("slow"), os.path.join(out, "clock_report.log"))
+    groups = defaultdict(list)
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["sink"] and len(fields) == 6:
+            clock, place, kind, insertion, pin = fields[1:]
+            groups[(clock, place, kind)].append((float(insertion), pin))
+    if not groups:
+        raise Unmeasured("the clock report lists no sink")
+
+    print(f"Clock insertion and skew, slow corner, func mode, {inputs.label()}")
+    print("(mean of early and late arrival at each sink, from the clock port)")
+    print()
+    print(f"{'clock':7} {'sinks':22} {'count':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8}")
+    for (clock, place, kind), values in sorted(groups.items()):
+        times = [value for value, _ in values]
+        print(f"{clock:7} {place + ' ' + kind:22} {len(times):6d} {min(times):8.3f} {max(times):8.3f} "
+              f"{max(times) - min(times):8.3f}")
+    print()
+
+    checks = []
+
+    def check(name, value, limit, detail=""):
+        checks.append((name, value, limit, value <= limit, detail))
+
+    for link in range(4):
+        clock = f"lclk{link}"
+        sinks = [item for (name, _, _), values in groups.items() if name == clock for item in values]
+        capture = groups.get((clock, f"u_link{link}", "capture"), [])
+        if not sinks:
+            raise Unmeasured(f"{clock} reaches no sink")
+        if len(capture) != CAPTURE_FLOPS:
+            raise Unmeasured(f"{clock} reaches {len(capture)} capture flops in u_link{link}, not {CAPTURE_FLOPS}")
+        latest = max(sinks)
+        earliest = min(sinks)
+        check(f"{clock} insertion", latest[0], LIMITS["lclk_insertion"], latest[1])
+        check(f"{clock} skew", latest[0] - earliest[0], LIMITS["lclk_skew"], f"{earliest[1]} to {latest[1]}")
+        first = min(capture)
+        last = max(capture)
+        check(f"{clock} capture skew", last[0] - first[0], LIMITS["capture_skew"], f"{first[1]} to {last[1]}")
+
+    core = [item for (name, _, _), values in groups.items() if name == "cclk" for item in values]
+    core_macros = {pin.rsplit("/", 1)[0] for (name, _, kind), values in groups.items()
+                   if name == "cclk" and kind == "macros" for _, pin in values}
+    partitions = {place for (name, place, _) in groups if name == "cclk" and place != "top"}
+    if len(core_macros) != MACROS:
+        raise Unmeasured(f"cclk reaches {len(core_macros)} macros, not {MACROS}")
+    if len(partitions) != 4:
+        raise Unmeasured(f"cclk reaches the flops of {len(partitions)} partitions, not 4")
+    latest = max(core)
+    earliest = min(core)
+    check("cclk insertion", latest[0], LIMITS["cclk_insertion"], latest[1])
+    check("cclk skew", latest[0] - earliest[0], LIMITS["cclk_skew"], f"{earliest[1]} to {latest[1]}")
+
+    print(f"{'target':20} {'ns':>8} {'limit':>7}  verdict  sink")
+    for name, value, limit, passed, detail in checks:
+        print(f"{name:20} {value:8.3f} {limit:7.2f}  {verdict(passed):7}  {detail}")
+    return all(passed for *_, passed, _ in checks)
+
+
+def capture_slack(inputs, out):
+    results = {}
+    for corner in ("slow", "fast"):
+        environment = inputs.environment(corner)
+        environment.update({"WINDOW_BEFORE": str(inputs.args.window[0]), "WINDOW_AFTER": str(inputs.args.window[1])})
+        lines = session("scripts/capture_slack.tcl", environment, os.path.join(out, f"capture_{corner}.log"))
+        for line in lines:
+            fields = line.split()
+            if fields[:1] == ["capture"] and len(fields) == 6:
+                link, check, slack, start, end = int(fields[1]), fields[2], float(fields[3]), fields[4], fields[5]
+                if not end.startswith(f"u_link{link}/u_capture."):
+                    raise Unmeasured(f"link {link} data reaches {end}, which is no capture flop")
+                results.setdefault((link, corner, check), []).append((slack, start, end))
+
+    before, after = inputs.args.window
+    print(f"Link capture slack, func mode, {inputs.label()}")
+    print(f"(data valid from {before} ns before to {after} ns after the lclk edge at the port)")
+    print()
+    print(f"{'link':5} {'corner':7} {'setup ns':>9} {'hold ns':>9} {'flops':>6}  verdict  worst setup / worst hold endpoint")
+    passed = True
+    for link in range(4):
+        for corner in ("slow", "fast"):
+            setup = results.get((link, corner, "max"), [])
+            hold = results.get((link, corner, "min"), [])
+            if len(setup) != CAPTURE_FLOPS or len(hold) != CAPTURE_FLOPS:
+                raise Unmeasured(f"link {link} at {corner}: {len(setup)} setup and {len(hold)} hold paths, "
+                                 f"not {CAPTURE_FLOPS}")
+            worst_setup = min(setup)
+            worst_hold = min(hold)
+            met = worst_setup[0] >= 0 and worst_hold[0] >= 0
+            passed &= met
+            print(f"{link:<5} {corner:7} {worst_setup[0]:9.3f} {worst_hold[0]:9.3f} {len(setup):6d}  {verdict(met):7}  "
+                  f"{worst_setup[2]} / {worst_hold[2]}")
+    return passed
+
+
+def flat_timing(inputs, out):
+    rows = []
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            lines = session("scripts/flat_timing.tcl", inputs.environment(corner, mode),
+                            os.path.join(out, f"flat_{mode}_{corner}.log"))
+            failing = {"max": {}, "min": {}}
+            paths = defaultdict(list)
+            release = {}
+            unmatched = sum(1 for line in lines if line.startswith("Warning") and "not a valid" in line)
+            for line in lines:
+                fields = line.split()
+                if fields[:1] == ["failing"] and len(fields) == 4:
+                    ends = failing[fields[1]]
+                    ends[fields[3]] = min(float(fields[2]), ends.get(fields[3], 0.0))
+                elif fields[:1] == ["path"] and len(fields) == 5:
+                    paths[fields[1]].append((float(fields[2]), fields[3], fields[4]))
+                elif fields[:1] == ["release"] and len(fields) == 6:
+                    release[(int(fields[1]), fields[2])] = (float(fields[3]), fields[4], fields[5])
+            if len(release) != 8 or not paths["max"] or not paths["min"]:
+                raise Unmeasured(f"the flat timing report of {mode} {corner} is incomplete")
+            totals = {check: (sum(ends.values()), len(ends)) for check, ends in failing.items()}
+            rows.append((mode, corner, totals, paths, release, unmatched))
+
+    print(f"Flat timing across the hierarchy, {inputs.label()}")
+    print()
+    print(f"{'mode':6} {'corner':7} {'setup WNS':>10} {'setup TNS':>11} {'fails':>6} {'hold WNS':>10} "
+          f"{'hold TNS':>11} {'fails':>6}  verdict")
+    passed = True
+    for mode, corner, totals, paths, release, unmatched in rows:
+        setup = min(paths["max"])[0]
+        hold = min(paths["min"])[0]
+        met = setup >= 0 and hold >= 0
+        passed &= met
+        print(f"{mode:6} {corner:7} {setup:10.3f} {totals['max'][0]:11.3f} {totals['max'][1]:6d} {hold:10.3f} "
+              f"{totals['min'][0]:11.3f} {totals['min'][1]:6d}  {verdict(met)}")
+
+    print()
+    print("Release path into each partition (setup / hold slack, ns)")
+    print(f"{'mode':6} {'corner':7} " + " ".join(f"{'u_link' + str(link):>15}" for link in range(4)))
+    for mode, corner, totals, paths, release, unmatched in rows:
+        cells = [f"{release[(link, 'max')][0]:7.3f}/{release[(link, 'min')][0]:<7.3f}" for link in range(4)]
+        print(f"{mode:6} {corner:7} " + " ".join(f"{cell:>15}" for cell in cells))
+
+    for mode, corner, totals, paths, release, unmatched in rows:
+        print()
+        print(f"Worst paths, {mode} {corner}")
+        for check, name in (("max", "setup"), ("min", "hold")):
+            for slack, start, end in sorted(paths[check])[:5]:
+                print(f"  {name:5} {slack:9.3f}  {start} -> {end}")
+        for link in range(4):
+            for check, name in (("max", "setup"), ("min", "hold")):
+                slack, start, end = release[(link, check)]
+                print(f"  release u_link{link} {name:5} {slack:9.3f}  {start} -> {end}")
+        if unmatched:
+            print(f"  note: {unmatched} constraints name a pin that is no timing endpoint in the flat view")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("target", choices=["clock", "capture", "flat"])
+    parser.add_argument("--top-db", default="build/flow/badajoz/final.odb")
+    parser.add_argument("--partition-db", default="build/flow/sdi_link/final.odb")
+    parser.add_argument("--top-netlist", default="build/flow/badajoz/final.v")
+    parser.add_argument("--partition-netlist", default="build/flow/sdi_link/final.v")
+    parser.add_argument("--top-spef", help="parasitics of the top, {corner} for the corner's name")
+    parser.add_argument("--partition-spef", help="parasitics of the partition, {corner} for the corner's name")
+    parser.add_argument("--estimate", nargs="*", choices=["badajoz", "sdi_link"],
+                        help="netlists and estimated parasitics from the databases of these levels (default both), "
+                        "before routing")
+    parser.add_argument("--window", type=float, nargs=2, default=[2.6, 2.4], metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--doctor", help="Tcl sourced after the constraints, for a bad case")
+    parser.add_argument("--out", default=None)
+    args = parser.parse_args()
+    global ESTIMATED
+    ESTIMATED = args.estimate is not None
+
+    out = args.out or os.path.join("build/measure", args.target + ("" if args.estimate is None else "_estimated"))
+    os.makedirs(out, exist_ok=True)
+    try:
+        inputs = Inputs(args, out)
+        passed = {"clock": clock_report, "capture": capture_slack, "flat": flat_timing}[args.target](inputs, out)
+    except Unmeasured as error:
+        print(f"ERROR {error}")
+        print(f"{args.target}: FAIL, not measured")
+        return 1
+    print()
+    for note in inputs.notes:
+        print(f"note: {note}")
+    print(f"{args.target}: {verdict(passed)}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
