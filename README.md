@@ -15,39 +15,56 @@ the error map.
 
 ## Status
 
-RTL, testbench, reference model and constraints are complete, and both levels
-are placed on the designed floorplan. Clock trees, routing, GDS and the full
-sign-off run are open. The design is not signed off.
+RTL, testbench, reference model and constraints are complete. The partition
+`sdi_link` runs from RTL to GDS and its first full `signoff run` passes 26
+checks and fails two (below). The top `badajoz` is placed with stitched scan
+chains and a block-wide `cclk` tree and is in global routing; it has no GDS
+and no full sign-off run yet. RTL freeze is not declared. The design is not
+signed off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
-| `sdi_link` | 8,132 (plan 14,000) | 8,650 | 1,093.92 x 616.56 | 52.2% |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,909, of which 9,519 buffers (plan 16,500) | 42,685 | 4,492.32 x 2,246.16 | 52.0% flat |
+| `sdi_link` | 8,130 (plan 14,000) | 10,306 after routing | 1,093.92 x 616.56 | 52.2% at placement |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,909, of which 9,519 buffers (plan 16,500) | 42,685 at placement | 4,492.32 x 2,246.16 | 52.0% flat |
 
-Figures from run r07 (`runs/r07_outline_from_synthesis.rst`) at commit
-29c8af5, and the bench figures from `signoff run --only
-lock,design,bench,coverage,mutants` at commit db428e0.
+The partition's figures come from its sign-off run at commit bfd85c2 (run
+record r11), the top's from run r07 at commit 29c8af5, and the bench figures
+from `signoff run --only lock,design,bench,coverage,mutants,faults` at commit
+0602c11.
+
+Open items (each also in `signoff/pending` where a check fails):
+
+| item | state |
+|---|---|
+| `sdi_link` electrical | 8 reset pins at 2.516 ns of slew at the slow corner, 9 ps over the limit |
+| `sdi_link` mutants | 23 of 30 (bar 26); the seven survivors change no port |
+| top | global route, detailed route, GDS, abstract and the full sign-off run |
+| flat timing, clock report, capture slack, power ratio | scripts run only on estimated top parasitics (clock tree database); flat timing showed -0.298 ns setup on `u_compare` at the slow corner and -0.081 ns hold on `scan_in` into the partitions at the fast corner |
+| record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
+| RTL freeze, coverage in CI | not yet |
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
 | raster throughput | 960 cycles per line pair | 960 | bench `workload`, `FIGURE line_pair_cycles` |
-| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs pass; coverage passes | `signoff ... --only bench,coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff ... --only mutants` |
-| setup at placement, slow, func, cclk | within 5% of 9.524 ns (-0.48 ns) | partition +0.522 ns, top +0.021 ns | r07 |
-| setup at placement, slow, func, lclk | within 5% of 13.468 ns (-0.67 ns) | partition +1.825 ns, top +1.835 ns | r07 |
-| partition after clock tree and global route | no overflow | overflow 0, cclk +0.456 ns, hold +0.005 ns | r08 |
+| bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.9% lines, 98.8% branches | `signoff` bench, coverage |
+| mutants, top draw | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff` mutants |
+| planted review faults | each fails its run | 12 of 12 | `signoff` faults |
+| gate-level bench, partition | every run from every start | 24 of 24 | `sdi_link` sign-off |
+| setup at placement, slow, func | within 5% of each period | top cclk +0.021 ns, lclk +1.835 ns | r07 |
+| partition setup and hold, routed, all corners | not negative | setup +0.280 ns, hold +0.025 ns | `sdi_link` sign-off |
 | outline | 2:1, partitions abreast on the south edge | 4,492.32 x 2,246.16 um | r07 |
 | starting utilization | 52% | partition 52.2%, top 52.0% flat | r07 |
 | channels between partitions | at most 30 um | 29.28 um | r07 |
-| link capture | setup and hold met in the 5 ns window, 1 ns padding target | setup met; hold padding open | r08 |
-| capture-clock skew within a link | 0.3 ns | 0.057 ns (partition tree, estimated wires) | r08 |
-| lclk insertion and skew | 4.6 ns, 0.5 ns | 1.57 to 1.99 ns, 0.42 ns (partition, estimated wires) | r08 |
-| cclk insertion and skew | 5.1 ns, 0.7 ns block-wide | open (no top tree yet) | |
-| idle power | at most 15% of full load | open | |
-| static IR drop | 3% per rail (1% partition, 2% top) | open | |
-| sign-off | SIGNOFF PASS at both levels | not run in full | |
+| link capture, slow and fast | setup and hold in the window, 1 ns padding target | setup 2.104 / 2.194 ns, hold 1.520 / 1.939 ns (estimated top) | capture-slack script |
+| capture-clock skew within a link | 0.3 ns | 0.183 ns (estimated top) | clock-report script |
+| lclk insertion and skew | 4.6 ns, 0.5 ns | 2.546 ns, 0.250 ns (routed partition) | `sdi_link` sign-off |
+| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.737 ns, 0.537 ns (estimated top) | clock-report script |
+| idle power | at most 15% of full load | 2.36% (estimated top) | power-ratio script |
+| static IR drop, partition | 1% of the 3% per rail | 0.57% | `sdi_link` sign-off |
+| static IR drop, top | 2% | open | |
+| sign-off | SIGNOFF PASS at both levels | partition FAIL (electrical, mutants); top not run | |
 
 ## Tools
 
@@ -86,11 +103,13 @@ bad input, and `signoff run --early` on both levels. It ends with a line
 | target | result |
 |---|---|
 | `synth-sdi_link`, `synth-badajoz` | netlists under `build/flow/LEVEL/` |
-| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `place-LEVEL` | a database after each stage |
+| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage |
 | `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top |
 | `images` | the layout pictures in `runs/` |
 | `ci-place`, `check-floorplan`, `test-checks` | the placement, floorplan and scan checks and their bad inputs |
 | `xcheck`, `xcheck-bad` | the four-state reset check and its bad input |
+| `scan-shift`, `scan-shift-bad` | the scan shift simulation through every chain and its bad input |
+| `clock-report`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure |
 | `early` | `signoff run --early` on both levels |
 | `ci` | everything CI runs |
 
