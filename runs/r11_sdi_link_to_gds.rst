@@ -70,8 +70,8 @@ cells a bit did it. The cells are kept from later repair.
 
 The figures before padding are those of r08, on a shorter tree.
 
-Sign-off, first three runs
---------------------------
+Sign-off runs
+-------------
 
 The first run on the routed partition failed eleven checks.
 
@@ -88,23 +88,28 @@ prefetch register and the port, whose 1.0 ns budget could not take it. The
 hold margin is now 0.05 ns and the setup margin 0.1 ns. ``scan_out`` is held
 low in functional operation by an AND with ``scan_en`` (r10).
 
-The second run then failed on the slew of one net at the slow corner, where
-sign-off takes 12% more capacitance than the flow's extraction.
+Runs 2 to 4 then failed on the slew of a few long nets at the slow corner,
+where sign-off takes 12% more capacitance than the flow's extraction.
 
 ::
 
-   FAIL  electrical   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_framer.aligned[24]$_DFF_PN0_/D 2.517 ns (at most 2.507), _07946_/Y 2.516 ns
+   run 2  fail slew/func/slow_1p08V_125C: 2 pins over; worst u_framer.aligned[2]$_DFF_PN0_/D 2.643 ns (at most 2.507)
+   run 3  fail slew/func/slow_1p08V_125C: 2 pins over; worst u_framer.aligned[24]$_DFF_PN0_/D 2.517 ns (at most 2.507)
+   run 4  fail slew/func/slow_1p08V_125C: 8 pins over; worst u_ebuf.write_data[50]$_DFF_PN0_/RESET_B 2.516 ns (at most 2.507)
 
-``_07946_`` (``sg13g2_o21ai_1``) drives 0.15 pF of wire to its one flop.
-Electrical repair now keeps a 20% slew and capacitance margin in placement
-and 30% after global routing.
+In run 3 ``_07946_`` (``sg13g2_o21ai_1``) drove 0.15 pF of wire to its one
+flop. Electrical repair now keeps a 20% slew and capacitance margin in
+placement and 30% after global routing, which cleared that net. The reset
+net of run 4 was repaired before the antenna diodes went on it. Antenna
+repair now comes first after global routing and timing repair after it, and
+diodes that land on a clock tree are replaced by jumpers (r13).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 1
-     - run 3
+     - run 5
    * - setup slack, worst (ns)
      - -0.053
      - +0.288
@@ -113,7 +118,7 @@ and 30% after global routing.
      - +0.021
    * - clock skew, sign-off's own (ns)
      - 0.353
-     - 0.254
+     - 0.257
    * - power, workload (mW)
      - not run
      - 14.34
@@ -124,24 +129,17 @@ and 30% after global routing.
      - 0, 0
      - 0, 0
    * - standard cell area (um2)
-     - 175,950
-     - 184,610
+     - 175,953
+     - 184,646
    * - checks failed
      - 11
-     - 4
+     - 1
 
-Run 3 passes ``slack``, ``lvs``, ``drc``, ``routing``, ``antenna``, ``grid``,
-``power`` and ``ir``. Of the four that fail, ``electrical`` is the slew above,
-``record`` needs a run with ``--record``, and two are not the flow's.
-``gatesim`` fails all 24 runs at the same point, in the top's RTL that the
-partition is tested inside:
+Run 5 (with ``--record``, which wrote ``runs/signoff.csv``) passes every
+check of the layout, timing and function. It ends SIGNOFF FAIL only because
+the pending row ``sdi_link:electrical`` now covers nothing, and ``mutants``
+stays open at 23 of 30 caught (76.7%, 85% needed). ``gatesim`` failed in runs
+1 to 3 from registers of the top's RTL started at ones, and passes since the
+testbench changed.
 
-::
-
-   BENCH ERROR at 5.762 ns: raster_valid high during core reset
-
-which comes from registers started at ones before the first reset edge.
-``mutants`` catches 19 of 30 (63%, 85% needed).
-
-The margins of the slew fix had not been through a sign-off run when this
-was written.
+The scan shift simulation and flat timing with the top were not run.

@@ -12,3 +12,4 @@ r09_ring_reset_timing,place (sdi_link),0.489,0.00,-0.270,not run,not run,157202
 r10_scan_stitching,place (sdi_link),0.305,0.00,-0.270,not run,not run,157202
 r11_sdi_link_to_gds,sign-off run 1 (sdi_link),-0.053,-0.095,0.005,0,0,175953
 r11_sdi_link_to_gds,sign-off run 3 (sdi_link),0.288,0.00,0.021,0,0,184610
+r11_sdi_link_to_gds,sign-off run 5 (sdi_link),0.288,0.00,0.021,0,0,184646

@@ -2,16 +2,16 @@ name,figure,value
 sdi_link,bench_idle_end_ns,48221
 sdi_link,bench_idle_start_ns,18221
 sdi_link,bench_line_pair_cycles,960
-sdi_link,cell_area_um2,184628
+sdi_link,cell_area_um2,184646
 sdi_link,core_area_um2,663401
 sdi_link,die_area_um2,674467
 sdi_link,excepted_endpoints,270
 sdi_link,exceptions,23
-sdi_link,hold_slack_ns,0.025039
+sdi_link,hold_slack_ns,0.020937
 sdi_link,max_delays_ns,9.5
 sdi_link,period_ns,9.524
-sdi_link,power_mw,14.3403
-sdi_link,setup_slack_ns,0.27957
+sdi_link,power_mw,14.3389
+sdi_link,setup_slack_ns,0.288426
 sdi_link,synth_cells,8130
 sdi_link,timed_endpoints,7599
-sdi_link,wire_length_um,591784
+sdi_link,wire_length_um,592129

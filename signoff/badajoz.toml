@@ -15,6 +15,14 @@ input_ns = [0.0, 4.762]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# scan outputs get half a cclk period in func mode, like the scan inputs
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.762]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["sdc/badajoz_func.sdc"]
