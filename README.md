@@ -18,8 +18,9 @@ the error map.
 RTL, testbench, reference model and constraints are complete. The partition
 `sdi_link` runs from RTL to GDS and its first full `signoff run` passes 26
 checks and fails two (below). The top `badajoz` is placed with stitched scan
-chains and a block-wide `cclk` tree and is in global routing; it has no GDS
-and no full sign-off run yet. RTL freeze is not declared. The design is not
+chains and a block-wide `cclk` tree; its first global route did not
+converge within the router's 50 extra iterations, so it has no detailed
+route, GDS or full sign-off run yet. RTL freeze is not declared. The design is not
 signed off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
@@ -38,7 +39,7 @@ Open items (each also in `signoff/pending` where a check fails):
 |---|---|
 | `sdi_link` electrical | 8 reset pins at 2.516 ns of slew at the slow corner, 9 ps over the limit |
 | `sdi_link` mutants | 23 of 30 (bar 26); the seven survivors change no port |
-| top | global route, detailed route, GDS, abstract and the full sign-off run |
+| top | congestion at global route, then detailed route, GDS, abstract and the full sign-off run |
 | flat timing, clock report, capture slack, power ratio | scripts run only on estimated top parasitics (clock tree database); flat timing showed -0.298 ns setup on `u_compare` at the slow corner and -0.081 ns hold on `scan_in` into the partitions at the fast corner |
 | record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
 | RTL freeze, coverage in CI | not yet |
