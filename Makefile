@@ -130,8 +130,8 @@ endef
 $(BUILD)/%/abstract.done: $(BUILD)/%/final.odb flow/common/abstract.tcl sdc/%_func.sdc
 	$(call write_abstract,$*)
 
-$(BUILD)/sdi_link/sdi_link.lef: $(BUILD)/sdi_link/abstract.done ;
-$(BUILD)/badajoz/badajoz.lef: $(BUILD)/badajoz/abstract.done ;
+$(BUILD)/sdi_link/sdi_link.lef: | $(BUILD)/sdi_link/abstract.done ;
+$(BUILD)/badajoz/badajoz.lef: | $(BUILD)/badajoz/abstract.done ;
 
 # the top reads the partition's final abstract
 $(BUILD)/badajoz/floorplan.odb: $(BUILD)/sdi_link/sdi_link.lef

@@ -8,6 +8,16 @@ open_stage place
 # straight to the partitions' lclk pins, whose trees lie inside. Buffers
 # every 500 um and clusters of 100 um gave the shortest cclk tree on this
 # die, 3.9 ns to the top's registers on average.
+# The clock nets route on Metal4 and above, over the SRAM rows: on the lower
+# layers a branch net of the tree went round the macros (0.77 pF) and came
+# 2.6 ns late at global route.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+# Their wires are estimated as Metal4 and Metal5 (the mean of the two
+# layers' resistance and capacitance in the platform's figures), not as the
+# platform's clock wire, which has four times the resistance: with that, the
+# tree was balanced on estimates, and its partition branches came 1 ns
+# earlier on the global routes than estimated, 1.2 ns of skew.
+set_wire_rc -clock -resistance 6.6e-4 -capacitance 1.26e-4
 repair_clock_inverters
 clock_tree_synthesis -clk_nets {cclk cclk_gated rclk rclk_gated} -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 100 -distance_between_buffers 500 -repair_clock_nets
@@ -17,23 +27,27 @@ detailed_placement
 # the tree builder leaves the SRAM clock pins 1 ns early on a tree of their
 # own and the registers in the east 0.8 ns late, 2.0 ns of skew in all. Delay
 # in front of every early branch, the partitions' pins counted with their
-# own insertion, brings the block within the 0.7 ns allowed.
+# own insertion, brings the block within the 0.7 ns allowed. This pass works
+# on estimated wires, and global routing balances the tree once more on its
+# routes.
 set clock_tree_built 1
 estimate_parasitics -placement
 report_block_clock cclk
-balance_clock cclk 3
+balance_clock cclk 4
 detailed_placement
 
 # timing on the built trees
 # the port budgets are taken against the mean arrival of each tree, so the
 # constraints are read again once the trees exist
 read_constraints
+set_wire_rc -clock -resistance 6.6e-4 -capacitance 1.26e-4
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 report_block_clock cclk
 
-# hold and setup repair
-repair_timing -hold -hold_margin 0.05
+# setup repair
+# hold waits for the balance on global routes, which moves the clock
+# arrivals by up to 0.8 ns
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 detailed_placement
 check_placement -verbose

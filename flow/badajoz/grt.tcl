@@ -50,11 +50,14 @@ check_placement -verbose
 
 # routing layers
 # as in placement, Metal2 and Metal3 are given less to the global router
-# because the cells' pins crowd them
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# because the cells' pins crowd them. Metal4 and above keep 0.1 instead of
+# placement's 0.15: with 0.15, ten tiles in the gaps between the upper
+# line-buffer macros and under the north band still overflowed on Metal5
+# after 50 extra iterations.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 # global route
 # without -allow_congestion the stage stops on overflow, so detailed routing
@@ -64,13 +67,28 @@ global_route -congestion_report_file $build/reports/grt/congestion.rpt -verbose
 
 source flow/common/antennas.tcl
 
+# cclk skew on the routes
+# the delay cells of each pass are placed and routed before the next pass
+# reads the arrivals
+proc route_update {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+estimate_parasitics -global_routing
+report_block_clock cclk
+global_route -start_incremental
+balance_clock cclk 3 route_update
+report_block_clock cclk
+global_route -end_incremental
+write_stage grt_clock
+global_route -start_incremental
+
 # repair on global-route parasitics
 # after the antenna repair, so that the diodes' load is seen. The slew margin
 # is wider than in placement, because a long net can still lose a fifth of
 # its slew headroom between global and detailed routing.
-estimate_parasitics -global_routing
-report_block_clock cclk
-global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05

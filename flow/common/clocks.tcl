@@ -173,7 +173,8 @@ proc balance_from {net target} {
     return $added
 }
 
-proc balance_clock {clock rounds} {
+# update is the command that brings the parasitics up to date after a pass
+proc balance_clock {clock rounds {update {estimate_parasitics -placement}}} {
     set ::partition_latest 0.0
     if {[llength [get_cells -quiet u_link*]]} {
         lassign [partition_insertion $clock] earliest ::partition_latest
@@ -184,7 +185,7 @@ proc balance_clock {clock rounds} {
     foreach round [lrange {1 2 3 4 5 6} 0 [expr {$rounds - 1}]] {
         set ::subtree_cache {}
         set added [balance_from $root $target]
-        estimate_parasitics -placement
+        eval $update
         puts [format "%s balance round %d: target %.3f ns, %d delay cells" $clock $round $target $added]
         if {!$added} {
             break
