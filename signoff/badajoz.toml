@@ -1,4 +1,4 @@
-include = "signoff/badajoz.limits.toml"
+include = ["signoff/badajoz.limits.toml", "signoff/badajoz.feed.toml"]
 design = "design.json"
 patience = 4
 
