@@ -688,10 +688,14 @@ plusarg.
      - accesses into a stopped core, a link with ``RUN`` clear and a link
        with ``lclk`` stopped (81, then 83 until the late acknowledge), a
        dropped second frame, an access in the first cycle after
-       ``ring_rst_n``, resets swept across every cycle of a crossing
+       ``ring_rst_n``, resets swept across every cycle of a crossing, and a
+       read of a link with ``lclk`` stopped that must end 16 to 20 ``rclk``
+       cycles after an ID read of the same node
    * - ``+test=lock``
      - links enabled before the analysis, a bit slip on one link inside a
-       released line
+       released line, and a stop inside a written line followed by a restart
+       with ``cclk`` held, after which a 255-sample line fills the empty
+       buffers exactly and truncates nothing
    * - ``+test=resets_link_core +seed=1``
      - link and core resets alone at 160 ns in mid-traffic at random points,
        with an access in the first cycle after each release
@@ -699,7 +703,8 @@ plusarg.
      - the ring reset alone and all resets together, the same way
    * - ``+test=lines``
      - one corrupted line number on the leading and on a lagging link, a
-       source that jumps lines
+       source that jumps lines, and two lines that lose one word of their
+       EAV, each still written with 960 samples and both CRC errors
    * - ``+test=wrap``
      - the wrap from 1121 to 42, CRC errors on lines 1121 and 42 in records
        1079 and 0, checksum errors
