@@ -82,6 +82,12 @@ $(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/%/grt.tcl flow/common/antennas.tcl f
 $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/%/route.tcl
 	$(call run_stage,route)
 
+# a second repair on the top's global routes
+$(BUILD)/%/repair.odb: $(BUILD)/%/grt.odb flow/%/repair.tcl flow/common/report.tcl
+	$(call run_stage,repair)
+
+$(BUILD)/badajoz/route.odb: $(BUILD)/badajoz/repair.odb
+
 # fill, netlist, DEF and parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/%/final.tcl flow/common/report.tcl
 	$(call run_stage,final)
@@ -153,10 +159,15 @@ runs/%_route.png: $(BUILD)/%/final.odb flow/common/image.py
 # sign-off of both levels, the partition first because the top's check of
 # levels reads its run
 .PHONY: signoff handoff
+# and the project's own checks on the final layouts
+SIGNOFF_SCRIPTS := check-floorplan xcheck scan-shift clock-report capture-slack flat-timing power-ratio
 signoff: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract.done $(BUILD)/badajoz/final.gds
 	status=0; \
 	$(SIGNOFF) signoff/sdi_link.toml --out build/signoff/sdi_link -j 8 || status=1; \
 	$(SIGNOFF) signoff/badajoz.toml --out build/signoff/badajoz -j 8 || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # hand-off views of each level

@@ -50,20 +50,21 @@ check_placement -verbose
 
 # routing layers
 # as in placement, Metal2 and Metal3 are given less to the global router
-# because the cells' pins crowd them. Metal4 and above keep 0.1 instead of
-# placement's 0.15: with 0.15, ten tiles in the gaps between the upper
-# line-buffer macros and under the north band still overflowed on Metal5
-# after 50 extra iterations.
+# because the cells' pins crowd them. Metal4 and above keep only 0.05: with
+# the clock on those layers, three tiles on Metal5 and TopMetal1 still
+# overflowed by one track after 50 extra iterations at 0.1, in the gaps
+# between the upper line-buffer macros and west of the north band, while
+# the layers were 26% and 11% used.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # global route
 # without -allow_congestion the stage stops on overflow, so detailed routing
 # only starts from a clean global route
 file mkdir $build/reports/grt
-global_route -congestion_report_file $build/reports/grt/congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/grt/congestion.rpt -congestion_iterations 100 -verbose
 
 source flow/common/antennas.tcl
 

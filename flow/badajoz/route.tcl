@@ -1,7 +1,7 @@
 set level badajoz
 set clock_tree_built 1
 source flow/common/setup.tcl
-open_stage grt
+open_stage repair
 
 # detailed route
 file mkdir $build/reports/route
