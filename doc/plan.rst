@@ -726,3 +726,28 @@ the release path, clock insertion and skew, the per-link capture slack at
 both corners, the idle-to-full power ratio, and the floorplan check in CI.
 Sign-off itself runs with the ``signoff`` command for ``sdi_link`` and for
 ``badajoz``.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands with ``LOG_DEPTH`` = 16, the state in which
+both levels were taken through layout. The first full pass called for no
+RTL change. The partition's routed sign-off meets setup and hold at every
+corner in both modes, and the top's worst paths after global routing (the
+error map's slot counters fed from the mismatch log's beat mask, and the
+mismatch log's entry enables) were repaired by the flow's sizing and
+buffering. The open sign-off items are physical, or concern the bench
+(mutants that change no port). At freeze the bench reaches 98.2% of lines
+and 97.3% of branches in the partition, and 98.9% and 98.8% at the top, and
+CI runs coverage at both levels.
+
+Any later RTL change needs a reason from a sign-off or flow report, a review
+finding or a failing test, and is listed in this section with it.
+
+The outline at freeze is sized from the cell areas of the routed levels:
+184,646 um2 in each partition and 779,965 um2 in the top after its repair
+stage, 1.519 mm2 of cells in all, and 3.940 mm2 of macros. At 52% starting
+utilization that is a core of 10.50 mm2, which as 2:1 is 4,581.84 x
+2,290.92 um. With the present margins between core and die the die is
+4,586.16 x 2,299.32 um (10.55 mm2). The present die of 4,492.32 x
+2,246.16 um holds the final cells and macros at 54.3% of its core.
