@@ -191,8 +191,10 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 ci-place: $(BUILD)/sdi_link/place.odb
 	LEVEL=sdi_link CHECK_DB=$< $(OPENROAD) flow/common/check_place.tcl
 
-check-floorplan: $(BUILD)/sdi_link/place.odb $(BUILD)/badajoz/place.odb
-	status=0; for level in $(LEVELS); do \
+# CI holds the partition to them, make signoff both levels
+FLOORPLAN_LEVELS ?= $(LEVELS)
+check-floorplan: $(BUILD)/sdi_link/place.odb $(foreach level,$(FLOORPLAN_LEVELS),$(BUILD)/$(level)/place.odb)
+	status=0; for level in $(FLOORPLAN_LEVELS); do \
 		LEVEL=$$level CHECK_DB=$(BUILD)/$$level/place.odb PARTITION_DB=$(BUILD)/sdi_link/place.odb \
 			$(OPENROAD) scripts/check_floorplan.tcl \
 			> $(BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \

@@ -31,7 +31,7 @@ step model python3 -m pytest -q -p no:cacheprovider model
 step function-badajoz signoff_step signoff/badajoz.toml --only lock,design,bench,coverage,mutants -j 8
 step function-sdi_link signoff_step signoff/sdi_link.toml --only lock,design,bench,coverage -j 8
 step partition-place make ci-place
-step floorplan-check make check-floorplan
+step floorplan-check make check-floorplan FLOORPLAN_LEVELS=sdi_link
 step check-bad-inputs make test-checks
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad

@@ -3,9 +3,18 @@ set clock_tree_built 1
 source flow/common/setup.tcl
 open_stage repair
 
+# TopMetal1 tracks
+# the kit's 2.28 um pitch is below the layer's 1.64 um width plus 1.64 um
+# spacing, so wires on neighbouring tracks break spacing. On those tracks
+# the router was still at 4,568 violations after seven passes, 2,475 of
+# them on TopMetal1. Every other track is kept.
+set block [ord::get_db_block]
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 4.56 -y_offset 1.64 -y_pitch 4.56
+
 # detailed route
 file mkdir $build/reports/route
-set route_args [list -output_drc $build/reports/route/drc.rpt -verbose 1]
+set route_args [list -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 4 -verbose 1]
 detailed_route {*}$route_args
 
 # antennas left by the router
