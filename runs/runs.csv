@@ -13,3 +13,10 @@ r10_scan_stitching,place (sdi_link),0.305,0.00,-0.270,not run,not run,157202
 r11_sdi_link_to_gds,sign-off run 1 (sdi_link),-0.053,-0.095,0.005,0,0,175953
 r11_sdi_link_to_gds,sign-off run 3 (sdi_link),0.288,0.00,0.021,0,0,184610
 r11_sdi_link_to_gds,sign-off run 5 (sdi_link),0.288,0.00,0.021,0,0,184646
+r13_badajoz_global_route,global route 1 (badajoz),-4.283,,-1.474,0,not run,
+r13_badajoz_global_route,global route 2 (badajoz),,,,10 tiles,not run,
+r14_badajoz_repair,clock tree (badajoz),0.056,0.00,-0.899,not run,not run,
+r14_badajoz_repair,global route 1 (badajoz),,,,3,not run,
+r14_badajoz_repair,global route 2 (badajoz),-1.312,-41.59,-1.886,0,not run,
+r14_badajoz_repair,repair (badajoz),-0.360,-2.36,0.051,0,not run,779965
+r15_badajoz_route,detailed route 1 (badajoz),,,,0,4568 after 7 passes (stopped),779965
