@@ -62,6 +62,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | mutants, partition draw | the same | 24 of 30, 19 of 20 (open) | `sdi_link` sign-off, commit cedafed |
 | planted review faults | each fails its run | 12 of 12 | `signoff` faults, commit 0602c11 |
 | gate-level bench, partition | every run from every start | 24 of 24 | `sdi_link` sign-off |
+| scan shift, partition | every chain flushes | 4 chains, 2,390 bits in 961 cycles, PASS | scan-shift script on the partition's final netlist, commit 60d18a4 |
 | partition setup and hold, routed, all corners | not negative | setup +0.288 ns, hold +0.021 ns | `sdi_link` sign-off, commit cedafed |
 | top setup, slow, func | not negative | -0.360 ns after the repair stage (global-route parasitics) | r14 |
 | top hold, fast | not negative | +0.051 ns after the repair stage (global-route parasitics) | r14 |
