@@ -733,10 +733,11 @@ RTL freeze
 The RTL is frozen as it stands with ``LOG_DEPTH`` = 16, the state in which
 both levels were taken through layout. The first full pass called for no
 RTL change. The partition's routed sign-off meets setup and hold at every
-corner in both modes, and the top's worst paths after global routing (the
+corner in both modes. The top's worst paths after global routing (the
 error map's slot counters fed from the mismatch log's beat mask, and the
-mismatch log's entry enables) were repaired by the flow's sizing and
-buffering. The open sign-off items are physical, or concern the bench
+mismatch log's entry enables) are left to the flow's sizing and buffering,
+which took them from -1.312 to -0.360 ns on global-route parasitics; routing
+and extraction usually gain about half a nanosecond on this kit. The open sign-off items are physical, or concern the bench
 (mutants that change no port). At freeze the bench reaches 98.2% of lines
 and 97.3% of branches in the partition, and 98.9% and 98.8% at the top, and
 CI runs coverage at both levels.
