@@ -736,8 +736,8 @@ RTL change. The partition's routed sign-off meets setup and hold at every
 corner in both modes. The top's worst paths after global routing (the
 error map's slot counters fed from the mismatch log's beat mask, and the
 mismatch log's entry enables) are left to the flow's sizing and buffering,
-which took them from -1.312 to -0.360 ns on global-route parasitics; routing
-and extraction usually gain about half a nanosecond on this kit. The open sign-off items are physical, or concern the bench
+which took them from -1.312 to -0.360 ns on global-route parasitics. Their
+slack on extracted parasitics is not known yet. The open sign-off items are physical, or concern the bench
 (mutants that change no port). At freeze the bench reaches 98.2% of lines
 and 97.3% of branches in the partition, and 98.9% and 98.8% at the top, and
 CI runs coverage at both levels.
