@@ -46,8 +46,21 @@ resource total, which is not read here.)
    Metal5         1437588        334507           23.27%             1 /  1 /  2
    TopMetal1         126464         26361           20.84%             0 /  1 / 11
 
+Two more diagnosis routes took 90% of Metal4 over the line-buffer macros
+and 70% over the error map macros (69 overflows), and 80% over every SRAM
+(2,898 overflows, mostly on Metal4). The region adjustment is not
+monotonic here, and it inflates the Metal4 resource total, so it is no basis
+for the flow. A routing obstruction on Metal4 over each SRAM, clear of its
+supply pins, is the next thing to try.
+
 The route stage now stops after 12 passes, so that a routed database, a GDS
 and a first full sign-off exist, with the violations that the router left.
+The bounded route (commit f6f4745) ended its 12 passes at 2,225 violations.
+Antenna checking then found 122 nets, and the router's pass after the
+diodes went back to 9,128 violations and 4,363 after three passes, because
+it reroutes the crowded region again. That route had not ended when this
+record was written, so the top has no final database, GDS or sign-off run
+from it.
 Global routing with the SRAMs' Metal4 capacity taken out and the corrected
 TopMetal1 tracks, and room for the crossings over the upper error map macro,
 comes next.

@@ -20,3 +20,4 @@ r14_badajoz_repair,global route 1 (badajoz),,,,3,not run,
 r14_badajoz_repair,global route 2 (badajoz),-1.312,-41.59,-1.886,0,not run,
 r14_badajoz_repair,repair (badajoz),-0.360,-2.36,0.051,0,not run,779965
 r15_badajoz_route,detailed route 1 (badajoz),,,,0,4568 after 7 passes (stopped),779965
+r15_badajoz_route,detailed route 2 (badajoz),,,,0,2225 after 12 passes; 4363 in the antenna round,779965
