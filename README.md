@@ -24,9 +24,9 @@ second repair stage, with setup at -0.360 ns on eight endpoints and hold met
 on global-route parasitics (run record r14). Its detailed route does not
 converge, because of shorts with the SRAMs' Metal4 supply pins and crowded
 TopMetal1 over the upper macro row (run record r15). The route stage now
-stops after 12 passes, so that a first routed database with its violations
-exists. The top has no GDS or sign-off run yet, and the design is not
-signed off.
+stops after 12 passes, which left 2,225 violations, and its antenna round
+had not ended when this state was written. The top has no final database,
+GDS or sign-off run yet, and the design is not signed off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
@@ -45,7 +45,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
 | top detailed route | does not converge over the upper macro row (r15); global routing must count the SRAMs' Metal4 supply pins and the usable TopMetal1 tracks |
 | top setup | -0.360 ns on eight error map counters after the repair stage, on global-route parasitics |
-| top sign-off | not run: no routed top database yet (r15); the top's IR feed points are set in `signoff/badajoz.feed.toml` from the integration notes |
+| top sign-off | not run: no final top database yet (r15); the top's IR feed points are set in `signoff/badajoz.feed.toml` from the integration notes |
 | flat timing, clock report, capture slack, power ratio, scan shift at the top | run so far only on estimated top parasitics (clock tree database of the first session) |
 | record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
 | link restart near a timing reference | not covered by any run: a link whose run starts within about three `lclk` cycles of a timing reference may handle that reference differently from the model, since its pipeline restarts from the values held at the stop (found by reading, not simulated) |
