@@ -10,7 +10,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# north band kept free during global placement
+# with cells north of the upper macro row, a third of the top's logic went
+# there and 1,039 nets crossed the row over the line buffers, whose Metal4
+# supply pins leave the router too little room. Logic stays between the
+# macro rows, and only the raster port buffers and repair buffers on the
+# nets that cross the row are placed north of it later.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set north_band [odb::dbBlockage_create $block 0 [ord::microns_to_dbu 1890.0] [$die xMax] [$die yMax]]
+
 # global placement
 global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $north_band
 
 write_stage gpl
