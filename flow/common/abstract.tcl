@@ -4,7 +4,10 @@ source flow/common/setup.tcl
 read_db $build/final.odb
 
 # the views are written without the ports' driving cell, which the timing
-# model would otherwise count into every arc, and with the built trees
+# model would otherwise count into every arc, and with the built trees. The
+# scan ports are left free, as in the flow, because with scan_en held low
+# the scan outputs' gates are constant and the views would have no arc to
+# scan_out, which left those top ports untimed.
 set constraints [open sdc/${level}_func.sdc]
 set text [read $constraints]
 close $constraints
@@ -13,6 +16,7 @@ set view_sdc [open $build/abstract.sdc w]
 puts $view_sdc $text
 close $view_sdc
 set clock_tree_built 1
+set ::time_scan_paths 1
 read_sdc $build/abstract.sdc
 source $platform/setRC.tcl
 read_spef $build/final.spef
