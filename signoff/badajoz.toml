@@ -94,3 +94,65 @@ fails = "bench:run/test=errors"
 [[fault]]
 patch = "tests/faults/c6_counters_unqualified.patch"
 fails = "bench:run/test=stop"
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in after floorplan and its chains stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "core and ring resets asserted asynchronously and released through reset synchronizers on the ungated cclk and rclk"
+
+# the partitions are macros here, so a path that ends at one of their pins is
+# listed as other and checked by the partition's own run
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["link*_rst_n"]
+to = ["u_link*.link_rst_n"]
+reason = "link reset wired straight to its partition, where it reaches only the reset synchronizers that the partition's crossings check lists"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_ring.u_core_reset.stage2", "u_ring.u_ring_reset.stage2"]
+to = ["u_link*.core_rst_n", "u_link*.ring_rst_n"]
+reason = "synchronized core and ring resets, which each partition takes into lclk only through the reset synchronizers that its crossings check lists"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.control_run"]
+to = ["u_link*.analysis_run"]
+reason = "analysis run bit wired straight to each partition's lclk run synchronizer, which the partition's crossings check lists"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.control_run"]
+to = ["u_ring.u_run_sync.stage1"]
+reason = "analysis run bit, a register setting, taken into cclk through the run synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_ring.ack_toggle"]
+reason = "toggle handshake of the top node's access to cclk registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_kind", "u_ring.request_address"]
+reason = "kind and address are written with the request toggle and held until the acknowledge returns, and the cclk end uses them only while the synchronized request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_result"]
+reason = "read value written with the acknowledge toggle and held until the next request, taken into rclk when the synchronized acknowledge ends the wait"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.control_pattern", "u_ring.flat_y", "u_ring.flat_c"]
+reason = "pattern and flat-field settings taken into cclk only on the synchronized rising edge of the run bit, which follows the write that sets it by a few cclk cycles, long before another ring frame can change them"
