@@ -160,7 +160,7 @@ runs/%_route.png: $(BUILD)/%/final.odb flow/common/image.py
 # levels reads its run
 .PHONY: signoff handoff
 # and the project's own checks on the final layouts
-SIGNOFF_SCRIPTS := check-floorplan xcheck scan-shift clock-report capture-slack flat-timing power-ratio
+SIGNOFF_SCRIPTS := check-floorplan xcheck scan-shift scan-shift-link-x partition-ports clock-report capture-slack flat-timing power-ratio
 signoff: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract.done $(BUILD)/badajoz/final.gds
 	status=0; \
 	$(SIGNOFF) signoff/sdi_link.toml --out build/signoff/sdi_link -j 8 || status=1; \
@@ -244,6 +244,36 @@ scan-shift-bad:
 	! SCAN_BUILD=build/scan/broken scripts/scan_shift.sh sdi_link build/scan/broken/sdi_link.v $(SCAN_CHAINS_sdi_link) \
 		> build/scan/broken/scan_shift.out 2>&1
 	grep -E '^chain [0-9]+ length [0-9]+ bits [0-9]+ FAIL' build/scan/broken/scan_shift.out
+
+# link data in shift mode: held at X through a flush of the partition, which
+# must still shift every chain clean, and its bad input
+.PHONY: scan-shift-link-x scan-shift-link-x-bad
+LINK_X_OUT ?= build/scan/link_x
+scan-shift-link-x:
+	LINK_DATA_X=1 SCAN_BUILD=$(LINK_X_OUT) scripts/scan_shift.sh sdi_link $(SCAN_NETLIST_sdi_link) $(SCAN_CHAINS_sdi_link)
+
+scan-shift-link-x-bad:
+	mkdir -p $(LINK_X_OUT)_bad
+	python3 tests/cases/scan_link_capture_shift.py $(SCAN_NETLIST_sdi_link) $(LINK_X_OUT)_bad/sdi_link.v
+	! LINK_DATA_X=1 SCAN_BUILD=$(LINK_X_OUT)_bad scripts/scan_shift.sh sdi_link $(LINK_X_OUT)_bad/sdi_link.v \
+		$(SCAN_CHAINS_sdi_link) > $(LINK_X_OUT)_bad/scan_shift.out 2>&1
+	grep -E '^scan_shift FAIL X at scan_out\[[0-9]+\]' $(LINK_X_OUT)_bad/scan_shift.out
+
+# top ports wired straight to a partition meet its own port buffer, which the
+# partition's abstract hides from sign-off at the top, and its bad input
+.PHONY: partition-ports partition-ports-bad
+PORTS_TOP_NETLIST ?= $(BUILD)/badajoz/final.v
+PORTS_PARTITION_NETLIST ?= $(BUILD)/sdi_link/final.v
+PORTS_OUT ?= build/partition_ports
+partition-ports:
+	scripts/check_partition_ports.py --top-netlist $(PORTS_TOP_NETLIST) --partition-netlist $(PORTS_PARTITION_NETLIST)
+
+partition-ports-bad:
+	mkdir -p $(PORTS_OUT)
+	python3 tests/cases/partition_port_to_flop.py $(PORTS_PARTITION_NETLIST) $(PORTS_OUT)/port_to_flop.v
+	! scripts/check_partition_ports.py --top-netlist $(PORTS_TOP_NETLIST) --partition-netlist $(PORTS_OUT)/port_to_flop.v \
+		> $(PORTS_OUT)/port_to_flop.out 2>&1
+	grep -E '^FAIL link[0-3]_data\[0\] at u_link[0-3]/link_data\[0\] meets 2 pins' $(PORTS_OUT)/port_to_flop.out
 
 # own measurements on the final layout: clock trees, link capture slack, flat
 # timing and the idle power ratio, each with the bad input that must fail it.

@@ -3,7 +3,8 @@
 # LEVEL is sdi_link or badajoz. At badajoz, PARTITION_NETLIST and
 # PARTITION_CHAINS name the partition's files, and PARTITION_NETLIST=none
 # leaves it a black box, so that its chains fail. SCAN_SIMULATOR is icarus or
-# verilator, and SCAN_BUILD moves the output.
+# verilator, and SCAN_BUILD moves the output. LINK_DATA_X=1 holds the link
+# data at X during the flush, and fails on any X at scan_out.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,6 +24,14 @@ case $simulator in
     icarus) simulator_tools="iverilog vvp" ;;
     verilator) simulator_tools="verilator make" ;;
     *) fail "SCAN_SIMULATOR must be icarus or verilator, not '$simulator'" ;;
+esac
+link_data_x=${LINK_DATA_X:-0}
+case $link_data_x in
+    0) mode="" ;;
+    # an X only survives in four-state simulation, so Verilator cannot run it
+    1) [ "$simulator" = icarus ] || fail "LINK_DATA_X=1 needs SCAN_SIMULATOR=icarus, Verilator has two states"
+       mode=", link data at X" ;;
+    *) fail "LINK_DATA_X must be 0 or 1, not '$link_data_x'" ;;
 esac
 netlist=${2:-build/flow/$level/final.v}
 chains=${3:-build/flow/$level/scan_chains.txt}
@@ -51,8 +60,9 @@ done
 netlists=("$netlist")
 partition_chains=()
 defines=()
+[ "$link_data_x" = 1 ] && defines+=(-DLINK_DATA_X)
 if [ "$level" = badajoz ]; then
-    defines=(-DTOP_LEVEL)
+    defines+=(-DTOP_LEVEL)
     partition_netlist=${PARTITION_NETLIST:-build/flow/sdi_link/final.v}
     if [ "$partition_netlist" = none ]; then
         echo "scan_shift: sdi_link is a black box, so chains 0 to 15 cannot pass"
@@ -118,6 +128,9 @@ grep -E '^(chain|scan_shift) ' "$out/sim.log"
 # verdict
 reported=$(grep -cE '^chain [0-9]+ length [0-9]+ bits [0-9]+ (PASS|FAIL)' "$out/sim.log")
 [ "$reported" -eq "$chain_count" ] || fail "$reported of $chain_count chains reported, see $out/sim.log"
-grep -q '^scan_shift PASS' "$out/sim.log" || fail "the shift simulation of $level failed"
+if [ "$link_data_x" = 1 ]; then
+    grep -q '^scan_shift link data held at X' "$out/sim.log" || fail "the testbench did not hold the link data at X"
+fi
+grep -q '^scan_shift PASS' "$out/sim.log" || fail "the shift simulation of $level failed$mode"
 [ "$trace_status" -eq 0 ] || fail "the chains traced in the netlist differ from $chains"
-echo "scan_shift PASS $level, $chain_count chains"
+echo "scan_shift PASS $level, $chain_count chains$mode"

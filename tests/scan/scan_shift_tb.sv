@@ -18,22 +18,31 @@ module scan_shift_tb;
 
     always #(PERIOD / 2) clk = ~clk;
 
+    // link data
+    // with LINK_DATA_X the link data stays unknown for the whole flush, so
+    // that any path from it into a shifted bit shows as X at scan_out
+`ifdef LINK_DATA_X
+    wire [39:0] link_data = 40'bx;
+`else
+    wire [39:0] link_data = 40'd0;
+`endif
+
     // design under test
     // functional inputs are held low and every reset inactive
 `ifdef TOP_LEVEL
     badajoz dut (
         .lclk0              (clk),
         .link0_rst_n        (1'b1),
-        .link0_data         (40'd0),
+        .link0_data         (link_data),
         .lclk1              (clk),
         .link1_rst_n        (1'b1),
-        .link1_data         (40'd0),
+        .link1_data         (link_data),
         .lclk2              (clk),
         .link2_rst_n        (1'b1),
-        .link2_data         (40'd0),
+        .link2_data         (link_data),
         .lclk3              (clk),
         .link3_rst_n        (1'b1),
-        .link3_data         (40'd0),
+        .link3_data         (link_data),
         .cclk               (clk),
         .rclk               (clk),
         .core_rst_n         (1'b1),
@@ -56,7 +65,7 @@ module scan_shift_tb;
     sdi_link dut (
         .lclk           (clk),
         .link_rst_n     (1'b1),
-        .link_data      (40'd0),
+        .link_data      (link_data),
         .cclk           (clk),
         .rclk           (clk),
         .core_rst_n     (1'b1),
@@ -114,6 +123,9 @@ module scan_shift_tb;
                 longest = length[c];
         end
         cycles = longest + window;
+`ifdef LINK_DATA_X
+        $display("scan_shift link data held at X");
+`endif
         if (cycles > MAX_CYCLES) begin
             $display("scan_shift FAIL %0d shift cycles are more than the testbench holds (%0d)", cycles, MAX_CYCLES);
             $finish;
@@ -167,17 +179,21 @@ module scan_shift_tb;
             int wrong;
             int unknown;
             int first_wrong;
+            int first_unknown;
             int checked;
             wrong = 0;
             unknown = 0;
             first_wrong = -1;
+            first_unknown = -1;
             checked = cycles - length[c];
             for (int t = length[c]; t < cycles; t++) begin
                 logic expected;
                 expected = pattern[c][t - length[c]] ^ invert[c];
-                if (observed[c][t] !== 1'b0 && observed[c][t] !== 1'b1)
+                if (observed[c][t] !== 1'b0 && observed[c][t] !== 1'b1) begin
                     unknown++;
-                else if (observed[c][t] !== expected)
+                    if (first_unknown < 0)
+                        first_unknown = t;
+                end else if (observed[c][t] !== expected)
                     wrong++;
                 if (observed[c][t] !== expected && first_wrong < 0)
                     first_wrong = t;
@@ -195,6 +211,9 @@ module scan_shift_tb;
                 else
                     $display("chain %0d length %0d bits %0d FAIL %0d wrong, %0d unknown, first at cycle %0d, output matches no length",
                              c, length[c], checked, wrong, unknown, first_wrong);
+                if (unknown > 0)
+                    $display("scan_shift FAIL X at scan_out[%0d] in %0d of %0d bits, first at cycle %0d",
+                             c, unknown, checked, first_unknown);
             end
         end
 
