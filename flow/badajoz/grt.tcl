@@ -58,7 +58,14 @@ check_placement -verbose
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+# the kit's TopMetal1 tracks stand 2.28 um apart, below the layer's 1.64 um
+# width plus 1.64 um spacing, so only every other track can be used and the
+# global router is given half of the layer. With every other track removed
+# instead, most tiles held no TopMetal1 track beside the supply straps, the
+# clock's long branches went to Metal3 to Metal5, and the tree came 2.4 ns
+# later on the routes than estimated.
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # global route
 # without -allow_congestion the stage stops on overflow, so detailed routing

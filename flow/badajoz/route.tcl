@@ -13,21 +13,17 @@ odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer Top
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 4.56 -y_offset 1.64 -y_pitch 4.56
 
 # detailed route
-# the router stops after 12 passes. Over the upper macro row it met 3,123
-# violations after four passes, shorts of signals with the SRAMs' Metal4
-# supply pins and of vertical signals on TopMetal1 with each other, where
-# global routing had counted the Metal4 pins and the TopMetal1 tracks as
-# free, and it was not converging. The bound gives a routed database with
-# its violations for a first sign-off run.
+# the router stops after 40 passes, so that a route that does not converge
+# still leaves a database and its markers for sign-off
 file mkdir $build/reports/route
-set route_args [list -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 4 -verbose 1 -droute_end_iter 12]
+set route_args [list -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 4 -verbose 1 -droute_end_iter 40]
 detailed_route {*}$route_args
 
 # antennas left by the router
 # one round of diodes, since each round needs the router once more
 if {[check_antennas]} {
     repair_antennas sg13g2_antennanp -iterations 3
-    detailed_route -output_drc $build/reports/route/drc_antennas.rpt -verbose 1 -droute_end_iter 4
+    detailed_route -output_drc $build/reports/route/drc_antennas.rpt -verbose 1 -droute_end_iter 20
 }
 check_antennas -report_file $build/reports/route/antennas.rpt
 global_connect
