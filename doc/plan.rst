@@ -463,9 +463,9 @@ south-west corner.
      - y 1,553.58 to 1,939.58. LB5 to LB9 in R0 (pins down) above LB0 to
        LB4, and EM1 in R0 above EM0.
    * - north band
-     - y 1,939.58 to 2,246.16. ``raster_out`` and the raster port
-       registers, with the parts of ``lb_read`` and ``compare`` that the
-       placer draws toward them.
+     - y 1,939.58 to 2,246.16. The raster port buffers, and the repair
+       buffers of the nets that cross the upper row. Global placement keeps
+       logic out of it.
    * - west edge
      - The clock, ring and test pins, within the height of the central
        channel. The top ring node and the ``rclk`` root gate stand in the
@@ -487,6 +487,14 @@ central channel therefore takes 434.70 um (115 rows), the north band
 306.58 um and the release band 96.16 um. The channel is the widest band
 because it also takes the pins of all twelve macros and the 160-bit paths
 between them.
+
+With the north band filled that way, 1,039 nets crossed the upper row over
+the line buffers, whose Metal4 supply pins leave little room for signals,
+and the top's detailed route did not converge there. Global placement
+therefore keeps the north band free, and the central channel and the
+release band hold all of the top's logic. On the routed layout 341 nets cross the
+upper row, most of them the raster nets between their registers in the
+channel and the port buffers on the north edge.
 
 Inside a partition the front end fills the southern 116 um from the link pins
 upward. EB0 (MX) at y = 120.96 and EB1 (R0) at y = 337.93 lie in the middle
