@@ -69,8 +69,32 @@ path among the worst hold paths in shift mode, and a scan flush of the
 partition with the link data at X shifts every chain clean (``make
 scan-shift-link-x``), so the link data reach no shifted bit.
 
-The gate-level failures depend on the power-up state alone. They are not
-explained yet.
+Gate-level simulation from random power-up states
+--------------------------------------------------
+
+The gate-level failures depend on the power-up state alone: with the
+testbench's own seed changed and every register starting at one, all runs
+pass, and with only the reset synchronizers' flops starting at one, every
+failing run passes. A reset synchronizer's output flop that powers up low
+holds its reset asserted from time zero, so the testbench's reset gives it no
+falling edge. The partitions are simulated as their RTL at the top, where a
+flop with an asynchronous reset clears only on an edge of its clock or of its
+reset, and the flops behind a clock gate that is closed during reset see
+neither. They keep their power-up values: the link counters behind the link
+clock gate (LINES read 29,085 before the analysis run), the elastic buffer's
+write side (FLUSH_LINK2 read 21) and, with the top's core clock gate closed
+as well, its read side (no release, error records zero). The silicon clears
+these flops on the level of the reset, so the layout is not at fault, but the
+sign-off simulation is.
+
+Opening each clock gate while its own domain is in reset (the link gate in
+``link_clocks.v``, the core and ring root gates in ``top_ring.v``) gave 96 of
+96 passing runs on both netlists from all ones and seeds 1 to 3, and 528 of
+528 from seeds 4 to 25, against 200 of 264 failing before. That simulation
+took the partition's RTL with the change and the top's netlists edited by
+hand to match, since the change needs both levels synthesized and laid out
+again. The twelve planted review faults still fail their runs with it. The
+change is not made yet, so gatesim stays open.
 
 Project measurements on the same layout
 ---------------------------------------

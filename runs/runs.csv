@@ -21,3 +21,11 @@ r14_badajoz_repair,global route 2 (badajoz),-1.312,-41.59,-1.886,0,not run,
 r14_badajoz_repair,repair (badajoz),-0.360,-2.36,0.051,0,not run,779965
 r15_badajoz_route,detailed route 1 (badajoz),,,,0,4568 after 7 passes (stopped),779965
 r15_badajoz_route,detailed route 2 (badajoz),,,,0,2225 after 12 passes; 4363 in the antenna round,779965
+r16_badajoz_first_signoff,sign-off (badajoz; bounded route of r15),-2.457,-169.3,-0.565,0,2412 in the routing check,781620
+r17_badajoz_routed,global route (badajoz; every other TopMetal1 track),,,,0,not run,
+r17_badajoz_routed,repair (badajoz; every other TopMetal1 track),-0.634,-113.19,-0.031,0,not run,
+r17_badajoz_routed,repair (badajoz; TopMetal1 at half),-0.121,-0.12,-0.030,0,not run,
+r17_badajoz_routed,final (badajoz; flow extraction),-1.277,-15.86,-0.333,0,0,
+r17_badajoz_routed,sign-off (badajoz; commit b1ea71a),-2.018,-72.02,-0.565,0,0,
+r17_badajoz_routed,eco (badajoz; flow extraction),-0.461,-1.81,0.041,0,0,
+r17_badajoz_routed,sign-off of the checks the eco stage changes (badajoz),-1.126,-23.18,-0.565,0,0,783933
