@@ -108,7 +108,12 @@ Sign-off
 layout before the eco stage (commit b1ea71a). While it ran, the eco stage
 was added (commit a0b6cd3), and the layout it gives was built into a folder
 of its own and judged by the same configuration with the checks that the
-stage can change (``--only``).
+stage can change (``--only``). The full run took 108 minutes with six cores,
+101 of them in drc.
+
+::
+
+   SIGNOFF FAIL badajoz (not signed off): 26 passed; failed: gatesim, antenna, slack, electrical; open: levels; not applicable: frozen, rebuilt, record
 
 .. list-table::
    :header-rows: 1
@@ -141,5 +146,5 @@ stage can change (``--only``).
      - 2 of 24
      - not rerun
    * - drc
-     - not finished when this record was written
+     - pass in 101 minutes (sign-off notes that density was not checked)
      - not rerun

@@ -1,4 +1,20 @@
 name,figure,value
+badajoz,bench_idle_end_ns,48221
+badajoz,bench_idle_start_ns,18221
+badajoz,bench_line_pair_cycles,960
+badajoz,cell_area_um2,775672
+badajoz,core_area_um2,1.00431e+07
+badajoz,die_area_um2,1.00905e+07
+badajoz,excepted_endpoints,544
+badajoz,exceptions,20
+badajoz,hold_slack_ns,-0.564818
+badajoz,max_delays_ns,9.5
+badajoz,period_ns,9.524
+badajoz,power_mw,116.795
+badajoz,setup_slack_ns,-2.0177
+badajoz,synth_cells,39893
+badajoz,timed_endpoints,27994
+badajoz,wire_length_um,6.15603e+06
 sdi_link,bench_idle_end_ns,48221
 sdi_link,bench_idle_start_ns,18221
 sdi_link,bench_line_pair_cycles,960

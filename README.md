@@ -23,9 +23,10 @@ OPEN: 28 checks pass and mutants is open (24 of 30, in `signoff/pending`).
 The top `badajoz` now routes without a violation (run record r17): its logic
 is kept between the macro rows, and global routing gets the usable half of
 TopMetal1. Its full `signoff run` on that layout (commit b1ea71a, recorded in
-`runs/signoff.csv`) ends SIGNOFF FAIL. A repair stage on the routed database
-followed (`eco`, commit a0b6cd3), and the layout it gives was judged with
-the checks that the stage can change. There, hold in functional mode is met,
+`runs/signoff.csv`) ends SIGNOFF FAIL: 26 checks pass, drc, lvs and
+routing among them, and gatesim, antenna, slack and electrical fail. A
+repair stage on the routed database followed (`eco`, commit a0b6cd3), and
+the layout it gives was judged with the checks that the stage can change. There, hold in functional mode is met,
 and setup (-1.126 ns on 81 endpoints), slew and capacitance on the same nets,
 five antenna nets and the cclk skew on the final layout are still missed.
 The gate-level runs from random power-up states fail, for a cause in the
@@ -69,7 +70,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | raster throughput | 960 cycles per line pair | 960 | bench `workload`, `FIGURE line_pair_cycles` |
 | bench, coverage, top | every run passes, 90% lines and branches | 20 of 20 items; 98.9% lines, 98.8% branches | top sign-off, b1ea71a |
 | bench, coverage, partition | the same | 12 of 12 runs through each copy; 98.2% lines, 97.3% branches | `sdi_link` sign-off, commit cedafed |
-| mutants, top draw | 85% of 30, 70% of 20 in control | pass | top sign-off, b1ea71a |
+| mutants, top draw | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | top sign-off, b1ea71a |
 | mutants, partition draw | the same | 24 of 30, 19 of 20 (open) | `sdi_link` sign-off, commit cedafed |
 | planted review faults | each fails its run | 12 of 12 | top sign-off, b1ea71a |
 | gate-level bench, partition | every run from every start | 24 of 24 | `sdi_link` sign-off |
@@ -90,7 +91,8 @@ Open items (each also in `signoff/pending` where a check fails):
 | power, workload | reported | top 116.88 mW with the partitions' 14.34 mW each counted in | top sign-off, eco |
 | static IR drop, partition | 1% of the 3% per rail | 0.57% | `sdi_link` sign-off |
 | static IR drop, top | 2% | 0.17% (2.04 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off, eco |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top FAIL, every miss pending | |
+| top drc | no violation | pass (density not checked, by sign-off's note) | top sign-off, b1ea71a |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top FAIL at b1ea71a (26 checks pass; gatesim, antenna, slack and electrical failed before their rows were written; levels open), its misses now pending | top sign-off, b1ea71a |
 
 ## Tools
 
