@@ -148,3 +148,18 @@ stage can change (``--only``). The full run took 108 minutes with six cores,
    * - drc
      - pass in 101 minutes (sign-off notes that density was not checked)
      - not rerun
+
+A second round, tried outside the flow
+--------------------------------------
+
+A second round of the eco stage on its own result, with 35% slew and
+capacitance margins and a setup margin of 0.7 ns (about the gap between the
+flow's nominal extraction and sign-off's slow corner), took 40 minutes. On
+the flow's extraction it ended at setup -0.034 ns and hold +0.078 ns. Sign-off
+(``--only antenna,electrical,slack``) found setup -0.736 ns on 9 endpoints,
+all from the mismatch log's fill pointer to its entry registers, 9 slew and 8
+capacitance misses at the slow corner (a repair buffer at the end of a long
+wire, 3.6 ns), and 6 antenna nets. Neither this round nor its margins are in
+the flow yet. The remaining paths run from one fill pointer bit through the
+entry decode to the 1,024 entry bits, which more rounds of sizing do not
+shorten.

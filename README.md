@@ -51,7 +51,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | item | state |
 |---|---|
 | `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
-| top setup after routing | sign-off: -1.126 ns on 81 endpoints after the eco stage (-2.018 ns on 159 before it), on the mismatch log's entry enables and the line-buffer writer's data enables; flat timing -1.311 ns. Hold in functional mode is met after the eco stage (-0.316 ns before it) |
+| top setup after routing | sign-off: -1.126 ns on 81 endpoints after the eco stage (-2.018 ns on 159 before it), on the mismatch log's entry enables and the line-buffer writer's data enables; flat timing -1.311 ns. Hold in functional mode is met after the eco stage (-0.316 ns before it). A second eco round with wider margins, tried outside the flow, left -0.736 ns on 9 endpoints, all from the mismatch log's fill pointer through its entry decode (r17) |
 | top slew and capacitance | 6 slew and 46 capacitance misses at the slow corner after the eco stage (68 and 66 before it) |
 | top antennas | 5 nets over the ratio after the eco stage's antenna round (7 before it) |
 | cclk skew on the final layout | 0.826 ns block-wide against 0.7 after the eco stage (0.844 before it), insertion 5.010 ns against 5.1: a few top registers come 0.3 ns later than the rest (clock report) |
