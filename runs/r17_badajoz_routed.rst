@@ -161,5 +161,5 @@ all from the mismatch log's fill pointer to its entry registers, 9 slew and 8
 capacitance misses at the slow corner (a repair buffer at the end of a long
 wire, 3.6 ns), and 6 antenna nets. Neither this round nor its margins are in
 the flow yet. The remaining paths run from one fill pointer bit through the
-entry decode to the 1,024 entry bits, which more rounds of sizing do not
-shorten.
+entry decode to the 16 entries of 45 bits (720 registers), which more rounds
+of sizing do not shorten.
