@@ -51,7 +51,7 @@ adjustment, and the detailed route removes every other track as before
 Detailed route
 --------------
 
-The detailed route converged in five passes and its antenna round (184 nets,
+The detailed route converged in six passes and its antenna round (184 nets,
 283 diodes) in four more, in 25 minutes on eight threads with the fill,
 extraction and GDS.
 
@@ -79,8 +79,8 @@ the changed nets again failed: the router could not read back wires of some
 SRAM pins' nets (DRT-1010, a non-orthogonal segment on Metal2), so every
 signal wire is removed and the guides kept. The stage took 51 minutes on
 eight threads: the repair added 131 buffers and 39 hold buffers and resized
-78 cells, the route converged in five passes, and its antenna round in
-four more.
+78 cells, the route converged in seven passes, and its antenna round
+(79 nets) in five more.
 
 .. list-table::
    :header-rows: 1
