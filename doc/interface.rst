@@ -637,8 +637,9 @@ while a ring access runs the core clock.
 Every root clock is gated. An ``lclk`` runs while its link and the analysis
 run, the core clock while the analysis runs or drains, and ``rclk`` while a
 frame is in the ring or a crossing is outstanding. Each also runs while a
-ring access waits for it. In the idle state (no video, ``lclk`` running,
-``RUN`` clear and no ring traffic) every gate is closed.
+ring access waits for it, and while its own reset is asserted. In the idle
+state (no video, ``lclk`` running, ``RUN`` clear and no ring traffic) every
+gate is closed.
 
 Resets
 ------

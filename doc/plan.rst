@@ -250,15 +250,16 @@ Clocks and resets
    * - ``lclk0`` to ``lclk3``
      - 13.468 ns
      - at the partition's ``lclk`` pin
-     - link run and analysis run, or a pending ring access
+     - link run and analysis run, a pending ring access, or the link reset
    * - ``cclk``
      - 9.524 ns
      - near the ``cclk`` port
-     - analysis run, drain after a stop, or a pending ring access
+     - analysis run, drain after a stop, a pending ring access, or the core
+       reset
    * - ``rclk``
      - 40 ns
      - near the ``rclk`` port
-     - a frame in the ring, or an outstanding crossing
+     - a frame in the ring, an outstanding crossing, or the ring reset
 
 Only the gate, its enable and request synchronizers, the reset synchronizers
 and the ring's first input stage run on an ungated clock. Every gate is
@@ -752,6 +753,37 @@ CI runs coverage at both levels.
 
 Any later RTL change needs a reason from a sign-off or flow report, a review
 finding or a failing test, and is listed in this section with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Every root gate also opens while its own domain is in reset (the
+       ``lclk`` gate on the link reset, the ``cclk`` gate on the core reset,
+       the ``rclk`` gate on the ring reset).
+     - The gate-level simulation from random power-up states failed 22 of
+       24 items. A reset synchronizer that powers up low never falls, so the
+       flops behind a closed gate, which simulate the reset on its edge, kept
+       their power-up values (link counters, both sides of the elastic
+       buffers). With the gates open every such flop also sees clock edges
+       while its reset is low.
+   * - The mismatch log packs a beat's mismatching lanes into 16 slots
+       (slot k holds the k-th mismatch of the beat) ahead of its beat
+       register, and after it moves the slots up by the fill count, one
+       stage per bit of the count, to their entries. Before, the lanes were
+       routed to their entries after the register, through an add of the
+       fill count, a compare and a 16-way select for each entry. The log's
+       function is unchanged.
+     - The top's sign-off setup report on the layout after the repair on the
+       routed database: the 81 failing endpoints at the slow corner
+       (-1.126 ns) were the log's entry registers, reached from the fill
+       count through that routing, and a second repair round with wider
+       margins still left -0.736 ns on 9 of them. A co-simulation of the
+       new log against the previous one, 400,000 cycles of random beats,
+       masks and arms, compared every entry and output each cycle without
+       a difference (and failed at once with one bit of the fill count
+       forced).
 
 The outline at freeze is sized from the cell areas of the routed levels:
 184,646 um2 in each partition and 779,965 um2 in the top after its repair

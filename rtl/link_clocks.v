@@ -80,9 +80,12 @@ module link_clocks (
             gate_enable <= run | ring_pending;
     end
 
+    // The gate also opens while the link is in reset. A reset synchronizer
+    // that powers up low never falls, and in simulation the flops behind a
+    // closed gate would then keep their power-up values.
     clock_gate u_lclk_gate (
         .clk       (lclk),
-        .enable    (gate_enable),
+        .enable    (gate_enable | ~link_rst_l_n),
         .test_mode (test_mode),
         .gated_clk (lclk_gated)
     );

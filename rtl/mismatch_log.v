@@ -27,7 +27,6 @@ module mismatch_log #(
 
     genvar lane;
     genvar step;
-    genvar bank_id;
     genvar entry;
     generate
         for (lane = 0; lane < 15; lane = lane + 1) begin : g_leaf
@@ -50,37 +49,56 @@ module mismatch_log #(
     wire [15*4-1:0] running = tree[4*15*4 +: 15*4];
     wire [4:0]      total = {1'b0, running[14*4 +: 4]} + {4'd0, cmp_mask[15]};
 
+    // lanes packed ahead of the beat register: slot k takes the lane whose
+    // mismatch is the k-th of the beat, so that after the register the slots
+    // only move by the fill count to their entries
+    localparam SLOTS = 16;
+    reg [SLOTS*LANE_BITS-1:0] packed_slots;
+    reg [SLOTS-1:0]           packed_used;
+    wire [16*4-1:0]           preceding = {running, 4'd0};
+    integer slot_index;
+    integer lane_index;
+
+    always @* begin
+        packed_slots = {SLOTS*LANE_BITS{1'b0}};
+        packed_used = {SLOTS{1'b0}};
+        for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin
+            // the k-th mismatch is never in a lane below k
+            for (lane_index = slot_index; lane_index < 16; lane_index = lane_index + 1) begin
+                if (cmp_mask[lane_index] && preceding[lane_index*4 +: 4] == slot_index[3:0]) begin
+                    packed_slots[slot_index*LANE_BITS +: LANE_BITS] = packed_slots[slot_index*LANE_BITS +: LANE_BITS] |
+                        {cmp_expected[lane_index*10 +: 10], cmp_actual[lane_index*10 +: 10], lane_index[3:0]};
+                end
+            end
+            packed_used[slot_index] = (slot_index < total);
+        end
+    end
+
     // beat registers
-    reg          beat_valid;
-    reg  [11:0]  beat_line;
-    reg  [8:0]   beat_number;
-    reg  [15:0]  beat_mask;
-    reg  [59:0]  beat_running;
-    reg  [4:0]   beat_total;
-    reg  [159:0] beat_actual;
-    reg  [159:0] beat_expected;
-    reg          beat_arm;
+    reg                       beat_valid;
+    reg  [11:0]               beat_line;
+    reg  [8:0]                beat_number;
+    reg  [SLOTS*LANE_BITS-1:0] beat_slots;
+    reg  [SLOTS-1:0]          beat_used;
+    reg  [4:0]                beat_total;
+    reg                       beat_arm;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
             beat_line <= 12'd0;
             beat_number <= 9'd0;
-            beat_mask <= 16'd0;
-            beat_running <= 60'd0;
+            beat_slots <= {SLOTS*LANE_BITS{1'b0}};
+            beat_used <= {SLOTS{1'b0}};
             beat_total <= 5'd0;
-            beat_actual <= 160'd0;
-            beat_expected <= 160'd0;
             beat_arm <= 1'b0;
         end else begin
             beat_valid <= cmp_valid;
             beat_line <= cmp_line;
             beat_number <= cmp_beat;
-            beat_mask <= cmp_mask;
-            beat_running <= running;
+            beat_slots <= packed_slots;
+            beat_used <= packed_used;
             beat_total <= total;
-            beat_actual <= cmp_actual;
-            beat_expected <= cmp_expected;
             beat_arm <= arm;
         end
     end
@@ -89,48 +107,39 @@ module mismatch_log #(
     reg  [5:0] fill;
     reg        logging;
 
-    wire [5:0] room = DEPTH[5:0] - fill;
     wire       take_beat = beat_valid & logging & ~beat_arm;
 
-    // lane to bank routing
-    // entry j takes its data from bank j mod 16. A beat fills at most 16 consecutive
-    // entries, which never share a bank.
-    wire [16*16-1:0] hit;
-    wire [16*LANE_BITS-1:0] lane_data;
+    // slots moved up by the fill count, one stage per bit of it: entry j
+    // takes slot j - fill. Slots moved past the last entry are dropped.
+    localparam STAGE_WIDTH = LOG_DEPTH * (LANE_BITS + 1);
+    wire [7*STAGE_WIDTH-1:0] moved;
+    wire [LOG_DEPTH*(LANE_BITS+1)-1:0] slot_words;
 
+    genvar stage;
     generate
-        for (lane = 0; lane < 16; lane = lane + 1) begin : g_route
-            localparam [3:0] LANE_ID = lane;
-            wire [3:0] preceding;
-            wire [3:0] bank;
-            wire       taken;
-            if (lane == 0) begin : g_first
-                assign preceding = 4'd0;
-            end else begin : g_rest
-                assign preceding = beat_running[(lane-1)*4 +: 4];
+        for (entry = 0; entry < LOG_DEPTH; entry = entry + 1) begin : g_slot_word
+            if (entry < SLOTS) begin : g_slot
+                assign slot_words[entry*(LANE_BITS+1) +: LANE_BITS+1] =
+                    {beat_used[entry], beat_slots[entry*LANE_BITS +: LANE_BITS]};
+            end else begin : g_empty
+                assign slot_words[entry*(LANE_BITS+1) +: LANE_BITS+1] = {LANE_BITS+1{1'b0}};
             end
-            assign taken = beat_mask[lane] & ({2'b00, preceding} < room);
-            assign bank = fill[3:0] + preceding;
-            assign lane_data[lane*LANE_BITS +: LANE_BITS] = {beat_expected[lane*10 +: 10], beat_actual[lane*10 +: 10], LANE_ID};
-            for (bank_id = 0; bank_id < 16; bank_id = bank_id + 1) begin : g_bank
-                localparam [3:0] BANK_ID = bank_id;
-                assign hit[bank_id*16+lane] = taken & (bank == BANK_ID);
+        end
+        assign moved[0 +: STAGE_WIDTH] = slot_words;
+        for (stage = 0; stage < 6; stage = stage + 1) begin : g_move
+            localparam integer STEP = (1 << stage) * (LANE_BITS + 1);
+            wire [STAGE_WIDTH-1:0] here = moved[stage*STAGE_WIDTH +: STAGE_WIDTH];
+            wire [STAGE_WIDTH-1:0] up;
+            if (STEP >= STAGE_WIDTH) begin : g_out
+                assign up = {STAGE_WIDTH{1'b0}};
+            end else begin : g_up
+                assign up = {here[STAGE_WIDTH-STEP-1:0], {STEP{1'b0}}};
             end
+            assign moved[(stage+1)*STAGE_WIDTH +: STAGE_WIDTH] = fill[stage] ? up : here;
         end
     endgenerate
 
-    reg [16*LANE_BITS-1:0] bank_data;
-    integer bank_index;
-    integer lane_index;
-
-    always @* begin
-        bank_data = {16*LANE_BITS{1'b0}};
-        for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1) begin
-            for (lane_index = 0; lane_index < 16; lane_index = lane_index + 1) begin
-                bank_data[bank_index*LANE_BITS +: LANE_BITS] = bank_data[bank_index*LANE_BITS +: LANE_BITS] | ({LANE_BITS{hit[bank_index*16+lane_index]}} & lane_data[lane_index*LANE_BITS +: LANE_BITS]);
-            end
-        end
-    end
+    wire [STAGE_WIDTH-1:0] placed = moved[6*STAGE_WIDTH +: STAGE_WIDTH];
 
     // entries
     wire [6:0] fill_end = {1'b0, fill} + {2'b00, beat_total};
@@ -138,11 +147,9 @@ module mismatch_log #(
 
     generate
         for (entry = 0; entry < LOG_DEPTH; entry = entry + 1) begin : g_entry
-            localparam integer BANK = entry % 16;
-            localparam [6:0] POSITION = entry;
             reg [ENTRY_BITS-1:0] value;
-            wire write = take_beat & ({1'b0, fill} <= POSITION) & (POSITION < fill_end);
-            wire [LANE_BITS-1:0] routed = bank_data[BANK*LANE_BITS +: LANE_BITS];
+            wire [LANE_BITS:0] routed = placed[entry*(LANE_BITS+1) +: LANE_BITS+1];
+            wire write = take_beat & routed[LANE_BITS];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin

@@ -117,20 +117,20 @@ module top_ring #(
     assign ring_rst_sync_n = ring_reset_n;
     assign core_rst_sync_n = core_reset_n;
 
-    // root gates
+    // root gates, also open while their own domain is in reset
     wire rclk_enable;
     wire cclk_enable;
 
     clock_gate u_rclk_gate (
         .clk       (rclk),
-        .enable    (rclk_enable),
+        .enable    (rclk_enable | ~ring_reset_n),
         .test_mode (test_mode),
         .gated_clk (rclk_gated)
     );
 
     clock_gate u_cclk_gate (
         .clk       (cclk),
-        .enable    (cclk_enable),
+        .enable    (cclk_enable | ~core_reset_n),
         .test_mode (test_mode),
         .gated_clk (cclk_gated)
     );
