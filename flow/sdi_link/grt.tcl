@@ -29,6 +29,46 @@ global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
+
+# elastic buffer read data
+# a macro data output may drive 64 fF. Repair left the first buffer of
+# some of these nets up to 280 um from the pin, and sign-off extracted
+# 75 fF on them, so every macro output whose loads lie farther than 100 um
+# gets a buffer just outside the macro's halo.
+set block [ord::get_db_block]
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] found load_x load_y
+                set reach [expr {max($reach, abs($load_x - $pin_x) + abs($load_y - $pin_y))}]
+            }
+        }
+        if {[ord::dbu_to_microns $reach] <= 100} {
+            continue
+        }
+        set offset [expr {$pin_y < $macro_middle ? -8.0 : 8.0}]
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name macro_out \
+            -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + $offset}]]
+        incr macro_buffers
+    }
+}
+puts "macro output buffers: $macro_buffers"
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt/congestion_repair.rpt
 check_antennas
