@@ -324,3 +324,21 @@ power-ratio-bad:
 	! scripts/power_ratio.py --reports tests/cases/power_idle_high_idle.rpt tests/cases/power_idle_high_workload.rpt \
 		> $(MEASURE)/power_bad.out 2>&1
 	grep -E '^idle / full, cells .*FAIL' $(MEASURE)/power_bad.out
+
+# the mismatch log against its version before the slot packing, and its bad
+# input (a mask bit flipped into the new log every 1,000 cycles)
+.PHONY: log-cosim log-cosim-bad
+LOG_COSIM := build/log_cosim
+LOG_BEFORE := 5c2ca0c
+$(LOG_COSIM)/sim: tests/cases/mismatch_log_cosim.v rtl/mismatch_log.v
+	mkdir -p $(LOG_COSIM)
+	git show $(LOG_BEFORE):rtl/mismatch_log.v | sed 's/^module mismatch_log /module mismatch_log_old /' > $(LOG_COSIM)/before.v
+	iverilog -g2005 -s mismatch_log_cosim -o $@ $< $(LOG_COSIM)/before.v rtl/mismatch_log.v
+
+log-cosim: $(LOG_COSIM)/sim
+	vvp -n $< | tee $(LOG_COSIM)/cosim.out
+	grep -E '^cycles 100000 .* mismatches 0 PASS$$' $(LOG_COSIM)/cosim.out
+
+log-cosim-bad: $(LOG_COSIM)/sim
+	vvp -n $< +bad=1 > $(LOG_COSIM)/cosim_bad.out
+	grep -E '^cycles 100000 .* mismatches [1-9][0-9]* FAIL$$' $(LOG_COSIM)/cosim_bad.out

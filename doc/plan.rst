@@ -779,11 +779,11 @@ finding or a failing test, and is listed in this section with it.
        routed database: the 81 failing endpoints at the slow corner
        (-1.126 ns) were the log's entry registers, reached from the fill
        count through that routing, and a second repair round with wider
-       margins still left -0.736 ns on 9 of them. A co-simulation of the
-       new log against the previous one, 400,000 cycles of random beats,
-       masks and arms, compared every entry and output each cycle without
-       a difference (and failed at once with one bit of the fill count
-       forced).
+       margins still left -0.736 ns on 9 of them. In a co-simulation of the
+       new log against the previous one (``make log-cosim``, random beats,
+       masks and arms) every entry and output agreed in each of 100,000
+       cycles, and in one run of 400,000. With one mask bit flipped into
+       the new log every 1,000 cycles it fails.
 
 The outline at freeze is sized from the cell areas of the routed levels:
 184,646 um2 in each partition and 779,965 um2 in the top after its repair
