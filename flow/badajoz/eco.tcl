@@ -10,7 +10,22 @@ estimate_parasitics -placement
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_routes.spef
-read_spef $build/eco_routes.spef
+
+# each corner with its own wire capacitance
+# 12% above nominal at the slow corner and 12% below at the fast one, as
+# sign-off extracts them. With the nominal figures at both corners, the
+# final layout came out 0.305 ns short of setup in the flow and 1.009 ns
+# short at sign-off.
+set nominal [open $build/eco_routes.spef]
+set text [read $nominal]
+close $nominal
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [open $build/eco_routes_$corner.spef w]
+    puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $scaled
+    read_spef -corner $corner $build/eco_routes_$corner.spef
+}
+unset text
 set stage eco_before
 source flow/common/report.tcl
 
@@ -23,12 +38,15 @@ foreach inst [$block getInsts] {
 
 # repair on the routes
 # after routing, weak drivers on nets that came out longer than estimated
-# cost up to 1.3 ns on the mismatch log's and the line-buffer writer's
-# enable trees. The margins cover the 12% more capacitance that sign-off
-# extracts at the slow corner.
+# cost up to 1.3 ns on the line-buffer writer's data selects. Every net is
+# routed again below, so a repaired net can come out longer once more: with
+# 20% margins and 0.1 ns of setup margin, a buf_1 left on a 0.30 pF net of
+# the writer gave 1.41 ns and -0.305 ns on the final layout. The margins
+# also cover the 12% more capacitance that sign-off extracts at the slow
+# corner.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
+repair_design -slew_margin 35 -cap_margin 35
+repair_timing -setup -setup_margin 0.5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -61,9 +79,14 @@ global_route -end_incremental
 # detailed route
 file mkdir $build/reports/eco
 detailed_route -output_drc $build/reports/eco/drc.rpt -verbose 1 -droute_end_iter 40
-if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 1
+# antennas
+# one round of diodes left a net over the ratio on the final layout, so the
+# repair is tried again while any remains
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 3
     detailed_route -output_drc $build/reports/eco/drc_antennas.rpt -verbose 1 -droute_end_iter 20
+    incr antenna_round
 }
 check_antennas -report_file $build/reports/eco/antennas.rpt
 global_connect
