@@ -746,7 +746,7 @@ corner in both modes. The top's worst paths after global routing (the
 error map's slot counters fed from the mismatch log's beat mask, and the
 mismatch log's entry enables) are left to the flow's sizing and buffering,
 which took them from -1.312 to -0.360 ns on global-route parasitics. Their
-slack on extracted parasitics is not known yet. The open sign-off items are physical, or concern the bench
+slack on extracted parasitics later called for the second change below. The open sign-off items are physical, or concern the bench
 (mutants that change no port). At freeze the bench reaches 98.2% of lines
 and 97.3% of branches in the partition, and 98.9% and 98.8% at the top, and
 CI runs coverage at both levels.
@@ -785,10 +785,10 @@ finding or a failing test, and is listed in this section with it.
        cycles, and in one run of 400,000. With one mask bit flipped into
        the new log every 1,000 cycles it fails.
 
-The outline at freeze is sized from the cell areas of the routed levels:
-184,646 um2 in each partition and 779,965 um2 in the top after its repair
-stage, 1.519 mm2 of cells in all, and 3.940 mm2 of macros. At 52% starting
-utilization that is a core of 10.50 mm2, which as 2:1 is 4,581.84 x
-2,290.92 um. With the present margins between core and die the die is
-4,586.16 x 2,299.32 um (10.55 mm2). The present die of 4,492.32 x
-2,246.16 um holds the final cells and macros at 54.3% of its core.
+The outline at freeze is sized from the cell areas of the routed levels
+after the last RTL changes: 187,843 um2 in each partition and 745,657 um2 in
+the top after its eco stage, 1.497 mm2 of cells in all, and 3.940 mm2 of
+macros. At 52% starting utilization that is a core of 10.46 mm2, which as
+2:1 is 4,572.93 x 2,286.46 um. With the present margins between core and die
+the die is 4,577.25 x 2,294.86 um (10.50 mm2). The present die of 4,492.32 x
+2,246.16 um holds the final cells and macros at 54.1% of its core.

@@ -122,9 +122,20 @@ Sign-off on run B
 -----------------
 
 Both levels ran ``signoff run --record`` in full on run B's layouts, the
-partition in 9 minutes on four cores and the top in about 110 minutes on six.
-The figures below also come from the project's scripts on the same layouts,
-with sign-off's extracted parasitics.
+partition in 9 minutes on four cores and the top in 102 minutes on six, 99
+of them in drc. The figures below also come from the project's scripts on
+the same layouts, with sign-off's extracted parasitics.
+
+::
+
+   SIGNOFF OPEN sdi_link (not signed off): 27 passed; open: mutants
+   SIGNOFF FAIL badajoz (not signed off): 25 passed; failed: gatesim, antenna, electrical; open: mutants, slack, levels
+
+The top's three failed checks failed only on their pending rows, written for
+the layout of r17, under which nothing failed any more. The rows were
+removed, and a run of those three checks with the pending list as committed
+(``--only antenna,electrical,gatesim``) passed antenna and gatesim (24 of
+24) and left electrical OPEN on its port-buffer tool row alone.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +151,10 @@ with sign-off's extracted parasitics.
    * - top electrical, antenna
      - pass, but for the port buffers that the abstracts hide (pending, tool;
        ``make partition-ports`` 187 of 187)
+   * - top drc, lvs, routing
+     - pass (drc: 862 rules, no marker)
+   * - top ir, power
+     - 0.14% (1.72 mV), 117.28 mW with each partition's 15.32 mW
    * - top gatesim
      - 24 of 24
    * - flat timing

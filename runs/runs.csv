@@ -29,3 +29,9 @@ r17_badajoz_routed,final (badajoz; flow extraction),-1.277,-15.86,-0.333,0,0,
 r17_badajoz_routed,sign-off (badajoz; commit b1ea71a),-2.018,-72.02,-0.565,0,0,
 r17_badajoz_routed,eco (badajoz; flow extraction),-0.461,-1.81,0.041,0,0,
 r17_badajoz_routed,sign-off of the checks the eco stage changes (badajoz),-1.126,-23.18,-0.565,0,0,783933
+r18_both_levels_rebuilt,sign-off (sdi_link),0.179,0.00,0.027,0,0,187843
+r18_both_levels_rebuilt,final (badajoz run A; flow extraction),-0.305,-0.57,0.044,0,0,
+r18_both_levels_rebuilt,sign-off of the checks the eco stage changes (badajoz run A),-1.009,-10.07,-0.585,0,0,
+r18_both_levels_rebuilt,final (badajoz run B; flow extraction),0.122,0.00,0.070,0,0,
+r18_both_levels_rebuilt,sign-off (badajoz run B; commit 11dbbae),-0.554,-3.67,-0.574,0,0,745657
+r18_both_levels_rebuilt,final (badajoz run C; flow extraction; not kept),-1.312,-28.41,-0.018,0,0,

@@ -2,32 +2,32 @@ name,figure,value
 badajoz,bench_idle_end_ns,48221
 badajoz,bench_idle_start_ns,18221
 badajoz,bench_line_pair_cycles,960
-badajoz,cell_area_um2,775672
+badajoz,cell_area_um2,745657
 badajoz,core_area_um2,1.00431e+07
 badajoz,die_area_um2,1.00905e+07
 badajoz,excepted_endpoints,544
 badajoz,exceptions,20
-badajoz,hold_slack_ns,-0.564818
+badajoz,hold_slack_ns,-0.574228
 badajoz,max_delays_ns,9.5
 badajoz,period_ns,9.524
-badajoz,power_mw,116.795
-badajoz,setup_slack_ns,-2.0177
-badajoz,synth_cells,39893
-badajoz,timed_endpoints,27994
-badajoz,wire_length_um,6.15603e+06
+badajoz,power_mw,117.281
+badajoz,setup_slack_ns,-0.553794
+badajoz,synth_cells,39216
+badajoz,timed_endpoints,28074
+badajoz,wire_length_um,4.22424e+06
 sdi_link,bench_idle_end_ns,48221
 sdi_link,bench_idle_start_ns,18221
 sdi_link,bench_line_pair_cycles,960
-sdi_link,cell_area_um2,184646
+sdi_link,cell_area_um2,187843
 sdi_link,core_area_um2,663401
 sdi_link,die_area_um2,674467
 sdi_link,excepted_endpoints,270
 sdi_link,exceptions,23
-sdi_link,hold_slack_ns,0.020937
+sdi_link,hold_slack_ns,0.026723
 sdi_link,max_delays_ns,9.5
 sdi_link,period_ns,9.524
-sdi_link,power_mw,14.3389
-sdi_link,setup_slack_ns,0.288426
-sdi_link,synth_cells,8130
+sdi_link,power_mw,15.3211
+sdi_link,setup_slack_ns,0.1794
+sdi_link,synth_cells,8072
 sdi_link,timed_endpoints,7599
-sdi_link,wire_length_um,592129
+sdi_link,wire_length_um,584433
