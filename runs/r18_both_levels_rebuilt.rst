@@ -168,3 +168,41 @@ removed, and a run of those three checks with the pending list as committed
    * - scan shift, floorplan, four-state check
      - 20 chains, 31,840 bits; 4 partition chains also with link data at X;
        utilization 52.6% partition, 52.0% top: PASS
+
+Run D: the writer kept between the rows
+---------------------------------------
+
+Global placement now also keeps the strip between the partitions and the
+lower macro row (y = 626.64 to 733.51 um) free, as it does the north band,
+and the blockage is removed after it. All 344 entry registers, ``entry_first``
+and the 640 ``wr_data`` registers then stand between the rows. Run D took
+the top from global placement to its final database (87 minutes on eight
+threads) and was judged with ``--only slack,electrical,antenna``. Drc, lvs,
+gatesim, power and ir were not run on it, nor the project's scripts, and
+the figures elsewhere in this record and in the README stay those of run B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, slow corner
+     - run B
+     - run D
+   * - setup before the eco stage (its scaled extraction)
+     - -1.760 ns
+     - -0.169 ns, one endpoint
+   * - setup, flow's final extraction
+     - +0.122 ns
+     - +0.658 ns
+   * - setup, sign-off
+     - -0.554 ns, 15 endpoints
+     - +0.435 ns
+   * - hold, func, sign-off
+     - met
+     - met (+0.013 ns fast)
+   * - capacitance, sign-off
+     - none over
+     - 2 pins over (scan_delay_21 342.6 fF, a placement buffer 325.0 fF;
+       limit 300)
+   * - antenna
+     - none
+     - none

@@ -20,8 +20,17 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set north_band [odb::dbBlockage_create $block 0 [ord::microns_to_dbu 1890.0] [$die xMax] [$die yMax]]
 
+# south strip kept free during global placement
+# the line-buffer writer's entry registers went to the strip between the
+# partitions and the lower macro row, and its wr_data registers between the
+# rows, so every select from one to the other crossed the row and missed
+# setup after routing. The partitions' buffer outputs are registered, so the
+# row is crossed by the paths from them instead.
+set south_strip [odb::dbBlockage_create $block 0 [ord::microns_to_dbu 626.64] [$die xMax] [ord::microns_to_dbu 733.51]]
+
 # global placement
 global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $north_band
+odb::dbBlockage_destroy $south_strip
 
 write_stage gpl

@@ -40,7 +40,8 @@ place, and the top's mutant sample is at 25 of 30. Every miss stands in
 | `badajoz`, own logic, `LOG_DEPTH` 16 | 39,216 (plan 16,500) | 44,817 after the eco stage | 4,492.32 x 2,246.16 | 52.0% flat at placement; 745,657 um2 of cells after the eco stage |
 
 Every figure in this file comes from the full sign-off runs of both levels
-on the layouts of commit 11dbbae (run B of r18) and from the project's
+on the layouts of commit 11dbbae (run B of r18; `signoff/pending` now follows
+run D, the present flow) and from the project's
 scripts on the same layouts with sign-off's extracted parasitics, unless
 marked otherwise. The layout pictures in `runs/` are of the same layouts.
 
@@ -48,7 +49,7 @@ Open items (each also in `signoff/pending` where a check fails):
 
 | item | state |
 |---|---|
-| top setup after routing | -0.554 ns on 15 endpoints at the slow corner, the line-buffer writer's selects from `entry_first` to `wr_data` (flat timing -0.691 ns on the same paths). The eco stage repairs them to +0.555 ns on its extraction scaled to each corner, and routing every net again then makes their long nets longer; the writer's entry registers stand between the partitions and the lower macro row and its `wr_data` registers beyond the row. Holding slew to 1.2 ns in the repair made it worse (run C of r18). A structural fix is open: the entry registers placed beyond the row too, or a register stage on the macro side |
+| top setup after routing | met at sign-off (+0.435 ns, slow corner) on run D of r18, built by the present flow, which keeps the writer's registers between the macro rows; run D was judged only with `--only slack,electrical,antenna` (two capacitance misses, pending), and its full sign-off is still to run. On run B, whose full run gives this file's figures: -0.554 ns on 15 endpoints at the slow corner, the line-buffer writer's selects from `entry_first` to `wr_data` (flat timing -0.691 ns on the same paths). The eco stage repairs them to +0.555 ns on its extraction scaled to each corner, and routing every net again then makes their long nets longer; the writer's entry registers stand between the partitions and the lower macro row and its `wr_data` registers beyond the row. Holding slew to 1.2 ns in the repair made it worse (run C of r18). A structural fix is open: the entry registers placed beyond the row too, or a register stage on the macro side |
 | `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
 | top mutants | 25 of 30 (bar 26) in the sample drawn after the RTL changes; four survivors change no port and the fifth only the latency of a ring access, which the specification does not give (reasons in `signoff/pending`) |
 | top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187) |
