@@ -29,7 +29,10 @@ SIGNOFF FAIL in its recorded run, only because four pending rows
 are removed, and the checks they named pass. Gatesim, antenna, slew,
 capacitance, drc, lvs, routing, ir and power pass. Setup misses by 0.554 ns on 15 endpoints, the line-buffer
 writer's data selects, whose nets cross the lower macro row and come out
-longer each time the eco stage routes them again. Two items that the
+longer each time the eco stage routes them again. A later run of the top (run D
+of r18), with the writer kept between the rows by placement, meets setup at
+sign-off (+0.435 ns) but was judged only with the timing, electrical and
+antenna checks; its full sign-off is still to run. Two items that the
 partitions' abstracts hide from the check have project checks in their
 place, and the top's mutant sample is at 25 of 30. Every miss stands in
 `signoff/pending`. The design is not signed off.
@@ -74,7 +77,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | scan shift, partition | every chain flushes | 4 chains, 2,390 bits in 961 cycles, PASS; also with the link data at X | scan-shift scripts |
 | scan shift, top | every chain flushes | 20 chains, 31,840 bits in 2,158 cycles, PASS | scan-shift script |
 | partition setup and hold, routed, all corners | not negative | setup +0.179 ns, hold +0.027 ns | `sdi_link` sign-off |
-| top setup, slow, func | not negative | -0.554 ns on 15 endpoints (open) | top sign-off |
+| top setup, slow, func | not negative | -0.554 ns on 15 endpoints (run B); +0.435 ns on run D (`--only`, full run open) | top sign-off |
 | top hold, all corners | not negative | met in func mode; -0.574 ns on the link data in shift mode (pending, tool) | top sign-off |
 | flat setup and hold | not negative | setup -0.691 ns on 35 endpoints (open); hold +0.011 ns; release path into every partition met | flat-timing script |
 | outline | 2:1, partitions abreast on the south edge | 4,492.32 x 2,246.16 um | r07 |
