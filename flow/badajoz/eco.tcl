@@ -6,26 +6,9 @@ open_stage route
 # parasitics of the routes
 # estimates stay set for the nets that the repair changes, and the routed
 # nets take the extracted figures
+source flow/common/corner_parasitics.tcl
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routes.spef
-
-# each corner with its own wire capacitance
-# 12% above nominal at the slow corner and 12% below at the fast one, as
-# sign-off extracts them. With the nominal figures at both corners, the
-# final layout came out 0.305 ns short of setup in the flow and 1.009 ns
-# short at sign-off.
-set nominal [open $build/eco_routes.spef]
-set text [read $nominal]
-close $nominal
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled [open $build/eco_routes_$corner.spef w]
-    puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $scaled
-    read_spef -corner $corner $build/eco_routes_$corner.spef
-}
-unset text
+read_corner_parasitics eco_routes
 set stage eco_before
 source flow/common/report.tcl
 
@@ -88,7 +71,93 @@ while {[check_antennas] && $antenna_round < 3} {
     detailed_route -output_drc $build/reports/eco/drc_antennas.rpt -verbose 1 -droute_end_iter 20
     incr antenna_round
 }
+global_connect
+
+# last repair on the new routes
+# routing every net again leaves a few nets much longer than the routes
+# that the repair above read: on run D of run record r18 a scan delay cell's
+# net went from 0.217 to 0.304 pF and a placement buffer's from 0.163 to
+# 0.285 pF, over the cells' 0.3 pF limit with sign-off's 12% at the slow
+# corner. The new routes are read at each corner, what is left is repaired
+# with small margins, and only the nets whose pins changed or moved are
+# routed again. This stays in the session of the first route: a router
+# started on a database read back from disk stops with DRT-1010 on the
+# SRAM pins' wires (a path that starts with a zero extension is read as a
+# diagonal segment), so the repair cannot be a stage of its own.
+estimate_parasitics -placement
+read_corner_parasitics eco_final_routes
+set stage eco_routed
+source flow/common/report.tcl
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 0.01 -setup_margin 0.05
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net with a new, resized or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $inst
+    }
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+set rewired 0
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "eco, last repair: [llength $changed] cells new, resized or moved, $rewired nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $build/reports/eco/drc_last.rpt -verbose 1 -droute_end_iter 40
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route -output_drc $build/reports/eco/drc_last_antennas.rpt -verbose 1 -droute_end_iter 20
+    incr antenna_round
+}
 check_antennas -report_file $build/reports/eco/antennas.rpt
 global_connect
 
 write_stage eco
+
+# the stage's own figures on its final routes
+estimate_parasitics -placement
+read_corner_parasitics eco_final
+set stage eco
+source flow/common/report.tcl
