@@ -89,7 +89,7 @@ $(BUILD)/%/repair.odb: $(BUILD)/%/grt.odb flow/%/repair.tcl flow/common/report.t
 $(BUILD)/badajoz/route.odb: $(BUILD)/badajoz/repair.odb
 
 # the top's repair on its routed database, routed again
-$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/corner_parasitics.tcl flow/common/report.tcl
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/corner_parasitics.tcl flow/common/strengthen.tcl flow/common/report.tcl
 	$(call run_stage,eco)
 
 $(BUILD)/badajoz/final.odb: $(BUILD)/badajoz/eco.odb

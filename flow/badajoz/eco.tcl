@@ -7,6 +7,7 @@ open_stage route
 # estimates stay set for the nets that the repair changes, and the routed
 # nets take the extracted figures
 source flow/common/corner_parasitics.tcl
+source flow/common/strengthen.tcl
 estimate_parasitics -placement
 read_corner_parasitics eco_routes
 set stage eco_before
@@ -99,6 +100,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.01 -setup_margin 0.05
+puts "eco, last repair: [strengthen_drivers eco_final_routes 0.1] drivers strengthened"
 
 # only new and resized cells move in legalization
 set locked {}

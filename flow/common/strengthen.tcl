@@ -1,0 +1,69 @@
+# drivers near their capacitance limit on the routed nets
+# repair_design buffers a net along its Steiner estimate, so a net whose
+# route goes round a partition or a macro row reads short to it and keeps
+# its driver: on the layout of commit 969c263 a scan delay cell kept a
+# 0.34 pF route to a partition's scan input and a buf_1 a 0.32 pF one (limit
+# 0.3 pF, sign-off's slow corner). Every driver within the margin of its
+# limit on the routes, read at the slow corner's capacitance, gets a larger
+# cell of its kind (a buffer or an inverter; the kit's limit is 0.3 pF for
+# each unit of drive), or else a buffer beside it that takes over all its
+# loads. The limits are read from report_check_types, whose listing of
+# violators is parsed; the margin is taken by reading the slow corner's
+# routes with that much more capacitance, and the plain figures are read
+# back after.
+proc strengthen_drivers {routes margin} {
+    global build
+    set source [open $build/$routes.spef]
+    set text [read $source]
+    close $source
+    set scale [expr {1.12 / (1.0 - $margin)}]
+    set scaled [open $build/${routes}_margin.spef w]
+    puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $scaled
+    unset text
+    read_spef -corner slow $build/${routes}_margin.spef
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    read_spef -corner slow $build/${routes}_slow.spef
+
+    set count 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit load]} {
+            if {[string match *VIOLATED* $line]} {
+                error "strengthen: unparsed line in the capacitance report: $line"
+            }
+            continue
+        }
+        set pin [get_pins $name]
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        set slow_load [format %.3f [expr {$load * (1.0 - $margin)}]]
+        if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size]} {
+            set cell {}
+            foreach larger {2 4 8 16} {
+                if {$larger > $size && 0.3 * $larger >= $load} {
+                    set cell sg13g2_${kind}_$larger
+                    break
+                }
+            }
+            if {$cell eq ""} {
+                puts "strengthen: no larger cell for $name ($master, $slow_load pF)"
+                continue
+            }
+            replace_cell [get_full_name $inst] $cell
+            puts "strengthen: $name $master -> $cell ($slow_load pF, limit $limit)"
+        } else {
+            set cell [expr {$load < 0.6 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+            set dbinst [sta::sta_to_db_inst $inst]
+            set location [$dbinst getLocation]
+            set x [expr {[lindex $location 0] / 1000.0}]
+            set y [expr {[lindex $location 1] / 1000.0}]
+            insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] \
+                -location [list $x $y] -buffer_name strengthen_$count -net_name strengthen_${count}_net
+            puts "strengthen: $name $master -> $cell after it ($slow_load pF, limit $limit)"
+        }
+        incr count
+    }
+    return $count
+}
