@@ -35,3 +35,9 @@ r18_both_levels_rebuilt,sign-off of the checks the eco stage changes (badajoz ru
 r18_both_levels_rebuilt,final (badajoz run B; flow extraction),0.122,0.00,0.070,0,0,
 r18_both_levels_rebuilt,sign-off (badajoz run B; commit 11dbbae),-0.554,-3.67,-0.574,0,0,745657
 r18_both_levels_rebuilt,final (badajoz run C; flow extraction; not kept),-1.312,-28.41,-0.018,0,0,
+r19_top_last_repair,final (badajoz run E; flow extraction),0.657,0.00,0.017,0,0,
+r19_top_last_repair,sign-off (badajoz run E; commit 969c263; stopped in drc),0.435,0.00,-0.574,0,not run,
+r19_top_last_repair,final (badajoz run F; flow extraction),0.658,0.00,0.017,0,0,
+r19_top_last_repair,sign-off (badajoz run F; commit 0d4f4a1; stopped in drc),0.435,0.00,-0.574,0,not run,
+r19_top_last_repair,final (badajoz run G; flow extraction),0.657,0.00,0.017,0,0,
+r19_top_last_repair,sign-off (badajoz run G; commit 6f7f3a3),+0.436,0.00,-0.574,0,0,749351

@@ -19,46 +19,47 @@ RTL, testbench, reference model and constraints are complete, and the RTL
 is frozen (plan, section RTL freeze), with two later changes that the top's
 sign-off reports called for: every root clock gate also opens while its
 domain is in reset, and the mismatch log packs a beat's mismatches ahead of
-its beat register. Both levels were rebuilt from RTL to GDS after them
-(run record r18) and signed off in full with `--record`.
+its beat register. Both levels were rebuilt from RTL to GDS after them (run
+record r18), and the top's eco stage then gained a last repair on its own
+routes (run record r19). Both levels have a full `signoff run --record`
+on the present layouts.
 
 The partition `sdi_link` ends SIGNOFF OPEN: 27 checks pass, and mutants is
-open (24 of 30, in `signoff/pending`). The top `badajoz` ends
-SIGNOFF FAIL in its recorded run, only because four pending rows
-(gatesim, antenna, and electrical slew and capacitance) had nothing left under them; they
-are removed, and the checks they named pass. Gatesim, antenna, slew,
-capacitance, drc, lvs, routing, ir and power pass. Setup misses by 0.554 ns on 15 endpoints, the line-buffer
-writer's data selects, whose nets cross the lower macro row and come out
-longer each time the eco stage routes them again. A later run of the top (run D
-of r18), with the writer kept between the rows by placement, meets setup at
-sign-off (+0.435 ns) but was judged only with the timing, electrical and
-antenna checks; its full sign-off is still to run. Two items that the
-partitions' abstracts hide from the check have project checks in their
-place, and the top's mutant sample is at 25 of 30. Every miss stands in
-`signoff/pending`. The design is not signed off.
+open (24 of 30, in `signoff/pending`). The top `badajoz` (run G of r19)
+ends SIGNOFF OPEN: 27 checks pass, among them drc, lvs, routing,
+antenna, gatesim, ir and power; setup is met at every corner (+0.436 ns at
+the slow corner), functional hold too (+0.013 ns), and slew and
+capacitance are within their limits. What stays open is pending: the top's
+mutant sample (25 of 30), the levels check while the partition is OPEN, and
+two items that the partitions' abstracts hide from the check (port buffers,
+and shift-mode hold on the link data inputs), each with a project check in
+its place. The project's own flat timing across both levels meets setup but
+finds two hold paths short at the fast corner (-0.037 ns at most, below).
+The design is not signed off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
 | `sdi_link` | 8,072 (plan 14,000) | 10,518 after routing | 1,093.92 x 616.56 | 52.6% at placement; 187,843 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,216 (plan 16,500) | 44,817 after the eco stage | 4,492.32 x 2,246.16 | 52.0% flat at placement; 745,657 um2 of cells after the eco stage |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,216 (plan 16,500) | 45,084 after the eco stage | 4,492.32 x 2,246.16 | 52.1% flat at placement; 749,351 um2 of cells after the eco stage |
 
 Every figure in this file comes from the full sign-off runs of both levels
-on the layouts of commit 11dbbae (run B of r18; `signoff/pending` now follows
-run D, the present flow) and from the project's
-scripts on the same layouts with sign-off's extracted parasitics, unless
-marked otherwise. The layout pictures in `runs/` are of the same layouts.
+(the partition's at commit 969c263, whose layout is that of r18; the top's
+on run G of r19, built by commit 6f7f3a3) and from the project's scripts on
+the same layouts with sign-off's extracted parasitics, unless marked
+otherwise. The layout pictures in `runs/` are of the same layouts.
 
 Open items (each also in `signoff/pending` where a check fails):
 
 | item | state |
 |---|---|
-| top setup after routing | met at sign-off (+0.435 ns, slow corner) on run D of r18, built by the present flow, which keeps the writer's registers between the macro rows; run D was judged only with `--only slack,electrical,antenna` (two capacitance misses, pending), and its full sign-off is still to run. On run B, whose full run gives this file's figures: -0.554 ns on 15 endpoints at the slow corner, the line-buffer writer's selects from `entry_first` to `wr_data` (flat timing -0.691 ns on the same paths). The eco stage repairs them to +0.555 ns on its extraction scaled to each corner, and routing every net again then makes their long nets longer; the writer's entry registers stand between the partitions and the lower macro row and its `wr_data` registers beyond the row. Holding slew to 1.2 ns in the repair made it worse (run C of r18). A structural fix is open: the entry registers placed beyond the row too, or a register stage on the macro side |
+| flat hold at the fast corner | the flat view of both levels (`make flat-timing`) finds two paths short of hold at the fast corner, in both modes: `scan_in[19]` into the ring's first register (-0.037 ns) and one line-buffer write-data register into its macro (`wr_data[309]` to LB9, -0.012 ns), where sign-off at the top reads ++0.013 ns or more. The first has the cause found for the ring inputs in r19: the budget counts from the mean `rclk` arrival at the registers, and the flat view also sees the partitions' `rclk` registers, which are clocked earlier; the eco stage now gives the ring inputs 0.2 ns more hold, but not `scan_in[19]`. On the second the flat view times the same clock and data cells about 25 ps tighter, and why has not been found |
 | `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
 | top mutants | 25 of 30 (bar 26) in the sample drawn after the RTL changes; four survivors change no port and the fifth only the latency of a ring access, which the specification does not give (reasons in `signoff/pending`) |
-| top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187) |
-| link data hold in shift mode | `signoff` takes the shift budget against lclk at the top, where it has no registers, and finds up to 0.574 ns of hold missing at the partitions' pins; inside the partition the same budget meets hold, flat timing meets hold in shift mode at both corners, and a flush with the link data at X shifts every chain clean (`make scan-shift-link-x`) |
+| top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187); unchanged when tried again with `signoff` 1.6d on run G |
+| link data hold in shift mode | `signoff` takes the shift budget against lclk at the top, where it has no registers, and finds up to 0.574 ns of hold missing at the partitions' pins; inside the partition the same budget meets hold, flat timing finds no link data path among its worst hold paths in shift mode at either corner, and a flush with the link data at X shifts every chain clean (`make scan-shift-link-x`); unchanged when tried again on run G. The partition's Liberty views are written one corner per session, and their fast view carries the fast corner's delays (`scan_out[0]` 1.61 ns fast against 3.95 ns slow) |
 | top levels | open while the partition's run is OPEN |
-| partition power | 15.32 mW in the workload run, 7% above the 14.34 mW of the build before the RTL changes; the cause has not been looked into |
+| eco stage's last repair | its capacitance check reads the routes' extraction again after the repair's own edits, so the nets the repair changed carry their old routes there (warnings STA-1651 in the stage's log); the drivers it strengthened on runs F and G are the three that the unrepaired routes show. Found by reading the log; the order is kept so that the committed flow rebuilds run G |
+| partition power | 15.32 mW in the workload run, 7% above the 14.34 mW before the RTL changes. The partition of run A of r18, before the macro-output buffers, read 15.32 mW too, so the rise came with the RTL changes; the workload holds its resets only for its first 200 ns of 155 us, so the clocks running during reset cannot explain it. The cause has not been found |
 | record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
 | link restart near a timing reference | not covered by any run: a link whose run starts within about three `lclk` cycles of a timing reference may handle that reference differently from the model, since its pipeline restarts from the values held at the stop (found by reading, not simulated) |
 | outline at freeze | 52% of the routed cell and macro areas gives the core in the plan (section RTL freeze); the die has not been resized |
@@ -77,22 +78,22 @@ Open items (each also in `signoff/pending` where a check fails):
 | scan shift, partition | every chain flushes | 4 chains, 2,390 bits in 961 cycles, PASS; also with the link data at X | scan-shift scripts |
 | scan shift, top | every chain flushes | 20 chains, 31,840 bits in 2,158 cycles, PASS | scan-shift script |
 | partition setup and hold, routed, all corners | not negative | setup +0.179 ns, hold +0.027 ns | `sdi_link` sign-off |
-| top setup, slow, func | not negative | -0.554 ns on 15 endpoints (run B); +0.435 ns on run D (`--only`, full run open) | top sign-off |
-| top hold, all corners | not negative | met in func mode; -0.574 ns on the link data in shift mode (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup -0.691 ns on 35 endpoints (open); hold +0.011 ns; release path into every partition met | flat-timing script |
+| top setup, all corners | not negative | +0.436 ns at the slow corner (func) | top sign-off |
+| top hold, all corners | not negative | func +0.013 ns (fast); shift -0.574 ns on the link data inputs (pending, tool) | top sign-off |
+| flat setup and hold | not negative | setup +0.249 ns; hold -0.037 ns on 2 endpoints at the fast corner (open); release path into every partition met | flat-timing script |
 | outline | 2:1, partitions abreast on the south edge | 4,492.32 x 2,246.16 um | r07 |
-| starting utilization | 52% | partition 52.6%, top 52.0% flat | floorplan check |
+| starting utilization | 52% | partition 52.6%, top 52.1% flat | floorplan check |
 | channels between partitions | at most 30 um | 29.28 um | floorplan check |
 | link capture, slow and fast | setup and hold in the window | setup 2.089 / 2.208 ns, hold 1.513 / 1.917 ns, every link | capture-slack script |
 | lclk insertion and skew | 4.6 ns, 0.5 ns | 2.652 ns, 0.289 ns; capture flops within 0.191 ns | clock-report script |
-| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 3.970 ns, 0.385 ns | clock-report script |
-| idle power | at most 15% of full load | 2.03% | power-ratio script |
-| power, workload | reported | top 117.28 mW with the partitions' 15.32 mW each counted in | top sign-off |
+| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.157 ns, 0.420 ns | clock-report script |
+| idle power | at most 15% of full load | 2.07% | power-ratio script |
+| power, workload | reported | top 116.97 mW with the partitions' 15.32 mW each counted in | top sign-off |
 | static IR drop, partition | 1% of the 3% per rail | 0.56% | `sdi_link` sign-off |
-| static IR drop, top | 2% | 0.14% (1.72 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
+| static IR drop, top | 2% | 0.10% (1.22 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
 | top slew, capacitance, antennas | none over | none over | top sign-off |
 | drc | no violation | partition pass; top pass | both sign-offs |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top FAIL on four stale pending rows, since removed; its misses (setup, mutants, two tool rows, levels) pending | both sign-offs |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (mutants, levels, two tool rows; all pending) | both sign-offs |
 
 ## Tools
 
@@ -132,7 +133,7 @@ bad input, and `signoff run --early` on both levels. It ends with a line
 | target | result |
 |---|---|
 | `synth-sdi_link`, `synth-badajoz` | netlists under `build/flow/LEVEL/` |
-| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, and `eco.odb`, a repair on the routed database routed again, before `final`) |
+| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, and `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, before `final`) |
 | `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top |
 | `images` | the layout pictures in `runs/` |
 | `ci-place`, `check-floorplan`, `test-checks` | the placement, floorplan and scan checks and their bad inputs |
