@@ -41,3 +41,4 @@ r19_top_last_repair,final (badajoz run F; flow extraction),0.658,0.00,0.017,0,0,
 r19_top_last_repair,sign-off (badajoz run F; commit 0d4f4a1; stopped in drc),0.435,0.00,-0.574,0,not run,
 r19_top_last_repair,final (badajoz run G; flow extraction),0.657,0.00,0.017,0,0,
 r19_top_last_repair,sign-off (badajoz run G; commit 6f7f3a3),+0.436,0.00,-0.574,0,0,749351
+r20_cell_views,flat timing (badajoz run G; platform cell views),0.436,0.00,0.002,0,not run,

@@ -2,8 +2,11 @@ set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # libraries of one corner
-# the SRAM views of the fast corner are characterized at -55 C
-set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# the standard cells' views are the flow platform's, which the flow and
+# sign-off time with; the kit's own copy is a later revision whose delays
+# differ by a few ps a cell (25 ps on a fast-corner hold path at the top).
+# The SRAM views of the fast corner are characterized at -55 C
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kind $::env(KIND)
 
 read_db $::env(DB)

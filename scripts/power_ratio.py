@@ -15,7 +15,9 @@ from timing_view import Inputs, Unmeasured  # noqa: E402
 LIMIT_PCT = 15.0
 MIN_ANNOTATED_PCT = 95.0
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
-CELL_LIB = f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+# the standard cells' view is the flow platform's, as in the flow and sign-off
+CELL_LIB = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                        "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODELS = [f"{KIT}/sg13g2_sram/verilog/{name}.v" for name in (
     "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal", "RM_IHPSG13_1P_core_behavioral_bm_bist")]

@@ -33,8 +33,8 @@ capacitance are within their limits. What stays open is pending: the top's
 mutant sample (25 of 30), the levels check while the partition is OPEN, and
 two items that the partitions' abstracts hide from the check (port buffers,
 and shift-mode hold on the link data inputs), each with a project check in
-its place. The project's own flat timing across both levels meets setup but
-finds two hold paths short at the fast corner (-0.037 ns at most, below).
+its place. The project's own flat timing across both levels meets setup
+and hold in both modes at both corners (run record r20).
 The design is not signed off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
@@ -45,14 +45,15 @@ The design is not signed off.
 Every figure in this file comes from the full sign-off runs of both levels
 (the partition's at commit 969c263, whose layout is that of r18; the top's
 on run G of r19, built by commit 6f7f3a3) and from the project's scripts on
-the same layouts with sign-off's extracted parasitics, unless marked
-otherwise. The layout pictures in `runs/` are of the same layouts.
+the same layouts with sign-off's extracted parasitics (the scripts as of
+run record r20, which reads the standard cells' views that the flow and
+sign-off read), unless marked otherwise. The layout pictures in `runs/` are of the same layouts.
 
 Open items (each also in `signoff/pending` where a check fails):
 
 | item | state |
 |---|---|
-| flat hold at the fast corner | the flat view of both levels (`make flat-timing`) finds two paths short of hold at the fast corner, in both modes: `scan_in[19]` into the ring's first register (-0.037 ns) and one line-buffer write-data register into its macro (`wr_data[309]` to LB9, -0.012 ns), where sign-off at the top reads ++0.013 ns or more. The first has the cause found for the ring inputs in r19: the budget counts from the mean `rclk` arrival at the registers, and the flat view also sees the partitions' `rclk` registers, which are clocked earlier; the eco stage now gives the ring inputs 0.2 ns more hold, but not `scan_in[19]`. On the second the flat view times the same clock and data cells about 25 ps tighter, and why has not been found |
+| flat hold of `scan_in[19]` | met by 2 ps in the flat view at the fast corner (sign-off at the top reads +0.114 ns): the budget counts from the mean `rclk` arrival at the registers, and the flat view also counts the partitions' `rclk` registers, which are clocked earlier (r19, r20). The flat view's other short path of r19 came from the scripts reading the kit's later revision of the cells' views (r20) |
 | `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
 | top mutants | 25 of 30 (bar 26) in the sample drawn after the RTL changes; four survivors change no port and the fifth only the latency of a ring access, which the specification does not give (reasons in `signoff/pending`) |
 | top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187); unchanged when tried again with `signoff` 1.6d on run G |
@@ -80,14 +81,14 @@ Open items (each also in `signoff/pending` where a check fails):
 | partition setup and hold, routed, all corners | not negative | setup +0.179 ns, hold +0.027 ns | `sdi_link` sign-off |
 | top setup, all corners | not negative | +0.436 ns at the slow corner (func) | top sign-off |
 | top hold, all corners | not negative | func +0.013 ns (fast); shift -0.574 ns on the link data inputs (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup +0.249 ns; hold -0.037 ns on 2 endpoints at the fast corner (open); release path into every partition met | flat-timing script |
+| flat setup and hold | not negative | setup +0.436 ns, hold +0.002 ns (fast corner, `scan_in[19]`); release path into every partition met | flat-timing script, r20 |
 | outline | 2:1, partitions abreast on the south edge | 4,492.32 x 2,246.16 um | r07 |
 | starting utilization | 52% | partition 52.6%, top 52.1% flat | floorplan check |
 | channels between partitions | at most 30 um | 29.28 um | floorplan check |
-| link capture, slow and fast | setup and hold in the window | setup 2.089 / 2.208 ns, hold 1.513 / 1.917 ns, every link | capture-slack script |
-| lclk insertion and skew | 4.6 ns, 0.5 ns | 2.652 ns, 0.289 ns; capture flops within 0.191 ns | clock-report script |
-| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.157 ns, 0.420 ns | clock-report script |
-| idle power | at most 15% of full load | 2.07% | power-ratio script |
+| link capture, slow and fast | setup and hold in the window | setup 2.121 / 2.230 ns, hold 1.548 / 1.941 ns, every link | capture-slack script, r20 |
+| lclk insertion and skew | 4.6 ns, 0.5 ns | 2.654 ns, 0.289 ns; capture flops within 0.192 ns | clock-report script, r20 |
+| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.159 ns, 0.420 ns | clock-report script, r20 |
+| idle power | at most 15% of full load | 2.07% | power-ratio script, r20 |
 | power, workload | reported | top 116.97 mW with the partitions' 15.32 mW each counted in | top sign-off |
 | static IR drop, partition | 1% of the 3% per rail | 0.56% | `sdi_link` sign-off |
 | static IR drop, top | 2% | 0.10% (1.22 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
