@@ -97,22 +97,28 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# drivers near their capacitance limit on the routes, strengthened while
+# every net still carries its extracted route: after the repairs below, the
+# nets that they split or buffered would be read with their old routes
+# (warnings STA-1651 on run G of run record r19)
+puts "eco, last repair: [strengthen_drivers eco_final_routes 0.1] drivers strengthened"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
-# ring inputs
-# the flat view of the block (make flat-timing) takes the ring inputs'
-# budget from the mean rclk arrival at all its registers, the partitions'
-# included, which are clocked earlier than the top's own: on the layout of
-# commit 8e66b43 the flat view found the ring inputs 0.039 ns short of hold
-# at the fast corner, where the top's view, and sign-off, read +0.112 ns.
-# For this repair the inputs may change 0.2 ns before the top's mean
-# arrival, and their budget is set back after it.
-set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
+# rclk inputs
+# the flat view of the block (make flat-timing) takes the budget of the
+# inputs on rclk from the mean rclk arrival at all its registers, the
+# partitions' included, which are clocked earlier than the top's own: on the
+# layout of commit 8e66b43 the flat view found the ring inputs 0.039 ns
+# short of hold at the fast corner, where the top's view, and sign-off, read
+# +0.112 ns, and on run G of run record r19 it read scan_in[19], the top's
+# rclk chain, at +0.002 ns where sign-off read +0.114 ns. For this repair
+# these inputs may change 0.2 ns before the top's mean arrival, and their
+# budget is set back after it.
+set rclk_inputs [get_ports {ring_in_data[*] ring_in_valid scan_in[19]}]
 set ring_arrival [at_mean_arrival rclk]
-set_input_delay {*}$ring_arrival -min -0.2 $ring_inputs
+set_input_delay {*}$ring_arrival -min -0.2 $rclk_inputs
 repair_timing -hold -hold_margin 0.01 -setup_margin 0.05
-set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
-puts "eco, last repair: [strengthen_drivers eco_final_routes 0.1] drivers strengthened"
+set_input_delay {*}$ring_arrival -min 0.0 $rclk_inputs
 
 # only new and resized cells move in legalization
 set locked {}
