@@ -44,7 +44,10 @@ endef
 $(BUILD)/sdi_link/synth.v: $(SDI_LINK_RTL) flow/sdi_link/config.mk
 	$(call synthesize,sdi_link,$(SDI_LINK_RTL))
 
-$(BUILD)/badajoz/synth.v: $(BADAJOZ_RTL) flow/badajoz/config.mk
+# the top reads the partition as a black box, so the files that only the
+# partition uses do not synthesize the top again
+PARTITION_ONLY_RTL := $(wildcard rtl/link_*.v) rtl/sram_2p_256x32.v
+$(BUILD)/badajoz/synth.v: $(filter-out $(PARTITION_ONLY_RTL),$(BADAJOZ_RTL)) flow/badajoz/config.mk
 	$(call synthesize,badajoz,$(BADAJOZ_RTL))
 
 # own stages in OpenROAD, each from the database of the stage before

@@ -164,7 +164,10 @@ row are found at the same bit position. While locked, a timing reference at
 another position counts as a miss, and so does a line of 1,100 cycles with no
 timing reference at all. Three misses in a row end the lock, and the framer
 then aligns to the next timing reference that it finds. Words are decoded
-only while the framer is locked.
+only while the framer is locked. When a link's run begins, the framer
+searches afresh: a reference whose last word arrives in the first three
+cycles of the link's clock, or one held from before a stop, is not
+counted.
 
 Line number. The active samples of a line arrive before its LN words, so a
 line start is tagged with the predicted number: the LN received in the

@@ -784,6 +784,18 @@ finding or a failing test, and is listed in this section with it.
        masks and arms) every entry and output agreed in each of 100,000
        cycles, and in one run of 400,000. With one mask bit flipped into
        the new log every 1,000 cycles it fails.
+   * - A link's run start (the restart of its framer, decoder and counters)
+       is held for six ``lclk`` cycles after the run begins, until the
+       words that the capture, descrambler and framer stages held while the
+       link clock was stopped have left the framer's search window. Before,
+       it lasted one cycle.
+     - A bench run that stops and starts link 0 near its timing references
+       (the second half of the ``lock`` run) failed 8 checks: a link stopped
+       2.3 to 3.1 ``lclk`` cycles after a reference kept it in its pipeline,
+       counted it towards lock when it started again, and so locked one
+       reference early and wrote one line more than the specification
+       (section Run and stop) allows. With the longer start the run passes,
+       as do the other eleven.
 
 The outline at freeze is sized from the cell areas of the routed levels
 after the last RTL changes: 187,843 um2 in each partition and 745,657 um2 in

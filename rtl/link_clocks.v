@@ -21,7 +21,7 @@ module link_clocks (
 
     wire [1:0] run_sync;
     reg        gate_enable;
-    reg        run_previous;
+    reg  [5:0] run_history;
 
     // reset synchronizers, lclk ones on the ungated clock
     reset_sync u_link_rst (
@@ -91,13 +91,19 @@ module link_clocks (
     );
 
     // run start
+    // The capture, descrambler and framer stages still hold the words from
+    // before the clock stopped, and a reference among them would count
+    // towards lock. The start is held for the six cycles these words take to
+    // leave the framer's search window.
     always @(posedge lclk_gated or negedge link_rst_l_n) begin
         if (!link_rst_l_n)
-            run_previous <= 1'b0;
+            run_history <= 6'd0;
+        else if (!run)
+            run_history <= 6'd0;
         else
-            run_previous <= run;
+            run_history <= {run_history[4:0], 1'b1};
     end
 
-    assign restart = run & ~run_previous;
+    assign restart = run & ~run_history[5];
 
 endmodule
