@@ -16,6 +16,7 @@ FIRST_ACTIVE_LINE = 42
 LAST_ACTIVE_LINE = 1121
 FRAME_LINES = 1125
 WRITE_LATENCY = 6
+START_CYCLES = 3
 BUFFER_DEPTH = 256
 HIGH_WATER_MARK = 192
 LOG_DEPTH = 24
@@ -295,8 +296,10 @@ class LinkReceiver:
     of the line (words 2198 and 2199). Every entry's time is that cycle (or the
     cycle of the entry's last word) plus the write latency.
 
-    start_cycle is the first cycle with both run bits set. The framer starts
-    there from reset, while the descrambler has run on every earlier bit.
+    start_cycle is the first cycle of the link clock with both run bits set.
+    The framer starts there from reset, while the descrambler has run on every
+    earlier bit. A timing reference counts only when the cycle that holds its
+    last bit comes after the first START_CYCLES cycles of the run.
     """
 
     def __init__(self, start_cycle=0):
@@ -307,7 +310,7 @@ class LinkReceiver:
 
     def receive(self, cycles):
         bits = descramble(cycles)
-        references = find_references(bits, 40 * self.start_cycle)
+        references = find_references(bits, 40 * (self.start_cycle + START_CYCLES) - 79)
         for start, end in self._lock_spans(references, len(bits)):
             self._decode(bits, start, end, references)
         self.entries.sort(key=lambda entry: entry.time)

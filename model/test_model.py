@@ -586,6 +586,41 @@ def test_late_start_loses_first_line():
     assert entries[0].sol and entries[0].line == 43
 
 
+# run start near the sav of line 40
+
+def start_near_reference(delay, offset):
+    """Link 0 delayed by some bits and started offset cycles ahead of the cycle with the last bit of SAV 40."""
+    cycles = make_golden.link_cycles(0)
+    raw = int.from_bytes(b"".join(cycle.to_bytes(5, "little") for cycle in cycles), "little") << delay
+    cycles = [raw >> 40 * index & (1 << 40) - 1 for index in range(len(cycles) + 1)]
+    last = (40 * 1098 + delay + 79) // 40
+    receiver = model.LinkReceiver(start_cycle=last - offset)
+    entries = receiver.receive(cycles)
+    return receiver, entries
+
+
+@pytest.mark.parametrize("delay", [0, 1, 20, 39])
+def test_reference_before_start_is_not_counted(delay):
+    receiver, entries = start_near_reference(delay, -1)
+    assert receiver.lock_cycles == [2198]
+    assert entries[0].sol and entries[0].line == 43
+
+
+@pytest.mark.parametrize("delay", [0, 1, 20, 39])
+@pytest.mark.parametrize("offset", [0, 1, 2])
+def test_reference_in_first_cycles_is_not_counted(delay, offset):
+    receiver, entries = start_near_reference(delay, offset)
+    assert receiver.lock_cycles == [2198]
+    assert entries[0].sol and entries[0].line == 43
+
+
+@pytest.mark.parametrize("delay", [0, 1, 20, 39])
+def test_reference_after_first_cycles_counts(delay):
+    receiver, entries = start_near_reference(delay, 3)
+    assert receiver.lock_cycles == [2060]
+    assert entries[0].sol and entries[0].line == 42
+
+
 @pytest.mark.parametrize("line, stream", [(1121, 0), (42, 1)])
 def test_crc_error_on_edge_lines(line, stream):
     lines = range(line - 2, line + 2)

@@ -52,7 +52,47 @@ truncated line), and it was not kept.
      - BENCH PASS
      - pass
 
-These runs used Verilator with the bench's flags outside ``signoff``. The
-reference model was not changed: it counts a reference from the first
-cycle of a run, and the sweep accepts either outcome for a reference that
-straddles the start.
+These runs used Verilator with the bench's flags outside ``signoff``.
+
+Reference model
+---------------
+
+The reference model counted every reference that began in or after the
+first cycle of a run, so it also counted those whose last bit arrived in
+the run's second or third cycle. A partition simulation in Icarus (RTL of
+commit 9e8e0cd, link 0 of the golden stream, ``link_run`` forced) swept the
+first cycle of the gated link clock (S) from 6 cycles before to 6 after the
+cycle holding the last bit of the SAV of line 40 (L), after reset and after
+stops at nine points around the EAV before it, with the stream also
+delayed by 1, 20 and 39 bits. The design counts a reference only when its
+last bit lies in cycle S + 3 or later, as the interface specification
+states, and never one held across a stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S - L
+     - design, first line written
+     - model before
+     - model now
+   * - -6 to -3
+     - 42
+     - 42
+     - 42
+   * - -2, -1
+     - 43
+     - 42
+     - 43
+   * - 0 to 6
+     - 43
+     - 43
+     - 43
+
+The model now takes the rule (``START_CYCLES``) and agreed with the design
+on lock and on all 256 written entries, time and value, in each of the
+221 simulated cases. Three new model tests pin the rule at the cycle
+before a run, its first three cycles and its fourth, and five of their
+cases fail on the model before the change. The golden files are unchanged.
+The simulation is not part of the repository or of CI. The bench's sweep
+still accepts either first line for a reference that straddles the start,
+because its start lands up to one cycle past the nominal offset.

@@ -65,7 +65,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | eco stage's last repair | its capacitance check reads the routes' extraction again after the repair's own edits, so the nets the repair changed carry their old routes there (warnings STA-1651 in the stage's log); the drivers it strengthened on runs F and G are the three that the unrepaired routes show. Found by reading the log; the order is kept so that the committed flow rebuilds run G |
 | partition power | 15.32 mW in the workload run, 7% above the 14.34 mW before the RTL changes. The partition of run A of r18, before the macro-output buffers, read 15.32 mW too, so the rise came with the RTL changes; the workload holds its resets only for its first 200 ns of 155 us, so the clocks running during reset cannot explain it. The cause has not been found |
 | record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
-| link restart near a timing reference | the `lock` run now stops and starts link 0 at 13 offsets around an EAV and an SAV, after a stop and after a link reset. It failed 8 checks on the RTL of the present layouts (one reference early to lock, one line too many) and passes on the RTL with the held start (r21); both levels are still to be rebuilt and signed off with it. The reference model still counts a reference from the first cycle of a run, where the design counts from the fourth (interface specification, Link receiver), so the model is not exact in a run's first three cycles |
+| link restart near a timing reference | the `lock` run now stops and starts link 0 at 13 offsets around an EAV and an SAV, after a stop and after a link reset. It failed 8 checks on the RTL of the present layouts (one reference early to lock, one line too many) and passes on the RTL with the held start (r21); both levels are still to be rebuilt and signed off with it. The reference model now leaves out a reference whose last bit arrives in a run's first three cycles, as the design does (interface specification, Link receiver); a partition simulation of 221 starts and stops agreed with it entry for entry, outside CI (r21) |
 | outline at freeze | 52% of the routed cell and macro areas gives the core in the plan (section RTL freeze); the die has not been resized |
 
 ## Targets and results
