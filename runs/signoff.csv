@@ -18,16 +18,16 @@ badajoz,wire_length_um,4.41967e+06
 sdi_link,bench_idle_end_ns,48221
 sdi_link,bench_idle_start_ns,18221
 sdi_link,bench_line_pair_cycles,960
-sdi_link,cell_area_um2,187843
+sdi_link,cell_area_um2,184818
 sdi_link,core_area_um2,663401
 sdi_link,die_area_um2,674467
 sdi_link,excepted_endpoints,270
 sdi_link,exceptions,23
-sdi_link,hold_slack_ns,0.026723
+sdi_link,hold_slack_ns,0.038251
 sdi_link,max_delays_ns,9.5
 sdi_link,period_ns,9.524
-sdi_link,power_mw,15.3211
-sdi_link,setup_slack_ns,0.1794
-sdi_link,synth_cells,8072
-sdi_link,timed_endpoints,7599
-sdi_link,wire_length_um,584433
+sdi_link,power_mw,14.3019
+sdi_link,setup_slack_ns,0.268307
+sdi_link,synth_cells,8078
+sdi_link,timed_endpoints,7624
+sdi_link,wire_length_um,591185
