@@ -101,7 +101,17 @@ global_route -start_incremental
 # every net still carries its extracted route: after the repairs below, the
 # nets that they split or buffered would be read with their old routes
 # (warnings STA-1651 on run G of run record r19)
-puts "eco, last repair: [strengthen_drivers eco_final_routes 0.1] drivers strengthened"
+set strengthened [strengthen_drivers eco_final_routes 0.1]
+puts "eco, last repair: $strengthened drivers strengthened"
+# a driver changed outside the resizer leaves its net's parasitics marked
+# stale, and repair_design then stops (EST-0104). The nets are estimated
+# again and the routes' extraction read back over them.
+if {$strengthened > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/eco_final_routes_$corner.spef
+    }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
 # rclk inputs
