@@ -42,3 +42,7 @@ r19_top_last_repair,sign-off (badajoz run F; commit 0d4f4a1; stopped in drc),0.4
 r19_top_last_repair,final (badajoz run G; flow extraction),0.657,0.00,0.017,0,0,
 r19_top_last_repair,sign-off (badajoz run G; commit 6f7f3a3),+0.436,0.00,-0.574,0,0,749351
 r20_cell_views,flat timing (badajoz run G; platform cell views),0.436,0.00,0.002,0,not run,
+r22_rebuild_held_start,sign-off (sdi_link run I; commit 6b91f99),0.268,0.00,0.038,0,0,184818
+r22_rebuild_held_start,final (badajoz run I; flow extraction),0.483,0.00,0.045,0,0,
+r22_rebuild_held_start,sign-off without drc (badajoz run I; commit eb56d59),0.339,0.00,-0.561,0,not run,
+r22_rebuild_held_start,flat timing (badajoz run I),0.339,0.00,0.038,0,not run,

@@ -24,48 +24,46 @@ record r18), and the top's eco stage then gained a last repair on its own
 routes (run record r19). The third came from a failing bench run: a link's
 run start is held for six `lclk` cycles, so that a timing reference held in
 its pipeline across a stop no longer counts towards lock (run record r21).
-The layouts and sign-off figures below are of the RTL before that change
-until both levels are rebuilt with it.
+Both levels were then built again from an empty build folder to GDS with
+it (run I, run record r22), and the layouts and figures below are of that
+build.
 
 The partition `sdi_link` ends SIGNOFF OPEN: 27 checks pass, and mutants is
-open (24 of 30, in `signoff/pending`). The top `badajoz` (run G of r19)
-ends SIGNOFF OPEN: 27 checks pass, among them drc, lvs, routing,
-antenna, gatesim, ir and power; setup is met at every corner (+0.436 ns at
-the slow corner), functional hold too (+0.013 ns), and slew and
-capacitance are within their limits. What stays open is pending: the top's
-mutant sample (25 of 30), the levels check while the partition is OPEN, and
-two items that the partitions' abstracts hide from the check (port buffers,
-and shift-mode hold on the link data inputs), each with a project check in
-its place. The project's own flat timing across both levels meets setup
-and hold in both modes at both corners (run record r20).
+open (24 of 30, in `signoff/pending`). The top `badajoz` run had not ended at this commit, with drc and levels
+still to come (drc took 88 minutes on run G): 24 checks pass, among them
+lvs, routing, antenna, gatesim, ir and power; setup is met at
+every corner (+0.339 ns at the slow corner), functional hold too
+(+0.039 ns), and slew and capacitance are within their limits. What stays
+open is pending: the top's mutant sample (25 of 30), the levels check
+while the partition is OPEN, and two items that the partitions' abstracts
+hide from the check (port buffers, and shift-mode hold on the link data
+inputs), each with a project check in its place. The project's own flat
+timing across both levels meets setup and hold in both modes at both
+corners (+0.339 ns and +0.038 ns).
 The design is not signed off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
-| `sdi_link` | 8,072 (plan 14,000) | 10,518 after routing | 1,093.92 x 616.56 | 52.6% at placement; 187,843 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,216 (plan 16,500) | 45,084 after the eco stage | 4,492.32 x 2,246.16 | 52.1% flat at placement; 749,351 um2 of cells after the eco stage |
+| `sdi_link` | 8,078 (plan 14,000) | 10,291 in the routed netlist | 1,093.92 x 616.56 | 52.7% at placement; 184,818 um2 of cells routed |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,232 (plan 16,500) | 44,910 after the eco stage | 4,492.32 x 2,246.16 | 52.1% flat at placement; cell area recorded at the end of the top's run (749,351 um2 on run G) |
 
-Every figure in this file comes from the full sign-off runs of both levels
-(the partition's at commit 969c263, whose layout is that of r18; the top's
-on run G of r19, built by commit 6f7f3a3) and from the project's scripts on
-the same layouts with sign-off's extracted parasitics (the scripts as of
-run record r20, which reads the standard cells' views that the flow and
-sign-off read), unless marked otherwise. The layout pictures in `runs/` are of the same layouts.
+Every figure in this file comes from the sign-off runs of both levels on
+run I of r22 (the partition's at commit 6b91f99, full; the top's at commit
+eb56d59, which built its eco stage, with drc not yet ended) and from the project's scripts on
+the same layouts with sign-off's extracted parasitics, unless marked
+otherwise. The layout pictures in `runs/` are of the same layouts.
 
 Open items (each also in `signoff/pending` where a check fails):
 
 | item | state |
 |---|---|
-| flat hold of `scan_in[19]` | met by 2 ps in the flat view at the fast corner (sign-off at the top reads +0.114 ns): the budget counts from the mean `rclk` arrival at the registers, and the flat view also counts the partitions' `rclk` registers, which are clocked earlier (r19, r20). The flat view's other short path of r19 came from the scripts reading the kit's later revision of the cells' views (r20) |
 | `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
 | top mutants | 25 of 30 (bar 26) in the sample drawn after the RTL changes; four survivors change no port and the fifth only the latency of a ring access, which the specification does not give (reasons in `signoff/pending`) |
-| top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187); unchanged when tried again with `signoff` 1.6d on run G |
-| link data hold in shift mode | `signoff` takes the shift budget against lclk at the top, where it has no registers, and finds up to 0.574 ns of hold missing at the partitions' pins; inside the partition the same budget meets hold, flat timing finds no link data path among its worst hold paths in shift mode at either corner, and a flush with the link data at X shifts every chain clean (`make scan-shift-link-x`); unchanged when tried again on run G. The partition's Liberty views are written one corner per session, and their fast view carries the fast corner's delays (`scan_out[0]` 1.61 ns fast against 3.95 ns slow) |
+| top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187); unchanged when tried again with `signoff` 1.6d on run I |
+| link data hold in shift mode | `signoff` takes the shift budget against lclk at the top, where it has no registers, and finds up to 0.561 ns of hold missing at the partitions' pins on run I; inside the partition the same budget meets hold (by 0.60 ns at the fast corner), flat timing finds no link data path among its worst hold paths in shift mode at either corner, and a flush with the link data at X shifts every chain clean (`make scan-shift-link-x`); unchanged when tried again on run I. The partition's Liberty views are written one corner per session, and their fast view carries the fast corner's delays (`scan_out[0]` 1.61 ns fast against 3.95 ns slow on run G) |
 | top levels | open while the partition's run is OPEN |
-| eco stage's last repair | its capacitance check reads the routes' extraction again after the repair's own edits, so the nets the repair changed carry their old routes there (warnings STA-1651 in the stage's log); the drivers it strengthened on runs F and G are the three that the unrepaired routes show. Found by reading the log; the order is kept so that the committed flow rebuilds run G |
-| partition power | 15.32 mW in the workload run, 7% above the 14.34 mW before the RTL changes. The partition of run A of r18, before the macro-output buffers, read 15.32 mW too, so the rise came with the RTL changes; the workload holds its resets only for its first 200 ns of 155 us, so the clocks running during reset cannot explain it. The cause has not been found |
 | record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
-| link restart near a timing reference | the `lock` run now stops and starts link 0 at 13 offsets around an EAV and an SAV, after a stop and after a link reset. It failed 8 checks on the RTL of the present layouts (one reference early to lock, one line too many) and passes on the RTL with the held start (r21); both levels are still to be rebuilt and signed off with it. The reference model now leaves out a reference whose last bit arrives in a run's first three cycles, as the design does (interface specification, Link receiver); a partition simulation of 221 starts and stops agreed with it entry for entry, outside CI (r21) |
+| link restart near a timing reference | the `lock` run now stops and starts link 0 at 13 offsets around an EAV and an SAV, after a stop and after a link reset. It failed 8 checks on the RTL before the held start (one reference early to lock, one line too many) and passes with it (r21), in both levels' sign-off bench runs on run I. The reference model now leaves out a reference whose last bit arrives in a run's first three cycles, as the design does (interface specification, Link receiver); a partition simulation of 221 starts and stops agreed with it entry for entry, outside CI (r21) |
 | outline at freeze | 52% of the routed cell and macro areas gives the core in the plan (section RTL freeze); the die has not been resized |
 
 ## Targets and results
@@ -79,25 +77,25 @@ Open items (each also in `signoff/pending` where a check fails):
 | mutants, partition draw | the same | 24 of 30 (open), 19 of 20 | `sdi_link` sign-off |
 | planted review faults | each fails its run | 12 of 12 | top sign-off |
 | gate-level bench | every run from every start | 24 of 24 at each level | both sign-offs |
-| scan shift, partition | every chain flushes | 4 chains, 2,390 bits in 961 cycles, PASS; also with the link data at X | scan-shift scripts |
-| scan shift, top | every chain flushes | 20 chains, 31,840 bits in 2,158 cycles, PASS | scan-shift script |
-| partition setup and hold, routed, all corners | not negative | setup +0.179 ns, hold +0.027 ns | `sdi_link` sign-off |
-| top setup, all corners | not negative | +0.436 ns at the slow corner (func) | top sign-off |
-| top hold, all corners | not negative | func +0.013 ns (fast); shift -0.574 ns on the link data inputs (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup +0.436 ns, hold +0.002 ns (fast corner, `scan_in[19]`); release path into every partition met | flat-timing script, r20 |
+| scan shift, partition | every chain flushes | 4 chains, 2,385 bits in 961 cycles, PASS; also with the link data at X | scan-shift scripts |
+| scan shift, top | every chain flushes | 20 chains, 31,820 bits in 2,158 cycles, PASS | scan-shift script |
+| partition setup and hold, routed, all corners | not negative | setup +0.268 ns, hold +0.038 ns | `sdi_link` sign-off |
+| top setup, all corners | not negative | +0.339 ns at the slow corner (func) | top sign-off |
+| top hold, all corners | not negative | func +0.039 ns (fast); shift -0.561 ns on the link data inputs (pending, tool) | top sign-off |
+| flat setup and hold | not negative | setup +0.339 ns, hold +0.038 ns (fast corner, inside each partition); release path into every partition met (setup +1.963 ns, hold +0.895 ns at least) | flat-timing script |
 | outline | 2:1, partitions abreast on the south edge | 4,492.32 x 2,246.16 um | r07 |
-| starting utilization | 52% | partition 52.6%, top 52.1% flat | floorplan check |
+| starting utilization | 52% | partition 52.7%, top 52.1% flat | floorplan check |
 | channels between partitions | at most 30 um | 29.28 um | floorplan check |
-| link capture, slow and fast | setup and hold in the window | setup 2.121 / 2.230 ns, hold 1.548 / 1.941 ns, every link | capture-slack script, r20 |
-| lclk insertion and skew | 4.6 ns, 0.5 ns | 2.654 ns, 0.289 ns; capture flops within 0.192 ns | clock-report script, r20 |
-| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.159 ns, 0.420 ns | clock-report script, r20 |
-| idle power | at most 15% of full load | 2.07% | power-ratio script, r20 |
-| power, workload | reported | top 116.97 mW with the partitions' 15.32 mW each counted in | top sign-off |
-| static IR drop, partition | 1% of the 3% per rail | 0.56% | `sdi_link` sign-off |
-| static IR drop, top | 2% | 0.10% (1.22 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
+| link capture, slow and fast | setup and hold in the window | setup 2.115 / 2.224 ns, hold 1.559 / 1.954 ns, every link | capture-slack script |
+| lclk insertion and skew | 4.6 ns, 0.5 ns | 2.631 ns, 0.200 ns; capture flops within 0.180 ns | clock-report script |
+| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.182 ns, 0.360 ns | clock-report script |
+| idle power | at most 15% of full load | 2.13% | power-ratio script |
+| power, workload | reported | top about 112.9 mW: the top's own cells and macros 55.72 mW in sign-off's instance report, and the partitions' 14.30 mW each (116.97 mW on run G); the run's own total comes at its end | top sign-off |
+| static IR drop, partition | 1% of the 3% per rail | 0.55% | `sdi_link` sign-off |
+| static IR drop, top | 2% | 0.10% (1.23 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
 | top slew, capacitance, antennas | none over | none over | top sign-off |
-| drc | no violation | partition pass; top pass | both sign-offs |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (mutants, levels, two tool rows; all pending) | both sign-offs |
+| drc | no violation | partition pass; top still running at this commit (run G passed) | both sign-offs |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top not ended at this commit, open so far: mutants and two tool rows (all pending) | both sign-offs |
 
 ## Tools
 
