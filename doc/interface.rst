@@ -242,6 +242,32 @@ another line is ever delivered as part of a released line. When the violation
 was a line start popped early, that line start is lost with the aborted
 pair.
 
+The record of an aborted pair names each link that broke it, and how. Every
+link with a violation in the cycle of the abort is named. A pair aborted by a
+stop names no link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - kind
+     - violation at link k
+   * - 0
+     - tag out of place
+     - anything but a status entry at pop 960, or no entry where one was
+       popped
+   * - 1
+     - truncated
+     - a status entry with its truncation bit at pops 1 to 959
+   * - 2
+     - ended early
+     - a status entry without its truncation bit, or a line start, at pops 1
+       to 959, or, when another buffer reaches 192 entries, no entry for the
+       next pop
+   * - 3
+     - reset
+     - the link's buffer is reset
+
 A release takes one ``cclk`` cycle from the buffers' registered flags, and
 pops never take an entry from an empty buffer.
 
@@ -404,18 +430,22 @@ to zero when ``CONTROL.RUN`` is set.
    * - 39:36
      - checksum error of link k in bit 36+k
    * - 43:40
-     - link k's line was truncated, bit 40+k
+     - link k broke the aborted pair, bit 40+k
    * - 44
      - the pair was abandoned or aborted
    * - 45
      - parity error in the line buffer
    * - 46
      - record written
-   * - 63:47
+   * - 54:47
+     - kind of link k's break, bits 48+2k:47+2k, zero for a link not named
+   * - 63:55
      - zero
 
-The link fields come from the status entries popped with the pair. An aborted
-pair whose status entries were not popped has them zero.
+The CRC and checksum fields come from the status entries popped with the
+pair. An aborted pair whose status entries were not popped has them zero.
+A truncated line never completes its pair, so its truncation bit reaches the
+record only as a break of kind 1.
 
 Register ring
 -------------
