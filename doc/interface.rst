@@ -243,8 +243,9 @@ was a line start popped early, that line start is lost with the aborted
 pair.
 
 The record of an aborted pair names each link that broke it, and how. Every
-link with a violation in the cycle of the abort is named. A pair aborted by a
-stop names no link.
+link with a violation in the cycle of the abort is named. A buffer that
+reaches 192 entries is not named for that, and a pair aborted by a stop
+names no link.
 
 .. list-table::
    :header-rows: 1

@@ -84,9 +84,11 @@ module badajoz #(
     wire          pair_status_valid;
     wire [10:0]   pair_status_index;
     wire [15:0]   pair_status;
+    wire [11:0]   pair_break;
     wire          abort_valid;
     wire          late_abort_valid;
     wire [10:0]   abort_index;
+    wire [11:0]   abort_break;
 
     wire [9:0]    lb_wr_en;
     wire [99:0]   lb_wr_addr;
@@ -138,6 +140,7 @@ module badajoz #(
     wire          pair_end_valid;
     wire [10:0]   pair_end_index;
     wire          pair_end_abandoned;
+    wire [11:0]   pair_end_break;
 
     // counters and status
     wire [3:0]    ev_flush;
@@ -371,9 +374,11 @@ module badajoz #(
         .pair_status_valid (pair_status_valid),
         .pair_status_index (pair_status_index),
         .pair_status       (pair_status),
+        .pair_break        (pair_break),
         .abort_valid       (abort_valid),
         .late_abort_valid  (late_abort_valid),
         .abort_index       (abort_index),
+        .abort_break       (abort_break),
         .ev_flush          (ev_flush),
         .ev_high_water     (ev_high_water),
         .ev_abort          (ev_abort),
@@ -490,6 +495,7 @@ module badajoz #(
         .abandon_index      (held_end_index),
         .abort_valid        (abort_valid),
         .abort_index        (abort_index),
+        .abort_break        (abort_break),
         .cmp_valid          (cmp_valid),
         .cmp_line           (cmp_line),
         .cmp_beat           (cmp_beat),
@@ -500,6 +506,7 @@ module badajoz #(
         .pair_end_valid     (pair_end_valid),
         .pair_end_index     (pair_end_index),
         .pair_end_abandoned (pair_end_abandoned),
+        .pair_end_break     (pair_end_break),
         .ev_pair_out        (ev_pair_out),
         .ev_parity          (ev_parity),
         .busy               (compare_busy)
@@ -548,9 +555,11 @@ module badajoz #(
         .pair_status_valid  (pair_status_valid),
         .pair_status_index  (pair_status_index),
         .pair_status        (pair_status),
+        .pair_break         (pair_break),
         .pair_end_valid     (pair_end_valid),
         .pair_end_index     (pair_end_index),
         .pair_end_abandoned (pair_end_abandoned),
+        .pair_end_break     (pair_end_break),
         .rd_req             (em_rd_req),
         .rd_addr            (em_rd_addr),
         .rd_ack             (em_rd_ack),

@@ -22,6 +22,7 @@ module compare (
     input      [10:0]  abandon_index,
     input              abort_valid,
     input      [10:0]  abort_index,
+    input      [11:0]  abort_break,
 
     output reg         cmp_valid,
     output reg [11:0]  cmp_line,
@@ -34,6 +35,7 @@ module compare (
     output reg         pair_end_valid,
     output reg [10:0]  pair_end_index,
     output reg         pair_end_abandoned,
+    output reg [11:0]  pair_end_break,
     output reg         ev_pair_out,
     output reg         ev_parity,
     output             busy
@@ -119,6 +121,7 @@ module compare (
     reg [10:0] abandon_held_index;
     reg        abort_held;
     reg [10:0] abort_held_index;
+    reg [11:0] abort_held_break;
 
     wire take_abandon = ~end_valid & abandon_held;
     wire take_abort = ~end_valid & ~abandon_held & abort_held;
@@ -129,6 +132,7 @@ module compare (
             abandon_held_index <= 11'd0;
             abort_held <= 1'b0;
             abort_held_index <= 11'd0;
+            abort_held_break <= 12'd0;
         end else begin
             if (abandon_valid) begin
                 abandon_held <= 1'b1;
@@ -139,6 +143,7 @@ module compare (
             if (abort_valid) begin
                 abort_held <= 1'b1;
                 abort_held_index <= abort_index;
+                abort_held_break <= abort_break;
             end else if (take_abort) begin
                 abort_held <= 1'b0;
             end
@@ -150,11 +155,13 @@ module compare (
             pair_end_valid <= 1'b0;
             pair_end_index <= 11'd0;
             pair_end_abandoned <= 1'b0;
+            pair_end_break <= 12'd0;
             ev_pair_out <= 1'b0;
         end else begin
             pair_end_valid <= end_valid | abandon_held | abort_held;
             pair_end_index <= end_valid ? end_index : (abandon_held ? abandon_held_index : abort_held_index);
             pair_end_abandoned <= end_valid ? end_abandoned : 1'b1;
+            pair_end_break <= take_abort ? abort_held_break : 12'd0;
             ev_pair_out <= end_valid & ~end_abandoned;
         end
     end

@@ -14,9 +14,11 @@ module error_map (
     input  [10:0] pair_status_index,
     /* verilator lint_on UNUSEDSIGNAL */
     input  [15:0] pair_status,
+    input  [11:0] pair_break,
     input         pair_end_valid,
     input  [10:0] pair_end_index,
     input         pair_end_abandoned,
+    input  [11:0] pair_end_break,
     input         rd_req,
     input  [11:0] rd_addr,
     output        rd_ack,
@@ -35,9 +37,11 @@ module error_map (
     reg         status_valid;
     reg         status_slot;
     reg  [15:0] status_bits;
+    reg  [11:0] break_bits;
     reg         end_valid;
     reg  [10:0] end_pair;
     reg         end_abandoned;
+    reg  [11:0] end_break;
     reg         read_valid;
     reg  [11:0] read_addr;
     reg         clear_start;
@@ -53,9 +57,11 @@ module error_map (
             status_valid <= 1'b0;
             status_slot <= 1'b0;
             status_bits <= 16'd0;
+            break_bits <= 12'd0;
             end_valid <= 1'b0;
             end_pair <= 11'd0;
             end_abandoned <= 1'b0;
+            end_break <= 12'd0;
             read_valid <= 1'b0;
             read_addr <= 12'd0;
             clear_start <= 1'b0;
@@ -69,9 +75,11 @@ module error_map (
             status_valid <= pair_status_valid;
             status_slot <= pair_status_index[0];
             status_bits <= pair_status;
+            break_bits <= pair_break;
             end_valid <= pair_end_valid;
             end_pair <= pair_end_index;
             end_abandoned <= pair_end_abandoned;
+            end_break <= pair_end_break;
             read_valid <= rd_req;
             read_addr <= rd_addr;
             clear_start <= clear;
@@ -105,16 +113,19 @@ module error_map (
     reg         close_valid;
     reg  [10:0] close_pair;
     reg         close_abandoned;
+    reg  [11:0] close_break;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             close_valid <= 1'b0;
             close_pair <= 11'd0;
             close_abandoned <= 1'b0;
+            close_break <= 12'd0;
         end else begin
             close_valid <= end_valid;
             close_pair <= end_pair;
             close_abandoned <= end_abandoned;
+            close_break <= end_break;
         end
     end
 
@@ -125,6 +136,7 @@ module error_map (
     wire [1:0]      slot_odd;
     wire [1:0]      slot_parity;
     wire [2*16-1:0] slot_status;
+    wire [2*12-1:0] slot_break;
 
     genvar slot;
     generate
@@ -136,6 +148,7 @@ module error_map (
             reg         odd;
             reg         parity;
             reg  [15:0] status;
+            reg  [11:0] broke;
             wire fresh = clear_start | (close_valid & (close_pair[0] == SLOT_ID[0]));
             wire beat_here = beat_valid & (beat_slot == SLOT_ID[0]) & ~clear_start;
             wire status_here = status_valid & (status_slot == SLOT_ID[0]) & ~clear_start;
@@ -145,6 +158,7 @@ module error_map (
             wire odd_base = fresh ? 1'b0 : odd;
             wire parity_base = fresh ? 1'b0 : parity;
             wire [15:0] status_base = fresh ? 16'd0 : status;
+            wire [11:0] break_base = fresh ? 12'd0 : broke;
             wire take_first = beat_here & beat_mismatch & ~found_base;
 
             always @(posedge clk or negedge rst_n) begin
@@ -179,10 +193,13 @@ module error_map (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     status <= 16'd0;
+                    broke <= 12'd0;
                 end else if (status_here) begin
                     status <= status_base | status_bits;
+                    broke <= break_base | break_bits;
                 end else begin
                     status <= status_base;
+                    broke <= break_base;
                 end
             end
 
@@ -191,12 +208,14 @@ module error_map (
             assign slot_odd[slot] = odd;
             assign slot_parity[slot] = parity;
             assign slot_status[slot*16 +: 16] = status;
+            assign slot_break[slot*12 +: 12] = broke;
         end
     endgenerate
 
     // record of the closing pair
     wire        close_slot = close_pair[0];
     wire [15:0] status_word = close_slot ? slot_status[31:16] : slot_status[15:0];
+    wire [11:0] break_word = close_break | (close_slot ? slot_break[23:12] : slot_break[11:0]);
     wire [63:0] record;
 
     assign record[13:0] = close_slot ? slot_count[27:14] : slot_count[13:0];
@@ -214,14 +233,12 @@ module error_map (
     assign record[37] = status_word[6];
     assign record[38] = status_word[10];
     assign record[39] = status_word[14];
-    assign record[40] = status_word[3];
-    assign record[41] = status_word[7];
-    assign record[42] = status_word[11];
-    assign record[43] = status_word[15];
+    assign record[43:40] = break_word[3:0];
     assign record[44] = close_abandoned;
     assign record[45] = slot_parity[close_slot];
     assign record[46] = 1'b1;
-    assign record[63:47] = 17'd0;
+    assign record[54:47] = break_word[11:4];
+    assign record[63:55] = 9'd0;
 
     // clear sequence and pending read
     reg         clearing;

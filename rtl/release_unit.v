@@ -27,9 +27,11 @@ module release_unit (
     output reg         pair_status_valid,
     output reg [10:0]  pair_status_index,
     output reg [15:0]  pair_status,
+    output reg [11:0]  pair_break,
     output reg         abort_valid,
     output reg         late_abort_valid,
     output reg [10:0]  abort_index,
+    output reg [11:0]  abort_break,
 
     // counters and status
     output reg [3:0]   ev_flush,
@@ -134,6 +136,39 @@ module release_unit (
     wire violation = in_line & ((pop_prev & (|entry_bad)) | (|buf_reset) | ((state == POP) & (|buf_high)));
     wire stopped_line = in_line & ~run;
     wire abort = violation | stopped_line;
+
+    // links named in an aborted pair's record, and the kind of each break
+    localparam [1:0] OUT_OF_PLACE = 2'd0;
+    localparam [1:0] TRUNCATED = 2'd1;
+    localparam [1:0] ENDED_EARLY = 2'd2;
+    localparam [1:0] WAS_RESET = 2'd3;
+
+    wire in_sample_pops = ~check_first & ~check_status;
+    wire [3:0] entry_broke = {4{in_line & pop_prev}} & entry_bad;
+    wire [3:0] stall_broke = {4{(state == POP) & (|buf_high)}} & ~count_ok;
+    wire [3:0] early_status = buf_valid & buf_status & {4{in_sample_pops}};
+    wire [3:0] early_start = buf_valid & buf_sol & {4{in_sample_pops}};
+    wire [3:0] broke = {4{run}} & ((in_line ? buf_reset : 4'd0) | entry_broke | stall_broke);
+
+    reg [7:0] break_kind;
+    integer k;
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (buf_reset[k])
+                break_kind[2*k +: 2] = WAS_RESET;
+            else if (entry_broke[k] & early_status[k] & buf_result[4*k+3])
+                break_kind[2*k +: 2] = TRUNCATED;
+            else if (entry_broke[k] & (early_status[k] | early_start[k]))
+                break_kind[2*k +: 2] = ENDED_EARLY;
+            else if (entry_broke[k])
+                break_kind[2*k +: 2] = OUT_OF_PLACE;
+            else
+                break_kind[2*k +: 2] = ENDED_EARLY;
+        end
+    end
+
+    wire [7:0] broke_pairs = {{2{broke[3]}}, {2{broke[2]}}, {2{broke[1]}}, {2{broke[0]}}};
+    wire [11:0] break_word = {break_kind & broke_pairs, broke};
 
     // in order: release, acquisition or jump, line mismatch, high water.
     // A mismatching head waits unless another head is on the expected line, because the heads
@@ -243,20 +278,25 @@ module release_unit (
             pair_status_valid <= 1'b0;
             pair_status_index <= 11'd0;
             pair_status <= 16'd0;
+            pair_break <= 12'd0;
             abort_valid <= 1'b0;
             late_abort_valid <= 1'b0;
             abort_index <= 11'd0;
+            abort_break <= 12'd0;
             ev_flush <= 4'd0;
             ev_high_water <= 1'b0;
             ev_abort <= 1'b0;
         end else begin
-            pair_status_valid <= (state == LAST) & ~abort;
+            // A pair aborted after its last sample entry is with lb_read already and ends
+            // there, so its break takes the status path, as its status entries would have.
+            pair_status_valid <= ((state == LAST) & ~abort) | (violation & run & handed);
             pair_status_index <= pair_of_line;
-            pair_status <= buf_result;
-            // a pair aborted after its last sample entry is with lb_read already and ends there
+            pair_status <= ((state == LAST) & ~abort) ? buf_result : 16'd0;
+            pair_break <= (violation & run & handed) ? break_word : 12'd0;
             abort_valid <= abort & ~handed;
             late_abort_valid <= violation & run & handed;
             abort_index <= pair_of_line;
+            abort_break <= (violation & run & ~handed) ? break_word : 12'd0;
             ev_flush <= mismatch_flush ? differing : 4'd0;
             ev_high_water <= high_water;
             ev_abort <= violation & run;
