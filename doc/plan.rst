@@ -796,11 +796,40 @@ finding or a failing test, and is listed in this section with it.
        reference early and wrote one line more than the specification
        (section Run and stop) allows. With the longer start the run passes,
        as do the other eleven.
+   * - The error map record names the links that broke an aborted pair
+       (bits 43:40) and the kind of each break (bits 54:47: tag out of
+       place, truncated, ended early, reset). The release unit forms the
+       break in the cycle of the abort. It reaches the record with the
+       abort, or with the pair's status when the reader already holds the
+       pair.
+     - Bits 43:40 were specified as "link k's line was truncated", which no
+       pair can set. A truncated line reaches the release as a status entry
+       before pop 960, which aborts the pair, and an aborted pair's status
+       entries are not popped. The field was a defect of the interface
+       specification, which now defines the break fields (sections Release
+       and Error map).
 
-The outline at freeze is sized from the cell areas of the routed levels
-after the last RTL changes: 187,843 um2 in each partition and 745,657 um2 in
-the top after its eco stage, 1.497 mm2 of cells in all, and 3.940 mm2 of
-macros. At 52% starting utilization that is a core of 10.46 mm2, which as
-2:1 is 4,572.93 x 2,286.46 um. With the present margins between core and die
-the die is 4,577.25 x 2,294.86 um (10.50 mm2). The present die of 4,492.32 x
-2,246.16 um holds the final cells and macros at 54.1% of its core.
+Starting utilization is taken as the flow takes it: the cells and macros of
+the placed netlist, before the clock tree and timing repair, over the core.
+At the top the partitions count flat, with every cell and macro of each
+copy. The floorplan check (``make check-floorplan``) measures it on the
+placed databases, and the outline at freeze is the present one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - starting utilization
+   * - ``sdi_link``
+     - 1,093.92 x 616.56 um
+     - 52.7%
+   * - ``badajoz``
+     - 4,492.32 x 2,246.16 um
+     - 52.1%
+
+Both figures come from the layouts rebuilt with the held run start (run I).
+The routed cell area is not the base, because the clock tree, timing repair
+and hold buffers add 15 to 20% to it. Taking 52% of the routed areas would
+ask for a die of about 4,577 x 2,295 um (10.50 mm2), outside the die area
+that the limits allow (9.95 to 10.25 mm2).
