@@ -32,4 +32,18 @@ foreach link {0 1 2 3} {
             > $::env(REPORT_DIR)/${mode}_${corner}_release${link}_$check.rpt
     }
 }
+# link data inputs
+# budgets count from the mean lclk arrival at the link's own registers, as
+# the partition's constraints count them
+foreach link {0 1 2 3} {
+    set inputs [get_ports "link${link}_data\[*\]"]
+    foreach check {max min} {
+        set path [find_timing_paths -path_delay $check -from $inputs -group_path_count 1]
+        if {$path eq ""} {
+            error "no path from link${link}_data"
+        }
+        puts [format "linkdata %d %s %.4f %s %s" $link $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
 puts "flat timing done"

@@ -243,6 +243,7 @@ def flat_timing(inputs, out):
             failing = {"max": {}, "min": {}}
             paths = defaultdict(list)
             release = {}
+            link_data = {}
             unmatched = sum(1 for line in lines if line.startswith("Warning") and "not a valid" in line)
             for line in lines:
                 fields = line.split()
@@ -253,17 +254,19 @@ def flat_timing(inputs, out):
                     paths[fields[1]].append((float(fields[2]), fields[3], fields[4]))
                 elif fields[:1] == ["release"] and len(fields) == 6:
                     release[(int(fields[1]), fields[2])] = (float(fields[3]), fields[4], fields[5])
-            if len(release) != 8 or not paths["max"] or not paths["min"]:
+                elif fields[:1] == ["linkdata"] and len(fields) == 6:
+                    link_data[(int(fields[1]), fields[2])] = (float(fields[3]), fields[4], fields[5])
+            if len(release) != 8 or len(link_data) != 8 or not paths["max"] or not paths["min"]:
                 raise Unmeasured(f"the flat timing report of {mode} {corner} is incomplete")
             totals = {check: (sum(ends.values()), len(ends)) for check, ends in failing.items()}
-            rows.append((mode, corner, totals, paths, release, unmatched))
+            rows.append((mode, corner, totals, paths, release, link_data, unmatched))
 
     print(f"Flat timing across the hierarchy, {inputs.label()}")
     print()
     print(f"{'mode':6} {'corner':7} {'setup WNS':>10} {'setup TNS':>11} {'fails':>6} {'hold WNS':>10} "
           f"{'hold TNS':>11} {'fails':>6}  verdict")
     passed = True
-    for mode, corner, totals, paths, release, unmatched in rows:
+    for mode, corner, totals, paths, release, link_data, unmatched in rows:
         setup = min(paths["max"])[0]
         hold = min(paths["min"])[0]
         met = setup >= 0 and hold >= 0
@@ -274,11 +277,18 @@ def flat_timing(inputs, out):
     print()
     print("Release path into each partition (setup / hold slack, ns)")
     print(f"{'mode':6} {'corner':7} " + " ".join(f"{'u_link' + str(link):>15}" for link in range(4)))
-    for mode, corner, totals, paths, release, unmatched in rows:
+    for mode, corner, totals, paths, release, link_data, unmatched in rows:
         cells = [f"{release[(link, 'max')][0]:7.3f}/{release[(link, 'min')][0]:<7.3f}" for link in range(4)]
         print(f"{mode:6} {corner:7} " + " ".join(f"{cell:>15}" for cell in cells))
 
-    for mode, corner, totals, paths, release, unmatched in rows:
+    print()
+    print("Link data inputs of each link (worst setup / hold slack, ns)")
+    print(f"{'mode':6} {'corner':7} " + " ".join(f"{'link' + str(link):>15}" for link in range(4)))
+    for mode, corner, totals, paths, release, link_data, unmatched in rows:
+        cells = [f"{link_data[(link, 'max')][0]:7.3f}/{link_data[(link, 'min')][0]:<7.3f}" for link in range(4)]
+        print(f"{mode:6} {corner:7} " + " ".join(f"{cell:>15}" for cell in cells))
+
+    for mode, corner, totals, paths, release, link_data, unmatched in rows:
         print()
         print(f"Worst paths, {mode} {corner}")
         for check, name in (("max", "setup"), ("min", "hold")):
@@ -288,6 +298,10 @@ def flat_timing(inputs, out):
             for check, name in (("max", "setup"), ("min", "hold")):
                 slack, start, end = release[(link, check)]
                 print(f"  release u_link{link} {name:5} {slack:9.3f}  {start} -> {end}")
+        for link in range(4):
+            for check, name in (("max", "setup"), ("min", "hold")):
+                slack, start, end = link_data[(link, check)]
+                print(f"  link{link}_data {name:5} {slack:9.3f}  {start} -> {end}")
         if unmatched:
             print(f"  note: {unmatched} constraints name a pin that is no timing endpoint in the flat view")
     return passed
