@@ -668,12 +668,47 @@ core clock stops once every buffer has been empty for 16 cycles and
 ``raster_out`` is empty. While stopped, ``raster_valid`` stays low, also
 while a ring access runs the core clock.
 
-Every root clock is gated. An ``lclk`` runs while its link and the analysis
-run, the core clock while the analysis runs or drains, and ``rclk`` while a
-frame is in the ring or a crossing is outstanding. Each also runs while a
-ring access waits for it, and while its own reset is asserted. In the idle
-state (no video, ``lclk`` running, ``RUN`` clear and no ring traffic) every
-gate is closed.
+Every root clock is gated, and its gate is open only while one of the
+conditions in the table holds. Once none holds, the gated clock gives at most
+the number of rising edges in the last column, counted in cycles of that
+clock, and then stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - gate
+     - runs while
+     - edges after
+   * - ``lclkN``
+     - ``u_linkN.u_clocks.u_lclk_gate``
+     - the link's and the top's ``CONTROL.RUN`` are both set, a ring access
+       to an ``lclk`` register of link N is pending, or ``linkN_rst_n`` is
+       asserted
+     - 4
+   * - ``cclk``
+     - ``u_ring.u_cclk_gate``
+     - the top's ``CONTROL.RUN`` is set, the core drains after a stop, a
+       ring access to a ``cclk`` register is pending, or ``core_rst_n`` is
+       asserted
+     - 3
+   * - ``rclk``
+     - ``u_ring.u_rclk_gate``
+     - a frame is in the ring, a ring access to another domain is pending,
+       or ``ring_rst_n`` is asserted
+     - 4
+
+A frame is in the ring from its first byte at ``ring_in`` until the last
+byte of its response has left ``ring_out``. A discarded frame is in the ring
+until its own last byte. A ring access is pending while its frame is in the
+ring, and after it ends with status 81 until the late acknowledge has
+arrived. A reset holds its gate open until it is released at its port.
+
+The drain lasts until the core clock stops as described above. With no line
+in the buffers or the data path, the core clock gives at most 19 rising
+edges after ``CONTROL.RUN`` is cleared. In the idle state (no video, ``lclk``
+running, ``RUN`` clear and no ring traffic) none of the conditions holds, so
+every gate is closed.
 
 Resets
 ------
