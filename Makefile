@@ -236,6 +236,26 @@ xcheck-bad:
 	! scripts/xcheck.sh tests/cases/xcheck_no_reset.patch > build/xcheck/no_reset.out 2>&1
 	grep -F 'FAIL raster_valid is unknown' build/xcheck/no_reset.out
 
+# root clock gates against the conditions that may run them, and their bad
+# inputs: three that hold the core clock open and two that hold an lclk open
+.PHONY: clock-gating clock-gating-bad
+clock-gating:
+	scripts/clock_gating.sh
+
+clock-gating-bad:
+	mkdir -p build/clock_gating
+	! scripts/clock_gating.sh tests/cases/clock_gating_queue_empty.patch > build/clock_gating/queue_empty.out 2>&1
+	grep -m1 -E '^FAIL cclk gated clock is 1 ' build/clock_gating/queue_empty.out
+	! scripts/clock_gating.sh tests/cases/clock_gating_read_busy.patch > build/clock_gating/read_busy.out 2>&1
+	grep -m1 -E '^FAIL cclk gated clock is 1 ' build/clock_gating/read_busy.out
+	! scripts/clock_gating.sh tests/cases/clock_gating_compare_busy.patch > build/clock_gating/compare_busy.out 2>&1
+	grep -m1 -E '^FAIL cclk gated clock is 1 ' build/clock_gating/compare_busy.out
+	! scripts/clock_gating.sh tests/cases/clock_gating_lclk2_enable.patch > build/clock_gating/lclk2_enable.out 2>&1
+	grep -m1 -E '^FAIL lclk2 gated clock is 1 ' build/clock_gating/lclk2_enable.out
+	! grep -E '^FAIL (lclk[013]|cclk|rclk) ' build/clock_gating/lclk2_enable.out
+	! scripts/clock_gating.sh tests/cases/clock_gating_lclk_test_mode.patch > build/clock_gating/lclk_test_mode.out 2>&1
+	for link in 0 1 2 3; do grep -m1 -E "^FAIL lclk$$link gated clock is 1 " build/clock_gating/lclk_test_mode.out || exit 1; done
+
 # scan shift through every chain, and its bad input
 .PHONY: scan-shift scan-shift-bad
 SCAN_NETLIST_sdi_link ?= $(BUILD)/sdi_link/final.v
