@@ -256,6 +256,20 @@ clock-gating-bad:
 	! scripts/clock_gating.sh tests/cases/clock_gating_lclk_test_mode.patch > build/clock_gating/lclk_test_mode.out 2>&1
 	for link in 0 1 2 3; do grep -m1 -E "^FAIL lclk$$link gated clock is 1 " build/clock_gating/lclk_test_mode.out || exit 1; done
 
+# registers known from each reset's assertion, checked by name, and their bad
+# inputs, which drop a reset in one link and in every link
+.PHONY: reset-known reset-known-bad
+reset-known:
+	scripts/reset_known.py
+
+reset-known-bad:
+	mkdir -p build/reset_known
+	! scripts/reset_known.py tests/cases/reset_known_cr_next.patch > build/reset_known/cr_next.out 2>&1
+	grep -m1 -F 'FAIL u_link1.u_decoder.cr_next is unknown link1 reset idle at its assertion' build/reset_known/cr_next.out
+	! grep -E '^FAIL u_link[023]\.' build/reset_known/cr_next.out
+	! scripts/reset_known.py tests/cases/reset_known_request_sync.patch > build/reset_known/request_sync.out 2>&1
+	for link in 0 1 2 3; do grep -m1 -F "FAIL u_link$$link.u_ring.u_request_sync.stage2 is unknown link$$link reset idle at its assertion" build/reset_known/request_sync.out || exit 1; done
+
 # scan shift through every chain, and its bad input
 .PHONY: scan-shift scan-shift-bad
 SCAN_NETLIST_sdi_link ?= $(BUILD)/sdi_link/final.v
