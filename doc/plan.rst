@@ -664,6 +664,40 @@ handshake register are enough. The slowest clock that a reset meets is
 ``lclk`` cycles and 16.8 ``cclk`` cycles, and the faster domains are cleared
 well within that time.
 
+Registers without reset
+-----------------------
+
+Every register is cleared by the reset of its root clock's domain, with
+three exceptions. Registers of the core's datapath that hold samples,
+line-buffer words, addresses or time stamps, and that are read only under a
+valid bit that is reset, have no reset, so that scan and the tie cells cost
+less. A register that captures a macro output holds the last word read. The
+ring's input stage on the ungated ``rclk`` takes the ring input ports on every
+edge. The datapath registers without reset are these, and the reset-known
+check (``make reset-known``) reads this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - registers
+     - content
+   * - ``compare``
+     - ``actual``, ``cmp_actual``, ``cmp_expected``
+     - received and expected beats
+   * - ``lb_write``
+     - ``entry``, ``entry_pair``, ``rest``, ``wr_addr``, ``wr_data``
+     - entries on their way into the line buffer, and their addresses
+   * - ``lb_read``
+     - ``read_address``
+     - line-buffer address
+   * - ``raster_out``
+     - ``skid``
+     - a raster beat held while ``raster_ready`` is low
+   * - ``release_unit``
+     - ``high01``, ``low01``, ``high23``, ``low23``, ``oldest``, ``newest``
+     - time stamps of the links' line starts for ``SKEW``
+
 Verification
 ------------
 

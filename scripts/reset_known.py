@@ -26,17 +26,27 @@ from pathlib import Path
 #   - the ring's input stage has no reset. Its flops run on an ungated root
 #     clock and take a top input port, or another such flop, on every edge,
 #     so they are judged only from the end of the reset on.
-#   - the data registers listed here have no reset and are never judged. They
+#   - the datapath registers that the plan leaves without reset (section
+#     Registers without reset, read from its table) are never judged. They
 #     carry samples, line-buffer words and addresses or time stamps, and are
 #     only read under a valid bit that is reset.
 # Any other flop without an asynchronous reset fails.
-DATA_REGISTERS = {
-    "compare": ["actual", "cmp_actual", "cmp_expected"],
-    "lb_write": ["entry", "entry_pair", "rest", "wr_addr", "wr_data"],
-    "lb_read": ["read_address"],
-    "raster_out": ["skid"],
-    "release_unit": ["high01", "low01", "high23", "low23", "oldest", "newest"],
-}
+def plan_data_registers(path="doc/plan.rst"):
+    text = Path(path).read_text()
+    section = re.search(r"^Registers without reset\n-+\n(.*?)(?=^\S[^\n]*\n-+\n)", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no section Registers without reset")
+    rows = re.findall(r"^   \* - ``(\w+)``\n     - (.+?)\n     - ", section.group(1), re.M | re.S)
+    if not rows:
+        fail(f"{path}, section Registers without reset: no rows read from its table")
+    registers = {}
+    for module, cell in rows:
+        names = re.findall(r"``(\w+)``", cell)
+        if not names or re.sub(r"``\w+``|[,\s]|and", "", cell):
+            fail(f"{path}, section Registers without reset: unparsed row for {module}: {cell!r}")
+        registers[module] = names
+    return registers
+
 
 RESETS = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n", "core_rst_n", "ring_rst_n"]
 DOMAIN_RESET = {"lclk0": "link0_rst_n", "lclk1": "link1_rst_n", "lclk2": "link2_rst_n",
@@ -54,6 +64,9 @@ out.mkdir(parents=True, exist_ok=True)
 def fail(message):
     print(f"reset_known FAIL: {message}")
     sys.exit(1)
+
+
+DATA_REGISTERS = plan_data_registers()
 
 
 for tool in ["yosys", "iverilog", "vvp", "patch"]:
