@@ -35,6 +35,10 @@ step floorplan-check make check-floorplan FLOORPLAN_LEVELS=sdi_link
 step check-bad-inputs make test-checks
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
+step clock-gating make clock-gating
+step clock-gating-bad-inputs make clock-gating-bad
+step reset-known make reset-known
+step reset-known-bad-inputs make reset-known-bad
 step early-sdi_link make early-sdi_link
 step early-badajoz make early-badajoz
 
