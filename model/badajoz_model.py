@@ -206,10 +206,16 @@ def multiplex(chroma, luma):
 
 
 def line_streams(line, active_chroma, active_luma, packet_chroma=(), packet_luma=(),
-                 field=0, blank_chroma=0x200, blank_luma=0x040):
-    """Both 2,200-word streams of one line, with its own CRC words."""
-    vertical = 0 if is_active(line) else 1
-    next_vertical = 0 if is_active(next_frame_line(line)) else 1
+                 field=0, blank_chroma=0x200, blank_luma=0x040, vertical=None, next_vertical=None):
+    """Both streams of one line, with its own CRC words.
+
+    A line is 2,200 words unless fewer active words are given, which ends it
+    early. V follows the line numbers unless vertical or next_vertical is given.
+    """
+    if vertical is None:
+        vertical = 0 if is_active(line) else 1
+    if next_vertical is None:
+        next_vertical = 0 if is_active(next_frame_line(line)) else 1
     streams = []
     for active, packet, blank in ((active_chroma, packet_chroma, blank_chroma),
                                   (active_luma, packet_luma, blank_luma)):
@@ -261,6 +267,11 @@ STATUS_CRC_C = 1
 STATUS_CRC_Y = 2
 STATUS_CHECKSUM = 4
 STATUS_TRUNCATED = 8
+
+BREAK_TAG = 0
+BREAK_TRUNCATED = 1
+BREAK_ENDED = 2
+BREAK_RESET = 3
 
 
 def sample_entry(words, line, start):
@@ -482,6 +493,12 @@ class Release:
     pair aborted before pop 960 completes in all four links has its link
     fields zero. The line buffer bank alternates on every released pair,
     aborted ones included.
+
+    An abort hands on_pair the breaks as {link: kind}. A link reset during pop
+    is taken as an abort in the step of its cclk cycle, so links reset in one
+    cycle are named together, and a reset link is named as reset alone. At
+    high water the links with an empty buffer are named as ended early, and
+    the high buffer itself is not named. A stop names no link.
     """
 
     def __init__(self, on_pair=None, depth=BUFFER_DEPTH):
@@ -499,14 +516,20 @@ class Release:
         self.skew_max = 0
         self.rate = 0
         self.released = []
+        self.resets = set()
 
-    def run(self, events):
-        """Play (time in ns, link, Entry or None for a link reset) in time order."""
+    def run(self, events, held=()):
+        """Play (time in ns, link, Entry or None for a link reset) in time order.
+
+        held lists (start, end) times in ns in which cclk is held, so that
+        writes go on while the release does nothing.
+        """
         cycle = None
         for time, link, entry in sorted(events, key=lambda event: (event[0], event[1])):
             now = int(time // CCLK_PERIOD)
             if now != cycle:
-                self.service()
+                if not any(start <= time < end for start, end in held):
+                    self.service()
                 cycle = now
             if entry is None:
                 self._reset_link(link)
@@ -519,7 +542,16 @@ class Release:
         self.buffers[link].reset()
         self.flushing[link] = False
         if self.state == "pop":
-            self._abort()
+            self.resets.add(link)
+
+    def stop(self):
+        if self.state == "pop":
+            self._abort({})
+        for link in range(4):
+            self.buffers[link].reset()
+            self.flushing[link] = False
+        self.state = "acquire"
+        self.expected = None
 
     def _head(self, link):
         queue = self.buffers[link].queue
@@ -553,16 +585,24 @@ class Release:
 
     def service(self):
         # raise rather than hang when two rules undo each other
-        for _ in range(4 * BUFFER_DEPTH):
-            if not self._step():
-                return
+        try:
+            for _ in range(4 * BUFFER_DEPTH):
+                if not self._step():
+                    return
+        finally:
+            self.resets.clear()
         raise RuntimeError("release makes no progress in state %s" % self.state)
 
     def _step(self):
         self._drain()
         if self.state == "pop":
-            if self._high():
-                self._abort()
+            if self.resets or self._high():
+                breaks = {link: BREAK_RESET for link in self.resets}
+                if self._high():
+                    for link in range(4):
+                        if not self.buffers[link].queue:
+                            breaks.setdefault(link, BREAK_ENDED)
+                self._abort(breaks)
                 return True
             if all(self.buffers[link].queue for link in range(4)):
                 self._pop()
@@ -632,14 +672,13 @@ class Release:
         entries = [self.buffers[link].queue.popleft() for link in range(4)]
         index = self.pops
         self.pops += 1
-        if index == 0:
-            bad = not all(entry.sol and entry.line == self.line for entry in entries)
-        elif index < LINE_POPS - 1:
-            bad = any(entry.sol or entry.status for entry in entries)
-        else:
-            bad = not all(entry.status for entry in entries)
-        if bad:
-            self._abort()
+        breaks = {}
+        for link, entry in enumerate(entries):
+            kind = pop_break(index, entry, self.line)
+            if kind is not None:
+                breaks[link] = kind
+        if breaks:
+            self._abort(breaks)
             return
         for link in range(4):
             self.popped[link].append(entries[link])
@@ -652,9 +691,9 @@ class Release:
             self.line = None
             self.popped = None
             if self.on_pair:
-                self.on_pair(line, data, status, False)
+                self.on_pair(line, data, status, False, {})
 
-    def _abort(self):
+    def _abort(self, breaks):
         line = self.line
         for link in range(4):
             # line start of a pair aborted before its first pop
@@ -667,7 +706,7 @@ class Release:
         self.line = None
         self.popped = None
         if self.on_pair:
-            self.on_pair(line, None, [0, 0, 0, 0], True)
+            self.on_pair(line, None, [0, 0, 0, 0], True, dict(breaks))
 
     def _update_rate(self):
         periods = []
@@ -676,6 +715,17 @@ class Release:
                 return
             periods.append((buffer.marks[-1] - buffer.marks[-1 - RATE_LINES]) / CCLK_PERIOD)
         self.rate = rate_flags(periods)
+
+
+def pop_break(index, entry, line):
+    """Kind of break that one popped entry makes, or None."""
+    if index == 0:
+        return None if entry.sol and entry.line == line else BREAK_TAG
+    if index < LINE_POPS - 1:
+        if entry.status:
+            return BREAK_TRUNCATED if entry.flags & STATUS_TRUNCATED else BREAK_ENDED
+        return BREAK_ENDED if entry.sol else None
+    return None if entry.status else BREAK_TAG
 
 
 def rate_flags(periods):
@@ -791,13 +841,15 @@ def log_entry(picture_line, sample, received, expected):
 
 
 def error_record(mismatches=0, first_sample=NO_MISMATCH, first_odd=False, status=(0, 0, 0, 0),
-                 abandoned=False, parity_error=False):
+                 abandoned=False, parity_error=False, breaks=None):
+    """The truncation bit of a status never reaches the record, only a break of kind 1 does."""
     record = mismatches & 0x3FFF | (first_sample & 0x1FFF) << 14 | int(first_odd) << 27
     for link, flags in enumerate(status):
         record |= (flags & STATUS_CRC_C and 1) << (28 + 2 * link)
         record |= (flags & STATUS_CRC_Y and 1) << (29 + 2 * link)
         record |= (flags & STATUS_CHECKSUM and 1) << (36 + link)
-        record |= (flags & STATUS_TRUNCATED and 1) << (40 + link)
+    for link, kind in (breaks or {}).items():
+        record |= 1 << (40 + link) | (kind & 3) << (47 + 2 * link)
     return record | int(abandoned) << 44 | int(parity_error) << 45 | 1 << 46
 
 
@@ -866,13 +918,13 @@ class Analyzer:
     def run(self, events):
         self.release.run(events)
 
-    def _pair(self, line, data, status, aborted):
+    def _pair(self, line, data, status, aborted, breaks):
         pair = line - FIRST_ACTIVE_LINE
         bank = self.bank
         self.bank ^= 1
         self.pair_order.append(pair)
         if aborted:
-            self.records[pair] = error_record(status=status, abandoned=True)
+            self.records[pair] = error_record(status=status, abandoned=True, breaks=breaks)
             return
 
         self.line_buffer.write_pair(bank, picture_lines(data))

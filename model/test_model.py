@@ -250,19 +250,23 @@ def schedule(link, lines, period=model.LCLK_PERIOD, offset=0.0, first_slot=0):
 class Recorder:
     def __init__(self):
         self.pairs = []
+        self.breaks = {}
         self.release = model.Release(self.pair)
 
-    def pair(self, line, data, status, aborted):
+    def pair(self, line, data, status, aborted, breaks):
         if not aborted:
+            assert breaks == {}
             for link in range(4):
                 for index, value in enumerate(data[link]):
                     assert value & 0x3FF == line & 0x3FF
                     assert value >> 10 & 0x3FF == index
                     assert value >> 20 & 0x3FF == link
+        else:
+            self.breaks[line] = breaks
         self.pairs.append((line, aborted, tuple(status)))
 
-    def play(self, events):
-        self.release.run(events)
+    def play(self, events, held=()):
+        self.release.run(events, held)
         return self
 
     @property
@@ -419,6 +423,7 @@ def test_early_status_aborts():
                             for line in range(42, 46)])
     recorder = Recorder().play(sum(links, []))
     assert recorder.pairs[1] == (43, True, (0, 0, 0, 0))
+    assert recorder.breaks == {43: {1: model.BREAK_ENDED}}
     assert recorder.released == [42, 44, 45]
     assert recorder.release.counters["aborted"] == 1
 
@@ -429,6 +434,7 @@ def test_early_line_start_is_lost_with_the_pair():
                                            status=line != 43) for line in range(42, 47)])
     recorder = Recorder().play(sum(links, []))
     assert recorder.aborted == [43]
+    assert recorder.breaks == {43: {1: model.BREAK_ENDED}}
     assert recorder.released == [42, 45, 46]
     assert recorder.release.counters["high_water"] == 1
 
@@ -441,6 +447,7 @@ def test_lock_loss_mid_line():
     links[2] = schedule(2, cut)
     recorder = Recorder().play(sum(links, []))
     assert recorder.aborted == [100]
+    assert recorder.breaks == {100: {2: model.BREAK_ENDED}}
     assert recorder.released == [98, 99] + list(range(104, 110))
     assert recorder.release.counters["high_water"] == 3
     assert [buffer.truncated for buffer in recorder.release.buffers] == [0, 0, 0, 0]
@@ -458,6 +465,7 @@ def test_stopped_link_aborts_at_high_water():
 
     recorder.play([event for event in events if mark - 10 * model.LCLK_PERIOD <= event[0] < mark])
     assert recorder.aborted == [100]
+    assert recorder.breaks == {100: {2: model.BREAK_ENDED}}
     assert recorder.release.state == "acquire"
     assert max(len(buffer) for buffer in recorder.release.buffers) < model.HIGH_WATER_MARK
 
@@ -475,6 +483,7 @@ def test_release_at_high_water_aborts_before_first_pop():
     recorder = Recorder().play(sum(links, []))
     assert recorder.released == []
     assert recorder.aborted == [100, 101]
+    assert recorder.breaks[100] == {}
     assert all(len(buffer) == 0 for buffer in recorder.release.buffers)
 
 
@@ -485,6 +494,7 @@ def test_link_reset_mid_pop():
     links[1] = kept + [(reset_time, 1, None)]
     recorder = Recorder().play(sum(links, []))
     assert recorder.aborted == [100]
+    assert recorder.breaks == {100: {1: model.BREAK_RESET}}
     assert recorder.released == [98, 99, 102, 103]
     assert recorder.release.counters["aborted"] == 1
 
@@ -527,6 +537,188 @@ def test_full_buffer_truncates():
     spare.queue.popleft()
     spare.write(model.Entry(values[-1]))
     assert spare.queue[-1].status and spare.queue[-1].flags == model.STATUS_TRUNCATED
+
+
+# breaks named in the record of an aborted pair
+
+def test_error_record_break_fields():
+    record = model.error_record(abandoned=True, breaks={0: model.BREAK_RESET, 2: model.BREAK_TRUNCATED})
+    assert record >> 40 & 0xF == 0b0101
+    assert record >> 47 & 0xFF == 0b00010011
+    assert record >> 55 == 0
+    assert record >> 44 & 1 == 1
+    assert model.error_record(abandoned=True, breaks={3: model.BREAK_TAG}) >> 40 & 0xF == 0b1000
+    assert model.error_record(abandoned=True, breaks={3: model.BREAK_TAG}) >> 47 == 0
+
+    # a truncation bit in a status does not reach bits 43:40
+    flags = model.STATUS_TRUNCATED | model.STATUS_CRC_C
+    assert model.error_record(status=(flags,) * 4) == model.error_record(status=(model.STATUS_CRC_C,) * 4)
+
+
+def test_pop_break_kinds():
+    sample = model.Entry(model.sample_entry((1, 2, 3, 4), 100, False))
+    start = model.Entry(model.sample_entry((1, 2, 3, 4), 100, True))
+    other_start = model.Entry(model.sample_entry((1, 2, 3, 4), 101, True))
+    status = model.Entry(model.status_entry(model.STATUS_CRC_Y, 100))
+    truncated = model.Entry(model.status_entry(model.STATUS_TRUNCATED | model.STATUS_CHECKSUM, 100))
+    assert model.pop_break(0, start, 100) is None
+    assert model.pop_break(0, other_start, 100) == model.BREAK_TAG
+    for index in (1, 500, 959):
+        assert model.pop_break(index, sample, 100) is None
+        assert model.pop_break(index, truncated, 100) == model.BREAK_TRUNCATED
+        assert model.pop_break(index, status, 100) == model.BREAK_ENDED
+        assert model.pop_break(index, start, 100) == model.BREAK_ENDED
+    assert model.pop_break(960, status, 100) is None
+    assert model.pop_break(960, truncated, 100) is None
+    assert model.pop_break(960, sample, 100) == model.BREAK_TAG
+    assert model.pop_break(960, start, 100) == model.BREAK_TAG
+
+
+def test_truncated_status_names_its_link():
+    links = normal_links(range(42, 46))
+    links[2] = schedule(2, [synthetic_line(2, line, samples=500 if line == 43 else model.LINE_ENTRIES,
+                                           flags=model.STATUS_TRUNCATED if line == 43 else 0)
+                            for line in range(42, 46)])
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.breaks == {43: {2: model.BREAK_TRUNCATED}}
+    assert recorder.released == [42, 44, 45]
+
+
+def test_breaks_in_one_pop_are_all_named():
+    links = normal_links(range(42, 46))
+    links[0] = schedule(0, [synthetic_line(0, line, samples=500 if line == 43 else model.LINE_ENTRIES,
+                                           flags=model.STATUS_TRUNCATED if line == 43 else 0)
+                            for line in range(42, 46)])
+    links[3] = schedule(3, [synthetic_line(3, line, samples=500 if line == 43 else model.LINE_ENTRIES)
+                            for line in range(42, 46)])
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.breaks == {43: {0: model.BREAK_TRUNCATED, 3: model.BREAK_ENDED}}
+
+
+def held_core_clock_links():
+    """Lines 77 to 79 with links 1 to 3 later by 9, 4 and 15 cycles, and line 77 ten samples short on links
+    0, 1 and 3, which puts their later lines ten cycles earlier."""
+    delays = (0, 9, 4, 15)
+    links = []
+    for link in range(4):
+        offset = delays[link] * model.LCLK_PERIOD
+        if link == 2:
+            links.append(schedule(2, [synthetic_line(2, line) for line in range(77, 80)], offset=offset))
+            continue
+        late = [synthetic_line(link, line) for line in range(78, 80)]
+        links.append(schedule(link, [synthetic_line(link, 77, samples=950)], offset=offset)
+                     + schedule(link, late, offset=offset - 10 * model.LCLK_PERIOD, first_slot=1))
+    return links
+
+
+def test_held_core_clock_truncates_a_released_line():
+    # cclk held from cycle 800 of line 77 to cycle 400 of line 78 on link 0
+    held = (800 * model.LCLK_PERIOD, (model.LINE_CYCLES + 400) * model.LCLK_PERIOD)
+    recorder = Recorder().play(sum(held_core_clock_links(), []), held=[held])
+    assert recorder.aborted == [77, 78]
+    assert recorder.breaks == {77: {}, 78: {2: model.BREAK_TRUNCATED}}
+    assert recorder.released == [79]
+    assert [buffer.truncated for buffer in recorder.release.buffers] == [1, 1, 1, 1]
+
+
+def test_links_reset_in_one_cycle_are_named_together():
+    links = normal_links(range(98, 104))
+    reset_time = (2 * model.LINE_CYCLES + 100.5) * model.LCLK_PERIOD
+    for link in (0, 3):
+        kept = [event for event in links[link]
+                if not 2 * model.LINE_CYCLES < event[0] / model.LCLK_PERIOD < 4 * model.LINE_CYCLES]
+        links[link] = kept + [(reset_time + link, link, None)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.breaks == {100: {0: model.BREAK_RESET, 3: model.BREAK_RESET}}
+    assert recorder.released == [98, 99, 102, 103]
+
+
+def test_line_start_at_pop_960_is_a_tag_out_of_place():
+    # line 101 is blanking, so the other buffers hold only their status entries until line 102 starts
+    links = [schedule(link, [synthetic_line(link, 100, status=link != 2), None]
+                      + [synthetic_line(link, line) for line in range(102, 106)]) for link in range(4)]
+    recorder = Recorder().play(sum(links, []))
+    assert recorder.aborted == [100]
+    assert recorder.breaks == {100: {2: model.BREAK_TAG}}
+    assert recorder.released == [103, 104, 105]
+    assert recorder.release.counters["high_water"] == 1
+
+
+def test_stop_names_no_link():
+    events = sorted(sum(normal_links(range(98, 102)), []), key=lambda event: (event[0], event[1]))
+    mark = (model.LINE_CYCLES + 500) * model.LCLK_PERIOD
+    recorder = Recorder().play([event for event in events if event[0] < mark])
+    assert recorder.release.state == "pop"
+    recorder.release.stop()
+    assert recorder.aborted == [99]
+    assert recorder.breaks == {99: {}}
+    assert all(len(buffer) == 0 for buffer in recorder.release.buffers)
+    record = model.error_record(abandoned=True, breaks=recorder.breaks[99])
+    assert record >> 40 == 0b101_0000
+
+
+# misplaced timing references on a link stream
+
+def reference_stream(link, lines, blank=(), short=(), misplaced=None):
+    """Raw cycles of one link, from word 0 of the first line.
+
+    Lines in blank carry V = 1, and lines in short have 160 active cycles.
+    misplaced (line, cycle) puts three timing references 10 bits off the word
+    grid at that cycle and 4 and 8 cycles later.
+    """
+    words = []
+    for line in lines:
+        if line in blank:
+            count = model.ACTIVE_WORDS // 6 if line in short else model.ACTIVE_WORDS
+            chroma, luma = [0x200] * count, [0x040] * count
+        else:
+            chroma, luma = make_golden.active_words(link, line, None)
+        streams = model.line_streams(line, chroma, luma, vertical=1 if line in blank else 0,
+                                     next_vertical=1 if model.next_frame_line(line) in blank else 0)
+        multiplexed = model.multiplex(*streams)
+        if misplaced and misplaced[0] == line:
+            for cycle in range(misplaced[1], misplaced[1] + 12, 4):
+                multiplexed[4 * cycle + 1:4 * cycle + 7] = [0x3FF, 0x3FF, 0x000, 0x000, 0x000, 0x000]
+        words += multiplexed
+    return model.Transmitter().encode(words)
+
+
+def misplaced_reference_run(link, cycle):
+    lines = range(69, 77)
+    delays = (0, 9, 4, 15)
+    analyzer = model.Analyzer()
+    events = []
+    receivers = []
+    for index in range(4):
+        cycles = reference_stream(index, lines, blank=(73,), short=(73,),
+                                  misplaced=(72, cycle) if index == link else None)
+        link_events, receiver = model.link_events(index, cycles, offset=delays[index] * model.LCLK_PERIOD)
+        events += link_events
+        receivers.append(receiver)
+    analyzer.run(events)
+    return analyzer, receivers
+
+
+def test_misplaced_references_in_blanking_give_a_tag_out_of_place():
+    # link 1 loses lock after the 960th sample entry of line 72 and before its status entry, and the
+    # line start of line 74 reaches pop 960 while the other buffers hold only their status entries
+    analyzer, receivers = misplaced_reference_run(1, 1000)
+    assert [receiver.counters["lock_loss"] for receiver in receivers] == [0, 1, 0, 0]
+    assert analyzer.records[72 - model.FIRST_ACTIVE_LINE] == model.error_record(
+        abandoned=True, breaks={1: model.BREAK_TAG})
+    assert analyzer.pair_order == [29, 30, 33, 34]
+    assert analyzer.release.counters["high_water"] == 1
+    assert analyzer.release.flush_link == [0, 0, 0, 0]
+
+
+def test_misplaced_references_in_active_part_end_the_line_early():
+    # link 3 loses lock near sample entry 900 of line 72, and its line start of line 74 is popped early
+    analyzer, receivers = misplaced_reference_run(3, 900)
+    assert [receiver.counters["lock_loss"] for receiver in receivers] == [0, 0, 0, 1]
+    assert analyzer.records[72 - model.FIRST_ACTIVE_LINE] == model.error_record(
+        abandoned=True, breaks={3: model.BREAK_ENDED})
+    assert analyzer.pair_order == [29, 30, 33, 34]
+    assert analyzer.release.counters["high_water"] == 1
 
 
 # link receiver and whole block
