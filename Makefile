@@ -165,6 +165,22 @@ runs/%_route.png: $(BUILD)/%/final.odb flow/common/image.py
 	klayout -b -r flow/common/image.py -rd source=$(BUILD)/$*/final.def -rd "lefs=$(abspath $($*_LEFS))" \
 		-rd image=$@ -rd image_width=$(if $(filter badajoz,$*),800,500)
 
+# cells coloured by unit at placement, and signal wires without the supply
+# grid after routing; the top also reads the partition's SRAM positions
+images: runs/sdi_link_units.png runs/badajoz_units.png runs/sdi_link_signals.png runs/badajoz_signals.png runs/badajoz_signals_small.png
+view_lefs = $(abspath $($(1)_LEFS) $(if $(filter badajoz,$(1)),$(sdi_link_GDS_LEFS)))
+runs/badajoz_units.png: $(BUILD)/sdi_link/place.odb
+runs/badajoz_signals.png runs/badajoz_signals_small.png: $(BUILD)/sdi_link/final.odb
+runs/%_units.png: $(BUILD)/%/place.odb flow/common/views.py
+	klayout -b -r flow/common/views.py -rd view=units -rd source=$(BUILD)/$*/place.def $(if $(filter badajoz,$*),-rd partition=$(BUILD)/sdi_link/place.def) \
+		-rd "lefs=$(call view_lefs,$*)" -rd image=$@ -rd image_width=$(if $(filter badajoz,$*),1200,800)
+runs/%_signals.png: $(BUILD)/%/final.odb flow/common/views.py
+	klayout -b -r flow/common/views.py -rd view=signals -rd source=$(BUILD)/$*/final.def $(if $(filter badajoz,$*),-rd partition=$(BUILD)/sdi_link/final.def) \
+		-rd "lefs=$(call view_lefs,$*)" -rd image=$@ -rd image_width=$(if $(filter badajoz,$*),1200,800)
+runs/badajoz_signals_small.png: $(BUILD)/badajoz/final.odb flow/common/views.py
+	klayout -b -r flow/common/views.py -rd view=signals -rd source=$(BUILD)/badajoz/final.def -rd partition=$(BUILD)/sdi_link/final.def \
+		-rd "lefs=$(call view_lefs,badajoz)" -rd image=$@ -rd image_width=800
+
 # sign-off of both levels, the partition first because the top's check of
 # levels reads its run
 .PHONY: signoff handoff
