@@ -233,8 +233,11 @@ to acquire, so that the expected line is discarded.
 
 During pop, every popped entry is checked. Pops 1 to 959 must be plain sample
 entries and pop 960 a status entry, in all four links, and no buffer may be
-reset. A buffer that reaches 192 entries during pop is a violation too,
-because a link that stopped delivering would otherwise hold the release. On
+reset. A buffer that holds 192 entries or more during pop, once the pops
+have waited 16 ``cclk`` cycles for an entry, is a violation too, because a
+link that stopped delivering would otherwise hold the release. The wait
+lets a buffer whose head is still being refilled (after the core clock was
+held, for example) deliver before it is taken for a stopped link. On
 any violation the line pair is aborted: all four buffers are
 flushed to their next line start, the pair's record gets the abandoned flag,
 ``PAIRS_ABORTED`` increments and the release returns to acquire. No entry of
@@ -263,8 +266,8 @@ names no link.
    * - 2
      - ended early
      - a status entry without its truncation bit, or a line start, at pops 1
-       to 959, or, when another buffer reaches 192 entries, no entry for the
-       next pop
+       to 959, or no entry for the next pop when a high buffer aborts the
+       pair
    * - 3
      - reset
      - the link's buffer is reset

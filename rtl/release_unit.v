@@ -68,6 +68,7 @@ module release_unit (
     reg        handed;
     reg [3:0]  flush_prev;
     reg [3:0]  planned;
+    reg [4:0]  waited;
 
     // heads with no pop or flush in flight
     wire [3:0] settled = ~flush_prev & {4{~pop_prev}} & ~planned;
@@ -133,7 +134,10 @@ module release_unit (
 
     wire waiting = (state == ACQUIRE) | (state == WAIT);
     wire in_line = (state == POP) | (state == LAST);
-    wire violation = in_line & ((pop_prev & (|entry_bad)) | (|buf_reset) | ((state == POP) & (|buf_high)));
+    // A buffer refills its head a few cycles after the core clock resumes, so a high
+    // buffer aborts the pair only once the pops have waited 16 cycles for an entry.
+    wire stalled = (state == POP) & (|buf_high) & waited[4];
+    wire violation = in_line & ((pop_prev & (|entry_bad)) | (|buf_reset) | stalled);
     wire stopped_line = in_line & ~run;
     wire abort = violation | stopped_line;
 
@@ -145,7 +149,7 @@ module release_unit (
 
     wire in_sample_pops = ~check_first & ~check_status;
     wire [3:0] entry_broke = {4{in_line & pop_prev}} & entry_bad;
-    wire [3:0] stall_broke = {4{(state == POP) & (|buf_high)}} & ~count_ok;
+    wire [3:0] stall_broke = {4{stalled}} & ~count_ok;
     wire [3:0] early_status = buf_valid & buf_status & {4{in_sample_pops}};
     wire [3:0] early_start = buf_valid & buf_sol & {4{in_sample_pops}};
     wire [3:0] broke = {4{run}} & ((in_line ? buf_reset : 4'd0) | entry_broke | stall_broke);
@@ -217,8 +221,13 @@ module release_unit (
             handed <= 1'b0;
             flush_prev <= 4'd0;
             planned <= 4'd0;
+            waited <= 5'd0;
         end else begin
             planned <= plan;
+            if ((state != POP) | pop_go)
+                waited <= 5'd0;
+            else if (~waited[4])
+                waited <= waited + 5'd1;
             pop_prev <= release_go | pop_go;
             check_first <= release_go;
             check_last <= pop_go & (pops == LAST_SAMPLE_POP);
