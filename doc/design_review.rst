@@ -5,7 +5,8 @@ The plan was reviewed before any design work against the statement of work
 alone. Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were
 kept. Findings R1 to R10 come from that review. Findings C1 to C6 were found
-on a later reading of the plan, and nothing was run to find them. The plan
+on a later reading of the plan, and nothing was run to find them. Finding C7
+came from a reading of the error record against the release rules. The plan
 and the interface specification carry all the fixes below.
 
 A serious finding loses or corrupts video, records, register reads or error
@@ -182,3 +183,17 @@ sign-off run's fault check repeats that.
      - ``+test=stop`` fails when a counter read while stopped changes any
        counter, with the link's stream gone silent a few cycles short of
        losing lock when the analysis stops.
+   * - C7
+     - The record's bits 43:40 ("link k's line was truncated") could never
+       be set. A truncated line reaches the release as a status entry before
+       pop 960, which aborts the pair, and an aborted pair's status entries
+       are not popped, so a record never told which link broke a pair.
+     - minor
+     - Bits 43:40 name each link that broke an aborted pair and bits 54:47
+       the kind of each break (tag out of place, truncated, ended early,
+       reset). A high buffer aborts only after the pops have waited 16
+       cycles, so a head refilled after a held core clock is not named
+       (interface specification, Release and Error map).
+     - ``+test=lock`` (kinds 1 and 2), ``+test=lines`` (kinds 0 and 2) and
+       ``+test=resets_link_core +seed=1`` (kind 3) fail on the RTL without
+       the break fields; ``+test=stop`` checks that a stop names no link

@@ -11,7 +11,7 @@ the raster out at 16 samples a cycle on a 105 MHz core clock. A daisy-chained
 register ring on a 25 MHz clock reaches configuration, counters, the log and
 the error map.
 
-![Top level after routing](runs/badajoz_route.png)
+![Top level after routing, signal wires only](runs/badajoz_signals_small.png)
 
 ## Status
 
