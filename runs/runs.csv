@@ -46,3 +46,4 @@ r22_rebuild_held_start,sign-off (sdi_link run I; commit 6b91f99),0.268,0.00,0.03
 r22_rebuild_held_start,final (badajoz run I; flow extraction),0.483,0.00,0.045,0,0,
 r22_rebuild_held_start,sign-off without drc (badajoz run I; commit eb56d59),0.339,0.00,-0.561,0,not run,
 r22_rebuild_held_start,flat timing (badajoz run I),0.339,0.00,0.038,0,not run,
+r23_partition_power,final (sdi_link run G rebuilt from commit 6f7f3a3; flow extraction),0.225,0.00,0.033,0,0,187843
