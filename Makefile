@@ -22,7 +22,6 @@ stage_file = $(BUILD)/$(2)/$(if $(filter synth,$(1)),synth.v,$(if $(filter gds,$
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): $(call stage_file,$(stage),$(level)))))
 abstract-sdi_link: $(BUILD)/sdi_link/abstract.done
-abstract-badajoz: $(BUILD)/badajoz/abstract.done
 
 # synthesis
 # each level is synthesized from a clean ORFS work area, so that a change of
@@ -146,7 +145,6 @@ $(BUILD)/%/abstract.done: $(BUILD)/%/final.odb flow/common/abstract.tcl sdc/%_fu
 	$(call write_abstract,$*)
 
 $(BUILD)/sdi_link/sdi_link.lef: | $(BUILD)/sdi_link/abstract.done ;
-$(BUILD)/badajoz/badajoz.lef: | $(BUILD)/badajoz/abstract.done ;
 
 # the top reads the partition's final abstract
 $(BUILD)/badajoz/floorplan.odb: $(BUILD)/sdi_link/sdi_link.lef
@@ -195,19 +193,151 @@ signoff: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract.done $(BUILD)/ba
 	done; \
 	exit $$status
 
-# hand-off views of each level
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/abstract.done)
-	for level in $(LEVELS); do \
-		mkdir -p build/handoff/$$level; \
-		cp $(BUILD)/$$level/final.gds build/handoff/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib build/handoff/$$level/; \
-		cp $(BUILD)/$$level/final.v build/handoff/$$level/$$level.v; \
-		cp $(BUILD)/$$level/final.spef build/handoff/$$level/$$level.spef; \
-		for mode in func shift; do \
-			LEVEL=$$level MODE=$$mode OUT=build/handoff/$$level/$${level}_$$mode.sdc $(OPENROAD) flow/common/handoff_sdc.tcl \
-				> build/handoff/$$level/sdc_$$mode.log 2>&1 || { tail -20 build/handoff/$$level/sdc_$$mode.log; exit 1; }; \
-		done; \
-	done
+# hand-off views
+# each level's views and their manifest under build/handoff/LEVEL, from the
+# final layouts in build/flow. The layouts are read as they stand and never
+# remade from here, so the manifest names them by checksum. RUN names the
+# layout run in the manifest, as in make handoff RUN=I.
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD := nice -n 10 openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA := nice -n 10 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+RUN ?=
+SDI_LINK_VIEWS := $(addprefix $(HANDOFF)/sdi_link/,sdi_link.gds sdi_link.lef sdi_link.v sdi_link_func.sdc sdi_link_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),sdi_link_$(corner).lib sdi_link_$(corner).spef))
+BADAJOZ_VIEWS := $(addprefix $(HANDOFF)/badajoz/,badajoz.gds badajoz.lef badajoz.v badajoz_func.sdc badajoz_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),badajoz_$(corner).lib badajoz_$(corner).spef sdi_link_$(corner).spef))
+need = @for file in $(1); do test -f $$file || { echo "$$file is missing: the flow has not made it"; exit 1; }; done
+run_logged = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+
+.PHONY: handoff-views abstract-badajoz
+handoff:
+	@test -n "$(RUN)" || { echo "name the layout run, as in make handoff RUN=I"; exit 1; }
+	rm -rf $(HANDOFF)/sdi_link $(HANDOFF)/badajoz $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF)/sdi_link/manifest.json $(HANDOFF)/badajoz/manifest.json
+
+abstract-badajoz: $(HANDOFF)/badajoz/badajoz.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/badajoz/badajoz_$(corner).lib)
+
+$(HANDOFF)/sdi_link/manifest.json: $(SDI_LINK_VIEWS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --level sdi_link --run "$(RUN)"
+
+$(HANDOFF)/badajoz/manifest.json: $(BADAJOZ_VIEWS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --level badajoz --run "$(RUN)"
+
+# layouts and netlists
+# the top's netlist carries the partition's module after its own
+$(HANDOFF)/sdi_link/sdi_link.gds $(HANDOFF)/badajoz/badajoz.gds:
+	$(call need,$(BUILD)/$(notdir $(@D))/final.gds)
+	mkdir -p $(@D)
+	cp $(BUILD)/$(notdir $(@D))/final.gds $@
+
+$(HANDOFF)/sdi_link/sdi_link.v:
+	$(call need,$(BUILD)/sdi_link/final.v)
+	mkdir -p $(@D)
+	cp $(BUILD)/sdi_link/final.v $@
+
+$(HANDOFF)/badajoz/badajoz.v:
+	$(call need,$(BUILD)/badajoz/final.v $(BUILD)/sdi_link/final.v)
+	mkdir -p $(@D)
+	cat $(BUILD)/badajoz/final.v $(BUILD)/sdi_link/final.v > $@
+
+# parasitics of each corner
+# the final extraction with the corner's wire capacitance, 12% more at slow
+# and 12% less at fast, as sign-off reads it
+spef_scale = $(if $(filter slow,$(1)),1.12,$(if $(filter fast,$(1)),0.88,1))
+define scale_spef
+	$(call need,$(1))
+	mkdir -p $(@D)
+	grep -qx '\*C_UNIT 1 PF' $(1) || { echo "$(1) has no *C_UNIT 1 PF line"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(call spef_scale,$*) PF/' $(1) > $@
+endef
+
+$(HANDOFF)/sdi_link/sdi_link_%.spef:
+	$(call scale_spef,$(BUILD)/sdi_link/final.spef)
+
+$(HANDOFF)/badajoz/badajoz_%.spef:
+	$(call scale_spef,$(BUILD)/badajoz/final.spef)
+
+$(HANDOFF)/badajoz/sdi_link_%.spef: $(HANDOFF)/sdi_link/sdi_link_%.spef
+	cp $< $@
+
+# abstracts
+# the partition's are the views that the top was built and signed off with.
+# The top's LEF comes from its final database, and each Liberty view from the
+# flat netlists at one corner alone.
+define copy_partition_view
+	$(call need,$(BUILD)/sdi_link/$(notdir $@))
+	mkdir -p $(@D)
+	cp $(BUILD)/sdi_link/$(notdir $@) $@
+endef
+
+$(HANDOFF)/sdi_link/sdi_link.lef:
+	$(copy_partition_view)
+
+$(HANDOFF)/sdi_link/sdi_link_%.lib:
+	$(copy_partition_view)
+
+$(HANDOFF)/badajoz/badajoz.lef: flow/common/handoff_lef.tcl
+	$(call need,$(BUILD)/badajoz/final.odb)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call run_logged,badajoz_lef,LEVEL=badajoz THREADS=$(HANDOFF_THREADS) WORK=$(HANDOFF_WORK) OUT=$@ \
+		$(HANDOFF_OPENROAD) flow/common/handoff_lef.tcl)
+
+$(HANDOFF)/badajoz/badajoz_%.lib: $(HANDOFF)/badajoz/badajoz_%.spef $(HANDOFF)/sdi_link/sdi_link_%.spef \
+		flow/common/handoff_liberty.tcl sdc/badajoz_func.sdc sdc/sdi_link_func.sdc
+	$(call need,$(BUILD)/badajoz/final.v $(BUILD)/sdi_link/final.v)
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_logged,badajoz_$*_lib,CORNER=$* TOP_SPEF=$(word 1,$^) PARTITION_SPEF=$(word 2,$^) WORK=$(HANDOFF_WORK) OUT=$@ \
+		$(HANDOFF_STA) flow/common/handoff_liberty.tcl)
+
+# constraints of each mode
+$(HANDOFF)/sdi_link/sdi_link_%.sdc: sdc/sdi_link_%.sdc flow/common/handoff_sdc.tcl \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdi_link/sdi_link_$(corner).spef)
+	$(call need,$(BUILD)/sdi_link/final.odb)
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_logged,sdi_link_$*_sdc,LEVEL=sdi_link MODE=$* THREADS=$(HANDOFF_THREADS) SPEF_DIR=$(@D) WORK=$(HANDOFF_WORK) \
+		OUT=$@ $(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl)
+
+$(HANDOFF)/badajoz/badajoz_%.sdc: sdc/badajoz_%.sdc flow/common/handoff_sdc.tcl \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/badajoz/badajoz_$(corner).spef)
+	$(call need,$(BUILD)/badajoz/final.odb)
+	mkdir -p $(HANDOFF_WORK)
+	$(call run_logged,badajoz_$*_sdc,LEVEL=badajoz MODE=$* THREADS=$(HANDOFF_THREADS) SPEF_DIR=$(@D) WORK=$(HANDOFF_WORK) \
+		OUT=$@ $(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl)
+
+# checks of the hand-off views, each with the bad inputs that must fail it
+.PHONY: check-lef check-lef-bad check-liberty check-liberty-bad
+HANDOFF_CHECKS := $(HANDOFF)/checks
+CHECK_LEF := nice -n 10 openroad -python -no_splash -exit scripts/check_lef.py
+
+check-lef: $(HANDOFF)/badajoz/badajoz.lef $(HANDOFF)/sdi_link/sdi_link.lef
+	$(CHECK_LEF) --level badajoz --lef $(HANDOFF)/badajoz/badajoz.lef
+	$(CHECK_LEF) --level sdi_link --lef $(HANDOFF)/sdi_link/sdi_link.lef
+
+check-lef-bad: $(HANDOFF)/badajoz/badajoz.lef
+	mkdir -p $(HANDOFF_CHECKS)/lef_bad
+	python3 tests/cases/lef_bad.py $< $(HANDOFF_CHECKS)/lef_bad
+	! $(CHECK_LEF) --level badajoz --lef $(HANDOFF_CHECKS)/lef_bad/pin_wrong_edge.lef \
+		> $(HANDOFF_CHECKS)/lef_bad/pin_wrong_edge.out 2>&1
+	grep -F 'FAIL edges: raster_valid is on the south edge, the plan has north' $(HANDOFF_CHECKS)/lef_bad/pin_wrong_edge.out
+	! $(CHECK_LEF) --level badajoz --lef $(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.lef \
+		> $(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.out 2>&1
+	grep -F 'FAIL obstructions: obstruction on TopMetal2, which belongs to the chip' \
+		$(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.out
+
+check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/badajoz/badajoz_$(corner).lib)
+	scripts/check_liberty.py --views $(HANDOFF)/badajoz --out $(HANDOFF_CHECKS)/liberty
+
+check-liberty-bad: $(HANDOFF)/badajoz/badajoz_slow.lib
+	mkdir -p $(HANDOFF_CHECKS)/liberty_bad
+	python3 tests/cases/liberty_changed_arc.py $< $(HANDOFF_CHECKS)/liberty_bad/badajoz_slow.lib
+	! scripts/check_liberty.py --corners slow --views $(HANDOFF_CHECKS)/liberty_bad --out $(HANDOFF_CHECKS)/liberty_bad \
+		> $(HANDOFF_CHECKS)/liberty_bad/check.out 2>&1
+	grep -E '^link2 +slow +40 +-[0-9.]+ +[-+][0-9.]+ +FAIL' $(HANDOFF_CHECKS)/liberty_bad/check.out
 
 # checks
 # ci-place runs the partition through placement and fails on an unconstrained
