@@ -245,37 +245,101 @@ with status 81 when its domain does not answer.
 Hand-off views
 --------------
 
-All views are built by ``make handoff`` from the final routed database. The
-timing views are written one corner per session, since a session with several
-corners loaded gives the fast view the slow clock-to-output.
+``make handoff RUN=I`` builds the views of the top and of the partition from
+the final layouts of a run, here run I, into ``build/handoff/badajoz`` and
+``build/handoff/sdi_link``. The top's folder is complete in itself. Each
+folder holds a ``manifest.json`` with the size and SHA-256 of every file, the
+commit and whether the work tree had changes, the run as given, the tools,
+and the checksums of the layout files that the views were made from. The
+layouts are read as they stand and are not remade by this target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - file
+     - content
+     - made from
+   * - ``badajoz.gds``
+     - full layout with the four partitions and all macros
+     - the final GDS
+   * - ``badajoz.lef``
+     - die outline, signal pins on their edges and layers (Edges and pins),
+       ``VDD`` and ``VSS`` as every TopMetal1 strap of the top and of the
+       partitions, obstructions on Metal1 to TopMetal1
+     - the final database
+   * - ``badajoz_slow.lib``, ``badajoz_typ.lib``, ``badajoz_fast.lib``
+     - timing model at the ports, mode ``func``
+     - the flat netlists with that corner's parasitics, one corner per
+       session
+   * - ``badajoz.v``
+     - gate-level netlist, scan stitched, the top followed by the
+       ``sdi_link`` module
+     - the final netlists of both levels
+   * - ``badajoz_CORNER.spef``, ``sdi_link_CORNER.spef``
+     - parasitics of the top and of one partition, the latter read for each
+       of ``u_link0`` to ``u_link3``
+     - the final extraction, with 12% more wire capacitance at slow and 12%
+       less at fast, as sign-off reads it
+   * - ``badajoz_func.sdc``, ``badajoz_shift.sdc``
+     - the block's constraints of each mode, with the reference registers of
+       the port budgets resolved
+     - the project's constraints on the final database
+
+A session with several corners loaded would give the fast timing model the
+slow clock-to-output, which hides hold at the chip, so each corner is written
+alone. The partition's own timing model is not used for the top's, because it
+is written with nominal wire capacitance and an ideal clock edge at its pins.
+Comments in each SDC name the settings that the chip does not copy: the
+clocks at the block's ports, the port budgets and the drivers and loads at
+the ports.
+
+``make check-lef`` holds each level's LEF to its database and GDS: outline,
+pins on their edges, layers and nets, supply straps, and obstructions over
+all metal with TopMetal2 left free. ``make check-liberty`` times the link
+data, raster and ring ports through the top's Liberty and through the flat
+netlists with the signed-off parasitics, both without OCV, and fails where a
+port's setup or hold slack differs by more than 50 ps.
+
+The Liberty views carry no OCV, because OpenSTA leaves the derates out of a
+timing model it writes. The flat timing with the block's 5% derate is worse
+than the Liberty shows by the margins below (run I, the larger of setup and
+hold, ns). A chip that times the block through its Liberty must keep them at
+the ports, or time the block's netlist with its parasitics and the SDC above.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-     - corners and modes
-   * - GDS
-     - full layout of ``badajoz`` with the four partitions and all macros
-     - none
-   * - LEF
-     - abstract with pins, TopMetal1 supply straps and obstructions up to
-       TopMetal1
-     - none
-   * - Liberty
-     - timing model of ``badajoz`` at its ports
-     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``, mode
-       ``func``
-   * - netlist
-     - Verilog gate-level netlist of ``badajoz`` and ``sdi_link``, scan
-       stitched
-     - none
-   * - SPEF
-     - extracted parasitics of the top and of the partition
-     - slow with maximum RC, fast with minimum RC, typical
-   * - SDC
-     - the block's constraints
-     - one file for ``func`` and one for ``shift``
+   * - ports
+     - slow
+     - typical
+     - fast
+   * - link capture
+     - 0.23
+     - 0.15
+     - 0.10
+   * - raster outputs
+     - 0.34
+     - 0.21
+     - 0.14
+   * - ``raster_ready``
+     - 0.37
+     - 0.23
+     - 0.15
+   * - ring inputs
+     - 0.21
+     - 0.13
+     - 0.09
+   * - ring outputs
+     - 0.19
+     - 0.12
+     - 0.08
+
+The Liberty views also take an ideal edge at the clock ports. The ``cclk``
+pin carries 0.12 pF, and with the 0.20 ns edge that ``sg13g2_buf_4`` gives
+it at the slow corner, the raster outputs leave up to 72 ps later and the
+ring outputs 60 ps later than the Liberty shows, and ``raster_ready`` and the
+ring inputs need up to 56 ps more setup.
 
 The per-link capture slack at both corners and the measured idle-to-full
 power ratio are handed over with the views.

@@ -137,6 +137,9 @@ bad input, and `signoff run --early` on both levels. It ends with a line
 | `synth-sdi_link`, `synth-badajoz` | netlists under `build/flow/LEVEL/` |
 | `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, and `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, before `final`) |
 | `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top |
+| `handoff RUN=I` | the hand-off views of both levels and their manifests under `build/handoff/`, from the layouts of the named run |
+| `abstract-badajoz` | the top's LEF and Liberty views of the hand-off |
+| `check-lef`, `check-liberty` and their `-bad` targets | the hand-off LEF held to its database and GDS, and the top's Liberty to flat timing at its ports |
 | `images` | the layout pictures in `runs/` |
 | `ci-place`, `check-floorplan`, `test-checks` | the placement, floorplan and scan checks and their bad inputs |
 | `xcheck`, `xcheck-bad` | the four-state reset check and its bad input |
