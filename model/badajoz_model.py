@@ -486,9 +486,12 @@ class Release:
     stands for a core clock faster than the links. A buffer is high once it
     holds 192 entries or more. A head that would be released in the same step
     is not waiting, so the high-water flush is applied only after the acquire
-    and wait rules. During pop a high buffer aborts the pair before the pops
-    of that cycle are taken, also in the cycle of the release itself, and a
-    pair aborted before its first pop loses its line starts. Flushes for the
+    and wait rules. During pop a high buffer aborts the pair only while the
+    pops wait for an entry, that is while some buffer is empty. The model
+    counts no cycles and ends that wait at once, where the design waits 16
+    cclk cycles. A pair whose lagging buffer the design would see refilled
+    within them can therefore be aborted here and delivered by the design.
+    A pair aborted before its first pop loses its line starts. Flushes for the
     high-water mark and for stray entries are not counted in FLUSH_LINKn. A
     pair aborted before pop 960 completes in all four links has its link
     fields zero. The line buffer bank alternates on every released pair,
@@ -498,7 +501,8 @@ class Release:
     is taken as an abort in the step of its cclk cycle, so links reset in one
     cycle are named together, and a reset link is named as reset alone. At
     high water the links with an empty buffer are named as ended early, and
-    the high buffer itself is not named. A stop names no link.
+    the high buffer itself is not named. A buffer emptied by its own reset
+    does not start that wait. A stop names no link.
     """
 
     def __init__(self, on_pair=None, depth=BUFFER_DEPTH):
@@ -596,15 +600,17 @@ class Release:
     def _step(self):
         self._drain()
         if self.state == "pop":
-            if self.resets or self._high():
+            empty = [link for link in range(4) if not self.buffers[link].queue]
+            waiting = [link for link in empty if link not in self.resets]
+            high = bool(waiting) and self._high()
+            if self.resets or high:
                 breaks = {link: BREAK_RESET for link in self.resets}
-                if self._high():
-                    for link in range(4):
-                        if not self.buffers[link].queue:
-                            breaks.setdefault(link, BREAK_ENDED)
+                if high:
+                    for link in empty:
+                        breaks.setdefault(link, BREAK_ENDED)
                 self._abort(breaks)
                 return True
-            if all(self.buffers[link].queue for link in range(4)):
+            if not empty:
                 self._pop()
                 return True
             return False

@@ -475,16 +475,27 @@ def test_stopped_link_aborts_at_high_water():
     assert [buffer.truncated for buffer in recorder.release.buffers] == [0, 0, 0, 0]
 
 
-def test_release_at_high_water_aborts_before_first_pop():
-    # link 3 writes its line start in the cclk cycle in which link 0 writes its 192nd entry
-    links = normal_links(range(100, 102))
-    links[3] = schedule(3, [synthetic_line(3, line) for line in range(100, 102)],
-                        offset=191 * model.LCLK_PERIOD + 1.0)
-    recorder = Recorder().play(sum(links, []))
-    assert recorder.released == []
-    assert recorder.aborted == [100, 101]
-    assert recorder.breaks[100] == {}
-    assert all(len(buffer) == 0 for buffer in recorder.release.buffers)
+def test_high_buffers_with_entries_do_not_abort():
+    # cclk held for 230 cycles inside released line 100, so every buffer passes 192 entries
+    links = [schedule(link, [synthetic_line(link, line) for line in range(99, 102)],
+                      offset=delay * model.LCLK_PERIOD) for link, delay in enumerate((0, 9, 4, 15))]
+    start = (model.LINE_CYCLES + 100) * model.LCLK_PERIOD
+    recorder = Recorder()
+    release = recorder.release
+    service = release.service
+    lowest = []
+
+    def watched_service():
+        lowest.append(min(len(buffer) for buffer in release.buffers))
+        service()
+
+    release.service = watched_service
+    recorder.play(sum(links, []), held=[(start, start + 230 * model.LCLK_PERIOD)])
+    assert max(lowest) >= model.HIGH_WATER_MARK
+    assert recorder.released == [99, 100, 101]
+    assert recorder.aborted == []
+    assert recorder.release.counters["high_water"] == 0
+    assert [buffer.truncated for buffer in recorder.release.buffers] == [0, 0, 0, 0]
 
 
 def test_link_reset_mid_pop():
@@ -612,13 +623,31 @@ def held_core_clock_links():
 
 
 def test_held_core_clock_truncates_a_released_line():
-    # cclk held from cycle 800 of line 77 to cycle 400 of line 78 on link 0
+    # cclk held from cycle 800 of line 77 to cycle 400 of line 78 on link 0. The full buffers pop on
+    # to the early status entries of line 77, and line 78 waits on link 2 for its truncated status.
     held = (800 * model.LCLK_PERIOD, (model.LINE_CYCLES + 400) * model.LCLK_PERIOD)
     recorder = Recorder().play(sum(held_core_clock_links(), []), held=[held])
     assert recorder.aborted == [77, 78]
-    assert recorder.breaks == {77: {}, 78: {2: model.BREAK_TRUNCATED}}
+    assert recorder.breaks == {77: {0: model.BREAK_ENDED, 1: model.BREAK_ENDED, 3: model.BREAK_ENDED},
+                               78: {2: model.BREAK_TRUNCATED}}
     assert recorder.released == [79]
     assert [buffer.truncated for buffer in recorder.release.buffers] == [1, 1, 1, 1]
+    assert recorder.release.counters["high_water"] == 0
+
+
+def test_held_core_clock_names_every_truncated_link():
+    # cclk held for 400 cycles from cycle 100 of released line 55. Every link truncates the line at
+    # the same entry, since the pops are shared, so the buffers empty together and the truncated
+    # status entries are popped together.
+    links = [schedule(link, [synthetic_line(link, line) for line in range(53, 58)],
+                      offset=delay * model.LCLK_PERIOD) for link, delay in enumerate((0, 9, 4, 15))]
+    start = (2 * model.LINE_CYCLES + 100) * model.LCLK_PERIOD
+    recorder = Recorder().play(sum(links, []), held=[(start, start + 400 * model.LCLK_PERIOD)])
+    assert recorder.aborted == [55]
+    assert recorder.breaks == {55: {link: model.BREAK_TRUNCATED for link in range(4)}}
+    assert recorder.released == [53, 54, 56, 57]
+    assert [buffer.truncated for buffer in recorder.release.buffers] == [1, 1, 1, 1]
+    assert recorder.release.counters["high_water"] == 0
 
 
 def test_links_reset_in_one_cycle_are_named_together():
