@@ -525,3 +525,24 @@ log-cosim: $(LOG_COSIM)/sim
 log-cosim-bad: $(LOG_COSIM)/sim
 	vvp -n $< +bad=1 > $(LOG_COSIM)/cosim_bad.out
 	grep -E '^cycles 100000 .* mismatches [1-9][0-9]* FAIL$$' $(LOG_COSIM)/cosim_bad.out
+
+# tables of the integration notes, from the final layouts and a ring
+# simulation of the RTL. The layouts are read as they stand and never remade
+# from here.
+.PHONY: integration-tables pin-table chain-table edge-clearance ring-latency
+INTEGRATION_PYTHON := nice -n 10 openroad -python -no_splash -exit
+integration-tables: pin-table chain-table edge-clearance ring-latency
+
+pin-table:
+	$(INTEGRATION_PYTHON) scripts/pin_table.py --db $(BUILD)/badajoz/final.odb --out doc/integration_pins.rst
+
+chain-table:
+	$(INTEGRATION_PYTHON) scripts/chain_table.py --db $(BUILD)/badajoz/final.odb \
+		--top-chains $(BUILD)/badajoz/scan_chains.txt --partition-chains $(BUILD)/sdi_link/scan_chains.txt \
+		--out doc/integration_chains.rst
+
+edge-clearance:
+	$(INTEGRATION_PYTHON) scripts/edge_clearance.py --gds $(BUILD)/badajoz/final.gds --out doc/integration_edges.rst
+
+ring-latency:
+	nice -n 10 scripts/ring_latency.sh doc/integration_ring.rst
