@@ -10,62 +10,55 @@ The host reaches its configuration, counters and error map over a register
 ring that continues through other blocks.
 
 The block is the top level ``badajoz``. It contains four placements of the
-hardened link partition ``sdi_link`` (``u_link0`` to ``u_link3``), twelve SRAM
-macros and about 41,600 placed cells in the top itself, about 76,200 cells
-and twenty macros in all. The outline is a 2:1 rectangle of
-4,492.32 x 2,246.16 um. The block routes signals on Metal1 to TopMetal1 and
-leaves TopMetal2 to the chip.
-The behaviour at the ports is given in the interface specification.
+hardened link partition ``sdi_link`` (``u_link0`` to ``u_link3``) abreast
+along its south edge, and twelve SRAM macros of its own, twenty macros in all.
+Its outline is a 2:1 rectangle. The block routes signals on Metal1 to
+TopMetal1 and leaves TopMetal2 to the chip. The behaviour at the ports is
+given in the interface specification.
+
+Unless a figure names another source, it was measured on run I, the last
+complete layouts of both levels. The section Sources of the figures lists
+what was run for each figure and what was not run.
 
 Edges and pins
 --------------
 
 Pins are grouped by interface, and each group faces the block that it talks
-to. Coordinates are from the block's south-west corner.
+to. Each link's pins lie on the south edge under its partition, followed to
+the east by the port pairs of the partition's four scan chains. The raster
+leaves on the north edge. The clocks, resets, ring and the top's own test
+ports enter from the west edge within the height of the central channel
+(y 1,118.88 to 1,553.58), where the top's ring node and the ``rclk`` root
+gate stand.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 76
-
-   * - interface
-     - edge
-     - pins, in order
-   * - link N (0 to 3)
-     - south
-     - Under partition N, between x = 14.88 + 1,123.2 N and
-       x = 1,108.80 + 1,123.2 N. From west to east: ``linkN_rst_n``,
-       ``linkN_data[0]`` to ``linkN_data[19]``, ``lclkN``,
-       ``linkN_data[20]`` to ``linkN_data[39]``.
-   * - partition N scan
-     - south
-     - East of link N's pins and under the same partition:
-       ``scan_in[4N]`` to ``scan_in[4N+3]``, then ``scan_out[4N]`` to
-       ``scan_out[4N+3]``.
-   * - raster
-     - north
-     - From west to east: ``raster_data[0]`` to ``raster_data[79]``,
-       ``raster_valid``, ``raster_line_start``, ``raster_frame_start``,
-       ``raster_ready``, ``raster_data[80]`` to ``raster_data[159]``.
-   * - clocks and resets
-     - west
-     - From south to north: ``core_rst_n``, ``cclk``, ``rclk``,
-       ``ring_rst_n``, within the height of the central channel
-       (y 1,118.88 to 1,553.58).
-   * - ring
-     - west
-     - North of the clocks: ``ring_in_valid``, ``ring_in_data[0]`` to
-       ``ring_in_data[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to
-       ``ring_out_data[7]``.
-   * - test
-     - west
-     - South of the clocks: ``scan_en``, ``test_mode``, ``scan_in[16]`` to
-       ``scan_in[19]``, ``scan_out[16]`` to ``scan_out[19]``. Bits 19 to 16
-       are the chains of the top.
+.. include:: integration_pins.rst
 
 ``lclkN`` sits in the middle of its data pins because the 40 capture flops of
 a link must stay within 0.3 ns of each other, and a central clock pin keeps
 both halves of the row equally far from the tree. ``raster_ready`` is central
 for the same reason, since it selects all bits of the skid buffer.
+
+Placement in the chip
+---------------------
+
+The notes assume that the block is placed in R0, and the pin edges and the
+feed points under Power are given for that orientation. The LEF obstructs
+Metal1 to TopMetal1 over the whole outline, so the chip routes over the block
+on TopMetal2 only. TopMetal2 is free over the block, and the chip's supply
+straps there are expected to run east to west (Power).
+
+The signal pins reach the outline on Metal3 and Metal4, and the TopMetal1
+supply straps reach the north edge and, in the channels between partitions,
+the south edge. The other layers stay inside the outline by the distances
+below. The block needs no halo. The chip must keep its shapes at the kit's
+spacing from those in the table, except where its wires join a pin, and the
+chip's DRC of the assembled layout is the check.
+
+.. include:: integration_edges.rst
+
+The block's GDS contains filler cells in its rows but no metal or active fill
+shapes, and the block's sign-off runs DRC without the kit's density rules.
+The chip's fill and density checks must therefore cover the block's area.
 
 Power
 -----
@@ -73,11 +66,11 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V nominal). Its grid
 uses Metal5 horizontally and TopMetal1 vertically, and the Metal1 rails of the
 standard cells rise straight to TopMetal1. The block's supply pins are its
-TopMetal1 straps, 2.2 um wide, which run the full height of the block at a
-pitch of 74.88 um for each net. ``VSS`` straps are centred at
-x = 36.12 + 74.88 k (60 straps) and ``VDD`` straps at x = 73.56 + 74.88 k
-(59 straps). The pitch divides the partition pitch of 1,123.2 um fifteen
-times, so the straps of all four partitions fall on the top's straps and the
+TopMetal1 straps (table under Edges and pins), which run from the
+partitions' south edge (y = 10.08) to the north edge, and over the channels
+between partitions from edge to edge. Over each partition the straps are the
+partition's own, with the top's straps on the same tracks above them, because
+the strap pitch divides the partition pitch of 1,123.2 um fifteen times. The
 two grids join by overlap.
 
 .. list-table::
@@ -109,10 +102,9 @@ two grids join by overlap.
      - 7.56
      - TopMetal1
 
-The core Metal5 straps lie midway between two rails, ``VSS`` centred at
-y = 35.91 + 120.96 k and ``VDD`` at y = 96.39 + 120.96 k, and stop short of
-the macros and partitions. They take about 3% of the Metal5 tracks. They join the TopMetal1 straps across the block, but the drop that
-they save has not been analysed.
+The core Metal5 straps stop short of the macros and partitions. They join the
+TopMetal1 straps across the block, but the drop that they save has not been
+analysed.
 
 The chip is assumed to feed the block from TopMetal2 straps that run east to
 west over it, at a pitch of 160 um for each net. ``VDD`` straps are centred at
@@ -120,93 +112,266 @@ y = 80 + 160 j and ``VSS`` straps at y = 160 + 160 j (j = 0 to 13), so that 14
 straps of each net cross the block. The chip connects each of them with
 TopVia2 to each block TopMetal1 strap of the same net that it crosses, which
 gives 826 feed points on ``VDD`` and 840 on ``VSS``. The IR analysis of the top
-takes these crossings as its sources, on TopMetal1, and treats them
-as ideal. The chip's drop above TopMetal1 is not part of the block's
+takes these crossings as ideal sources on TopMetal1. A chip that feeds the
+block more sparsely, or at other positions, must repeat the top's IR analysis
+with its feed points.
+
+The static IR limit of 3% for each rail is shared between the levels, because
+their drops add. The chip's drop above TopMetal1 is not part of the block's
 budget.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - static IR drop, each rail
-     - at 1.2 V
+     - share
+     - worst drop on run I, ``VDD``
+     - worst drop on run I, ``VSS``
    * - inside a partition, from its TopMetal1 straps
-     - 1%
-     - 12 mV
+     - 1% (12 mV)
+     - 0.30% (3.58 mV)
+     - 0.55% (6.64 mV)
    * - top, from the feed points to every cell and partition strap
-     - 2%
-     - 24 mV
-   * - block, from the feed points
-     - 3%
-     - 36 mV
+     - 2% (24 mV)
+     - 0.10% (1.23 mV)
+     - 0.10% (1.19 mV)
+   * - block
+     - 3% (36 mV)
+     - 0.40%
+     - 0.65%
 
-The two levels' drops add, and each level must meet its share. A chip that
-feeds the block more sparsely than assumed above must repeat the top's IR
-analysis with its feed points.
-
-All clock roots inside the block are gated. In the idle state (no video,
-link clocks running, analysis stopped, no ring traffic) all gates are closed
-and the macros are deselected. Idle standard-cell power is at most 15% of
-full load.
+The top's figures come from the ir check of the top's sign-off run on run I,
+with the feed points above and the 113 mW of total power that the check took.
+That run's log ends before drc and the levels check, with no verdict, so the
+ir check is the top's last complete IR figure. The partition's figures come
+from the partition's sign-off run on run I. Both are static. Dynamic drop and
+current density were not analysed.
 
 Clocks
 ------
 
 All clocks are asynchronous to each other and to the rest of the chip. The
-block needs no phase relation between them.
+block needs no phase relation between them. Every clock root is gated inside
+the block, so the chip drives all six clock ports freely and gates none of
+them for the block's sake.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - source
-     - frequency
-     - insertion, planned and limit
-     - skew limit
+     - frequency (period in the SDC)
+     - root gate
+     - insertion on run I
+     - limit
    * - ``lclk0`` to ``lclk3``
      - forwarded by each link's deserializer
-     - 74.25 MHz or 74.25/1.001 MHz (13.468 ns in the SDC)
-     - 2.0 to 2.5 ns, at most 4.6 ns
-     - 0.5 ns, capture flops within 0.3 ns
+     - 74.25 MHz or 74.25/1.001 MHz (13.468 ns)
+     - ``u_linkN.u_clocks.u_lclk_gate``
+     - 2.431 to 2.631 ns, skew 0.200 ns, capture flops within 0.180 ns
+     - 4.6 ns, skew 0.5 ns, capture flops within 0.3 ns
    * - ``cclk``
      - board oscillator
      - 105 MHz (9.524 ns)
-     - about 3.8 ns, at most 5.1 ns
-     - 0.7 ns across the whole block
+     - ``u_ring.u_cclk_gate``
+     - 3.822 to 4.182 ns, skew 0.360 ns across the block
+     - 5.1 ns, skew 0.7 ns
    * - ``rclk``
      - host controller
      - 25 MHz (40 ns)
-     - none stated
-     - none stated
+     - ``u_ring.u_rclk_gate``
+     - 2.569 to 3.008 ns
+     - none
+
+Insertion is the mean of early and late arrival at each sink, counted from
+the clock port at the slow corner in mode ``func``.
+
+Each gate opens only while one of the conditions in the interface
+specification (Run and stop) holds, and then closes after a stated number of
+edges. In short, ``lclkN`` runs while link N and the analysis both run,
+``cclk`` while the analysis runs or drains after a stop, and ``rclk`` while a
+frame is in the ring. Each also runs for a pending ring access into its
+domain and while the reset of that domain is asserted. In the idle state (no
+video, ``lclk`` running, analysis stopped, no ring traffic) all gates are
+closed and the macros are deselected. Idle standard-cell power is then 2.13%
+of full load (2.28 mW against 106.58 mW at the typical corner). Only the
+gates, their enable and request synchronizers, the reset synchronizers and
+the ring's first input stage run on the ungated clocks.
+
+An ``lclk`` may stop at the chip, for example while a link has no signal.
+The interface specification (Register ring) gives what a ring access to that
+link returns then. Stopping ``cclk`` or ``rclk`` from outside was not
+simulated.
 
 At the block's pins, ``linkN_data`` is valid from 2.6 ns before to 2.4 ns
 after the rising edge of ``lclkN``. This window already allows for the
 deserializer and for board and pad skew, so the chip's routing from the pads
 to the block must keep each link's clock and its 40 data bits matched. The
-block keeps at least 1 ns of setup and of hold inside the window at both
-corners, and the per-link capture slack is handed over with the views.
+capture slack inside that window is the same for all four links:
 
-The raster and ring budgets are taken against the mean arrival of ``cclk``
-and ``rclk`` at the block's registers. The neighbouring blocks' port
-registers must therefore be clocked from trees balanced to that arrival,
-which is planned at about 3.8 ns after the ``cclk`` pin (implementation plan,
-Clock plan).
+.. list-table::
+   :header-rows: 1
 
-In scan shift all clock ports are driven at 25 MHz with ``scan_en`` and
-``test_mode`` high. There are 20 chains, none of which mixes clocks.
+   * - corner
+     - setup slack (ns)
+     - hold slack (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.115
+     - 1.559
+   * - fast (1.32 V, -40 C)
+     - 2.224
+     - 1.954
+
+The raster and ring budgets are counted from the mean arrival of ``cclk``
+and ``rclk`` at the block's registers (Timing budgets). The neighbouring
+blocks' port registers must therefore be clocked from trees balanced to that
+arrival. The top's flops receive ``cclk`` between 3.824 and 4.092 ns after
+its pin, and ``rclk`` between 2.981 and 3.008 ns after its pin, at the slow
+corner.
 
 Resets
 ------
 
 ``link0_rst_n`` to ``link3_rst_n``, ``core_rst_n`` and ``ring_rst_n`` are
 active low. Each is asserted asynchronously and released through a
-synchronizer inside the block, so the chip may release them at any time. Each
-must stay low for at least 160 ns. Any reset can be asserted alone while the
-other domains run, and the interface specification (Resets) gives what each
-one clears. ``ring_rst_n`` also stops the analysis. A ring frame that starts
-while ``ring_rst_n`` is low, or in the first two ``rclk`` cycles after its
-release, is discarded. In shift mode ``test_mode`` holds all synchronized
-resets inactive.
+synchronizer inside the block, so the chip may assert and release them at any
+time and in any order, without synchronizing them. Each must stay low for at
+least 160 ns, which is four ``rclk`` cycles. All clocks were running in the
+resets that were simulated, and a reset with a clock stopped (a link without
+``lclk`` at power-up, for example) was not simulated.
+
+At power-up the chip must:
+
+1. Hold all six resets low while the supplies and clocks settle, and for at
+   least 160 ns with the clocks running.
+2. Release them in any order.
+3. Start the first ring frame no earlier than the third ``rclk`` cycle after
+   ``ring_rst_n`` is released. An earlier frame is discarded.
+4. Write the top's ``PATTERN`` and ``FLAT`` before setting its
+   ``CONTROL.RUN``, because they are taken when ``RUN`` goes from 0 to 1.
+   Each link's ``CONTROL.RUN`` can be set before or after.
+
+Any reset can later be asserted alone while the other domains run. The
+interface specification (Resets) gives what each clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - seen at the ports while it is low
+   * - ``linkN_rst_n``
+     - Link N reports no line, so no line is released. A released line pair
+       that link N was part of is aborted, and its record names link N with a
+       reset break. Ring accesses to link N's ``lclk`` registers end with
+       status 81.
+   * - ``core_rst_n``
+     - ``raster_valid`` drops at once, and a beat in flight is lost. Ring
+       accesses to ``cclk`` registers end with status 81.
+   * - ``ring_rst_n``
+     - The configuration registers clear, so ``CONTROL.RUN`` clears and the
+       analysis stops. Frames at ``ring_in`` are discarded, also in the first
+       two ``rclk`` cycles after the release.
+
+In shift mode ``test_mode`` holds all synchronized resets inactive.
+
+Timing budgets
+--------------
+
+Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 10 fF
+load. The block is timed with a setup uncertainty of 3% of each
+period, 50 ps hold uncertainty and 5% OCV, in both modes at the slow, typical
+and fast corners. The budgets below are the block's share of each path
+through its ports, as the constraints of each mode set them
+(``badajoz_func.sdc`` and ``badajoz_shift.sdc`` of the hand-off).
+
+A budget is counted from one of two references:
+
+- pin, the clock edge at its port. The link data and the scan ports of the
+  chains on ``lclk`` use it, because the link window is given at the pins
+  and the top has no ``lclk`` registers.
+- mean, the mean clock arrival at the block's registers. All other ports
+  use it, and the hand-off SDC names the register whose clock arrival is
+  nearest the mean at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, max / min (ns)
+     - shift, max / min (ns)
+     - counted from
+   * - ``linkN_data`` (input)
+     - ``lclkN``
+     - 10.868 / 2.4
+     - 12.0 / 0.0
+     - pin
+   * - ``raster_data``, ``raster_valid``, ``raster_line_start``,
+       ``raster_frame_start`` (output)
+     - ``cclk``
+     - 3.8 / 0.0
+     - 12.0 / 0.0
+     - mean
+   * - ``raster_ready`` (input)
+     - ``cclk``
+     - 3.8 / 0.0
+     - 12.0 / 0.0
+     - mean
+   * - ``ring_in_data``, ``ring_in_valid`` (input)
+     - ``rclk``
+     - 20.0 / 0.0
+     - 12.0 / 0.0
+     - mean
+   * - ``ring_out_data``, ``ring_out_valid`` (output)
+     - ``rclk``
+     - 20.0 / 0.0
+     - 12.0 / 0.0
+     - mean
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - the chain's clock (Scan chains)
+     - 4.762 / 0.0
+     - 12.0 / 0.0
+     - pin for chains on ``lclk``, mean for the others
+   * - ``linkN_rst_n``, ``core_rst_n``, ``ring_rst_n``
+     - none
+     - ``set_max_delay`` 9.5 from the port, hold not timed
+     - as in func
+     - the port, clock latency ignored
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+     -
+
+The scan ports keep half a ``cclk`` period in mode ``func`` so that they
+stay timed while ``scan_en`` holds the chains off.
+
+Sign-off of the top on run I finds the link data inputs short of hold by up
+to 0.561 ns in mode ``shift`` at the partitions' pins, because the shift budget
+is counted from the ``lclk`` pin at the top. The hand-off shift SDC keeps that
+budget, so a chip that times the block with it will see the same miss. Timed
+flat across both levels, with the budget counted from the mean ``lclk``
+arrival at the link's registers, the same inputs meet hold by 1.591 ns at the
+slow corner and 0.601 ns at the fast corner. In shift mode the capture flops
+take their scan input, and a shift with the link data held at X flushes all
+four chains of the partition clean. This item stays open in the block's
+sign-off.
+
+Scan chains
+-----------
+
+There are 20 chains. None mixes clocks, so they have no lockup latches, and
+none ends on a synchronizer's first stage. Chains 0 to 15 pass through the
+partitions, four through each, and chains 16 to 19 are the top's own. A
+chain's clock is the clock of all its flops.
+
+.. include:: integration_chains.rst
+
+In shift mode ``scan_en`` and ``test_mode`` are high and all clock ports are
+driven at 25 MHz. ``test_mode`` opens all root gates and holds the
+synchronized resets inactive. A shift simulation through all 20 chains of
+the final netlists passed on run I (31,820 bits in 2,158 cycles). No capture
+mode is constrained and no test patterns were generated.
 
 Raster stream
 -------------
@@ -214,7 +379,6 @@ Raster stream
 ``raster_data`` carries 16 samples of 10 bits per beat under the usual valid
 and ready rules. A line pair leaves as 960 beats, 480 for each picture line,
 and with ``raster_ready`` held high they leave in 960 consecutive cycles.
-Output delay and ``raster_ready`` input delay are 3.8 ns each.
 
 The receiver may hold ``raster_ready`` low for up to 595 cycles in each line
 pair, or up to 793 cycles in a single pair. The links deliver one line pair
@@ -234,13 +398,90 @@ Register ring
 
 The ring runs on ``rclk`` as 8 data bits and a valid, and continues through
 other blocks, so ``ring_in`` comes from the previous block and ``ring_out``
-goes to the next. Input and output each have 20 ns of the 40 ns period
-outside the block. A frame is 8 bytes, and its response of 8 bytes leaves at
+goes to the next. A frame is 8 bytes, and its response of 8 bytes leaves at
 ``ring_out`` after passing the top node, the four link nodes and the top
 again. Only one frame may be in the ring. A frame that starts before the
 previous response has left is discarded and counted. An access to a
 register that lives on ``cclk`` or ``lclk`` ends within 64 ``rclk`` cycles,
 with status 81 when its domain does not answer.
+
+The latency of a read was measured in a simulation of the RTL with all
+clocks at their nominal frequencies, once with the block idle and once with the
+analysis and all four links set to run, without video:
+
+.. include:: integration_ring.rst
+
+A read of a register on ``rclk`` took the same time at each node, since the
+frame passes all nodes on its way. Reads of registers on ``cclk`` and
+``lclk`` wait for their domain, and in these runs took at most five cycles
+more. Their bound is the 64-cycle time-out above. The gate-level netlist was
+not simulated for these figures.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - figure
+     - value
+     - what was run
+   * - pin positions, edges and layers, supply straps
+     - Edges and pins
+     - ``make pin-table`` on run I's final top database
+   * - distances from the outline, fill
+     - Placement in the chip
+     - ``make edge-clearance`` on run I's final top GDS
+   * - feed points
+     - 826 ``VDD``, 840 ``VSS``
+     - ``scripts/feed_points.py``, which writes the top's sign-off IR sources
+   * - static IR drop, top
+     - 0.10% (1.23 mV)
+     - ir check of the top's sign-off run on run I
+   * - static IR drop, partition
+     - 0.55% (6.64 mV)
+     - ir check of the partition's sign-off run on run I
+   * - clock insertion and skew
+     - Clocks
+     - ``make clock-report`` on run I with sign-off's extracted parasitics,
+       slow corner
+   * - link capture slack
+     - Clocks
+     - ``make capture-slack`` on run I, slow and fast corners
+   * - idle power ratio
+     - 2.13%
+     - ``make power-ratio`` on run I, typical corner, from the idle and
+       workload bench runs
+   * - shift-mode hold on the link data, top against the ``lclk`` pin
+     - -0.561 ns
+     - timing check of the top's sign-off run on run I
+   * - shift-mode hold on the link data, flat
+     - +1.591 ns slow, +0.601 ns fast
+     - ``scripts/timing_view.py flat`` (the ``flat-timing`` target) on run
+       I with sign-off's extracted parasitics
+   * - link data in shift mode at X
+     - all four partition chains clean
+     - ``make scan-shift-link-x`` on run I's partition netlist
+   * - scan chains
+     - Scan chains
+     - ``make chain-table`` on run I's final top database and the chain
+       orders of both levels
+   * - scan shift
+     - 20 chains pass
+     - ``make scan-shift`` on run I's final netlists
+   * - ring latency
+     - Register ring
+     - ``make ring-latency``, an Icarus simulation of the RTL
+   * - port budgets
+     - Timing budgets
+     - the constraints of each mode, as read
+
+The following were not run: dynamic IR drop and current density, the chip's
+drop above TopMetal1 and through the TopVia2 feed points, density rules over
+the block, a ring latency on the netlist, test pattern generation, and any
+run with ``cclk`` or ``rclk`` stopped from outside or with a reset applied
+while a clock is stopped.
 
 Hand-off views
 --------------
