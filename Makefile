@@ -546,3 +546,33 @@ edge-clearance:
 
 ring-latency:
 	nice -n 10 scripts/ring_latency.sh doc/integration_ring.rst
+
+# proofs that mutation survivors change no output, each with the bad input
+# that must make it fail (a change that does reach the outputs)
+.PHONY: proofs proofs-bad
+PROOF_OUT ?= build/proofs
+PROOFS := link_reference:proof ebuf_skip_full:proof link_ln_wrap:proof link_restart_shift:proof \
+	decoder_cr_next:proof release_rate:sum release_rate:result
+PROOFS_BAD := link_reference ebuf_skip_full link_ln_wrap link_restart_shift decoder_cr_next release_rate
+proofs:
+	mkdir -p $(PROOF_OUT)
+	status=0; for entry in $(PROOFS); do \
+		name=$${entry%%:*}; task=$${entry#*:}; \
+		if nice -n 10 sby -f -d $(PROOF_OUT)/$$name-$$task tests/proofs/$$name.sby $$task \
+			> $(PROOF_OUT)/$$name-$$task.out 2>&1 && grep -q 'DONE (PASS, rc=0)' $(PROOF_OUT)/$$name-$$task.out; then \
+			echo "PASS $$name $$task"; \
+		else \
+			echo "FAIL $$name $$task, see $(PROOF_OUT)/$$name-$$task.out"; status=1; \
+		fi; \
+	done; exit $$status
+
+proofs-bad:
+	mkdir -p $(PROOF_OUT)
+	status=0; for name in $(PROOFS_BAD); do \
+		nice -n 10 sby -f -d $(PROOF_OUT)/$$name-bad tests/proofs/$$name.sby bad > $(PROOF_OUT)/$$name-bad.out 2>&1; \
+		if [ $$? -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $(PROOF_OUT)/$$name-bad.out; then \
+			echo "ok    $$name fails on its bad input"; \
+		else \
+			echo "ERROR $$name did not fail on its bad input, see $(PROOF_OUT)/$$name-bad.out"; status=1; \
+		fi; \
+	done; exit $$status
