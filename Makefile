@@ -191,6 +191,10 @@ signoff: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract.done $(BUILD)/ba
 	for check in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory handoff RUN="$(if $(RUN),$(RUN),make signoff)" || { echo "FAIL handoff"; status=1; }; \
+	for check in check-lef check-liberty; do \
+		$(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 # hand-off views
