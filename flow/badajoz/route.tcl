@@ -18,11 +18,18 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 4.56 -y_offset 1.64 -y_pitch 4.56
 file mkdir $build/reports/route
 set route_args [list -output_drc $build/reports/route/drc.rpt -drc_report_iter_step 4 -verbose 1 -droute_end_iter 40]
 detailed_route {*}$route_args
+write_db $build/route_detailed.odb
 
 # antennas left by the router
-# one round of diodes, since each round needs the router once more
+# Diode insertion on these routes stopped once with a segmentation fault in
+# setDiodeLoc, so jumpers go first and diodes take only what they leave.
+# The routes before repair stay in route_detailed.odb for a restart.
 if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 3
+    repair_antennas sg13g2_antennanp -iterations 1 -jumper_only
+    detailed_route -output_drc $build/reports/route/drc_jumpers.rpt -verbose 1 -droute_end_iter 20
+}
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
     detailed_route -output_drc $build/reports/route/drc_antennas.rpt -verbose 1 -droute_end_iter 20
 }
 check_antennas -report_file $build/reports/route/antennas.rpt
