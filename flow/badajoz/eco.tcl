@@ -65,10 +65,12 @@ file mkdir $build/reports/eco
 detailed_route -output_drc $build/reports/eco/drc.rpt -verbose 1 -droute_end_iter 40
 # antennas
 # one round of diodes left a net over the ratio on the final layout, so the
-# repair is tried again while any remains
+# repair is tried again while any remains. Jumpers go first, as in the route
+# stage, where diode insertion on detailed routes once crashed.
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 3
+    set antenna_mode [expr {$antenna_round == 0 ? "-jumper_only" : "-diode_only"}]
+    repair_antennas sg13g2_antennanp -iterations 1 $antenna_mode
     detailed_route -output_drc $build/reports/eco/drc_antennas.rpt -verbose 1 -droute_end_iter 20
     incr antenna_round
 }
@@ -177,7 +179,8 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/eco/drc_last.rpt -verbose 1 -droute_end_iter 40
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
-    repair_antennas sg13g2_antennanp -iterations 3
+    set antenna_mode [expr {$antenna_round == 0 ? "-jumper_only" : "-diode_only"}]
+    repair_antennas sg13g2_antennanp -iterations 1 $antenna_mode
     detailed_route -output_drc $build/reports/eco/drc_last_antennas.rpt -verbose 1 -droute_end_iter 20
     incr antenna_round
 }
