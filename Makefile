@@ -183,7 +183,7 @@ runs/badajoz_signals_small.png: $(BUILD)/badajoz/final.odb flow/common/views.py
 # levels reads its run
 .PHONY: signoff handoff
 # and the project's own checks on the final layouts
-SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known scan-shift scan-shift-link-x partition-ports clock-report capture-slack flat-timing power-ratio
+SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports clock-report capture-slack flat-timing power-ratio
 signoff: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract.done $(BUILD)/badajoz/final.gds
 	status=0; \
 	$(SIGNOFF) signoff/sdi_link.toml --out build/signoff/sdi_link -j 8 || status=1; \
