@@ -65,12 +65,11 @@ file mkdir $build/reports/eco
 detailed_route -output_drc $build/reports/eco/drc.rpt -verbose 1 -droute_end_iter 40
 # antennas
 # one round of diodes left a net over the ratio on the final layout, so the
-# repair is tried again while any remains. Jumpers go first, as in the route
-# stage, where diode insertion on detailed routes once crashed.
+# repair is tried again while any remains
+source flow/common/diodes.tcl
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
-    set antenna_mode [expr {$antenna_round == 0 ? "-jumper_only" : "-diode_only"}]
-    repair_antennas sg13g2_antennanp -iterations 1 $antenna_mode
+    place_violation_diodes $build/reports/eco/antennas_$antenna_round.rpt eco_diode_$antenna_round
     detailed_route -output_drc $build/reports/eco/drc_antennas.rpt -verbose 1 -droute_end_iter 20
     incr antenna_round
 }
@@ -179,8 +178,7 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/eco/drc_last.rpt -verbose 1 -droute_end_iter 40
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
-    set antenna_mode [expr {$antenna_round == 0 ? "-jumper_only" : "-diode_only"}]
-    repair_antennas sg13g2_antennanp -iterations 1 $antenna_mode
+    place_violation_diodes $build/reports/eco/antennas_last_$antenna_round.rpt eco_last_diode_$antenna_round
     detailed_route -output_drc $build/reports/eco/drc_last_antennas.rpt -verbose 1 -droute_end_iter 20
     incr antenna_round
 }

@@ -21,16 +21,13 @@ detailed_route {*}$route_args
 write_db $build/route_detailed.odb
 
 # antennas left by the router
-# Diode insertion on these routes stopped once with a segmentation fault in
-# setDiodeLoc, so jumpers go first and diodes take only what they leave.
-# The routes before repair stay in route_detailed.odb for a restart.
-if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 1 -jumper_only
-    detailed_route -output_drc $build/reports/route/drc_jumpers.rpt -verbose 1 -droute_end_iter 20
-}
-if {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 1 -diode_only
+# each round puts a diode beside every pin over its ratio and routes again
+source flow/common/diodes.tcl
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 3} {
+    place_violation_diodes $build/reports/route/antennas_$antenna_round.rpt route_diode_$antenna_round
     detailed_route -output_drc $build/reports/route/drc_antennas.rpt -verbose 1 -droute_end_iter 20
+    incr antenna_round
 }
 check_antennas -report_file $build/reports/route/antennas.rpt
 global_connect
