@@ -47,3 +47,7 @@ r22_rebuild_held_start,final (badajoz run I; flow extraction),0.483,0.00,0.045,0
 r22_rebuild_held_start,sign-off without drc (badajoz run I; commit eb56d59),0.339,0.00,-0.561,0,not run,
 r22_rebuild_held_start,flat timing (badajoz run I),0.339,0.00,0.038,0,not run,
 r23_partition_power,final (sdi_link run G rebuilt from commit 6f7f3a3; flow extraction),0.225,0.00,0.033,0,0,187843
+r25_break_fields_rebuild,route (badajoz run J; stopped twice in repair_antennas),,,,0,not run,
+r25_break_fields_rebuild,final (badajoz run J; flow extraction),0.700,0.00,0.045,0,0,
+r25_break_fields_rebuild,sign-off without drc (badajoz run J; commit 0f9e053),0.298,0.00,-0.561,0,not run,754894
+r25_break_fields_rebuild,flat timing (badajoz run J),0.249,0.00,0.036,0,not run,

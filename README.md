@@ -15,87 +15,97 @@ the error map.
 
 ## Status
 
-RTL, testbench, reference model and constraints are complete, and the RTL
-is frozen (plan, section RTL freeze), with three later changes. Two came
-from the top's sign-off reports: every root clock gate also opens while its
-domain is in reset, and the mismatch log packs a beat's mismatches ahead of
-its beat register. Both levels were rebuilt from RTL to GDS after them (run
-record r18), and the top's eco stage then gained a last repair on its own
-routes (run record r19). The third came from a failing bench run: a link's
-run start is held for six `lclk` cycles, so that a timing reference held in
-its pipeline across a stop no longer counts towards lock (run record r21).
-Both levels were then built again from an empty build folder to GDS with
-it (run I, run record r22), and the layouts and figures below are of that
-build.
+RTL, testbench, reference model, constraints and both layouts are complete.
+The RTL is frozen (plan, section RTL freeze) with four later changes, each
+listed there with its reason. The last one settles the error record: an
+aborted pair's record now names each link that broke it and the kind of
+each break (interface specification, sections Release and Error map), in
+place of a truncation field that no pair could set.
 
-The partition `sdi_link` ends SIGNOFF OPEN: 27 checks pass, and mutants is
-open (24 of 30, in `signoff/pending`). The top `badajoz` run had not ended at this commit, with drc and levels
-still to come (drc took 88 minutes on run G): 24 checks pass, among them
-lvs, routing, antenna, gatesim, ir and power; setup is met at
-every corner (+0.339 ns at the slow corner), functional hold too
-(+0.039 ns), and slew and capacitance are within their limits. What stays
-open is pending: the top's mutant sample (25 of 30), the levels check
-while the partition is OPEN, and two items that the partitions' abstracts
-hide from the check (port buffers, and shift-mode hold on the link data
-inputs), each with a project check in its place. The project's own flat
-timing across both levels meets setup and hold in both modes at both
-corners (+0.339 ns and +0.038 ns).
-The design is not signed off.
+The figures below come from two layouts. The partition `sdi_link` is run I
+(run record r22), whose RTL has not changed since. The top `badajoz` is run
+J (run record r25), built from an empty folder on the RTL with the break
+fields at commit 0f9e053.
+
+The partition ends SIGNOFF OPEN at commit cee04fa: 28 checks pass, and
+only mutants is open (24 of 30 caught, bar 26). Its six survivors change no
+port at the specified clock rates: `make proofs` proves three of them
+unreachable, and the project's four-state checks `make clock-gating` and
+`make reset-known` catch two more, which signoff's bench cannot see because
+it may not reach inside the design. The top levels check stays open while
+the partition is OPEN.
+
+The top ran sign-off on run J in two parts at commit 0f9e053, drc in
+one run and every other check in another (both `--only`, so each ends
+PARTIAL). The RTL part passes all six of its checks, mutants among them. The layout part ends SIGNOFF FAIL: 19 checks pass, among them lvs, routing, gatesim, ir and power; antenna fails on two nets (its pending row was written after that check had run), goals could not read the bench figure that only the RTL part measures, and slack, electrical and levels are open on their pending rows. Setup is met at every corner (+0.298 ns at the slow
+corner) and functional hold too (+0.036 ns), and slew and capacitance are
+within their limits. What fails is the antenna check on two nets, which
+the eco stage's diode rounds did not bring under their ratio (pending, an
+ECO is next), and two items that the partitions' abstracts hide from the
+check (port buffers, and shift-mode hold on the link data inputs), each
+with a project check in its place. The top's mutant sample now meets its
+bar. The project's flat timing across both levels meets setup and hold in
+both modes at both corners (+0.249 ns and +0.036 ns).
+
+The design is not signed off. Only SIGNOFF PASS from `signoff` is signed
+off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
 | `sdi_link` | 8,078 (plan 14,000) | 10,291 in the routed netlist | 1,093.92 x 616.56 | 52.7% at placement; 184,818 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,232 (plan 16,500) | 44,910 after the eco stage | 4,492.32 x 2,246.16 | 52.1% flat at placement; cell area recorded at the end of the top's run (749,351 um2 on run G) |
-
-Every figure in this file comes from the sign-off runs of both levels on
-run I of r22 (the partition's at commit 6b91f99, full; the top's at commit
-eb56d59, which built its eco stage, with drc not yet ended) and from the project's scripts on
-the same layouts with sign-off's extracted parasitics, unless marked
-otherwise. The layout pictures in `runs/` are of the same layouts.
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,633 (plan 16,500) | 45,074 after the eco stage | 4,492.32 x 2,246.16 | 52.1% flat at placement (run I); 754,894 um2 of cells routed |
 
 Open items (each also in `signoff/pending` where a check fails):
 
 | item | state |
 |---|---|
-| `sdi_link` mutants | 24 of 30 (bar 26), 19 of 20 in control logic; the six survivors change no port or ring register (reasons in `signoff/pending`) |
-| top mutants | 25 of 30 (bar 26) in the sample drawn after the RTL changes; four survivors change no port and the fifth only the latency of a ring access, which the specification does not give (reasons in `signoff/pending`) |
-| top port buffers | `signoff` counts 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers; `make partition-ports` finds one buffer behind each (187 of 187); unchanged when tried again with `signoff` 1.6d on run I |
-| link data hold in shift mode | `signoff` takes the shift budget against lclk at the top, where it has no registers, and finds up to 0.561 ns of hold missing at the partitions' pins on run I; inside the partition the same budget meets hold (by 0.60 ns at the fast corner), flat timing finds no link data path among its worst hold paths in shift mode at either corner, and a flush with the link data at X shifts every chain clean (`make scan-shift-link-x`); unchanged when tried again on run I. The partition's Liberty views are written one corner per session, and their fast view carries the fast corner's delays (`scan_out[0]` 1.61 ns fast against 3.95 ns slow on run G) |
+| `sdi_link` mutants | 24 of 30 (bar 26), 18 of 20 in control logic. Survivors 20, 21 and 29 are proved unreachable (`make proofs`). Survivor 15 (the lclk gate held open by its test enable) is caught by `make clock-gating`, and survivor 14 (a request synchronizer stage without reset) by `make reset-known`; at the ports the open gate only moves a stopped link's ring response one `rclk` cycle earlier at some clock phases, for which the specification gives no latency. Survivor 10 (the read-side reset released one `cclk` cycle early) is undecided: no port differs at the specified clock rates, with 2.3 ns to spare, and no tool proof was found |
 | top levels | open while the partition's run is OPEN |
-| record truncation bits (43:40) | unreachable as specified: a truncated line always aborts its pair before its status entry is popped, and an aborted pair's link fields are zero |
-| link restart near a timing reference | the `lock` run now stops and starts link 0 at 13 offsets around an EAV and an SAV, after a stop and after a link reset. It failed 8 checks on the RTL before the held start (one reference early to lock, one line too many) and passes with it (r21), in both levels' sign-off bench runs on run I. The reference model now leaves out a reference whose last bit arrives in a run's first three cycles, as the design does (interface specification, Link receiver); a partition simulation of 221 starts and stops agreed with it entry for entry, outside CI (r21) |
-| outline at freeze | 52% of the routed cell and macro areas gives the core in the plan (section RTL freeze); the die has not been resized |
+| top antennas | two nets over their ratio on run J: `raster_data[88]` on Metal2 at `u_compare.actual[88]` (619, at most 200) and `net23410` on Metal3 at the output buffer `output17214` (248). The eco stage's diode rounds did not bring them under; an ECO on the routed database is next |
+| top sign-off in one run | the layout part, the RTL part and drc of run J ran as three `--only` runs; a whole run with `--record` is still to come |
+| integration notes | their figures (IR drop, insertion, capture slack, idle power, scan shift) are of run I, and the hand-off views under `build/handoff/` were rebuilt on run J (`make handoff RUN=J`, `check-lef` and `check-liberty` pass) |
+| top port buffers (tool) | `signoff` counts the top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 187 partition ports that the top wires to its own ports (187 of 187) |
+| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.561 ns (slow corner; 0.456 ns typical, 0.375 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.591 ns slow and +0.601 ns fast on every link |
+| release 1.0 | not made: `make signoff` from a clean checkout has not been run on these layouts |
 
 ## Targets and results
+
+Every top figure is of run J (commit 0f9e053) and every partition figure
+of run I (sign-off at commit cee04fa), from `signoff` or from the
+project's scripts on the same layouts with sign-off's extracted parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | raster throughput | 960 cycles per line pair | 960 | bench `workload`, `FIGURE line_pair_cycles` |
-| bench, coverage, top | every run passes, 90% lines and branches | 20 of 20 items; 98.9% lines, 98.8% branches | top sign-off |
+| bench, coverage, top | every run passes, 90% lines and branches | 20 of 20 items; 99.05% lines, 98.95% branches | top sign-off, RTL part |
 | bench, coverage, partition | the same | 17 of 17 items; 98.2% lines, 97.3% branches | `sdi_link` sign-off |
-| mutants, top draw | 85% of 30, 70% of 20 in control | 25 of 30 (open), control bar met | top sign-off |
-| mutants, partition draw | the same | 24 of 30 (open), 19 of 20 | `sdi_link` sign-off |
-| planted review faults | each fails its run | 12 of 12 | top sign-off |
+| mutants, top draw | 85% of 30, 70% of 20 in control | bar met (survivors 2, 8, 21, 23), control 16 of 20 | top sign-off, RTL part |
+| mutants, partition draw | the same | 24 of 30 (open), 18 of 20 | `sdi_link` sign-off |
+| planted review faults | each fails its run | 12 of 12 | top sign-off, RTL part |
 | gate-level bench | every run from every start | 24 of 24 at each level | both sign-offs |
+| root clock gating | each gated clock stops as the interface specification says | pass, and every bad input fails | `make clock-gating` |
+| registers known after each reset | every register that a reset clears, four-state | pass, and both bad inputs fail | `make reset-known` |
 | scan shift, partition | every chain flushes | 4 chains, 2,385 bits in 961 cycles, PASS; also with the link data at X | scan-shift scripts |
-| scan shift, top | every chain flushes | 20 chains, 31,820 bits in 2,158 cycles, PASS | scan-shift script |
+| scan shift, top | every chain flushes | 20 chains, 32,467 bits in 2,196 cycles, PASS | scan-shift script |
 | partition setup and hold, routed, all corners | not negative | setup +0.268 ns, hold +0.038 ns | `sdi_link` sign-off |
-| top setup, all corners | not negative | +0.339 ns at the slow corner (func) | top sign-off |
-| top hold, all corners | not negative | func +0.039 ns (fast); shift -0.561 ns on the link data inputs (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup +0.339 ns, hold +0.038 ns (fast corner, inside each partition); release path into every partition met (setup +1.963 ns, hold +0.895 ns at least) | flat-timing script |
-| outline | 2:1, partitions abreast on the south edge | 4,492.32 x 2,246.16 um | r07 |
-| starting utilization | 52% | partition 52.7%, top 52.1% flat | floorplan check |
-| channels between partitions | at most 30 um | 29.28 um | floorplan check |
+| top setup, all corners | not negative | +0.298 ns at the slow corner (func) | top sign-off |
+| top hold, all corners | not negative | func +0.036 ns (fast); shift -0.561 ns on the link data inputs (pending, tool) | top sign-off |
+| flat setup and hold | not negative | setup +0.249 ns (`u_link2` head count into `u_release.pops`), hold +0.036 ns (fast) | flat-timing script |
+| link data hold in shift mode, flat | not negative | +1.591 ns slow, +0.601 ns fast on every link | flat-timing script |
+| outline | the die-area goal, 9.95 to 10.25 mm2 (partition 0.665 to 0.690 mm2) | 4,492.32 x 2,246.16 um (10.09 mm2); partition 1,093.92 x 616.56 um | both sign-offs |
+| starting utilization | 52% | partition 52.7%, top 52.2% flat | floorplan check |
 | link capture, slow and fast | setup and hold in the window | setup 2.115 / 2.224 ns, hold 1.559 / 1.954 ns, every link | capture-slack script |
 | lclk insertion and skew | 4.6 ns, 0.5 ns | 2.631 ns, 0.200 ns; capture flops within 0.180 ns | clock-report script |
-| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.182 ns, 0.360 ns | clock-report script |
-| idle power | at most 15% of full load | 2.13% | power-ratio script |
-| power, workload | reported | top about 112.9 mW: the top's own cells and macros 55.72 mW in sign-off's instance report, and the partitions' 14.30 mW each (116.97 mW on run G); the run's own total comes at its end | top sign-off |
+| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.120 ns, 0.442 ns | clock-report script |
+| idle power | at most 15% of full load | 2.11% (2.248 of 106.30 mW of standard-cell power, typical corner) | power-ratio script |
+| power, workload | reported | 112.64 mW, the run's own total (the top's cells and macros, and each partition with its own run's 14.30 mW) | top sign-off |
 | static IR drop, partition | 1% of the 3% per rail | 0.55% | `sdi_link` sign-off |
-| static IR drop, top | 2% | 0.10% (1.23 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
-| top slew, capacitance, antennas | none over | none over | top sign-off |
-| drc | no violation | partition pass; top still running at this commit (run G passed) | both sign-offs |
-| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top not ended at this commit, open so far: mutants and two tool rows (all pending) | both sign-offs |
+| static IR drop, top | 2% | 0.08% (VSS 0.95 mV; VDD 0.07%, 0.86 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
+| top slew, capacitance | none over | none over | top sign-off |
+| top antennas | none over | 2 nets over (pending) | top sign-off |
+| drc | no violation | partition pass; top still running at this commit (drc of run J started 03:32 UTC) | both sign-offs |
+| lvs | clean | partition pass; top pass | both sign-offs |
+| sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top not run whole on run J, its two parts fail antenna and leave two tool rows and levels open | both sign-offs |
 
 ## Tools
 
@@ -112,8 +122,9 @@ runs the reference model's tests, `signoff run` with
 `lock,design,bench,coverage,mutants` at the top and
 `lock,design,bench,coverage` for the partition, the partition through
 placement with its constraint and supply checks, the floorplan and scan check
-on the placed partition with its bad inputs, the four-state reset check with its
-bad input, and `signoff run --early` on both levels. It ends with a line
+on the placed partition with its bad inputs, the four-state reset, clock
+gating and reset-known checks with their bad inputs, and `signoff run
+--early` on both levels. It ends with a line
 `N passed, N failed`. CI runs it as `bash .ci/run`.
 
 ## Layout of the repository
@@ -143,12 +154,15 @@ bad input, and `signoff run --early` on both levels. It ends with a line
 | `images` | the layout pictures in `runs/` |
 | `ci-place`, `check-floorplan`, `test-checks` | the placement, floorplan and scan checks and their bad inputs |
 | `xcheck`, `xcheck-bad` | the four-state reset check and its bad input |
+| `clock-gating`, `reset-known` and their `-bad` targets | four-state checks that every root clock stops as the interface specification says, and that every register a reset clears is known through each reset |
+| `proofs`, `proofs-bad` | proofs that mutation survivors reach no output, and their bad inputs |
+| `integration-tables` | the pin, scan chain and edge clearance tables and the ring latency of the integration notes |
 | `scan-shift`, `scan-shift-bad` | the scan shift simulation through every chain and its bad input |
 | `clock-report`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure |
 | `partition-ports`, `scan-shift-link-x` and their `-bad` targets | the checks that stand in for two items that the partitions' abstracts hide from `signoff` at the top |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
 | `early` | `signoff run --early` on both levels |
-| `signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
+| `signoff` | both levels to GDS, `signoff run` on each, the project's own checks, the hand-off views and their checks |
 | `ci` | everything CI runs |
 
 `build/` holds every product and is never committed.
