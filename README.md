@@ -35,17 +35,22 @@ unreachable, and the project's four-state checks `make clock-gating` and
 it may not reach inside the design. The top levels check stays open while
 the partition is OPEN.
 
-The top ran sign-off on run J in two parts at commit 0f9e053, drc in
-one run and every other check in another (both `--only`, so each ends
-PARTIAL). The RTL part passes all six of its checks, mutants among them. The layout part ends SIGNOFF FAIL: 19 checks pass, among them lvs, routing, gatesim, ir and power; antenna fails on two nets (its pending row was written after that check had run), goals could not read the bench figure that only the RTL part measures, and slack, electrical and levels are open on their pending rows. Setup is met at every corner (+0.298 ns at the slow
-corner) and functional hold too (+0.036 ns), and slew and capacitance are
-within their limits. What fails is the antenna check on two nets, which
-the eco stage's diode rounds did not bring under their ratio (pending, an
-ECO is next), and two items that the partitions' abstracts hide from the
-check (port buffers, and shift-mode hold on the link data inputs), each
-with a project check in its place. The top's mutant sample now meets its
-bar. The project's flat timing across both levels meets setup and hold in
-both modes at both corners (+0.249 ns and +0.036 ns).
+The top's sign-off on run J ran in three `--only` parts, so each ends
+PARTIAL or FAIL and none gives the top's verdict: the RTL checks at commit
+0f9e053 while the layout was built, then drc in one run and every other
+check in another. The RTL part passes all six of its checks, mutants among
+them: the top's sample now meets its bar. The layout part passes 19
+checks, among them lvs, routing, gatesim, ir and power. Setup is met at
+every corner (+0.298 ns at the slow corner) and functional hold too
+(+0.036 ns), and slew and capacitance are within their limits. The antenna
+check fails on two nets that the eco stage's diode rounds did not bring
+under their ratio (pending; an ECO is next). Slack and electrical are open
+on the two items that the partitions' abstracts hide from the check (port
+buffers, and shift-mode hold on the link data inputs), each with a project
+check in its place, and goals could not read the bench figure that only
+the RTL part measures. Drc had not ended at this commit. The project's
+flat timing across both levels meets setup and hold in both modes at both
+corners (+0.249 ns and +0.036 ns).
 
 The design is not signed off. Only SIGNOFF PASS from `signoff` is signed
 off.
@@ -53,7 +58,7 @@ off.
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
 | `sdi_link` | 8,078 (plan 14,000) | 10,291 in the routed netlist | 1,093.92 x 616.56 | 52.7% at placement; 184,818 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,633 (plan 16,500) | 45,074 after the eco stage | 4,492.32 x 2,246.16 | 52.1% flat at placement (run I); 754,894 um2 of cells routed |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,633 (plan 16,500) | 45,074 after the eco stage | 4,492.32 x 2,246.16 | 52.2% flat at placement; 754,894 um2 of cells routed |
 
 Open items (each also in `signoff/pending` where a check fails):
 
@@ -103,7 +108,7 @@ project's scripts on the same layouts with sign-off's extracted parasitics.
 | static IR drop, top | 2% | 0.08% (VSS 0.95 mV; VDD 0.07%, 0.86 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
 | top slew, capacitance | none over | none over | top sign-off |
 | top antennas | none over | 2 nets over (pending) | top sign-off |
-| drc | no violation | partition pass; top still running at this commit (drc of run J started 03:32 UTC) | both sign-offs |
+| drc | no violation | partition pass; top still running at this commit | both sign-offs |
 | lvs | clean | partition pass; top pass | both sign-offs |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top not run whole on run J, its two parts fail antenna and leave two tool rows and levels open | both sign-offs |
 
