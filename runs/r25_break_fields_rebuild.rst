@@ -163,7 +163,7 @@ cells were not compared with run I's. It still meets the period.
      - 2 nets over
    * - top drc
      - not ended
-     - not ended at the time of writing
+     - not ended (front, wells and two extra decks without a marker)
 
 Not run on run J: a whole top sign-off with ``--record`` in one run, and
 the release build from a clean checkout. The partition's layout, its

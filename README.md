@@ -48,7 +48,8 @@ under their ratio (pending; an ECO is next). Slack and electrical are open
 on the two items that the partitions' abstracts hide from the check (port
 buffers, and shift-mode hold on the link data inputs), each with a project
 check in its place, and goals could not read the bench figure that only
-the RTL part measures. Drc had not ended at this commit. The project's
+the RTL part measures. Drc had not ended at this commit; its front, wells
+and two of its six extra decks had ended with no marker. The project's
 flat timing across both levels meets setup and hold in both modes at both
 corners (+0.249 ns and +0.036 ns).
 
@@ -108,7 +109,7 @@ project's scripts on the same layouts with sign-off's extracted parasitics.
 | static IR drop, top | 2% | 0.08% (VSS 0.95 mV; VDD 0.07%, 0.86 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
 | top slew, capacitance | none over | none over | top sign-off |
 | top antennas | none over | 2 nets over (pending) | top sign-off |
-| drc | no violation | partition pass; top still running at this commit | both sign-offs |
+| drc | no violation | partition pass; top still running at this commit, with its front, wells and two of six extra decks ended without a marker | both sign-offs |
 | lvs | clean | partition pass; top pass | both sign-offs |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top not run whole on run J, its two parts fail antenna and leave two tool rows and levels open | both sign-offs |
 
