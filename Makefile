@@ -191,7 +191,7 @@ runs/badajoz_signals_small.png: $(BUILD)/badajoz/final.odb flow/common/views.py
 # they read its parasitics; each part leaves its exit status in
 # build/signoff/done, and the target fails if any part failed.
 .PHONY: signoff handoff
-SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports clock-report capture-slack flat-timing power-ratio
+SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports async-pins clock-report capture-slack flat-timing power-ratio
 SIGNOFF_DONE := build/signoff/done
 TOP_EXTRACTED := build/signoff/badajoz/parasitics/slow_1p08V_125C.log
 signoff:
@@ -499,6 +499,25 @@ partition-ports-bad:
 	! scripts/check_partition_ports.py --top-netlist $(PORTS_TOP_NETLIST) --partition-netlist $(PORTS_OUT)/port_to_flop.v \
 		> $(PORTS_OUT)/port_to_flop.out 2>&1
 	grep -E '^FAIL link[0-3]_data\[0\] at u_link[0-3]/link_data\[0\] meets 2 pins' $(PORTS_OUT)/port_to_flop.out
+
+# the partition pins that the top times as crossings (core_rst_n and
+# analysis_run) reach nothing but their synchronizers, and the bad input, a
+# register reset from core_rst_n in the synthesized netlist
+.PHONY: async-pins async-pins-bad
+ASYNC_PINS_NETLIST ?= $(BUILD)/sdi_link/final.v
+ASYNC_PINS_OUT ?= build/async_pins
+ASYNC_PINS := nice -n 10 scripts/async_pins.py --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(sdi_link_MACROS),--liberty $(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+async-pins:
+	$(ASYNC_PINS) --netlist $(ASYNC_PINS_NETLIST)
+
+async-pins-bad: $(BUILD)/sdi_link/synth.v scripts/async_pins.py tests/cases/async_pin_extra_load.py
+	mkdir -p $(ASYNC_PINS_OUT)
+	python3 tests/cases/async_pin_extra_load.py $< $(ASYNC_PINS_OUT)/extra_load.v
+	! $(ASYNC_PINS) --netlist $(ASYNC_PINS_OUT)/extra_load.v > $(ASYNC_PINS_OUT)/extra_load.out 2>&1
+	grep -E '^FAIL core_rst_n reaches u_decoder\.active\$$\S* RESET_B \(reset\), no synchronizer of this port$$' \
+		$(ASYNC_PINS_OUT)/extra_load.out
+	test "$$(grep -c '^FAIL' $(ASYNC_PINS_OUT)/extra_load.out)" = 1
 
 # own measurements on the final layout: clock trees, link capture slack, flat
 # timing and the idle power ratio, each with the bad input that must fail it.

@@ -32,6 +32,8 @@ step function-badajoz signoff_step signoff/badajoz.toml --only lock,design,bench
 step function-sdi_link signoff_step signoff/sdi_link.toml --only lock,design,bench,coverage -j 8
 step partition-place make ci-place
 step floorplan-check make check-floorplan FLOORPLAN_LEVELS=sdi_link
+step async-pins-synth make async-pins ASYNC_PINS_NETLIST=build/flow/sdi_link/synth.v
+step async-pins-bad-input make async-pins-bad
 step check-bad-inputs make test-checks
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad

@@ -86,9 +86,10 @@ set_false_path -hold -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 # core_rst_n reaches only the partition's reset synchronizers (write side on
 # lclk, read side on cclk), and analysis_run, an rclk register, only its run
 # synchronizer on lclk, so both are bounded like a crossing and have no hold
-# check. The partition's own crossings check shows that core_rst_n reaches
-# nothing but reset synchronizers there. ring_rst_n is left out: it clears
-# the partitions' rclk registers directly and is timed as an rclk path.
+# check. make async-pins (scripts/async_pins.py) traces both pins through the
+# partition's final netlist and fails if they reach any other register pin,
+# macro or output port. ring_rst_n is left out: it clears the partitions'
+# rclk registers directly and is timed as an rclk path.
 set partition_async [get_pins {u_link*/core_rst_n u_link*/analysis_run}]
 set_max_delay 9.5 -ignore_clock_latency -to $partition_async
 set_false_path -hold -to $partition_async

@@ -133,9 +133,10 @@ runs the reference model's tests, `signoff run` with
 `lock,design,bench,coverage,mutants` at the top and
 `lock,design,bench,coverage` for the partition, the partition through
 placement with its constraint and supply checks, the floorplan and scan check
-on the placed partition with its bad inputs, the four-state reset, clock
-gating and reset-known checks with their bad inputs, the strict antenna
-check's bad input, and `signoff run --early` on both levels. It ends with a line
+on the placed partition with its bad inputs, the trace of the partition's
+asynchronous pins on its synthesized netlist with its bad input, the
+four-state reset, clock gating and reset-known checks with their bad inputs,
+the strict antenna check's bad input, and `signoff run --early` on both levels. It ends with a line
 `N passed, N failed`. CI runs it as `bash .ci/run`.
 
 ## Layout of the repository
@@ -171,6 +172,7 @@ check's bad input, and `signoff run --early` on both levels. It ends with a line
 | `scan-shift`, `scan-shift-bad` | the scan shift simulation through every chain and its bad input |
 | `clock-report`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure |
 | `partition-ports`, `scan-shift-link-x` and their `-bad` targets | the checks that stand in for two items that the partitions' abstracts hide from `signoff` at the top |
+| `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
 | `early` | `signoff run --early` on both levels |
