@@ -354,9 +354,9 @@ check-lef: $(HANDOFF)/badajoz/badajoz.lef $(HANDOFF)/sdi_link/sdi_link.lef
 	$(CHECK_LEF) --level badajoz --lef $(HANDOFF)/badajoz/badajoz.lef
 	$(CHECK_LEF) --level sdi_link --lef $(HANDOFF)/sdi_link/sdi_link.lef
 
-check-lef-bad: $(HANDOFF)/badajoz/badajoz.lef
+check-lef-bad: $(HANDOFF)/badajoz/badajoz.lef $(HANDOFF)/sdi_link/sdi_link.lef
 	mkdir -p $(HANDOFF_CHECKS)/lef_bad
-	python3 tests/cases/lef_bad.py $< $(HANDOFF_CHECKS)/lef_bad
+	python3 tests/cases/lef_bad.py $^ $(HANDOFF_CHECKS)/lef_bad
 	! $(CHECK_LEF) --level badajoz --lef $(HANDOFF_CHECKS)/lef_bad/pin_wrong_edge.lef \
 		> $(HANDOFF_CHECKS)/lef_bad/pin_wrong_edge.out 2>&1
 	grep -F 'FAIL edges: raster_valid is on the south edge, the plan has north' $(HANDOFF_CHECKS)/lef_bad/pin_wrong_edge.out
@@ -364,6 +364,14 @@ check-lef-bad: $(HANDOFF)/badajoz/badajoz.lef
 		> $(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.out 2>&1
 	grep -F 'FAIL obstructions: obstruction on TopMetal2, which belongs to the chip' \
 		$(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.out
+	! $(CHECK_LEF) --level badajoz --lef $(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.lef \
+		> $(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.out 2>&1
+	grep -F 'FAIL antennas: raster_ready: no ANTENNAGATEAREA, the database has' \
+		$(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.out
+	! $(CHECK_LEF) --level sdi_link --lef $(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.lef \
+		> $(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.out 2>&1
+	grep -F 'FAIL antennas: buf_pop: no ANTENNAGATEAREA, the database has' \
+		$(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.out
 
 check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/badajoz/badajoz_$(corner).lib)
 	scripts/check_liberty.py --views $(HANDOFF)/badajoz --out $(HANDOFF_CHECKS)/liberty

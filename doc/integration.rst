@@ -535,11 +535,19 @@ clocks at the block's ports, the port budgets and the drivers and loads at
 the ports.
 
 ``make check-lef`` holds each level's LEF to its database and GDS: outline,
-pins on their edges, layers and nets, supply straps, and obstructions over
-all metal with TopMetal2 left free. ``make check-liberty`` times the link
-data, raster and ring ports through the top's Liberty and through the flat
-netlists with the signed-off parasitics, both without OCV, and fails where a
-port's setup or hold slack differs by more than 50 ps.
+pins on their edges, layers and nets, supply straps, obstructions over all
+metal with TopMetal2 left free, and the antenna properties of every signal
+pin. Metal and cut areas are measured on the routes of the pin's net inside
+the level, the router's patches included, and gate and diffusion areas are
+summed from the cells' antenna models. Each area must agree within 0.5% or
+0.001 um2, whichever is larger. Each ANTENNAMAXAREACAR must agree within 0.02
+with the largest cumulative area ratio that ``check_antennas -verbose``
+reports for a gate of the net on that layer.
+
+``make check-liberty`` times the link data, raster and ring ports through the
+top's Liberty and through the flat netlists with the signed-off parasitics,
+both without OCV, and fails where a port's setup or hold slack differs by
+more than 50 ps.
 
 The Liberty views carry no OCV, because OpenSTA leaves the derates out of a
 timing model it writes. The flat timing with the block's 5% derate is worse

@@ -6,12 +6,16 @@ Run with OpenROAD's Python, which has both odb and KLayout's module:
 """
 
 import argparse
+import math
 import os
 import re
+import shutil
 import sys
+import tempfile
 
 import klayout.db as kdb
 import odb
+from openroad import Design, Tech
 
 DBU = 1000
 
@@ -40,7 +44,25 @@ OBSTRUCTED = {
     "sdi_link": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
 }
 ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
+
+# antenna properties of a signal pin, by the key that the check keeps them under
+LAYER_PROPERTIES = {"ANTENNAPARTIALMETALAREA": "metal", "ANTENNAPARTIALCUTAREA": "cut", "ANTENNAMAXAREACAR": "ratio"}
+PIN_PROPERTIES = {"ANTENNADIFFAREA": "diffusion", "ANTENNAGATEAREA": "gate"}
+PROPERTY_NAMES = {"metal": "ANTENNAPARTIALMETALAREA", "cut": "ANTENNAPARTIALCUTAREA", "diffusion": "ANTENNADIFFAREA",
+                  "gate": "ANTENNAGATEAREA", "ratio": "ANTENNAMAXAREACAR"}
+
+# Areas hold to 0.5% of the database's figure, or to 0.001 um2 where that is
+# more. Ratios hold to 0.01 and the rounding of the two printed figures (the
+# report's and the LEF's, both to 0.01).
+AREA_TOLERANCE = 0.005
+AREA_FLOOR = 0.001
+RATIO_TOLERANCE = 0.02
+
+# wire opcodes of odb's encoding
+WIRE_OPCODE_MASK = 0x1F
+WIRE_RECT = 14
 
 # odb orientations as KLayout rotations and mirrors
 ORIENTATIONS = {"R0": (0, False), "R90": (1, False), "R180": (2, False), "R270": (3, False),
@@ -118,7 +140,10 @@ def read_lef(path):
                 if keyword in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SITE", "SYMMETRY"):
                     macro["statements"][keyword] = words[1:words.index(";")]
                 elif keyword == "PIN":
-                    pin = {"name": words[1], "ports": [], "direction": None, "use": None}
+                    pin = {"name": words[1], "ports": [], "direction": None, "use": None,
+                           "antenna": {"metal": {}, "cut": {}, "ratio": {}, "diffusion": None, "gate": None,
+                                       "model": False},
+                           "antenna_errors": []}
                     macro["pins"][words[1]] = pin
                     section = "pin"
                 elif keyword == "OBS":
@@ -138,8 +163,12 @@ def read_lef(path):
                     pin["ports"].append(port)
                     section = "port"
                     layer = None
-                elif keyword in ("SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAMODEL"):
+                elif keyword == "SHAPE":
                     pass
+                elif keyword.startswith("ANTENNA"):
+                    problem = read_antenna(pin["antenna"], words)
+                    if problem:
+                        pin["antenna_errors"].append(f"line {number}: {raw.strip()} ({problem})")
                 elif keyword == "END" and words[1:2] == [pin["name"]]:
                     section = "macro"
                 else:
@@ -164,6 +193,42 @@ def read_lef(path):
     if "name" not in macro:
         unparsed.append("no MACRO")
     return macro, unparsed
+
+
+def read_antenna(antenna, words):
+    """One antenna statement of a pin, in the form that the flow writes."""
+    keyword = words[0]
+    if keyword == "ANTENNAMODEL":
+        if words[1:] != ["OXIDE1", ";"]:
+            return "only ANTENNAMODEL OXIDE1 is written"
+        if antenna["model"]:
+            return "a second ANTENNAMODEL"
+        antenna["model"] = True
+        return None
+    if keyword not in LAYER_PROPERTIES and keyword not in PIN_PROPERTIES:
+        return "not a property that the abstract carries"
+    if keyword in ("ANTENNAGATEAREA", "ANTENNAMAXAREACAR") and not antenna["model"]:
+        return "before any ANTENNAMODEL OXIDE1"
+    try:
+        value = float(words[1])
+    except (IndexError, ValueError):
+        return "no number"
+    if not math.isfinite(value) or value < 0:
+        return "not a figure"
+    if keyword in LAYER_PROPERTIES:
+        if len(words) != 5 or words[2] != "LAYER" or words[4] != ";":
+            return "not VALUE LAYER NAME ;"
+        table = antenna[LAYER_PROPERTIES[keyword]]
+        if words[3] in table:
+            return f"a second figure on {words[3]}"
+        table[words[3]] = value
+        return None
+    if len(words) != 3 or words[2] != ";":
+        return "not VALUE ;"
+    if antenna[PIN_PROPERTIES[keyword]] is not None:
+        return "given twice"
+    antenna[PIN_PROPERTIES[keyword]] = value
+    return None
 
 
 def read_layer_map(path):
@@ -193,6 +258,156 @@ def box(rect):
     return kdb.Box(*rect)
 
 
+def routed_shapes(net):
+    """The metal per routing layer and the cuts per cut layer of a net's routes."""
+    metal = {}
+    cuts = {}
+    wire = net.getWire()
+    if wire is None:
+        return metal, cuts
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if not item.isVia():
+                metal.setdefault(shape.layer.getName(), []).append(
+                    kdb.Box(item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+                continue
+            via = item.getTechVia() or item.getVia()
+            x, y = item.getViaXY()
+            for via_box in via.getBoxes():
+                layer = via_box.getTechLayer().getName()
+                found = cuts if layer in CUTS else metal
+                found.setdefault(layer, []).append(
+                    kdb.Box(via_box.xMin() + x, via_box.yMin() + y, via_box.xMax() + x, via_box.yMax() + y))
+
+    # The path iterator passes over the router's patches (RECT in DEF), so
+    # they are read from the encoding: four offsets from the point before,
+    # with the layer in the order that the decoder meets them.
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    patch_layers = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.RECT:
+            patch_layers.append(decoder.getLayer().getName())
+    patches = [index for index in range(wire.length()) if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT]
+    if len(patches) != len(patch_layers):
+        raise ValueError(f"net {net.getName()}: {len(patches)} patches in the wire, {len(patch_layers)} decoded")
+    for index, layer in zip(patches, patch_layers):
+        x, y = wire.getCoord(index)
+        left, bottom, right, top = (wire.getData(index + offset) for offset in range(4))
+        metal.setdefault(layer, []).append(kdb.Box(x + left, y + bottom, x + right, y + top))
+    return metal, cuts
+
+
+def antenna_figures(net):
+    """The database's side of each antenna property of a pin on the net."""
+    metal, cuts = routed_shapes(net)
+    figures = {"metal": {}, "cut": {}, "ratio": {}, "diffusion": 0.0, "gate": 0.0}
+    for layer, boxes in metal.items():
+        region = kdb.Region()
+        for item in boxes:
+            region.insert(item)
+        figures["metal"][layer] = region.merged().area() / DBU ** 2
+    for layer, boxes in cuts.items():
+        figures["cut"][layer] = sum(item.area() for item in boxes) / DBU ** 2
+    for iterm in net.getITerms():
+        mterm = iterm.getMTerm()
+        figures["diffusion"] += sum(area for area, _ in mterm.getDiffArea())
+        if mterm.hasDefaultAntennaModel():
+            figures["gate"] += sum(area for area, _ in mterm.getDefaultAntennaModel().getGateArea())
+    return figures
+
+
+def antenna_ratios(design, nets):
+    """Largest cumulative area ratio of each net's gates on each routing
+    layer, from the router's antenna check one net at a time."""
+    ratios = {}
+    problems = []
+    folder = tempfile.mkdtemp(prefix="check_lef_")
+    report_path = os.path.join(folder, "antennas.rpt")
+    log_path = os.path.join(folder, "antennas.log")
+
+    # check_antennas -net prints its report as well, so standard output is
+    # sent to a file while it runs
+    sys.stdout.flush()
+    saved = os.dup(1)
+    log = os.open(log_path, os.O_WRONLY | os.O_CREAT)
+    os.dup2(log, 1)
+    try:
+        for name in sorted(nets):
+            if os.path.exists(report_path):
+                os.remove(report_path)
+            try:
+                design.evalTclString(f"check_antennas -verbose -net {{{name}}} -report_file {report_path}")
+            except Exception as error:
+                problems.append(f"check_antennas on net {name} stopped: {str(error).strip()}")
+                continue
+            if not os.path.isfile(report_path):
+                problems.append(f"check_antennas wrote no report for net {name}")
+                continue
+            ratios[name], found = read_antenna_report(report_path, name)
+            problems += found
+    finally:
+        sys.stdout.flush()
+        os.dup2(saved, 1)
+        os.close(saved)
+        os.close(log)
+        shutil.rmtree(folder, ignore_errors=True)
+    return ratios, problems
+
+
+def read_antenna_report(path, net):
+    """The largest cumulative area ratio on each routing layer in the
+    check_antennas -verbose report of one net."""
+    ratios = {}
+    problems = []
+    named = False
+    layer = ratio = None
+    with open(path) as report:
+        for line in report:
+            line = line.rstrip()
+            if not line:
+                continue
+            if line.startswith("Net: ") and not named:
+                named = True
+                if line[5:] != net:
+                    problems.append(f"check_antennas reports net {line[5:]} for net {net}")
+                continue
+            if re.fullmatch(r"  Pin: +\S+ \(\S+\)", line) and named:
+                layer = None
+                continue
+            found = re.fullmatch(r"    Layer: (\S+)", line)
+            if found and named:
+                layer = found.group(1)
+                ratio = None
+                continue
+            found = re.fullmatch(r"      (Partial|Cumulative) area ratio: +(\d+\.\d+)", line)
+            if found and layer is not None and ratio is None:
+                ratio = (found.group(1), float(found.group(2)))
+                continue
+
+            # each limit follows the ratio that it holds
+            found = re.fullmatch(r"      Required ratio: +\d+\.\d+ \((Gate|Side|Cumulative|Cumulative side) area\)"
+                                 r"( \(VIOLATED\))?", line)
+            kind = found and ("Cumulative" if found.group(1).startswith("Cumulative") else "Partial")
+            if found and ratio is not None and ratio[0] == kind:
+                if found.group(1) == "Cumulative" and layer in ROUTING:
+                    ratios[layer] = max(ratios.get(layer, 0.0), ratio[1])
+                ratio = None
+                continue
+            problems.append(f"net {net}: check_antennas line not read: {line.strip()}")
+    if not named:
+        problems.append(f"check_antennas reports nothing for net {net}")
+    return ratios, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", default="badajoz", choices=sorted(SIDES))
@@ -217,9 +432,11 @@ def main():
         print(f"check_lef {level}: FAIL, the abstract could not be read")
         return 1
 
-    database = odb.dbDatabase.create()
-    odb.read_db(database, odb_path)
-    block = database.getChip().getBlock()
+    # the antenna check runs in the same session, so the database is read once
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(odb_path)
+    block = design.getBlock()
     if block.getDbUnitsPerMicron() != DBU:
         print(f"ERROR the database has {block.getDbUnitsPerMicron()} units a micron, not {DBU}")
         return 1
@@ -514,6 +731,82 @@ def main():
         problems.append("no top cell")
     report.item("obstructions", problems, f"on {', '.join(found)}; every GDS shape on {', '.join(covered_layers)} "
                 f"lies under an obstruction or a pin; no {' or '.join(CHIP_LAYERS)} in the abstract or the GDS")
+
+    # antenna properties of the pins
+    pin_nets = {name: bterms[name].getNet() for name in signal_pins & signal_terms if bterms[name].getNet() is not None}
+    ratios, problems = antenna_ratios(design, {net.getName() for net in pin_nets.values()})
+    unmatched = []
+    differences = []
+    compared = {key: 0 for key in PROPERTY_NAMES}
+    worst = {key: 0.0 for key in PROPERTY_NAMES}
+    worst_ratio = 0.0
+    for name in sorted(macro["pins"]):
+        pin = macro["pins"][name]
+        antenna = pin["antenna"]
+        unmatched += [f"{name}: {error}" for error in pin["antenna_errors"]]
+        if pin["use"] in ("POWER", "GROUND"):
+            given = [PROPERTY_NAMES[key] for key in PROPERTY_NAMES if antenna[key] not in (None, {})]
+            given += ["ANTENNAMODEL"] if antenna["model"] else []
+            if given:
+                unmatched.append(f"{name} is a supply pin and carries {', '.join(given)}")
+            continue
+        if name not in pin_nets:
+            continue
+        net = pin_nets[name]
+        try:
+            figures = antenna_figures(net)
+        except ValueError as error:
+            unmatched.append(f"{name}: {error}")
+            continue
+        figures["ratio"] = ratios.get(net.getName(), {})
+        if figures["gate"] > 0 and not figures["ratio"]:
+            unmatched.append(f"{name}: net {net.getName()} reaches {figures['gate']:.4f} um2 of gate, "
+                             f"and check_antennas gives no ratio for it")
+        if antenna["model"] and figures["gate"] == 0:
+            unmatched.append(f"{name}: ANTENNAMODEL OXIDE1 given, the net reaches no gate")
+        if not antenna["model"] and figures["gate"] > 0:
+            unmatched.append(f"{name}: no ANTENNAMODEL OXIDE1, the net reaches a gate")
+        for key, property_name in PROPERTY_NAMES.items():
+            if key in ("metal", "cut", "ratio"):
+                pairs = [(f" on {layer}", antenna[key].get(layer), figures[key].get(layer))
+                         for layer in sorted(set(antenna[key]) | set(figures[key]))]
+            else:
+                pairs = [("", antenna[key], figures[key] or None)]
+            shown = "{:.2f}" if key == "ratio" else "{:.4f} um2"
+            for where, lef_value, db_value in pairs:
+                if lef_value is None and db_value is None:
+                    continue
+                if lef_value is None:
+                    unmatched.append(f"{name}: no {property_name}{where}, the database has {shown.format(db_value)}")
+                    continue
+                if db_value is None:
+                    unmatched.append(f"{name}: {property_name} {lef_value:g}{where}, the database has no such figure")
+                    continue
+                compared[key] += 1
+                difference = abs(lef_value - db_value)
+                if db_value > 0:
+                    worst[key] = max(worst[key], difference / db_value)
+                if key == "ratio":
+                    worst_ratio = max(worst_ratio, difference)
+                    allowed = RATIO_TOLERANCE
+                else:
+                    allowed = max(AREA_TOLERANCE * db_value, AREA_FLOOR)
+                if difference > allowed:
+                    differences.append(f"{name}: {property_name} {lef_value:g}{where}, "
+                                       f"the database has {shown.format(db_value)}")
+    counted = ", ".join(f"{PROPERTY_NAMES[key]} {compared[key]} ({100 * worst[key]:.2f}%)" for key in PROPERTY_NAMES)
+    summary = (f"{len(pin_nets)} signal pins held to the database, figures compared and their worst difference: "
+               f"{counted}, the largest ratio difference {worst_ratio:.2f}. Metal is the union of wires, via pads and "
+               f"patches on each layer, cuts are summed, gate and diffusion areas come from the cells' antenna models, "
+               f"and ratios from check_antennas -verbose (cumulative area ratio) run on each pin's net. Areas hold to "
+               f"{100 * AREA_TOLERANCE:g}% or {AREA_FLOOR:g} um2, ratios to {RATIO_TOLERANCE:g}. "
+               f"{' and '.join(sorted(supply_pins))} carry no antenna property")
+
+    # properties without their counterpart are listed ahead of the figures that differ
+    problems += unmatched + differences
+    if problems:
+        print(f"     antennas: {summary}")
+    report.item("antennas", problems, summary)
 
     verdict = "PASS" if report.failures == 0 else "FAIL"
     print(f"check_lef {level}: {report.items} items, {report.failures} failed: {verdict}")
