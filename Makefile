@@ -96,7 +96,8 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/corner_paras
 
 # the top's antenna ECO on its routed database: a diode on the free sites
 # next to each pin that the eco stage leaves over its ratio
-$(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/report.tcl
+$(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/report.tcl \
+		$(BUILD)/sdi_link/sdi_link_antenna.lef
 	$(call run_stage,antenna)
 
 $(BUILD)/badajoz/final.odb: $(BUILD)/badajoz/antenna.odb
@@ -151,6 +152,15 @@ $(BUILD)/%/abstract.done: $(BUILD)/%/final.odb flow/common/abstract.tcl sdc/%_fu
 
 $(BUILD)/sdi_link/sdi_link.lef: | $(BUILD)/sdi_link/abstract.done ;
 
+# the partition's abstract with the antenna properties of its pins, for the
+# top's antenna stage, its sign-off and the hand-off. The top's stages up to
+# its eco read the abstract without them, as release 1.0 was built.
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+$(BUILD)/sdi_link/sdi_link_antenna.lef: $(BUILD)/sdi_link/sdi_link.lef flow/common/antenna_lef.py
+	$(OPENROAD_PYTHON) flow/common/antenna_lef.py --odb $(@D)/final.odb --lef $< --out $@ \
+		$(addprefix --macro-lef ,$(sdi_link_GDS_LEFS)) > $(@D)/antenna_lef.log 2>&1 || (tail -30 $(@D)/antenna_lef.log; false)
+	@tail -1 $(@D)/antenna_lef.log
+
 # the top reads the partition's final abstract
 $(BUILD)/badajoz/floorplan.odb: $(BUILD)/sdi_link/sdi_link.lef
 $(BUILD)/badajoz/cts.odb: $(BUILD)/sdi_link/abstract.done
@@ -196,9 +206,10 @@ SIGNOFF_DONE := build/signoff/done
 TOP_EXTRACTED := build/signoff/badajoz/parasitics/slow_1p08V_125C.log
 signoff:
 	rm -rf $(SIGNOFF_DONE)
-	-$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_DONE)/sdi_link $(SIGNOFF_DONE)/badajoz $(SIGNOFF_DONE)/scripts
+	-$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_DONE)/sdi_link $(SIGNOFF_DONE)/badajoz $(SIGNOFF_DONE)/scripts \
+		$(SIGNOFF_DONE)/antenna
 	status=0; \
-	for part in sdi_link badajoz scripts; do \
+	for part in sdi_link badajoz scripts antenna; do \
 		test "$$(cat $(SIGNOFF_DONE)/$$part 2>/dev/null)" = 0 || { echo "FAIL $$part"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory handoff RUN="$(if $(RUN),$(RUN),make signoff)" || { echo "FAIL handoff"; status=1; }; \
@@ -214,6 +225,11 @@ $(SIGNOFF_DONE)/sdi_link: $(BUILD)/sdi_link/final.gds $(BUILD)/sdi_link/abstract
 $(SIGNOFF_DONE)/badajoz: $(BUILD)/badajoz/final.gds $(SIGNOFF_DONE)/sdi_link
 	touch $(SIGNOFF_DONE)/badajoz.started
 	$(SIGNOFF) signoff/badajoz.toml --out build/signoff/badajoz -j 8 --record; echo $$? > $@
+
+# the strict antenna check reads the GDS that the top's sign-off reads
+$(SIGNOFF_DONE)/antenna: $(BUILD)/badajoz/final.gds
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory antenna-strict; echo $$? > $@
 
 # the scripts wait for the top's sign-off to have extracted this layout
 $(SIGNOFF_DONE)/scripts: $(BUILD)/badajoz/final.gds $(SIGNOFF_DONE)/sdi_link
@@ -312,16 +328,21 @@ define copy_partition_view
 endef
 
 $(HANDOFF)/sdi_link/sdi_link.lef:
-	$(copy_partition_view)
+	$(call need,$(BUILD)/sdi_link/sdi_link_antenna.lef)
+	mkdir -p $(@D)
+	cp $(BUILD)/sdi_link/sdi_link_antenna.lef $@
 
 $(HANDOFF)/sdi_link/sdi_link_%.lib:
 	$(copy_partition_view)
 
-$(HANDOFF)/badajoz/badajoz.lef: flow/common/handoff_lef.tcl
-	$(call need,$(BUILD)/badajoz/final.odb)
+$(HANDOFF)/badajoz/badajoz.lef: flow/common/handoff_lef.tcl flow/common/antenna_lef.py
+	$(call need,$(BUILD)/badajoz/final.odb $(BUILD)/sdi_link/sdi_link_antenna.lef)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run_logged,badajoz_lef,LEVEL=badajoz THREADS=$(HANDOFF_THREADS) WORK=$(HANDOFF_WORK) OUT=$@ \
+	$(call run_logged,badajoz_lef,LEVEL=badajoz THREADS=$(HANDOFF_THREADS) WORK=$(HANDOFF_WORK) OUT=$(HANDOFF_WORK)/badajoz.lef \
 		$(HANDOFF_OPENROAD) flow/common/handoff_lef.tcl)
+	$(call run_logged,badajoz_lef_antenna,$(OPENROAD_PYTHON) flow/common/antenna_lef.py \
+		--odb $(BUILD)/badajoz/final.odb --lef $(HANDOFF_WORK)/badajoz.lef --out $@ \
+		$(addprefix --macro-lef ,$(foreach macro,$(badajoz_MACROS),$(SRAM)/lef/$(macro).lef) $(BUILD)/sdi_link/sdi_link_antenna.lef))
 
 $(HANDOFF)/badajoz/badajoz_%.lib: $(HANDOFF)/badajoz/badajoz_%.spef $(HANDOFF)/sdi_link/sdi_link_%.spef \
 		flow/common/handoff_liberty.tcl sdc/badajoz_func.sdc sdc/sdi_link_func.sdc
@@ -349,10 +370,13 @@ $(HANDOFF)/badajoz/badajoz_%.sdc: sdc/badajoz_%.sdc flow/common/handoff_sdc.tcl 
 .PHONY: check-lef check-lef-bad check-liberty check-liberty-bad
 HANDOFF_CHECKS := $(HANDOFF)/checks
 CHECK_LEF := nice -n 10 openroad -python -no_splash -exit scripts/check_lef.py
+CHECK_LEF_MACROS_sdi_link := $(addprefix --macro-lef ,$(sdi_link_GDS_LEFS))
+CHECK_LEF_MACROS_badajoz := $(addprefix --macro-lef ,$(foreach macro,$(badajoz_MACROS),$(SRAM)/lef/$(macro).lef) \
+	$(HANDOFF)/sdi_link/sdi_link.lef)
 
 check-lef: $(HANDOFF)/badajoz/badajoz.lef $(HANDOFF)/sdi_link/sdi_link.lef
-	$(CHECK_LEF) --level badajoz --lef $(HANDOFF)/badajoz/badajoz.lef
-	$(CHECK_LEF) --level sdi_link --lef $(HANDOFF)/sdi_link/sdi_link.lef
+	$(CHECK_LEF) --level badajoz --lef $(HANDOFF)/badajoz/badajoz.lef $(CHECK_LEF_MACROS_badajoz)
+	$(CHECK_LEF) --level sdi_link --lef $(HANDOFF)/sdi_link/sdi_link.lef $(CHECK_LEF_MACROS_sdi_link)
 
 check-lef-bad: $(HANDOFF)/badajoz/badajoz.lef $(HANDOFF)/sdi_link/sdi_link.lef
 	mkdir -p $(HANDOFF_CHECKS)/lef_bad
@@ -364,11 +388,11 @@ check-lef-bad: $(HANDOFF)/badajoz/badajoz.lef $(HANDOFF)/sdi_link/sdi_link.lef
 		> $(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.out 2>&1
 	grep -F 'FAIL obstructions: obstruction on TopMetal2, which belongs to the chip' \
 		$(HANDOFF_CHECKS)/lef_bad/obstruction_topmetal2.out
-	! $(CHECK_LEF) --level badajoz --lef $(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.lef \
+	! $(CHECK_LEF) --level badajoz --lef $(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.lef $(CHECK_LEF_MACROS_badajoz) \
 		> $(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.out 2>&1
 	grep -F 'FAIL antennas: raster_ready: no ANTENNAGATEAREA, the database has' \
 		$(HANDOFF_CHECKS)/lef_bad/gate_area_dropped.out
-	! $(CHECK_LEF) --level sdi_link --lef $(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.lef \
+	! $(CHECK_LEF) --level sdi_link --lef $(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.lef $(CHECK_LEF_MACROS_sdi_link) \
 		> $(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.out 2>&1
 	grep -F 'FAIL antennas: buf_pop: no ANTENNAGATEAREA, the database has' \
 		$(HANDOFF_CHECKS)/lef_bad/sdi_link_gate_area_dropped.out

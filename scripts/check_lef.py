@@ -325,7 +325,30 @@ def antenna_figures(net):
     return figures
 
 
-def antenna_ratios(design, nets):
+def own_ratios(paths):
+    """The largest ANTENNAMAXAREACAR of each macro input in the macros' LEFs,
+    by macro and pin, which check_antennas does not count."""
+    found = {}
+    for path in paths:
+        macro = pin = direction = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin, direction = words[1], None
+                elif len(words) >= 2 and words[0] == "DIRECTION":
+                    direction = words[1]
+                elif len(words) >= 2 and words[0] == "ANTENNAMAXAREACAR" and direction == "INPUT" and macro:
+                    pins = found.setdefault(macro, {})
+                    pins[pin] = max(pins.get(pin, 0.0), float(words[1]))
+        if macro is None:
+            raise ValueError(f"{path} holds no macro")
+    return found
+
+
+def antenna_ratios(design, nets, own):
     """Largest cumulative area ratio of each net's gates on each routing
     layer, from the router's antenna check one net at a time."""
     ratios = {}
@@ -352,7 +375,7 @@ def antenna_ratios(design, nets):
             if not os.path.isfile(report_path):
                 problems.append(f"check_antennas wrote no report for net {name}")
                 continue
-            ratios[name], found = read_antenna_report(report_path, name)
+            ratios[name], found = read_antenna_report(report_path, name, own)
             problems += found
     finally:
         sys.stdout.flush()
@@ -363,13 +386,15 @@ def antenna_ratios(design, nets):
     return ratios, problems
 
 
-def read_antenna_report(path, net):
+def read_antenna_report(path, net, own):
     """The largest cumulative area ratio on each routing layer in the
-    check_antennas -verbose report of one net."""
+    check_antennas -verbose report of one net, with a macro input's own
+    ratio added to its gate's."""
     ratios = {}
     problems = []
     named = False
     layer = ratio = None
+    behind = 0.0
     with open(path) as report:
         for line in report:
             line = line.rstrip()
@@ -380,7 +405,9 @@ def read_antenna_report(path, net):
                 if line[5:] != net:
                     problems.append(f"check_antennas reports net {line[5:]} for net {net}")
                 continue
-            if re.fullmatch(r"  Pin: +\S+ \(\S+\)", line) and named:
+            found = re.fullmatch(r"  Pin: +(\S+) \((\S+)\)", line)
+            if found and named:
+                behind = own.get(found.group(2), {}).get(found.group(1).replace("\\", "").split("/")[-1], 0.0)
                 layer = None
                 continue
             found = re.fullmatch(r"    Layer: (\S+)", line)
@@ -399,7 +426,7 @@ def read_antenna_report(path, net):
             kind = found and ("Cumulative" if found.group(1).startswith("Cumulative") else "Partial")
             if found and ratio is not None and ratio[0] == kind:
                 if found.group(1) == "Cumulative" and layer in ROUTING:
-                    ratios[layer] = max(ratios.get(layer, 0.0), ratio[1])
+                    ratios[layer] = max(ratios.get(layer, 0.0), ratio[1] + behind)
                 ratio = None
                 continue
             problems.append(f"net {net}: check_antennas line not read: {line.strip()}")
@@ -414,6 +441,8 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--odb")
     parser.add_argument("--gds")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="a macro's LEF, whose inputs' own ratio (ANTENNAMAXAREACAR) is added to check_antennas' figure")
     args = parser.parse_args()
     level = args.level
     odb_path = args.odb or f"build/flow/{level}/final.odb"
@@ -734,7 +763,7 @@ def main():
 
     # antenna properties of the pins
     pin_nets = {name: bterms[name].getNet() for name in signal_pins & signal_terms if bterms[name].getNet() is not None}
-    ratios, problems = antenna_ratios(design, {net.getName() for net in pin_nets.values()})
+    ratios, problems = antenna_ratios(design, {net.getName() for net in pin_nets.values()}, own_ratios(args.macro_lef))
     unmatched = []
     differences = []
     compared = {key: 0 for key in PROPERTY_NAMES}

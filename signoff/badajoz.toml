@@ -50,7 +50,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "sdi_link"
-lef = "build/flow/sdi_link/sdi_link.lef"
+lef = "build/flow/sdi_link/sdi_link_antenna.lef"
 gds = "build/flow/sdi_link/final.gds"
 lib = { slow = "build/flow/sdi_link/sdi_link_slow.lib", typical = "build/flow/sdi_link/sdi_link_typ.lib", fast = "build/flow/sdi_link/sdi_link_fast.lib" }
 
@@ -131,13 +131,13 @@ scheme = "other"
 modes = ["func"]
 from = ["u_ring.u_core_reset.stage2", "u_ring.u_ring_reset.stage2"]
 to = ["u_link*.core_rst_n", "u_link*.ring_rst_n"]
-reason = "synchronized core and ring resets, which each partition takes into lclk only through the reset synchronizers that its crossings check lists"
+reason = "synchronized core and ring resets, which each partition takes only through its reset synchronizers; make async-pins traces core_rst_n in the partition netlist to those synchronizers alone"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ring.control_run"]
 to = ["u_link*.analysis_run"]
-reason = "analysis run bit wired straight to each partition's lclk run synchronizer, which the partition's crossings check lists"
+reason = "analysis run bit wired straight to each partition's lclk run synchronizer, the only pin that it reaches there by make async-pins"
 
 [[crossing]]
 scheme = "synchroniser"
