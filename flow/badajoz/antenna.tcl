@@ -1,9 +1,8 @@
 # antenna ECO on the routed top
-# The eco stage's diode rounds end with a gate or two still over its ratio
-# (run J: raster_data[88] into u_compare.actual[88] on Metal2, ratio 619,
-# and net23410 into output17214/A on Metal3, ratio 248), since a diode that
-# the legalizer moves away joins the net above the layer that breaks the
-# ratio. This stage puts a diode on the free sites next to each such pin
+# A diode that the legalizer moves away joins the net above the layer that
+# breaks the ratio (run J: raster_data[88] into u_compare.actual[88] on
+# Metal2, ratio 619, after the eco stage's diode rounds). This stage puts a
+# fix on the free sites next to each pin near or over its ratio
 # (flow/common/pin_diodes.tcl) and routes only the nets that change.
 set level badajoz
 set clock_tree_built 1
@@ -13,9 +12,7 @@ source flow/common/pin_diodes.tcl
 file mkdir $build/reports/antenna
 
 set block [ord::get_db_block]
-# a router started on a database read back from disk stops with DRT-1010 on
-# the wires of the SRAM pins' nets (a path that starts with a zero extension
-# is read as a diagonal segment), so those nets are routed again as well
+# nets on the SRAM pins
 set macro_nets {}
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -30,15 +27,63 @@ foreach inst [$block getInsts] {
 }
 puts "antenna: [dict size $macro_nets] nets on SRAM pins"
 
-# the SRAM inputs' own ratio
+# the partition's antenna properties
+# the top was placed and routed with the partition's abstract as release 1.0
+# had it, without antenna properties, so check_antennas saw no gate behind
+# the partitions' inputs. Their gate and diffusion areas are given to the
+# partition's master here from its antenna abstract, and the metal behind
+# each pin is counted with the macros' own below.
+set partition_lef build/flow/sdi_link/sdi_link_antenna.lef
+set partition_pins [dict create]
+set lef [open $partition_lef]
+set pin ""
+while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        dict set partition_pins $pin {gate 0.0 diffusion 0.0}
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> value]} {
+        dict set partition_pins $pin gate $value
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNADIFFAREA\s+(\S+)} $line -> value]} {
+        dict set partition_pins $pin diffusion $value
+    }
+}
+close $lef
+set partition [[ord::get_db] findMaster sdi_link]
+set gates 0
+foreach mterm [$partition getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $partition_pins $name]} {
+        error "$partition_lef has no pin $name"
+    }
+    if {[$mterm hasDefaultAntennaModel]} {
+        error "the partition's pin $name already has antenna properties"
+    }
+    set gate [dict get $partition_pins $name gate]
+    set diffusion [dict get $partition_pins $name diffusion]
+    if {$gate > 0} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $gate NULL
+        incr gates
+    }
+    if {$diffusion > 0} {
+        $mterm addDiffAreaEntry $diffusion NULL
+    }
+}
+puts "antenna: $gates partition inputs given their gate area"
+
+# the macros' own ratio
 # check_antennas counts none of the metal inside a macro, while the kit's
 # deck counts it to the gate. Each input pin's ANTENNAMAXAREACAR is read from
-# the LEF (odb holds it, but its Tcl interface cannot return it) and added to
-# the pin's ratio on every layer, and a pin over the limit gets a diode in the
-# same round as the check's own violations.
+# the macro's LEF (odb holds it, but its Tcl interface cannot return it) and
+# added to the pin's ratio on every layer.
 set pin_car [dict create]
+set abstracts [list sdi_link $partition_lef]
 foreach macro $macros {
-    set lef [open $sram_dir/lef/$macro.lef]
+    lappend abstracts $macro $sram_dir/lef/$macro.lef
+}
+foreach {macro path} $abstracts {
+    set lef [open $path]
     set pin ""
     while {[gets $lef line] >= 0} {
         if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
@@ -61,20 +106,48 @@ foreach macro $macros {
     puts "antenna: [llength [dict keys [dict get $pin_car $macro]]] input pins of $macro with their own ratio"
 }
 
+# rounds of fixes
+# a pin within 10% of its limit by the router's count gets a fix, because
+# the kit's deck reads the drawn shapes up to a few percent higher. A pin
+# still over after a diode had one that joins its metal above the layer
+# that is over (the sites beside its trunk are taken), so it gets a buffer
+# beside it instead and the diode is taken off.
+set margin 0.1
 set round 0
 set first 1
-while {$round < 3} {
-    set violations [check_antennas]
-    set macro_pins [macro_pins_over $pin_car $build/reports/antenna/sram_pins_$round.rpt]
-    puts "antenna round $round: $violations nets over the check's limit, [dict size $macro_pins] SRAM pins over it with their own ratio"
-    if {$violations == 0 && [dict size $macro_pins] == 0} {
+set diodes [dict create]
+while {$round < 5} {
+    set over [pins_over $pin_car $margin $build/reports/antenna/pins_$round.rpt]
+    puts "antenna round $round: [dict size $over] pins within [expr {round($margin * 100)}]% of their limit or over it"
+    if {[dict size $over] == 0} {
         break
     }
-    set nets [place_pin_diodes $build/reports/antenna/antennas_$round.rpt antenna_diode_$round $macro_pins]
+    set buffered {}
+    dict for {pin entry} $over {
+        if {[dict exists $diodes $pin]} {
+            lappend buffered $pin
+            foreach diode [dict get $diodes $pin] {
+                puts "antenna: [$diode getName] left $pin at [lindex $entry 1] on [lindex $entry 2], so it is taken off"
+                foreach iterm [$diode getITerms] {
+                    $iterm disconnect
+                }
+                odb::dbInst_destroy $diode
+            }
+            dict unset diodes $pin
+        }
+    }
+    lassign [place_pin_fixes $over antenna_fix_$round $buffered] nets placed
+    dict for {pin cells} $placed {
+        dict lappend diodes $pin {*}$cells
+    }
     global_connect
     check_placement -verbose
     global_route -start_incremental
     set rewired 0
+    # a router started on a database read back from disk stops with
+    # DRT-1010 on the wires of the SRAM pins' nets (a path that starts with
+    # a zero extension is read as a diagonal segment), so those nets are
+    # routed again in the first round as well
     foreach net [concat [dict values $nets] [expr {$first ? [dict values $macro_nets] : {}}]] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -88,9 +161,15 @@ while {$round < 3} {
     detailed_route -output_drc $build/reports/antenna/drc_$round.rpt -verbose 1 -droute_end_iter 40
     incr round
 }
+
+# what is left
 check_antennas -report_file $build/reports/antenna/antennas.rpt
-set macro_pins [macro_pins_over $pin_car $build/reports/antenna/sram_pins.rpt]
-puts "antenna: [dict size $macro_pins] SRAM pins over the limit with their own ratio"
+set over [pins_over $pin_car 0.0 $build/reports/antenna/pins.rpt]
+set near [pins_over $pin_car $margin $build/reports/antenna/pins_near.rpt]
+puts "antenna: [dict size $over] pins over their limit, [dict size $near] within [expr {round($margin * 100)}]% of it or over"
+dict for {pin entry} $near {
+    puts "antenna: left $pin on [lindex $entry 0], ratio [lindex $entry 1] on [lindex $entry 2] with [lindex $entry 3] in the macro"
+}
 global_connect
 
 write_stage antenna

@@ -83,34 +83,37 @@ proc diode_spot {rows taken height x y width reach} {
     return $best
 }
 
-# SRAM input pins over a layer's limit once the macro's own ratio behind the
-# pin (ANTENNAMAXAREACAR in its LEF, held in $pin_car by master and pin) is
-# added to the cumulative ratio that check_antennas gives the pin, as
-# {pin {net ratio layer car}}. Every SRAM input pin's worst layer goes to
-# $report.
-proc macro_pins_over {pin_car report} {
+# gate pins over a layer's limit less a margin, as {pin {net ratio layer car
+# limit}}, from the cumulative ratios that check_antennas -verbose gives. A
+# macro's own ratio behind the pin (ANTENNAMAXAREACAR in its LEF, held in
+# $pin_car by master and pin) is added, since the check counts no metal
+# inside a macro. The margin covers the difference between the router's
+# wire model and the kit's deck on the drawn shapes. Every pin within twice
+# the margin of its limit goes to $report.
+proc pins_over {pin_car margin report} {
     set tech [[ord::get_db] getTech]
     # the verbose report of the whole block runs to about 130 MB, so only
-    # its SRAM lines are kept
+    # the figures are kept
     set full $report.full
     check_antennas -verbose -report_file $full
 
     set worst [dict create]
     set routing [dict create]
     set net ""
-    set car ""
+    set pin ""
+    set car 0.0
     set source [open $full]
     while {[gets $source line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net]} {
-            set car ""
+            set pin ""
             continue
         }
         if {[regexp {^\s+Pin:\s+(\S+) \((\S+)\)} $line -> pin master]} {
-            set name [lindex [split $pin /] end]
-            set car [expr {[dict exists $pin_car $master $name] ? [dict get $pin_car $master $name] : ""}]
+            set name [string map {\\ {}} [lindex [split $pin /] end]]
+            set car [expr {[dict exists $pin_car $master $name] ? [dict get $pin_car $master $name] : 0.0}]
             continue
         }
-        if {$car eq ""} {
+        if {$pin eq ""} {
             continue
         }
         if {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
@@ -129,9 +132,9 @@ proc macro_pins_over {pin_car report} {
             if {![dict get $routing $layer] || $limit <= 0} {
                 continue
             }
-            set margin [expr {$ratio + $car - $limit}]
-            if {![dict exists $worst $pin] || $margin > [lindex [dict get $worst $pin] 0]} {
-                dict set worst $pin [list $margin $net $ratio $layer $car $limit]
+            set excess [expr {($ratio + $car) / $limit}]
+            if {$excess > 1.0 - 2 * $margin && (![dict exists $worst $pin] || $excess > [lindex [dict get $worst $pin] 0])} {
+                dict set worst $pin [list $excess $net $ratio $layer $car $limit]
             }
         }
     }
@@ -140,92 +143,92 @@ proc macro_pins_over {pin_car report} {
 
     set over [dict create]
     set table [open $report w]
+    puts $table [format "%-48s %-24s %-9s %8s %7s %9s" pin net layer ratio macro limit]
     dict for {pin entry} $worst {
-        lassign $entry margin net ratio layer car limit
-        puts $table [format "%-48s %-16s %-9s %8.2f %7.2f %9.2f" $pin $net $layer $ratio $car $limit]
-        if {$margin > 0} {
-            dict set over $pin [list $net $ratio $layer $car]
+        lassign $entry excess net ratio layer car limit
+        puts $table [format "%-48s %-24s %-9s %8.2f %7.2f %9.2f" $pin $net $layer $ratio $car $limit]
+        if {$excess > 1.0 - $margin} {
+            dict set over $pin [list $net $ratio $layer $car $limit]
         }
     }
     close $table
     return $over
 }
 
-# a diode beside every pin over its ratio in the report that check_antennas
-# writes, and beside each pin of $macro_pins (from macro_pins_over); returns
-# the nets that got one
-proc place_pin_diodes {report prefix {macro_pins {}}} {
+# the database's pin and net named in check_antennas' report
+proc antenna_report_objects {pin net_name} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$iterm eq "NULL" || $net eq "NULL"} {
+        error "antenna report names $pin on $net_name, which the database does not hold"
+    }
+    return [list $iterm $net]
+}
+
+# a fix beside each pin of $pins (from pins_over) on the free sites nearest
+# to it: a diode, or for a pin in $buffered a buffer that takes the pin off
+# the long net. Returns {nets diodes}: the nets that changed and the
+# diodes placed, by pin.
+proc place_pin_fixes {pins prefix {buffered {}}} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-    set width [$diode_master getWidth]
-    check_antennas -report_file $report
-
-    set net ""
-    set pin ""
-    set pins {}
-    set source [open $report]
-    while {[gets $source line] >= 0} {
-        if {[regexp {^Net: (\S+)} $line -> net]} {
-            continue
-        }
-        if {[regexp {^\s+Pin:\s+(\S+) \(} $line -> pin]} {
-            continue
-        }
-        if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
-            dict set pins $pin $net
-        }
-    }
-    close $source
-    dict for {pin entry} $macro_pins {
-        if {![dict exists $pins $pin]} {
-            dict set pins $pin [lindex $entry 0]
-        }
-    }
-
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
     lassign [diode_row_spans $block] rows taken height
     set nets {}
+    set diodes {}
     set count 0
-    set macro_count 0
-    dict for {pin net_name} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $net_name]]
-        }
-        if {$iterm eq "NULL" || $net eq "NULL"} {
-            error "antenna report names $pin on $net_name, which the database does not hold"
-        }
+    set buffers 0
+    dict for {pin entry} $pins {
+        lassign $entry net_name ratio layer car limit
+        lassign [antenna_report_objects $pin $net_name] iterm net
+        set master [expr {$pin in $buffered ? $buffer_master : $diode_master}]
+        set width [$master getWidth]
+
         # the pin's centre
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set spot [diode_spot $rows $taken $height $x $y $width 3]
         if {$spot eq ""} {
-            error "no free site for a diode within three rows of $pin"
+            error "no free site for [$master getName] within three rows of $pin"
         }
         lassign $spot at ry orient
-        set diode [odb::dbInst_create $block $diode_master "${prefix}_$count"]
-        [$diode findITerm A] connect $net
-        $diode setOrient $orient
-        $diode setLocation $at $ry
-        $diode setPlacementStatus FIRM
+        set name ${prefix}_$count
+        set cell [odb::dbInst_create $block $master $name]
+        $cell setOrient $orient
+        $cell setLocation $at $ry
+        $cell setPlacementStatus FIRM
         dict lappend taken $ry [list $at [expr {$at + $width}]]
         set distance [expr {(abs($at + $width / 2 - $x) + abs($ry - $y)) / 1000.0}]
-        if {[dict exists $macro_pins $pin]} {
-            lassign [lrange [dict get $macro_pins $pin] 1 end] ratio layer car
-            puts [format "sram diode %s for %s on %s, ratio %.2f on %s and %.2f in the macro, %.2f um from the pin" \
-                "${prefix}_$count" $pin $net_name $ratio $layer $car $distance]
-            incr macro_count
-        } else {
-            puts [format "diode %s for %s on %s at (%.2f, %.2f), %.2f um from the pin" "${prefix}_$count" $pin $net_name \
-                [expr {$at / 1000.0}] [expr {$ry / 1000.0}] $distance]
-        }
         dict set nets [$net getName] $net
+
+        if {$pin ni $buffered} {
+            [$cell findITerm A] connect $net
+            dict lappend diodes $pin $cell
+            puts [format "diode %s for %s on %s, ratio %.2f on %s with %.2f in the macro, limit %.0f, %.2f um from the pin" \
+                $name $pin $net_name $ratio $layer $car $limit $distance]
+        } else {
+            # the buffer drives the pin alone, and its own input, with a
+            # gate half again as large, takes the long net
+            set load [odb::dbNet_create $block ${name}_net]
+            $iterm disconnect
+            $iterm connect $load
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $load
+            dict set nets [$load getName] $load
+            incr buffers
+            puts [format "buffer %s for %s on %s, ratio %.2f on %s with %.2f in the macro, limit %.0f, %.2f um from the pin" \
+                $name $pin $net_name $ratio $layer $car $limit $distance]
+        }
         incr count
     }
-    puts "antenna diodes placed beside their pins: $count on [dict size $nets] nets, $macro_count of them for the SRAM pins' own ratio"
-    return $nets
+    puts "antenna fixes placed beside their pins: $count on [dict size $nets] nets, $buffers of them buffers"
+    return [list $nets $diodes]
 }
