@@ -659,6 +659,20 @@ antenna-strict-bad: tests/cases/antenna_long_metal2.py scripts/antenna_strict.py
 	grep -E '^marker Ant\.b_Metal2 ratio [0-9.]+ at \(20\.30, 0\.50\) FAIL$$' $(ANTENNA_BAD)/check.out
 	grep -E '^antenna-strict antenna_long_metal2: FAIL, ' $(ANTENNA_BAD)/check.out
 
+# the strict deck's ratios against the router's count of the same gate pins,
+# from a ratio of 50 on every metal layer, as a measurement. Both levels'
+# routed databases are read, so that the partition's own nets are compared
+# with its own count.
+.PHONY: antenna-compare
+COMPARE_GDS ?= $(BUILD)/badajoz/final.gds
+COMPARE_ODB ?= $(BUILD)/badajoz/final.odb
+COMPARE_PARTITION ?= $(BUILD)/sdi_link/final.odb
+COMPARE_OUT ?= build/antenna/compare
+
+antenna-compare: $(COMPARE_GDS) $(COMPARE_ODB) $(COMPARE_PARTITION)
+	nice -n 10 openroad -python scripts/antenna_compare.py --gds $(COMPARE_GDS) --odb $(COMPARE_ODB) \
+		--partition sdi_link=$(COMPARE_PARTITION) --out $(COMPARE_OUT) --above 50 --threads 3
+
 # proofs that mutation survivors change no output, each with the bad input
 # that must make it fail (a change that does reach the outputs)
 .PHONY: proofs proofs-bad

@@ -10,6 +10,7 @@ which the router's check on the routed database does not.
 """
 
 import argparse
+import collections
 import math
 import os
 import re
@@ -35,11 +36,14 @@ for prefix in ["Ant.d", "Ant.f"]:
     RATIO_OF.update({f"{prefix}_{layer}": name for layer, name in zip(VIAS, VIA_SUMS)})
 
 
+Marker = collections.namedtuple("Marker", "rule ratio place cell x y local values")
+
+
 class CheckError(Exception):
     pass
 
 
-def write_deck(kit_folder, path):
+def write_deck(kit_folder, path, report_above=None):
     source = os.path.join(kit_folder, "antenna.drc")
     try:
         with open(source) as deck:
@@ -56,6 +60,17 @@ def write_deck(kit_folder, path):
         ("ratio zero once protected", r"area\(#\{var\}\)", r"area(d) > 0.16 ? 0 : \g<0>"),
         ("rule values", r"(?m)^ *script_dir = .*$", f"script_dir = '{kit_folder}'"),
     ]
+    # markers down to a lower ratio for comparison with the router's count.
+    # Only the selection moves, so the rule descriptions keep the kit's limits
+    # and the verdict below still uses them. The selection never rises above
+    # the limit, which would drop failing markers. Ant.d is lowered to the
+    # same fraction of its own limit.
+    if report_above is not None:
+        fraction = f"[{report_above:g} / ant_b_ratio, 1].min"
+        edits += [
+            ("Ant.b selection", r">= #\{ant_b_ratio\}\)", f">= #{{ant_b_ratio * {fraction}}})"),
+            ("Ant.d selection", r">= #\{ant_d_ratio\}\)", f">= #{{ant_d_ratio * {fraction}}})"),
+        ]
     for name, pattern, replacement in edits:
         text, made = re.subn(pattern, lambda match: match.expand(replacement), text)
         if made != 1:
@@ -167,8 +182,12 @@ def parse_report(path, top):
             ratio = values[RATIO_OF[rule]]
         x, y = to_top(cell, *shape)
         place = f"({x:.2f}, {y:.2f})" if cell == top else f"({x:.2f}, {y:.2f}) in {cell}"
-        markers.append((rule, ratio, place))
+        markers.append(Marker(rule, ratio, place, cell, x, y, shape, values))
     return rules, markers
+
+
+def is_below(marker, rules):
+    return marker.ratio is not None and rules[marker.rule] is not None and marker.ratio < rules[marker.rule]
 
 
 def main():
@@ -177,7 +196,11 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--report-above", type=float, metavar="RATIO",
+                        help="also write a marker for every gate whose Ant.b ratio is at least RATIO")
     args = parser.parse_args()
+    if args.report_above is not None and args.report_above <= 0:
+        parser.error("--report-above must be positive")
 
     start = time.time()
     try:
@@ -192,13 +215,17 @@ def main():
         os.makedirs(out, exist_ok=True)
         deck = os.path.join(out, "antenna_strict.drc")
         report = os.path.join(out, f"{args.top}.lyrdb")
-        write_deck(kit_folder, deck)
+        write_deck(kit_folder, deck, args.report_above)
         run_klayout(deck, os.path.abspath(args.gds), args.top, report, os.path.join(out, "klayout.log"), args.threads)
         rules, markers = parse_report(report, args.top)
     except CheckError as error:
         print(f"ERROR {error}")
         print(f"antenna-strict {args.top}: FAIL, the check did not run to the end ({time.time() - start:.0f} s)")
         return 1
+
+    # markers below the kit's limit come only from --report-above
+    below = [marker for marker in markers if is_below(marker, rules)]
+    markers = [marker for marker in markers if not is_below(marker, rules)]
 
     print(f"{args.gds}, top cell {args.top}")
     metal_limit = rules.get("Ant.b_Metal1") or 0
@@ -224,7 +251,7 @@ def main():
 
     order = list(rules)
     listed = sorted(markers, key=lambda marker: (order.index(marker[0]), -(marker[1] or math.inf)))
-    for rule, ratio, place in listed[:100]:
+    for rule, ratio, place, *_ in listed[:100]:
         limit = rules[rule]
         verdict = "within tolerance" if ratio is not None and ratio <= limit * TOLERANCE else "FAIL"
         ratio_text = f"ratio {ratio:.1f}" if ratio is not None else "no ratio"
@@ -232,6 +259,9 @@ def main():
     if len(listed) > 100:
         print(f"{len(listed) - 100} more markers in the report")
 
+    if args.report_above is not None:
+        print(f"{len(below)} markers below their limit (--report-above {args.report_above:g}) "
+              "take no part in the verdict")
     verdict = "FAIL" if over else "PASS"
     print(f"antenna-strict {args.top}: {verdict}, {over} failing markers, {within} within the tolerance "
           f"({time.time() - start:.0f} s)")

@@ -175,6 +175,7 @@ the strict antenna check's bad input, and `signoff run --early` on both levels. 
 | `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
+| `antenna-compare` | the strict deck's ratio of every gate from 50 upward set beside the router's count of the same pin and layer, at the top and in the partition, as a measurement (`COMPARE_GDS`, `COMPARE_ODB`, `COMPARE_PARTITION`, `COMPARE_OUT`; run record r28) |
 | `early` | `signoff run --early` on both levels |
 | `signoff` | both levels to GDS, `signoff run --record` on each (the partition's while the top is built), the project's own checks beside the top's sign-off, then the hand-off views and their checks; each part's exit status is left in `build/signoff/done/` |
 | `ci` | everything CI runs |
