@@ -28,8 +28,8 @@ cumulative area ratio of every metal layer of every gate pin. A layer whose
 required ratio is above 200 is protected by a diffusion. Those layers are
 left out, because the strict deck stops adding area once a diffusion joins.
 
-The deck took 27 minutes (three threads given, but most of the deck runs on
-one) and the mapping and both router reports one more minute.
+``make antenna-compare`` took 24 minutes, nearly all of it in the deck,
+which runs mostly on one thread although it is given three.
 
 Results
 -------
@@ -37,8 +37,9 @@ Results
 ::
 
    22537 deck markers, 72 not mapped to exactly one input pin
-       48  the highest Ant.b_Metal2 132.5 ... in cell RM_IHPSG13_2P_1024x32_c2_bm_bist
-       24  the highest Ant.b_Metal2 118.2 ... in cell RM_IHPSG13_1P_1024x64_c2_bm_bist
+         48  the highest Ant.b_Metal2 132.5 at (1934.66, 1782.53) in RM_IHPSG13_2P_1024x32_c2_bm_bist: ...
+         24  the highest Ant.b_Metal2 118.2 at (410.27, 1750.69) in RM_IHPSG13_1P_1024x64_c2_bm_bist: ...
+   antenna-compare: 2154 pin layers compared (1413 s)
 
 The 72 unmapped markers lie on internal nets of the SRAM layouts, which
 neither the router nor the SRAM LEF covers. Every other marker maps to
@@ -143,14 +144,15 @@ The router leaves out the macro's own metal behind its pin (the SRAM LEF's
 ``ANTENNAPARTIALMETALAREA``, 11 to 13 um2 of Metal2 on these pins), and
 that metal loads every gate on the net, not only the macro's. On
 ``net16035`` the macro's gate also joins ``A_ADDR[2]`` only through Metal3
-inside the macro (the LEF gives its ``ANTENNAGATEAREA`` on Metal3, as it
-does for 10 pins of the line-buffer SRAM and 7 of the error-map SRAM), yet the router shares the net's
-Metal2 between both gates. The Metal2 area works out at 51.1 um2 from the
-router and 64.3 um2 in the deck, the difference being the pin's 13.1 um2 of
-macro Metal2. The 208.4 at ``place16035`` is the worst of the 32 markers
-that the check lets stand within the tolerance, so it does not come from a
-difference of wire models. The antenna stage of r27 adds the macro's own
-ratio to the SRAM pin alone, not to the other gates on its net.
+inside the macro, yet the router shares the net's Metal2 between both
+gates. The LEF gives ``ANTENNAGATEAREA`` on Metal3 for this pin and for 9
+more of the line-buffer SRAM, and for 7 pins of the error-map SRAM. The
+Metal2 area works out at 51.1 um2 from the router and 64.3 um2 in the deck,
+the difference being the pin's 13.1 um2 of macro Metal2. The 208.4 at
+``place16035`` is the worst of the 32 markers that the check lets stand
+within the tolerance, so it does not come from a difference of wire models.
+The antenna stage of r27 adds the macro's own ratio to the SRAM pin alone,
+not to the other gates on its net.
 
 The SRAM pins themselves (560 pin layers, 118 of them on the partition's
 elastic buffers) are listed apart, since only the deck counts the macro's
@@ -167,9 +169,11 @@ layer entries there, the highest 79.7 (``rclk`` into ``clkbuf_0_rclk``),
 where the partition's own count of the same gate reads 79.4.
 
 Five router pin layers at or above 50 carry no deck marker. All are SRAM
-address pins whose gate joins on Metal3 (``u_lb7`` ``A_ADDR[3]`` 198.22,
-``u_em1`` ``A_ADDR[8]`` 152.25, and ``u_lb4`` ``A_ADDR[2]`` 99.17 to
-99.73), so the router's Metal2 figure there belongs to no gate. The deck
+address pins whose gate joins on Metal3 (``u_lb7`` ``A_ADDR[3]`` 198.22 on
+Metal2, ``u_em1`` ``A_ADDR[8]`` 152.25 on Metal2, and ``u_lb4``
+``A_ADDR[2]`` 99.17 to 99.73 on Metal2 to Metal4). The router adds the
+net's Metal2 to the macro's gate, which is not joined to it while Metal2 is
+etched. The deck
 also marks 2,195 pin layers that a diffusion protects in the router's
 count, and repeats the cumulative ratio on 5,380 layers above the highest
 one that the router lists for the pin. Neither set is compared.
