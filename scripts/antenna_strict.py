@@ -19,10 +19,11 @@ import sys
 import time
 import xml.etree.ElementTree as tree
 
-# a ratio up to 1.1 times its limit stands, because the deck measures the
-# merged drawn shapes and the router its own wire and via model, and the two
-# differ by a few percent on the same net
-TOLERANCE = 1.1
+# every ratio is held to the kit's limit. Measured over every gate that both
+# report (run record r28), the deck reads plain nets at most 2.6% above the
+# router's count from a ratio of 150 up, which the antenna stage's margin of
+# 10% covers, so no tolerance is left here
+TOLERANCE = 1.0
 
 # rule of each cumulative step and the property that holds its ratio
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -231,7 +232,7 @@ def main():
     metal_limit = rules.get("Ant.b_Metal1") or 0
     via_limit = rules.get("Ant.d_Via1") or 0
     print(f"tolerance: a ratio up to {TOLERANCE:g} times its limit stands ({metal_limit * TOLERANCE:g} on Ant.b, "
-          f"{via_limit * TOLERANCE:g} on Ant.d), as the deck's shapes differ slightly from the router's wire model. "
+          f"{via_limit * TOLERANCE:g} on Ant.d). "
           "A marker without a ratio fails.")
     print(f"{'rule':16} {'markers':>7} {'worst':>9} {'limit':>8}  worst at")
     over = 0

@@ -106,6 +106,26 @@ foreach {macro path} $abstracts {
     puts "antenna: [llength [dict keys [dict get $pin_car $macro]]] input pins of $macro with their own ratio"
 }
 
+# nets that a gate shares with a macro input
+# on run L the kit's deck read such a gate up to 2.09 times the router's
+# figure (place16035/A on net16035: 204.9 against 99.2 on Metal2), since the
+# macro's gate joins its pin's metal only on Metal3
+set shared_nets [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $pin_car $master]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $pin_car $master [[$iterm getMTerm] getName]]} {
+            dict set shared_nets [$net getName] 1
+        }
+    }
+}
+set shared_factor 2.1
+puts "antenna: [dict size $shared_nets] nets on macro inputs"
+
 # rounds of fixes
 # a pin within 10% of its limit by the router's count gets a fix, because
 # the kit's deck reads the drawn shapes up to a few percent higher. A pin
@@ -117,7 +137,7 @@ set round 0
 set first 1
 set diodes [dict create]
 while {$round < 5} {
-    set over [pins_over $pin_car $margin $build/reports/antenna/pins_$round.rpt]
+    set over [pins_over $pin_car $margin $build/reports/antenna/pins_$round.rpt $shared_nets $shared_factor]
     puts "antenna round $round: [dict size $over] pins within [expr {round($margin * 100)}]% of their limit or over it"
     if {[dict size $over] == 0} {
         break
@@ -164,8 +184,8 @@ while {$round < 5} {
 
 # what is left
 check_antennas -report_file $build/reports/antenna/antennas.rpt
-set over [pins_over $pin_car 0.0 $build/reports/antenna/pins.rpt]
-set near [pins_over $pin_car $margin $build/reports/antenna/pins_near.rpt]
+set over [pins_over $pin_car 0.0 $build/reports/antenna/pins.rpt $shared_nets $shared_factor]
+set near [pins_over $pin_car $margin $build/reports/antenna/pins_near.rpt $shared_nets $shared_factor]
 puts "antenna: [dict size $over] pins over their limit, [dict size $near] within [expr {round($margin * 100)}]% of it or over"
 dict for {pin entry} $near {
     puts "antenna: left $pin on [lindex $entry 0], ratio [lindex $entry 1] on [lindex $entry 2] with [lindex $entry 3] in the macro"

@@ -88,9 +88,12 @@ proc diode_spot {rows taken height x y width reach} {
 # macro's own ratio behind the pin (ANTENNAMAXAREACAR in its LEF, held in
 # $pin_car by master and pin) is added, since the check counts no metal
 # inside a macro. The margin covers the difference between the router's
-# wire model and the kit's deck on the drawn shapes. Every pin within twice
-# the margin of its limit goes to $report.
-proc pins_over {pin_car margin report} {
+# wire model and the kit's deck on the drawn shapes. A gate that shares its
+# net with a macro input is counted $shared_factor times, because the deck
+# gives it the macro's own metal behind the pin as well, while the router
+# shares the net's metal with the macro's gate. Every pin within twice the
+# margin of its limit goes to $report.
+proc pins_over {pin_car margin report {shared_nets {}} {shared_factor 1.0}} {
     set tech [[ord::get_db] getTech]
     # the verbose report of the whole block runs to about 130 MB, so only
     # the figures are kept
@@ -106,11 +109,13 @@ proc pins_over {pin_car margin report} {
     while {[gets $source line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net]} {
             set pin ""
+            set shared [dict exists $shared_nets [string map {\\ {}} $net]]
             continue
         }
         if {[regexp {^\s+Pin:\s+(\S+) \((\S+)\)} $line -> pin master]} {
             set name [string map {\\ {}} [lindex [split $pin /] end]]
             set car [expr {[dict exists $pin_car $master $name] ? [dict get $pin_car $master $name] : 0.0}]
+            set scale [expr {$shared && ![dict exists $pin_car $master] ? $shared_factor : 1.0}]
             continue
         }
         if {$pin eq ""} {
@@ -132,9 +137,9 @@ proc pins_over {pin_car margin report} {
             if {![dict get $routing $layer] || $limit <= 0} {
                 continue
             }
-            set excess [expr {($ratio + $car) / $limit}]
+            set excess [expr {($ratio * $scale + $car) / $limit}]
             if {$excess > 1.0 - 2 * $margin && (![dict exists $worst $pin] || $excess > [lindex [dict get $worst $pin] 0])} {
-                dict set worst $pin [list $excess $net $ratio $layer $car $limit]
+                dict set worst $pin [list $excess $net [expr {$ratio * $scale}] $layer $car $limit]
             }
         }
     }
