@@ -673,6 +673,58 @@ antenna-compare: $(COMPARE_GDS) $(COMPARE_ODB) $(COMPARE_PARTITION)
 	nice -n 10 openroad -python scripts/antenna_compare.py --gds $(COMPARE_GDS) --odb $(COMPARE_ODB) \
 		--partition sdi_link=$(COMPARE_PARTITION) --out $(COMPARE_OUT) --above 50 --threads 3
 
+# changes between two layouts of the top, as between two releases: a flat
+# XOR of every layer, and the DEFs' components, pins, nets and special nets.
+# The verdict passes when every change of a placed cell is an addition of
+# one of ONLY_ADDED or a move of one of ALLOW_MOVED, and the changed cells
+# with their fill take exactly the sites that they free.
+.PHONY: layout-changes layout-changes-bad
+LAYOUT_PYTHON := nice -n 10 $(or $(PYTHON_EXE),python3)
+FILL_MASTERS := sg13g2_fill_1,sg13g2_fill_2,sg13g2_fill_4,sg13g2_fill_8
+LAYOUT_LEFS := $(KIT)/lef/sg13g2_stdcell.lef $(sdi_link_GDS_LEFS) $(foreach macro,$(badajoz_MACROS),$(SRAM)/lef/$(macro).lef) \
+	$(wildcard $(BUILD)/sdi_link/sdi_link.lef)
+LAYOUT_CHANGES := $(LAYOUT_PYTHON) scripts/layout_changes.py --threads 3 --layers $(KIT)/sg13g2.lyp \
+	--fill-masters $(FILL_MASTERS) --lef $(LAYOUT_LEFS)
+ONLY_ADDED ?= sg13g2_antennanp
+ALLOW_MOVED ?=
+# LAYOUT_OPTIONS=--flat takes the XOR over the whole die, about half an hour on the top
+LAYOUT_OPTIONS ?=
+LAYOUT_CHANGES_NEEDS := OLD_GDS NEW_GDS OLD_DEF NEW_DEF OUT
+
+layout-changes:
+	@missing="$(strip $(foreach name,$(LAYOUT_CHANGES_NEEDS),$(if $($(name)),,$(name))))"; \
+	test -z "$$missing" || { echo "layout-changes needs $$missing, as in make layout-changes" \
+		"OLD_GDS=old.gds NEW_GDS=new.gds OLD_DEF=old.def NEW_DEF=new.def OUT=folder"; exit 1; }
+	$(LAYOUT_CHANGES) --top badajoz --old-gds $(OLD_GDS) --new-gds $(NEW_GDS) --old-def $(OLD_DEF) --new-def $(NEW_DEF) \
+		--only-added "$(ONLY_ADDED)" --allow-moved "$(ALLOW_MOVED)" --out $(OUT) $(LAYOUT_OPTIONS)
+
+# the bad cases are generated from a release of four cells on two rows: a
+# diode added on fill sites passes, the same with one inverter moved fails,
+# a diode dropped on fill that stays fails, and so does the release with the
+# inverter's own layout changed. The moved case is also compared over the
+# whole die, which must give the same XOR table.
+LAYOUT_BAD := build/layout_changes/bad
+layout_case = $(LAYOUT_CHANGES) --top layout_moved_cell --tile 10 --only-added sg13g2_antennanp \
+	--old-gds $(LAYOUT_BAD)/release.gds --new-gds $(LAYOUT_BAD)/$(1).gds \
+	--old-def $(LAYOUT_BAD)/release.def --new-def $(LAYOUT_BAD)/$(1).def
+
+layout-changes-bad: tests/cases/layout_moved_cell.py scripts/layout_changes.py
+	rm -rf $(LAYOUT_BAD)
+	$(LAYOUT_PYTHON) tests/cases/layout_moved_cell.py $(LAYOUT_BAD) $(KIT)/lef/sg13g2_stdcell.lef
+	$(call layout_case,diode) --out $(LAYOUT_BAD)/diode > $(LAYOUT_BAD)/diode.out
+	grep -E '^layout-changes: PASS, components added: sg13g2_antennanp 1; ' $(LAYOUT_BAD)/diode.out
+	! $(call layout_case,moved) --out $(LAYOUT_BAD)/moved > $(LAYOUT_BAD)/moved.out
+	grep -E '^  moved u_inv_1 sg13g2_inv_1 \(4800 3780\) FS to \(6720 3780\) FS' $(LAYOUT_BAD)/moved.out
+	grep -E '^Activ +1/0 .* yes$$' $(LAYOUT_BAD)/moved.out
+	grep -E '^layout-changes: FAIL, 1 component moved \(u_inv_1\); ' $(LAYOUT_BAD)/moved.out
+	! $(call layout_case,moved) --flat --out $(LAYOUT_BAD)/moved_flat > $(LAYOUT_BAD)/moved_flat.out
+	cmp $(LAYOUT_BAD)/moved/xor_table.txt $(LAYOUT_BAD)/moved_flat/xor_table.txt
+	! $(call layout_case,overlap) --out $(LAYOUT_BAD)/overlap > $(LAYOUT_BAD)/overlap.out
+	grep -E '^layout-changes: FAIL, the changed cells do not take exactly the sites that they free \(0.000 um2 left empty, 5.443 um2 taken' \
+		$(LAYOUT_BAD)/overlap.out
+	! $(call layout_case,library) --out $(LAYOUT_BAD)/library > $(LAYOUT_BAD)/library.out
+	grep -E '^layout-changes: FAIL, the GDS content of 1 cell differs \(sg13g2_inv_1\); ' $(LAYOUT_BAD)/library.out
+
 # proofs that mutation survivors change no output, each with the bad input
 # that must make it fail (a change that does reach the outputs)
 .PHONY: proofs proofs-bad
