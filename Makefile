@@ -194,6 +194,15 @@ runs/badajoz_signals_small.png: $(BUILD)/badajoz/final.odb flow/common/views.py
 	klayout -b -r flow/common/views.py -rd view=signals -rd source=$(BUILD)/badajoz/final.def -rd partition=$(BUILD)/sdi_link/final.def \
 		-rd "lefs=$(call view_lefs,badajoz)" -rd image=$@ -rd image_width=800
 
+# the antenna stage's cells at the top, with the antenna diodes of an older
+# layout that they replace, as in make eco-picture OLD_DEF=release-1.0.def
+.PHONY: eco-picture
+eco-picture: $(BUILD)/badajoz/final.odb flow/common/views.py
+	@test -n "$(OLD_DEF)" || { echo "name the older layout's DEF, as in make eco-picture OLD_DEF=old.def"; exit 1; }
+	klayout -b -r flow/common/views.py -rd view=eco -rd source=$(BUILD)/badajoz/final.def -rd partition=$(BUILD)/sdi_link/final.def \
+		-rd old=$(OLD_DEF) -rd eco_prefix=antenna_fix_ -rd "lefs=$(call view_lefs,badajoz)" -rd image=runs/badajoz_eco.png \
+		-rd image_width=1200
+
 # sign-off of both levels, the partition first because the top's check of
 # levels reads its run, and the project's own checks on the final layouts.
 # The partition is signed off while the top is built, and the project's

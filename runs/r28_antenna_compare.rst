@@ -173,9 +173,11 @@ address pins whose gate joins on Metal3 (``u_lb7`` ``A_ADDR[3]`` 198.22 on
 Metal2, ``u_em1`` ``A_ADDR[8]`` 152.25 on Metal2, and ``u_lb4``
 ``A_ADDR[2]`` 99.17 to 99.73 on Metal2 to Metal4). The router adds the
 net's Metal2 to the macro's gate, which is not joined to it while Metal2 is
-etched. The deck
-also marks 2,195 pin layers that a diffusion protects in the router's
+etched. The deck also marks 2,195 pin layers that a diffusion protects in the router's
 count, and repeats the cumulative ratio on 5,380 layers above the highest
 one that the router lists for the pin. Neither set is compared.
 
-The tolerance is unchanged by this run.
+This run did not change the tolerance. The antenna stage of release 1.1
+then took a margin of 10% on every gate and a factor of 2.1 on gates that
+share a net with a macro input, and the strict check now holds every ratio
+to the kit's limit (run record r29).

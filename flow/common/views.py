@@ -173,6 +173,10 @@ colours = {}
 if routed:
     for name, colour in metals:
         add_layer(name, colour)
+elif view == "eco":
+    add_layer("removed diode", 0x9aa5b1)
+    add_layer("diode", 0xe15759)
+    add_layer("buffer", 0x4e79a7)
 else:
     add_layer("partition", 0xececec)
     add_layer("partition SRAM", 0xd4d4d4)
@@ -197,7 +201,24 @@ if routed:
 # cells by unit
 # repair and clock tree buffers are drawn as other cells, because the tool
 # names them
-if not routed:
+# cells of the antenna ECO
+# each is drawn as a square of 12 pixels, since a diode is 1.44 um wide.
+# The old layout's own antenna diodes, which the ECO replaces, are read
+# from old, its DEF.
+if view == "eco":
+    marks = [(box, "diode" if master == "sg13g2_antennanp" else "buffer")
+             for name, master, box, trans in cells if name.startswith(eco_prefix)]
+    if old:
+        marks += [(box, "removed diode") for name, master, box, trans in placed_cells(read_def(old, False))
+                  if master == "sg13g2_antennanp" and name.startswith("antenna_diode_")]
+    if not marks:
+        raise RuntimeError("no cell named %s* in %s" % (eco_prefix, source))
+    half = int(6 * pixel)
+    counts = collections.Counter(kind for box, kind in marks)
+    for box, kind in marks:
+        centre = box.center()
+        canvas.shapes(layers[kind]).insert(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+elif not routed:
     missing = [prefix for prefix in prefixes if not any(path_of(cell[0])[0] == prefix for cell in cells)]
     if missing:
         raise RuntimeError("no cells of %s in %s" % (" ".join(missing), source))
@@ -226,7 +247,7 @@ if level == "badajoz":
         for inner_name, inner_master, inner_box, inner_trans in inner:
             frame = inner_box.transformed(trans)
             canvas.shapes(layers["frame"]).insert(frame)
-            if not routed:
+            if "partition SRAM" in layers:
                 canvas.shapes(layers["partition SRAM"]).insert(frame)
             add_text(path_of(inner_name)[1], frame.left + int(5 * pixel), frame.top - int(17 * pixel), 12 * pixel)
 canvas.shapes(layers["die"]).insert(die)
@@ -234,6 +255,10 @@ canvas.shapes(layers["die"]).insert(die)
 # legend
 if routed:
     entries = [(name, name) for name, colour in metals if not canvas.shapes(layers[name]).is_empty()]
+elif view == "eco":
+    entries = [("diode", "diodes added (%d)" % counts["diode"]), ("buffer", "buffers added (%d)" % counts["buffer"])]
+    if old:
+        entries.append(("removed diode", "diodes taken out (%d)" % counts["removed diode"]))
 else:
     entries = [(prefix, text) for prefix, text, colour in units[level]]
     entries.append(("other", "buffers and other cells"))
