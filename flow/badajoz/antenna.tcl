@@ -142,6 +142,9 @@ while {$round < 5} {
     if {[dict size $over] == 0} {
         break
     }
+    # the incremental router is started ahead of the edits, so that it also
+    # routes the buffers' new nets, which have no wire to take off
+    global_route -start_incremental
     set buffered {}
     dict for {pin entry} $over {
         if {[dict exists $diodes $pin]} {
@@ -162,7 +165,6 @@ while {$round < 5} {
     }
     global_connect
     check_placement -verbose
-    global_route -start_incremental
     set rewired 0
     # a router started on a database read back from disk stops with
     # DRT-1010 on the wires of the SRAM pins' nets (a path that starts with
@@ -179,6 +181,11 @@ while {$round < 5} {
     puts "antenna round $round: $rewired nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $build/reports/antenna/drc_$round.rpt -verbose 1 -droute_end_iter 40
+    foreach net [dict values $nets] {
+        if {[$net getWire] eq "NULL"} {
+            error "antenna round $round left net [$net getName] without a wire"
+        }
+    }
     incr round
 }
 
