@@ -17,8 +17,9 @@ TopMetal1 and leaves TopMetal2 to the chip. The behaviour at the ports is
 given in the interface specification.
 
 Unless a figure names another source, it was measured on run K, the layouts
-of both levels that release 1.0 was built and signed off from. The section Sources of the figures lists
-what was run for each figure and what was not run.
+of both levels that release 1.0 was built and signed off from. The section
+Sources of the figures lists what was run for each figure and what was not
+run.
 
 Edges and pins
 --------------
@@ -533,6 +534,51 @@ is written with nominal wire capacitance and an ideal clock edge at its pins.
 Comments in each SDC name the settings that the chip does not copy: the
 clocks at the block's ports, the port budgets and the drivers and loads at
 the ports.
+
+Antenna properties
+~~~~~~~~~~~~~~~~~~
+
+In the flow after release 1.0, every signal pin of both LEF abstracts
+carries the antenna properties of the block's side of its net, in the form
+that the kit's SRAM abstracts use. Release 1.0's hand-off LEF has none. They
+are written from the level's routed database by ``flow/common/antenna_lef.py``,
+so that the chip's antenna check can count the block's gates, diffusion and
+metal together with its own wires. The limits are those of the kit's antenna
+rules (section 7.1 of its layout rules).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - property
+     - content
+     - chip rule that it serves
+   * - ``ANTENNAGATEAREA``
+     - gate area of the block's cells on the pin's net
+     - the gate area that the chip's metal on the net charges, the divisor of
+       Ant.b (cumulative metal, 200) and Ant.d (cumulative via, 20)
+   * - ``ANTENNADIFFAREA``
+     - diffusion of the block's drivers and diodes on the net
+     - protection of the net's gates from the pin's layer on, which raises the
+       limits to Ant.e (20,000) and Ant.f (500)
+   * - ``ANTENNAPARTIALMETALAREA``, per layer
+     - the block's metal of the net on each layer, as the union of its wires,
+       via pads and the router's patches
+     - the block's share of the metal that Ant.b counts for the chip's gates
+       on a net that the block's pin drives or joins
+   * - ``ANTENNAPARTIALCUTAREA``, per layer
+     - the block's cut area of the net on each via layer
+     - the block's share of the via area that Ant.d counts
+   * - ``ANTENNAMAXAREACAR``, per layer
+     - the largest cumulative ratio that a gate of the net already has inside
+       the block on that layer, with an SRAM input's own metal behind its pin
+     - Ant.b at the block's gates, to which the chip's own cumulative ratio is
+       added
+
+OpenROAD's ``check_antennas`` reads the gate and diffusion areas but adds no
+``ANTENNAMAXAREACAR``. A chip flow built on it must add the block's figure to
+the ratio of each block input, as the block's own antenna stage does for its
+SRAM and partition inputs.
 
 ``make check-lef`` holds each level's LEF to its database and GDS: outline,
 pins on their edges, layers and nets, supply straps, obstructions over all

@@ -57,3 +57,5 @@ r26_antenna_stage_release,sign-off (sdi_link run K; identical to run I),0.268,0.
 r26_antenna_stage_release,flat timing (badajoz run K),0.246,0.00,0.033,0,not run,
 r27_sram_pin_antennas,antenna stage with SRAM input pins (badajoz run L; flow extraction),0.295,0.00,0.033,0,0,
 r27_sram_pin_antennas,sign-off (badajoz run L; work tree at 84e9889 with the new stage),0.295,0.00,-0.561,0,0,754992
+r29_release_1_1,antenna stage (badajoz run M; flow extraction; three buffer nets left unrouted),0.298,0.00,0.016,0,0,
+r29_release_1_1,sign-off stopped (badajoz run M; routing and parasitics fail on three open nets),0.298,0.00,-0.561,0,not run,

@@ -21,18 +21,38 @@ clone of commit 84e9889 with an empty build folder, run from 05:39 to 10:47
 UTC on 2026-12-26 (run record r26). The commits from 84e9889 to `v1.0`
 change only the README, the documents and the run records. Run K built
 both levels from RTL to GDS, signed off each level, ran the project's
-checks and wrote the hand-off views.
+checks and wrote the hand-off views. A clone of main carries no tags, so
+release 1.0 is rebuilt from its commit: `git checkout 615cb12` in a clone,
+then `make signoff RUN=K` with an empty build folder.
 
-The commits after release 1.0 add `make antenna-strict`, a stricter copy of
-the kit's antenna deck that counts a diode only from the layer where it
-joins, and an antenna stage that also protects the SRAM inputs whose own
-metal (the LEF's `ANTENNAMAXAREACAR`) the router's antenna count leaves
-out. On run K the strict check fails on three SRAM input nets (up to 246.0,
-with 220 allowed), which sign-off's antenna check passes. Run L is run K's
-eco database taken through the new stage, as the flow at the last commit
-does. On run L the strict check passes and sign-off ends OPEN on the same three
-items as run K (run record r27). Run L is not a release, and the figures
-below stay run K's.
+Release 1.1 has not been made. Its run (run M, `make signoff RUN=M` from a
+clean clone of commit c4e71f2 with an empty build folder, from 15:32 UTC on
+2026-12-26) rebuilt the partition identical to run I and the top identical
+to run K up to the eco stage, and then the new antenna stage. It was
+stopped at 19:37 during the top's sign-off, because the routing and
+parasitics checks found three nets open: the new nets of the three buffers
+that the antenna stage puts where a diode cannot help, which the
+incremental router had not been told of. The stage now starts the
+incremental router ahead of its edits and stops if a changed net has no
+wire (commit 527a3f7). The fixed stage has not yet been run through to a
+sign-off, so the next release run must start from a commit at or after
+527a3f7 (run record r29).
+
+The commits after release 1.0 add, besides that stage:
+- antenna properties in both LEF abstracts (`flow/common/antenna_lef.py`),
+  which `make check-lef` holds to the databases, so that sign-off's antenna
+  check at the top also counts the gates behind the partitions' inputs (on
+  run M it passed with no input left out);
+- `make antenna-strict` among the checks of `make signoff`, on the GDS that
+  it signs off, as the project's check for the metal inside a macro behind
+  its pin, which sign-off's antenna count leaves out. It now holds every
+  ratio to the kit's limit of 200, after `make antenna-compare` measured the
+  deck against the router's count over every gate (run record r28). On run K
+  it fails on three SRAM input nets (up to 246.0);
+- `make async-pins`, the proof behind the false hold path to the
+  partitions' `core_rst_n` and `analysis_run`;
+- `make layout-changes` and `make eco-picture`, which state what an ECO
+  changed between two top layouts.
 
 The partition's layout in run K is identical to run I's (the same DEF
 checksum), since neither its RTL nor its flow has changed. The top's
@@ -72,12 +92,13 @@ Open items (each also in `signoff/pending` where a check fails):
 | item | state |
 |---|---|
 | `sdi_link` mutants | 24 of 30 (bar 26), 18 of 20 in control logic. Survivors 20, 21 and 29 are proved unreachable (`make proofs`). Survivor 15 (the lclk gate held open by its test enable) is caught by `make clock-gating`, and survivor 14 (a request synchronizer stage without reset) by `make reset-known`; at the ports the open gate only moves a stopped link's ring response one `rclk` cycle earlier at some clock phases, for which the specification gives no latency. Survivor 10 (the read-side reset released one `cclk` cycle early) is undecided: no port differs at the specified clock rates, with 2.3 ns to spare, and no tool proof was found. No test at the ports can catch more of this draw, and the design and the draw stay as they are |
+| release 1.1 | not made: run M stopped in the top's sign-off on three open nets of the antenna stage's buffers, since fixed in the flow (commit 527a3f7) but not yet run to a sign-off |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 187 partition ports that the top wires to its own ports (187 of 187) |
 | link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.561 ns (slow corner; 0.456 ns typical, 0.375 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.591 ns slow and +0.601 ns fast on every link |
 | top drc, extra decks | not run on run K (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level, as at every earlier run; fill and density belong to the chip |
-| strict antenna check on run K | FAIL on three SRAM input nets (`u_lb1` `A_ADDR[8]` 246.0, `u_lb9` `A_ADDR[9]` 237.3, `u_lb1` `A_DIN[17]` 220.6), where the macro's own metal comes on top of the router's count; fixed in run L after the release (run record r27) |
+| strict antenna check on run K | FAIL on three SRAM input nets (`u_lb1` `A_ADDR[8]` 246.0, `u_lb9` `A_ADDR[9]` 237.3, `u_lb1` `A_DIN[17]` 220.6), where the macro's own metal comes on top of the router's count; fixed in run L after the release (run record r27), and passed with no marker at the kit's limit on the layout of run M, whose three open nets are described above (run record r29) |
 
 ## Targets and results
 
@@ -108,7 +129,7 @@ parasitics.
 | link capture, slow and fast | setup and hold in the window | setup 2.115 / 2.224 ns, hold 1.559 / 1.954 ns, every link | capture-slack script |
 | lclk insertion and skew | 4.6 ns, 0.5 ns | 2.631 ns, 0.200 ns; capture flops within 0.180 ns | clock-report script |
 | cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.124 ns, 0.449 ns | clock-report script |
-| idle power | at most 15% of full load | POWER_RATIO | power-ratio script |
+| idle power | at most 15% of full load | 2.11% (2.248 of 106.30 mW, typical corner) | power-ratio script |
 | power, workload | reported | 112.64 mW, the run's own total (the top's cells and macros, and each partition with its own run's 14.30 mW) | top sign-off |
 | static IR drop, partition | 1% of the 3% per rail | 0.55% | `sdi_link` sign-off |
 | static IR drop, top | 2% | 0.08% (VSS 0.95 mV; VDD 0.07%, 0.86 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
@@ -159,8 +180,8 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | target | result |
 |---|---|
 | `synth-sdi_link`, `synth-badajoz` | netlists under `build/flow/LEVEL/` |
-| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, and `antenna.odb`, a diode on the free sites next to each pin still over its antenna ratio, before `final`) |
-| `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top |
+| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, and `antenna.odb`, a diode, or a buffer where a diode does not help, on the free sites next to each pin within 10% of its antenna ratio, before `final`) |
+| `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top; the top's antenna stage also has `build/flow/sdi_link/sdi_link_antenna.lef` made, the LEF with the antenna properties of its pins, which the top's sign-off and the hand-off read too |
 | `handoff RUN=I` | the hand-off views of both levels and their manifests under `build/handoff/`, from the layouts of the named run |
 | `abstract-badajoz` | the top's LEF and Liberty views of the hand-off |
 | `check-lef`, `check-liberty` and their `-bad` targets | the hand-off LEF held to its database and GDS, and the top's Liberty to flat timing at its ports |
@@ -178,6 +199,7 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
 | `antenna-compare` | the strict deck's ratio of every gate from 50 upward set beside the router's count of the same pin and layer, at the top and in the partition, as a measurement (`COMPARE_GDS`, `COMPARE_ODB`, `COMPARE_PARTITION`, `COMPARE_OUT`; run record r28) |
 | `layout-changes OLD_GDS=... NEW_GDS=... OLD_DEF=... NEW_DEF=... OUT=...`, `layout-changes-bad` | what an ECO changed between two layouts of the top: a flat XOR of every layer, the components, pins, nets and special nets of the DEFs, and a verdict that passes only when every placed cell that changed is an addition of a master in `ONLY_ADDED` (default `sg13g2_antennanp`) or a move named in `ALLOW_MOVED`, with the fill re-placed on exactly the sites that they free; the bad inputs are generated |
+| `eco-picture OLD_DEF=...` | `runs/badajoz_eco.png`, the antenna stage's diodes and buffers on the top with the older layout's antenna diodes that they replace |
 | `early` | `signoff run --early` on both levels |
 | `signoff` | both levels to GDS, `signoff run --record` on each (the partition's while the top is built), the project's own checks beside the top's sign-off, then the hand-off views and their checks; each part's exit status is left in `build/signoff/done/` |
 | `ci` | everything CI runs |
