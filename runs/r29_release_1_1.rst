@@ -277,6 +277,11 @@ callbacks never saw the new nets, and a net without a wire has nothing to
 take off that would mark it. The diodes' nets were routed because their
 wires were taken off after the router had started. The stage now starts the
 incremental router ahead of its edits, and stops if any net that it changed
-is left without a wire (commit 527a3f7). That fixed stage has not been run
-through to a sign-off. The next release run must start from a commit at or
+is left without a wire (commit 527a3f7). A preview of the fixed stage on
+run K's eco database took a different first round, and in its second round
+it put a buffer on a ``cclk`` tree net (``clock_delay23243/A`` on
+``clknet_1_0_0_cclk_gated``, 197.64 on Metal4 after its diode). A clock tree
+must not get a buffer there, so a clock net's pin now keeps its diode and
+is listed at the end of the stage (commit after 527a3f7). That stage has
+not been run through to a sign-off. The next release run must start from a commit at or
 after 527a3f7 and be followed by the comparison above.

@@ -147,6 +147,14 @@ while {$round < 5} {
     global_route -start_incremental
     set buffered {}
     dict for {pin entry} $over {
+        # a clock tree net gets no buffer, so its pin keeps its diode and
+        # is listed at the end
+        set net [lindex [antenna_report_objects $pin [lindex $entry 0]] 1]
+        if {[dict exists $diodes $pin] && [$net getSigType] eq "CLOCK"} {
+            puts "antenna: $pin on clock net [$net getName] stays at [lindex $entry 1] on [lindex $entry 2] after its diode"
+            dict unset over $pin
+            continue
+        }
         if {[dict exists $diodes $pin]} {
             lappend buffered $pin
             foreach diode [dict get $diodes $pin] {
@@ -158,6 +166,10 @@ while {$round < 5} {
             }
             dict unset diodes $pin
         }
+    }
+    if {[dict size $over] == 0} {
+        global_route -end_incremental
+        break
     }
     lassign [place_pin_fixes $over antenna_fix_$round $buffered] nets placed
     dict for {pin cells} $placed {

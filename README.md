@@ -34,9 +34,9 @@ parasitics checks found three nets open: the new nets of the three buffers
 that the antenna stage puts where a diode cannot help, which the
 incremental router had not been told of. The stage now starts the
 incremental router ahead of its edits and stops if a changed net has no
-wire (commit 527a3f7). The fixed stage has not yet been run through to a
-sign-off, so the next release run must start from a commit at or after
-527a3f7 (run record r29).
+wire (commit 527a3f7), and it gives a clock net's pin no buffer. The fixed
+stage has not yet been run through to a sign-off, so the next release run
+must start from the last commit (run record r29).
 
 The commits after release 1.0 add, besides that stage:
 - antenna properties in both LEF abstracts (`flow/common/antenna_lef.py`),
@@ -92,7 +92,7 @@ Open items (each also in `signoff/pending` where a check fails):
 | item | state |
 |---|---|
 | `sdi_link` mutants | 24 of 30 (bar 26), 18 of 20 in control logic. Survivors 20, 21 and 29 are proved unreachable (`make proofs`). Survivor 15 (the lclk gate held open by its test enable) is caught by `make clock-gating`, and survivor 14 (a request synchronizer stage without reset) by `make reset-known`; at the ports the open gate only moves a stopped link's ring response one `rclk` cycle earlier at some clock phases, for which the specification gives no latency. Survivor 10 (the read-side reset released one `cclk` cycle early) is undecided: no port differs at the specified clock rates, with 2.3 ns to spare, and no tool proof was found. No test at the ports can catch more of this draw, and the design and the draw stay as they are |
-| release 1.1 | not made: run M stopped in the top's sign-off on three open nets of the antenna stage's buffers, since fixed in the flow (commit 527a3f7) but not yet run to a sign-off |
+| release 1.1 | not made: run M stopped in the top's sign-off on three open nets of the antenna stage's buffers, since fixed in the flow (commit 527a3f7, with clock nets kept from buffers after it) but not yet run to a sign-off |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 187 partition ports that the top wires to its own ports (187 of 187) |
 | link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.561 ns (slow corner; 0.456 ns typical, 0.375 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.591 ns slow and +0.601 ns fast on every link |
