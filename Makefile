@@ -696,6 +696,9 @@ LAYOUT_CHANGES := $(LAYOUT_PYTHON) scripts/layout_changes.py --threads 3 --layer
 	--fill-masters $(FILL_MASTERS) --lef $(LAYOUT_LEFS)
 ONLY_ADDED ?= sg13g2_antennanp
 ALLOW_MOVED ?=
+# instances that may be removed, as the older layout's own antenna diodes
+# where an antenna stage starts again from the database before them
+ALLOW_REMOVED ?=
 # LAYOUT_OPTIONS=--flat takes the XOR over the whole die, about half an hour on the top
 LAYOUT_OPTIONS ?=
 LAYOUT_CHANGES_NEEDS := OLD_GDS NEW_GDS OLD_DEF NEW_DEF OUT
@@ -705,17 +708,21 @@ layout-changes:
 	test -z "$$missing" || { echo "layout-changes needs $$missing, as in make layout-changes" \
 		"OLD_GDS=old.gds NEW_GDS=new.gds OLD_DEF=old.def NEW_DEF=new.def OUT=folder"; exit 1; }
 	$(LAYOUT_CHANGES) --top badajoz --old-gds $(OLD_GDS) --new-gds $(NEW_GDS) --old-def $(OLD_DEF) --new-def $(NEW_DEF) \
-		--only-added "$(ONLY_ADDED)" --allow-moved "$(ALLOW_MOVED)" --out $(OUT) $(LAYOUT_OPTIONS)
+		--only-added "$(ONLY_ADDED)" --allow-moved "$(ALLOW_MOVED)" --allow-removed "$(ALLOW_REMOVED)" --out $(OUT) $(LAYOUT_OPTIONS)
 
 # the bad cases are generated from a release of four cells on two rows: a
 # diode added on fill sites passes, the same with one inverter moved fails,
 # a diode dropped on fill that stays fails, and so does the release with the
 # inverter's own layout changed. The moved case is also compared over the
-# whole die, which must give the same XOR table.
+# whole die, which must give the same XOR table. The diode taken off again
+# (the diode case as the older layout) fails unless it is allowed by name.
 LAYOUT_BAD := build/layout_changes/bad
 layout_case = $(LAYOUT_CHANGES) --top layout_moved_cell --tile 10 --only-added sg13g2_antennanp \
 	--old-gds $(LAYOUT_BAD)/release.gds --new-gds $(LAYOUT_BAD)/$(1).gds \
 	--old-def $(LAYOUT_BAD)/release.def --new-def $(LAYOUT_BAD)/$(1).def
+layout_undo = $(LAYOUT_CHANGES) --top layout_moved_cell --tile 10 --only-added sg13g2_antennanp \
+	--old-gds $(LAYOUT_BAD)/diode.gds --new-gds $(LAYOUT_BAD)/release.gds \
+	--old-def $(LAYOUT_BAD)/diode.def --new-def $(LAYOUT_BAD)/release.def
 
 layout-changes-bad: tests/cases/layout_moved_cell.py scripts/layout_changes.py
 	rm -rf $(LAYOUT_BAD)
@@ -733,6 +740,12 @@ layout-changes-bad: tests/cases/layout_moved_cell.py scripts/layout_changes.py
 		$(LAYOUT_BAD)/overlap.out
 	! $(call layout_case,library) --out $(LAYOUT_BAD)/library > $(LAYOUT_BAD)/library.out
 	grep -E '^layout-changes: FAIL, the GDS content of 1 cell differs \(sg13g2_inv_1\); ' $(LAYOUT_BAD)/library.out
+	! $(layout_undo) --out $(LAYOUT_BAD)/removed > $(LAYOUT_BAD)/removed.out
+	grep -E '^layout-changes: FAIL, 1 component removed \(antenna_diode_0_0\)' $(LAYOUT_BAD)/removed.out
+	! $(layout_undo) --allow-removed antenna_diode_0_1 --out $(LAYOUT_BAD)/removed_other > $(LAYOUT_BAD)/removed_other.out
+	grep -E '^layout-changes: FAIL, 1 component removed \(antenna_diode_0_0\)' $(LAYOUT_BAD)/removed_other.out
+	$(layout_undo) --allow-removed antenna_diode_0_0 --out $(LAYOUT_BAD)/removed_allowed > $(LAYOUT_BAD)/removed_allowed.out
+	grep -E '^layout-changes: PASS, components added: none; removed as allowed: antenna_diode_0_0; ' $(LAYOUT_BAD)/removed_allowed.out
 
 # proofs that mutation survivors change no output, each with the bad input
 # that must make it fail (a change that does reach the outputs)

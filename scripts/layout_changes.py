@@ -636,6 +636,7 @@ def compare_defs(args, old, new, report):
         raise CheckError(f"the DEF units differ ({units} and {new['units']})")
     only_added = set(filter(None, args.only_added.split(",")))
     allow_moved = set(filter(None, args.allow_moved.split(",")))
+    allow_removed = set(filter(None, args.allow_removed.split(",")))
     fill = set(filter(None, args.fill_masters.split(",")))
     report.line(f"DEF old: {old['summary']}")
     report.line(f"DEF new: {new['summary']}")
@@ -803,6 +804,8 @@ def compare_defs(args, old, new, report):
             found = [change for change in cells if change[0] == kind and change[2] not in only_added]
         elif kind in ("moved", "resized", "attributes"):
             found = [change for change in cells if change[0] == kind and change[1] not in allow_moved]
+        elif kind == "removed":
+            found = [change for change in cells if change[0] == kind and change[1] not in allow_removed]
         else:
             found = [change for change in cells if change[0] == kind]
         if found:
@@ -815,8 +818,10 @@ def compare_defs(args, old, new, report):
         faults.append(f"{len(pin_changes)} pins changed")
     summary = collections.Counter(change[2] for change in cells if change[0] == "added")
     added_text = ", ".join(f"{master} {count}" for master, count in sorted(summary.items())) or "none"
-    allowed = [change[1] for change in cells if change[0] != "added" and change[1] in allow_moved]
+    allowed = [change[1] for change in cells if change[0] not in ("added", "removed") and change[1] in allow_moved]
     allowed_text = f"; moved or resized as allowed: {name_list(allowed)}" if allowed else ""
+    gone = [change[1] for change in cells if change[0] == "removed" and change[1] in allow_removed]
+    allowed_text += f"; removed as allowed: {name_list(gone)}" if gone else ""
     return faults, (f"components added: {added_text}{allowed_text}; fill changes {len(fills)}; "
                     f"{len(rerouted)} nets routed again, {len(added)} nets added, {len(removed)} removed")
 
@@ -831,6 +836,7 @@ def main():
     parser.add_argument("--top", default="badajoz")
     parser.add_argument("--only-added", default="", help="comma list of masters whose additions pass")
     parser.add_argument("--allow-moved", default="", help="comma list of instances that may move or change master")
+    parser.add_argument("--allow-removed", default="", help="comma list of instances that may be removed")
     parser.add_argument("--fill-masters", default="", help="comma list of fill masters, checked by the sites they cover")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the sizes of the changed masters")
     parser.add_argument("--layers", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/sg13g2.lyp"))
@@ -863,6 +869,7 @@ def main():
         return 1
 
     report.line(f"only added: {args.only_added or 'none'}; allowed to move: {args.allow_moved or 'none'}; "
+                f"allowed to be removed: {args.allow_removed or 'none'}; "
                 f"fill: {args.fill_masters or 'none'}")
     report.line(f"run time {time.time() - start:.0f} s, peak memory {peak_memory():.0f} MB")
     # a change inside a library cell is never part of an ECO on the top
