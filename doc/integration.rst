@@ -16,10 +16,99 @@ Its outline is a 2:1 rectangle. The block routes signals on Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. The behaviour at the ports is
 given in the interface specification.
 
-Unless a figure names another source, it was measured on run K, the layouts
-of both levels that release 1.0 was built and signed off from. The section
-Sources of the figures lists what was run for each figure and what was not
-run.
+Unless a figure names another source, it was measured on run N, the layouts
+of both levels that release 1.1 was built and signed off from. Release 1.0
+(run K) differs from it only as the section Changes from release 1.0 gives.
+The section Sources of the figures lists what was run for each figure and
+what was not run.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the top's layout, and only by an antenna ECO on
+the routed database, with the antenna properties added to both LEF
+abstracts. The RTL, the constraints, the floorplan, the pins, the supply
+grid and the partition's layout are release 1.0's. The figures come from
+``make layout-changes`` between release 1.0's final GDS and DEF (run K) and
+release 1.1's (run N), with release 1.0's six antenna diodes named in
+``ALLOW_REMOVED``; it passed::
+
+   layout-changes: PASS, components added: sg13g2_antennanp 63; removed as allowed:
+   antenna_diode_0_0, ... antenna_diode_1_3; fill changes 954; 619 nets routed again,
+   0 nets added, 0 removed
+
+Cells
+  63 antenna diodes (``sg13g2_antennanp``, named ``antenna_fix_*``) are added
+  on 56 nets, on free sites next to the pins that they protect: 18 on inputs of the line-buffer SRAMs (``u_lb1`` ``A_ADDR[8]``, ``A_DIN[3]``, ``A_DIN[9]`` and ``A_DIN[12]``; ``u_lb2`` ``A_DIN[20]`` and ``A_DIN[21]``; ``u_lb4`` ``A_ADDR[5]`` and ``A_ADDR[6]``; ``u_lb6`` and ``u_lb8`` ``A_MEN`` and ``A_WEN``; ``u_lb7`` ``A_ADDR[3]``, ``A_ADDR[6]``, ``A_DIN[16]`` and ``B_ADDR[9]``; ``u_lb9`` ``A_ADDR[6]`` and ``A_ADDR[9]``), 8 on the input of a raster output's port buffer, 12 on register inputs, 1 on a ``cclk`` tree buffer (``clock_delay23243``) and 24 on other gates. No partition input needed one.
+  Release 1.0's own six antenna diodes (``antenna_diode_*``) are removed,
+  because the ECO starts again from the database before them. No other cell
+  is added, removed, moved or given another master, and the filler cells take
+  exactly the sites that the diodes free and leave (954 fill changes).
+  The picture in run record r30 shows where they stand.
+
+Nets
+  No net is added or removed. 58 nets change their connections: 56 gain a
+  diode, and two lose release 1.0's diode only. 619 nets are routed again:
+  500 nets on the top's SRAM pins, which the ECO routes again in full (22 of them with a new diode, and 4 of them ``cclk`` tree nets to SRAM clock pins), the 34 other nets with a new diode (one of them the ``cclk`` tree net ``clknet_1_0_0_cclk_gated``), and 85 nets that the router moved to make room (3 of them ``cclk`` tree nets). The pins, the ``VDD`` and ``VSS`` grids and every special
+  wire are unchanged.
+
+Layers
+  The XOR of the flat layouts changes Activ, GatPoly, Cont, Metal1,
+  Metal1.pin, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
+  TopMetal1 and Recog.diode, inside 40 boxes of 36,754 um2 in all where the
+  top's own shapes differ. The wells, the implants, the SRAM and boundary
+  layers, every pin layer other than Metal1.pin, every text layer and
+  TopMetal2 are unchanged, and so is every cell's own layout. The base
+  layers and Metal1 change with the diodes and with the filler cells placed
+  again around them, and the vias and upper metals with the nets routed
+  again.
+
+Abstracts
+  Every signal pin of the top's hand-off LEF, and of the partition's LEF,
+  carries the antenna properties of the section Antenna properties. Without
+  those lines, both LEFs are identical to release 1.0's.
+
+Timing
+  Sign-off's setup and hold at each corner and mode, before (run K) and
+  after (run N):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode and check
+       - slow
+       - typical
+       - fast
+     * - func setup
+       - +0.296 / +0.310 ns
+       - +2.318 / +2.318 ns
+       - +2.333 / +2.333 ns
+     * - func hold
+       - +0.160 / +0.128 ns
+       - +0.109 / +0.084 ns
+       - +0.033 / +0.011 ns
+     * - shift setup
+       - +4.122 / +4.123 ns
+       - +6.367 / +6.367 ns
+       - +7.584 / +7.584 ns
+     * - shift hold, link data inputs at the partitions' pins (Timing budgets)
+       - -0.561 / -0.561 ns
+       - -0.456 / -0.456 ns
+       - -0.375 / -0.375 ns
+
+  Hold at the fast corner fell on the line buffer's write data into
+  ``u_lb0``, whose clock now arrives 25 ps later behind the ``cclk`` tree net
+  that carries a new diode. Flat timing of both levels went from +0.246 to
+  +0.260 ns setup and from +0.033 to +0.011 ns hold.
+
+Hand-off views
+  The top's GDS, netlist, Liberty views and parasitics are written again
+  from the new layout. The top's SDCs differ from release 1.0's only in two
+  reference registers of the port budgets, which the hand-off resolves from
+  the clock arrivals (``u_lb_read.slot3[3]`` for ``cclk``,
+  ``u_ring.out_index[0]`` for ``rclk``); the budgets are the same. The
+  partition's netlist, Liberty views, SDCs and GDS content are release
+  1.0's.
 
 Edges and pins
 --------------
@@ -126,25 +215,25 @@ budget.
 
    * - level
      - share
-     - worst drop on run K, ``VDD``
-     - worst drop on run K, ``VSS``
+     - worst drop on run N, ``VDD``
+     - worst drop on run N, ``VSS``
    * - inside a partition, from its TopMetal1 straps
      - 1% (12 mV)
      - 0.30% (3.58 mV)
      - 0.55% (6.64 mV)
    * - top, from the feed points to every cell and partition strap
      - 2% (24 mV)
-     - 0.07% (0.86 mV)
+     - 0.07% (0.85 mV)
      - 0.08% (0.95 mV)
    * - block
      - 3% (36 mV)
      - 0.37%
      - 0.63%
 
-The top's figures come from the ir check of the top's sign-off run on run K,
+The top's figures come from the ir check of the top's sign-off run on run N,
 with the feed points above and the 112.6 mW of total power that the check
 took. The partition's figures come from the partition's sign-off run on run
-K, whose layout is identical to run I's. Both are static. Dynamic drop and
+N, whose layout is identical to run I's. Both are static. Dynamic drop and
 current density were not analysed.
 
 Clocks
@@ -162,7 +251,7 @@ them for the block's sake.
      - source
      - frequency (period in the SDC)
      - root gate
-     - insertion on run K
+     - insertion on run N
      - limit
    * - ``lclk0`` to ``lclk3``
      - forwarded by each link's deserializer
@@ -174,13 +263,13 @@ them for the block's sake.
      - board oscillator
      - 105 MHz (9.524 ns)
      - ``u_ring.u_cclk_gate``
-     - 3.675 to 4.124 ns, skew 0.449 ns across the block
+     - 3.675 to 4.115 ns, skew 0.441 ns across the block
      - 5.1 ns, skew 0.7 ns
    * - ``rclk``
      - host controller
      - 25 MHz (40 ns)
      - ``u_ring.u_rclk_gate``
-     - 2.611 to 3.038 ns
+     - 2.617 to 3.048 ns
      - none
 
 Insertion is the mean of early and late arrival at each sink, counted from
@@ -225,8 +314,8 @@ capture slack inside that window is the same for all four links:
 The raster and ring budgets are counted from the mean arrival of ``cclk``
 and ``rclk`` at the block's registers (Timing budgets). The neighbouring
 blocks' port registers must therefore be clocked from trees balanced to that
-arrival. The top's flops receive ``cclk`` between 3.675 and 4.086 ns after
-its pin, and ``rclk`` between 2.893 and 3.038 ns after its pin, at the slow
+arrival. The top's flops receive ``cclk`` between 3.675 and 4.084 ns after
+its pin, and ``rclk`` between 2.902 and 3.048 ns after its pin, at the slow
 corner.
 
 Resets
@@ -346,7 +435,7 @@ A budget is counted from one of two references:
 The scan ports keep half a ``cclk`` period in mode ``func`` so that they
 stay timed while ``scan_en`` holds the chains off.
 
-Sign-off of the top on run K finds the link data inputs short of hold by up
+Sign-off of the top on run N finds the link data inputs short of hold by up
 to 0.561 ns in mode ``shift`` at the partitions' pins, because the shift budget
 is counted from the ``lclk`` pin at the top. The hand-off shift SDC keeps that
 budget, so a chip that times the block with it will see the same miss. Timed
@@ -370,7 +459,7 @@ chain's clock is the clock of all its flops.
 In shift mode ``scan_en`` and ``test_mode`` are high and all clock ports are
 driven at 25 MHz. ``test_mode`` opens all root gates and holds the
 synchronized resets inactive. A shift simulation through all 20 chains of
-the final netlists passed on run K (32,467 bits in 2,196 cycles). No capture
+the final netlists passed on run N (32,467 bits in 2,196 cycles). No capture
 mode is constrained and no test patterns were generated.
 
 Raster stream
@@ -429,47 +518,47 @@ Sources of the figures
      - what was run
    * - pin positions, edges and layers, supply straps
      - Edges and pins
-     - ``make pin-table`` on run K's final top database
+     - ``make pin-table`` on run N's final top database
    * - distances from the outline, fill
      - Placement in the chip
-     - ``make edge-clearance`` on run K's final top GDS
+     - ``make edge-clearance`` on run N's final top GDS
    * - feed points
      - 826 ``VDD``, 840 ``VSS``
      - ``scripts/feed_points.py``, which writes the top's sign-off IR sources
    * - static IR drop, top
      - 0.08% (0.95 mV)
-     - ir check of the top's sign-off run on run K
+     - ir check of the top's sign-off run on run N
    * - static IR drop, partition
      - 0.55% (6.64 mV)
-     - ir check of the partition's sign-off run on run K
+     - ir check of the partition's sign-off run on run N
    * - clock insertion and skew
      - Clocks
-     - ``make clock-report`` on run K with sign-off's extracted parasitics,
+     - ``make clock-report`` on run N with sign-off's extracted parasitics,
        slow corner
    * - link capture slack
      - Clocks
-     - ``make capture-slack`` on run K, slow and fast corners
+     - ``make capture-slack`` on run N, slow and fast corners
    * - idle power ratio
      - 2.11%
-     - ``make power-ratio`` on run K, typical corner, from the idle and
+     - ``make power-ratio`` on run N, typical corner, from the idle and
        workload bench runs
    * - shift-mode hold on the link data, top against the ``lclk`` pin
      - -0.561 ns
-     - timing check of the top's sign-off run on run K
+     - timing check of the top's sign-off run on run N
    * - shift-mode hold on the link data, flat
      - +1.591 ns slow, +0.601 ns fast
      - ``scripts/timing_view.py flat`` (the ``flat-timing`` target) on run
-       K with sign-off's extracted parasitics
+       N with sign-off's extracted parasitics
    * - link data in shift mode at X
      - all four partition chains clean
-     - ``make scan-shift-link-x`` on run K's partition netlist
+     - ``make scan-shift-link-x`` on run N's partition netlist
    * - scan chains
      - Scan chains
-     - ``make chain-table`` on run K's final top database and the chain
+     - ``make chain-table`` on run N's final top database and the chain
        orders of both levels
    * - scan shift
      - 20 chains pass
-     - ``make scan-shift`` on run K's final netlists
+     - ``make scan-shift`` on run N's final netlists
    * - ring latency
      - Register ring
      - ``make ring-latency``, an Icarus simulation of the RTL
@@ -487,7 +576,7 @@ Hand-off views
 --------------
 
 ``make handoff RUN=K`` builds the views of the top and of the partition from
-the final layouts of a run, here run K, into ``build/handoff/badajoz`` and
+the final layouts of a run, here run N, into ``build/handoff/badajoz`` and
 ``build/handoff/sdi_link``. The top's folder is complete in itself. Each
 folder holds a ``manifest.json`` with the size and SHA-256 of every file, the
 commit and whether the work tree had changes, the run as given, the tools,
@@ -538,9 +627,9 @@ the ports.
 Antenna properties
 ~~~~~~~~~~~~~~~~~~
 
-In the flow after release 1.0, every signal pin of both LEF abstracts
-carries the antenna properties of the block's side of its net, in the form
-that the kit's SRAM abstracts use. Release 1.0's hand-off LEF has none. They
+From release 1.1 on, every signal pin of both LEF abstracts carries the
+antenna properties of the block's side of its net, in the form that the
+kit's SRAM abstracts use. Release 1.0's hand-off LEF has none. They
 are written from the level's routed database by ``flow/common/antenna_lef.py``,
 so that the chip's antenna check can count the block's gates, diffusion and
 metal together with its own wires. The limits are those of the kit's antenna
@@ -597,7 +686,7 @@ more than 50 ps.
 
 The Liberty views carry no OCV, because OpenSTA leaves the derates out of a
 timing model it writes. The flat timing with the block's 5% derate is worse
-than the Liberty shows by the margins below (run K, the larger of setup and
+than the Liberty shows by the margins below (run N, the larger of setup and
 hold, ns). A chip that times the block through its Liberty must keep them at
 the ports, or time the block's netlist with its parasitics and the SDC above.
 
@@ -615,7 +704,7 @@ the ports, or time the block's netlist with its parasitics and the SDC above.
    * - raster outputs
      - 0.34
      - 0.21
-     - 0.13
+     - 0.14
    * - ``raster_ready``
      - 0.36
      - 0.22
@@ -625,7 +714,7 @@ the ports, or time the block's netlist with its parasitics and the SDC above.
      - 0.13
      - 0.09
    * - ring outputs
-     - 0.18
+     - 0.19
      - 0.12
      - 0.08
 

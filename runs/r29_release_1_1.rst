@@ -285,3 +285,6 @@ must not get a buffer there, so a clock net's pin now keeps its diode and
 is listed at the end of the stage (commit after 527a3f7). That stage has
 not been run through to a sign-off. The next release run must start from a commit at or
 after 527a3f7 and be followed by the comparison above.
+
+The release run that followed, run N from commit 260c36b, is in run record
+r30.

@@ -59,3 +59,7 @@ r27_sram_pin_antennas,antenna stage with SRAM input pins (badajoz run L; flow ex
 r27_sram_pin_antennas,sign-off (badajoz run L; work tree at 84e9889 with the new stage),0.295,0.00,-0.561,0,0,754992
 r29_release_1_1,antenna stage (badajoz run M; flow extraction; three buffer nets left unrouted),0.298,0.00,0.016,0,0,
 r29_release_1_1,sign-off stopped (badajoz run M; routing and parasitics fail on three open nets),0.298,0.00,-0.561,0,not run,
+r30_release_1_1,antenna stage (badajoz run N; flow extraction),0.310,0.00,0.011,0,0,
+r30_release_1_1,sign-off (badajoz run N; release 1.1 from commit 260c36b),0.310,0.00,-0.561,0,0,755237
+r30_release_1_1,sign-off (sdi_link run N; identical to run I),0.268,0.00,0.038,0,0,184818
+r30_release_1_1,flat timing (badajoz run N),0.260,0.00,0.011,0,not run,

@@ -2,7 +2,7 @@ name,figure,value
 badajoz,bench_idle_end_ns,48221
 badajoz,bench_idle_start_ns,18221
 badajoz,bench_line_pair_cycles,960
-badajoz,cell_area_um2,754926
+badajoz,cell_area_um2,755237
 badajoz,core_area_um2,1.00431e+07
 badajoz,die_area_um2,1.00905e+07
 badajoz,excepted_endpoints,544
@@ -10,11 +10,11 @@ badajoz,exceptions,20
 badajoz,hold_slack_ns,-0.560841
 badajoz,max_delays_ns,9.5
 badajoz,period_ns,9.524
-badajoz,power_mw,112.643
-badajoz,setup_slack_ns,0.295566
+badajoz,power_mw,112.639
+badajoz,setup_slack_ns,0.309534
 badajoz,synth_cells,39633
 badajoz,timed_endpoints,28671
-badajoz,wire_length_um,4.46887e+06
+badajoz,wire_length_um,4.46836e+06
 sdi_link,bench_idle_end_ns,48221
 sdi_link,bench_idle_start_ns,18221
 sdi_link,bench_line_pair_cycles,960

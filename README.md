@@ -15,50 +15,51 @@ the error map.
 
 ## Status
 
-Release 1.0 of the block is tag `v1.0` (commit 615cb12). Its figures, and
-every figure below, come from run K, one `make signoff RUN=K` from a clean
-clone of commit 84e9889 with an empty build folder, run from 05:39 to 10:47
-UTC on 2026-12-26 (run record r26). The commits from 84e9889 to `v1.0`
-change only the README, the documents and the run records. Run K built
-both levels from RTL to GDS, signed off each level, ran the project's
-checks and wrote the hand-off views. A clone of main carries no tags, so
-release 1.0 is rebuilt from its commit: `git checkout 615cb12` in a clone,
-then `make signoff RUN=K` with an empty build folder.
+Releases of the block. A clone of main carries no tags, so each release is
+named by its commit as well.
 
-Release 1.1 has not been made. Its run (run M, `make signoff RUN=M` from a
-clean clone of commit c4e71f2 with an empty build folder, from 15:32 UTC on
-2026-12-26) rebuilt the partition identical to run I and the top identical
-to run K up to the eco stage, and then the new antenna stage. It was
-stopped at 19:37 during the top's sign-off, because the routing and
-parasitics checks found three nets open: the new nets of the three buffers
-that the antenna stage puts where a diode cannot help, which the
-incremental router had not been told of. The stage now starts the
-incremental router ahead of its edits and stops if a changed net has no
-wire (commit 527a3f7), and it gives a clock net's pin no buffer. The fixed
-stage has not yet been run through to a sign-off, so the next release run
-must start from the last commit (run record r29).
+| release | tag | commit | made by | change |
+|---|---|---|---|---|
+| 1.0 | `v1.0` | 615cb12 | run K: `make signoff RUN=K` from a clean clone of commit 84e9889 with an empty build folder, 05:39 to 10:47 UTC on 2026-12-26 (run record r26) | first release |
+| 1.1 | `v1.1` | the commit of this README (tagged `v1.1`) | run N: `make signoff RUN=N` from a clean clone of commit 260c36b with an empty build folder, from 20:21 UTC on 2026-12-26 to 00:47 UTC on 2026-12-27 (run record r30) | antenna ECO on the top's routed database; antenna properties in both LEF abstracts |
 
-The commits after release 1.0 add, besides that stage:
-- antenna properties in both LEF abstracts (`flow/common/antenna_lef.py`),
-  which `make check-lef` holds to the databases, so that sign-off's antenna
-  check at the top also counts the gates behind the partitions' inputs (on
-  run M it passed with no input left out);
-- `make antenna-strict` among the checks of `make signoff`, on the GDS that
-  it signs off, as the project's check for the metal inside a macro behind
-  its pin, which sign-off's antenna count leaves out. It now holds every
-  ratio to the kit's limit of 200, after `make antenna-compare` measured the
-  deck against the router's count over every gate (run record r28). On run K
-  it fails on three SRAM input nets (up to 246.0);
-- `make async-pins`, the proof behind the false hold path to the
-  partitions' `core_rst_n` and `analysis_run`;
-- `make layout-changes` and `make eco-picture`, which state what an ECO
-  changed between two top layouts.
+Every figure below comes from run N, release 1.1's run, unless it names
+another run. The commits from 84e9889 to 615cb12 change only the README,
+the documents and the run records, and so do the commits from 260c36b to
+release 1.1, apart from the layout comparison's `ALLOW_REMOVED` option and
+its bad inputs, which `make signoff` does not run. To rebuild a release,
+check out its commit in a clone and run `make signoff RUN=K` (release 1.0,
+commit 615cb12) or `make signoff RUN=N` (release 1.1) with an empty build
+folder. Run K took 5 h 8 min and run N 4 h 25 min on this machine's 15 cores.
 
-The partition's layout in run K is identical to run I's (the same DEF
+Release 1.1 differs from release 1.0 as follows (integration notes, section
+Changes from release 1.0, and run record r30):
+- The top's antenna stage runs again on release 1.0's eco database, and
+  puts 63 antenna diodes on 56 nets in place of release 1.0's six. It now
+  counts the metal inside an SRAM or partition behind each input pin, fixes
+  every pin within 10% of its limit, and gives a buffer to a pin that its
+  diode leaves over (none was needed in run N). `make layout-changes`
+  against release 1.0 passes: besides the diodes, no cell was added,
+  removed, moved or resized, the fill takes exactly the freed sites, 619 nets are routed
+  again, no pin or supply wire changed, and 16 layers changed.
+- The strict antenna check (`make antenna-strict`), which counts the
+  metal inside a macro behind its pin that sign-off's antenna count leaves
+  out, now runs in `make signoff` and holds every ratio to the kit's limit
+  of 200. It failed on release 1.0 (three SRAM inputs, up to 246.0) and
+  passes on run N with no marker.
+- Both LEF abstracts carry the antenna properties of their signal pins
+  (`flow/common/antenna_lef.py`), and `make check-lef` holds them to the
+  databases. Sign-off's antenna check at the top therefore counts the gates
+  behind the partitions' inputs, and it left none out on run N.
+- `make async-pins` proves the false hold path to the partitions'
+  `core_rst_n` and `analysis_run`.
+- The idle power figure stands in the table below, where release 1.0's
+  README had a placeholder.
+
+The partition's layout is run I's in both releases (the same DEF
 checksum), since neither its RTL nor its flow has changed. The top's
-layout is run J's through the eco stage, followed by the new antenna stage,
-which puts a diode on the free sites next to each pin still over its ratio
-and routes only the changed nets.
+layout is release 1.0's up to its eco stage (the same placement DEF and
+eco parasitics), followed by the antenna stage.
 
 The partition ends SIGNOFF OPEN: 28 checks pass, and only mutants is open
 (24 of 30 caught, bar 26). Its six survivors change no port at the
@@ -68,16 +69,18 @@ catch two more, which signoff's bench cannot see because it may not reach
 inside the design. The sixth is undecided. The top's levels check stays
 open while the partition is OPEN.
 
-The top ends SIGNOFF OPEN: 28 checks pass, drc, lvs and the antenna check
-among them, and slack, electrical and levels are open. Slack and electrical are
+The top ends SIGNOFF OPEN: 28 checks pass, drc, lvs, routing and the
+antenna check among them, and slack, electrical and levels are open. Slack and electrical are
 open only on the two items that the partitions' abstracts hide from the
 check (port buffers, and shift-mode hold on the link data inputs), each
-with a project check in its place. Setup is met at every corner (+0.296 ns
-at the slow corner) and functional hold too (+0.033 ns). The top's drc ran
+with a project check in its place. Setup is met at every corner (+0.310 ns
+at the slow corner) and functional hold too (+0.011 ns at the fast corner,
+22 ps less than release 1.0: see the open items). The top's drc ran
 the kit's main rules only: the extra decks are left out above 10,000
 cells, as the command's release bars leave them out. The project's flat
 timing across both levels meets setup and hold in both modes at both
-corners (+0.246 ns and +0.033 ns).
+corners (+0.260 ns and +0.011 ns). The strict antenna check passes with no
+marker at the kit's limit.
 
 The design is not signed off. Only SIGNOFF PASS from `signoff` is signed
 off.
@@ -85,25 +88,24 @@ off.
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
 | `sdi_link` | 8,078 (plan 14,000) | 10,291 in the routed netlist | 1,093.92 x 616.56 | 52.7% at placement; 184,818 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,633 (plan 16,500) | 45,080 after the antenna stage | 4,492.32 x 2,246.16 | 52.2% flat at placement; 754,926 um2 of cells routed |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 39,633 (plan 16,500) | 45,137 after the antenna stage | 4,492.32 x 2,246.16 | 52.2% flat at placement; 755,237 um2 of cells routed |
 
 Open items (each also in `signoff/pending` where a check fails):
 
 | item | state |
 |---|---|
 | `sdi_link` mutants | 24 of 30 (bar 26), 18 of 20 in control logic. Survivors 20, 21 and 29 are proved unreachable (`make proofs`). Survivor 15 (the lclk gate held open by its test enable) is caught by `make clock-gating`, and survivor 14 (a request synchronizer stage without reset) by `make reset-known`; at the ports the open gate only moves a stopped link's ring response one `rclk` cycle earlier at some clock phases, for which the specification gives no latency. Survivor 10 (the read-side reset released one `cclk` cycle early) is undecided: no port differs at the specified clock rates, with 2.3 ns to spare, and no tool proof was found. No test at the ports can catch more of this draw, and the design and the draw stay as they are |
-| release 1.1 | not made: run M stopped in the top's sign-off on three open nets of the antenna stage's buffers, since fixed in the flow (commit 527a3f7, with clock nets kept from buffers after it) but not yet run to a sign-off |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 183 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 187 partition ports that the top wires to its own ports (187 of 187) |
 | link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.561 ns (slow corner; 0.456 ns typical, 0.375 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.591 ns slow and +0.601 ns fast on every link |
-| top drc, extra decks | not run on run K (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
+| top drc, extra decks | not run on run N, as on run K (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level, as at every earlier run; fill and density belong to the chip |
-| strict antenna check on run K | FAIL on three SRAM input nets (`u_lb1` `A_ADDR[8]` 246.0, `u_lb9` `A_ADDR[9]` 237.3, `u_lb1` `A_DIN[17]` 220.6), where the macro's own metal comes on top of the router's count; fixed in run L after the release (run record r27), and passed with no marker at the kit's limit on the layout of run M, whose three open nets are described above (run record r29) |
+| functional hold margin at the fast corner | +0.011 ns on run N (+0.033 ns on release 1.0), on the line buffer's write data into `u_lb0` (`u_lb_write.wr_data[7]` to `A_DIN[7]`): the SRAM's clock arrives 25 ps later behind the `cclk` tree net `clknet_1_0_0_cclk_gated`, which carries a new antenna diode and was routed again. It passes sign-off, but the margin is thin and no repair was made after the release run (run record r30) |
 
 ## Targets and results
 
-Every figure is of run K, the release run, from `signoff` or from the
-project's scripts on the same layouts with sign-off's extracted
+Every figure is of run N, the release run of release 1.1, from `signoff`
+or from the project's scripts on the same layouts with sign-off's extracted
 parasitics.
 
 | target | limit | measured | source |
@@ -120,21 +122,22 @@ parasitics.
 | scan shift, partition | every chain flushes | 4 chains, 2,385 bits in 961 cycles, PASS; also with the link data at X | scan-shift scripts |
 | scan shift, top | every chain flushes | 20 chains, 32,467 bits in 2,196 cycles, PASS | scan-shift script |
 | partition setup and hold, routed, all corners | not negative | setup +0.268 ns, hold +0.038 ns | `sdi_link` sign-off |
-| top setup, all corners | not negative | +0.296 ns at the slow corner (func) | top sign-off |
-| top hold, all corners | not negative | func +0.033 ns (fast); shift -0.561 ns on the link data inputs (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup +0.246 ns (`u_link2` head count into `u_release.pops`, run record r26), hold +0.033 ns (fast) | flat-timing script |
+| top setup, all corners | not negative | +0.310 ns at the slow corner (func) | top sign-off |
+| top hold, all corners | not negative | func +0.011 ns (fast); shift -0.561 ns on the link data inputs (pending, tool) | top sign-off |
+| flat setup and hold | not negative | setup +0.260 ns (`u_link2` head count into `u_release.pops`, run record r26), hold +0.011 ns (fast) | flat-timing script |
 | link data hold in shift mode, flat | not negative | +1.591 ns slow, +0.601 ns fast on every link | flat-timing script |
 | outline | the die-area goal, 9.95 to 10.25 mm2 (partition 0.665 to 0.690 mm2) | 4,492.32 x 2,246.16 um (10.09 mm2); partition 1,093.92 x 616.56 um | both sign-offs |
 | starting utilization | 52% | partition 52.7%, top 52.2% flat | floorplan check |
 | link capture, slow and fast | setup and hold in the window | setup 2.115 / 2.224 ns, hold 1.559 / 1.954 ns, every link | capture-slack script |
 | lclk insertion and skew | 4.6 ns, 0.5 ns | 2.631 ns, 0.200 ns; capture flops within 0.180 ns | clock-report script |
-| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.124 ns, 0.449 ns | clock-report script |
+| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.115 ns, 0.441 ns | clock-report script |
 | idle power | at most 15% of full load | 2.11% (2.248 of 106.30 mW, typical corner) | power-ratio script |
 | power, workload | reported | 112.64 mW, the run's own total (the top's cells and macros, and each partition with its own run's 14.30 mW) | top sign-off |
 | static IR drop, partition | 1% of the 3% per rail | 0.55% | `sdi_link` sign-off |
-| static IR drop, top | 2% | 0.08% (VSS 0.95 mV; VDD 0.07%, 0.86 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
+| static IR drop, top | 2% | 0.08% (VSS 0.95 mV; VDD 0.07%, 0.85 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
 | top slew, capacitance | none over | none over | top sign-off |
-| antennas | none over | none over at either level (OpenROAD's count on the routed database) | both sign-offs |
+| antennas | none over | none over at either level (OpenROAD's count on the routed database; at the top with the partitions' inputs counted) | both sign-offs |
+| antennas, strict deck on the top's GDS | none over the kit's limit of 200 | no marker | `make antenna-strict` |
 | drc | no violation | pass at both levels (the top on the kit's main rules) | both sign-offs |
 | lvs | clean | pass at both levels | both sign-offs |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (two tool rows, and levels) | both sign-offs |
