@@ -15,7 +15,9 @@ empty build folder, from 20:21 on 2026-12-26 to 00:47 UTC on 2026-12-27
 (4 h 25 min), and make ended with status 0. The commits from 260c36b to the
 release commit change the README, the documents and the run records, and
 add the layout comparison's ``ALLOW_REMOVED`` option with its bad inputs,
-which ``make signoff`` does not run.
+which ``make signoff`` does not run. Run O later rebuilt the release from
+the release commit itself, with the same layouts and figures (run record
+r31).
 
 .. list-table::
    :header-rows: 1

@@ -63,3 +63,6 @@ r30_release_1_1,antenna stage (badajoz run N; flow extraction),0.310,0.00,0.011,
 r30_release_1_1,sign-off (badajoz run N; release 1.1 from commit 260c36b),0.310,0.00,-0.561,0,0,755237
 r30_release_1_1,sign-off (sdi_link run N; identical to run I),0.268,0.00,0.038,0,0,184818
 r30_release_1_1,flat timing (badajoz run N),0.260,0.00,0.011,0,not run,
+r31_release_1_1_rebuild,sign-off (badajoz run O; release 1.1 rebuilt from commit 10b0275; identical to run N),0.310,0.00,-0.561,0,0,755237
+r31_release_1_1_rebuild,sign-off (sdi_link run O; identical to run I),0.268,0.00,0.038,0,0,184818
+r31_release_1_1_rebuild,flat timing (badajoz run O),0.260,0.00,0.011,0,not run,

@@ -21,16 +21,20 @@ named by its commit as well.
 | release | tag | commit | made by | change |
 |---|---|---|---|---|
 | 1.0 | `v1.0` | 615cb12 | run K: `make signoff RUN=K` from a clean clone of commit 84e9889 with an empty build folder, 05:39 to 10:47 UTC on 2026-12-26 (run record r26) | first release |
-| 1.1 | `v1.1` | 10b0275 | run N: `make signoff RUN=N` from a clean clone of commit 260c36b with an empty build folder, from 20:21 UTC on 2026-12-26 to 00:47 UTC on 2026-12-27 (run record r30) | antenna ECO on the top's routed database; antenna properties in both LEF abstracts |
+| 1.1 | `v1.1` | 10b0275 | run N: `make signoff RUN=N` from a clean clone of commit 260c36b with an empty build folder, from 20:21 UTC on 2026-12-26 to 00:47 UTC on 2026-12-27 (run record r30); rebuilt by run O from a clean clone of commit 10b0275 itself, 01:31 to 05:27 UTC on 2026-12-27, with the same layouts and figures (run record r31) | antenna ECO on the top's routed database; antenna properties in both LEF abstracts |
 
 Every figure below comes from run N, release 1.1's run, unless it names
-another run. The commits from 84e9889 to 615cb12 change only the README,
+another run. Run O, made from the release commit itself, gave the same
+layouts (identical DEFs, and GDS files that differ only in their dates)
+and the same figure in every check of both sign-offs and every project
+script. The commits from 84e9889 to 615cb12 change only the README,
 the documents and the run records, and so do the commits from 260c36b to
 release 1.1, apart from the layout comparison's `ALLOW_REMOVED` option and
 its bad inputs, which `make signoff` does not run. To rebuild a release,
 check out its commit in a clone and run `make signoff RUN=K` (release 1.0,
-commit 615cb12) or `make signoff RUN=N` (release 1.1, commit 10b0275) with
-an empty build folder. Run K took 5 h 8 min and run N 4 h 25 min on this machine's 15 cores.
+commit 615cb12) or `make signoff RUN=O` (release 1.1, commit 10b0275) with
+an empty build folder. Run K took 5 h 8 min, run N 4 h 25 min and run O
+3 h 55 min on this machine's 15 cores.
 
 Release 1.1 differs from release 1.0 as follows (integration notes, section
 Changes from release 1.0, and run record r30):
