@@ -30,6 +30,12 @@ if {!([info exists ::time_scan_paths] && $::time_scan_paths)} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# transitions
+# data edges stay well inside the slow tables' last index of 2.5 ns, and clock
+# edges at 0.5 ns keep insertion and skew steady across the corners
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # link input on lclk
 # the deserializer's data is valid from 2.6 ns before to 2.4 ns after the lclk
 # edge at the pin, so the budget is taken against the pin and not the tree

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# transitions
+# data edges stay well inside the slow tables' last index of 2.5 ns, and clock
+# edges at 0.5 ns keep insertion and skew steady across the corners
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # ports of each clock
 set link_arrival [at_mean_arrival lclk]
 set core_arrival [at_mean_arrival cclk]
