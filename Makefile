@@ -210,7 +210,7 @@ eco-picture: $(BUILD)/badajoz/final.odb flow/common/views.py
 # they read its parasitics; each part leaves its exit status in
 # build/signoff/done, and the target fails if any part failed.
 .PHONY: signoff handoff
-SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports async-pins clock-report capture-slack flat-timing power-ratio
+SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports async-pins clock-report clock-slew capture-slack flat-timing power-ratio
 SIGNOFF_DONE := build/signoff/done
 TOP_EXTRACTED := build/signoff/badajoz/parasitics/slow_1p08V_125C.log
 signoff:
@@ -560,11 +560,12 @@ async-pins-bad: $(BUILD)/sdi_link/synth.v scripts/async_pins.py tests/cases/asyn
 		$(ASYNC_PINS_OUT)/extra_load.out
 	test "$$(grep -c '^FAIL' $(ASYNC_PINS_OUT)/extra_load.out)" = 1
 
-# own measurements on the final layout: clock trees, link capture slack, flat
-# timing and the idle power ratio, each with the bad input that must fail it.
+# own measurements on the final layout: clock trees, clock-path slew, link
+# capture slack, flat timing and the idle power ratio, each with the bad input
+# that must fail it.
 # MEASURE_ARGS can point them at other views, for example
 # "--estimate badajoz --top-db build/flow/badajoz/place.odb" before the top is routed.
-.PHONY: clock-report clock-report-bad capture-slack capture-slack-bad flat-timing flat-timing-bad power-ratio power-ratio-bad
+.PHONY: clock-report clock-report-bad clock-slew clock-slew-bad capture-slack capture-slack-bad flat-timing flat-timing-bad power-ratio power-ratio-bad
 MEASURE := build/measure
 MEASURE_ARGS ?=
 
@@ -576,6 +577,22 @@ clock-report-bad:
 	! scripts/timing_view.py clock $(MEASURE_ARGS) --doctor tests/cases/clock_late_capture_branch.tcl \
 		--out $(MEASURE)/clock_bad > $(MEASURE)/clock_bad.out 2>&1
 	grep -E '^lclk2 capture skew .*FAIL' $(MEASURE)/clock_bad.out
+
+# the bad input's pin is within the clock-path limit at the slow corner and
+# over the macro's own limit at the fast corner, where it must be the only one
+clock-slew:
+	scripts/timing_view.py slew $(MEASURE_ARGS)
+
+clock-slew-bad:
+	mkdir -p $(MEASURE)
+	! scripts/timing_view.py slew $(MEASURE_ARGS) --levels badajoz --modes func \
+		--doctor tests/cases/clock_slew_macro_pin.tcl --out $(MEASURE)/slew_bad > $(MEASURE)/slew_bad.out 2>&1
+	grep -E '^ +0\.0500 +0\.4500 +0\.5000 +constraints +RM_IHPSG13_2P_1024x32_c2_bm_bist/B_CLK +cclk +u_line_buffer\.u_lb7\.u_macro/B_CLK$$' \
+		$(MEASURE)/slew_bad/badajoz_func_slow.pins
+	grep -E '^badajoz func fast: [0-9]+ clock pins, .* 1 over the limit$$' $(MEASURE)/slew_bad.out
+	grep -E '^ +-0\.070 +0\.450 +0\.380 +RM_IHPSG13_2P_1024x32_c2_bm_bist/B_CLK +u_line_buffer\.u_lb7\.u_macro/B_CLK$$' \
+		$(MEASURE)/slew_bad.out
+	grep -E '^badajoz func fast: FAIL$$' $(MEASURE)/slew_bad.out
 
 capture-slack:
 	scripts/timing_view.py capture $(MEASURE_ARGS)

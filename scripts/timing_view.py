@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Clock insertion and skew, link capture slack and flat timing of the final
-layout, with the partition's netlist and parasitics in every copy."""
+layout, with the partition's netlist and parasitics in every copy, and the
+clock-path slew of both levels."""
 
 import argparse
 import glob
 import os
+import re
 import subprocess
 import sys
 from collections import defaultdict
@@ -19,6 +21,9 @@ LIMITS = {
 }
 CAPTURE_FLOPS = 40
 MACROS = 20
+LEVEL_MACROS = {"badajoz": MACROS, "sdi_link": 2}
+WORST_PINS = 5
+LISTED_OVER = 20
 ESTIMATED = False
 
 
@@ -26,9 +31,9 @@ class Unmeasured(Exception):
     pass
 
 
-def session(script, env, log):
+def session(script, env, log, tool="sta"):
     with open(log, "w") as output:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", script],
+        result = subprocess.run([tool, "-no_init", "-no_splash", "-threads", "2", "-exit", script],
                                 env={**os.environ, **env}, stdout=output, stderr=subprocess.STDOUT)
     with open(log) as output:
         lines = output.read().splitlines()
@@ -307,9 +312,239 @@ def flat_timing(inputs, out):
     return passed
 
 
+LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"[^"]*"|[{}():;]|[^\s{}():;,"\\]+', re.S)
+TIME_UNITS = {"1ns": 1.0, "100ps": 0.1, "10ps": 0.01, "1ps": 0.001}
+
+
+def liberty_limits(path):
+    """The library's default_max_transition and each cell's pin and bus
+    max_transition, in ns."""
+    with open(path) as source:
+        tokens = [token for token in LIBERTY_TOKEN.findall(source.read()) if not token.startswith("/*")]
+    default = None
+    scale = 1.0
+    cells = {}
+    groups = []
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        following = tokens[position + 1] if position + 1 < len(tokens) else ""
+        if token == "}":
+            groups.pop()
+            position += 1
+        elif following == ":":
+            value = tokens[position + 2].strip('"')
+            position += 3
+            if token == "time_unit":
+                if value not in TIME_UNITS:
+                    raise Unmeasured(f"{path}: time unit {value}")
+                scale = TIME_UNITS[value]
+            elif token == "default_max_transition" and len(groups) == 1:
+                default = float(value) * scale
+            elif token == "max_transition" and groups and groups[-1][0] in ("pin", "bus"):
+                cell = next(names[0] for kind, names in groups if kind == "cell")
+                kind, names = groups[-1]
+                for name in names:
+                    cells[cell][kind][name] = float(value) * scale
+        elif following == "(":
+            close = tokens.index(")", position)
+            names = [name.strip('"') for name in tokens[position + 2:close]]
+            position = close + 1
+            if position < len(tokens) and tokens[position] == "{":
+                groups.append((token, names))
+                position += 1
+                if token == "cell":
+                    cells[names[0]] = {"pin": {}, "bus": {}}
+        else:
+            position += 1
+    if groups:
+        raise Unmeasured(f"{path}: {len(groups)} groups left open")
+    return default, cells
+
+
+def liberty_limit(library, cell, port):
+    """A pin's own max_transition, else its bus's, else the library default."""
+    default, cells = library
+    member = re.fullmatch(r"(.+)\[(\d+)\]", port)
+    base = member.group(1) if member else port
+    for name, value in cells[cell]["pin"].items():
+        span = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", name)
+        if name == port or (span and member and span.group(1) == base
+                            and min(int(span.group(2)), int(span.group(3))) <= int(member.group(2))
+                            <= max(int(span.group(2)), int(span.group(3)))):
+            return value, "Liberty pin"
+    if base in cells[cell]["bus"]:
+        return cells[cell]["bus"][base], "Liberty bus"
+    if default is not None:
+        return default, "Liberty default"
+    return None, ""
+
+
+def clock_path_limits(path):
+    """set_max_transition -clock_path of each clock in the constraints that the
+    tool wrote back."""
+    limits = {}
+    with open(path) as source:
+        for line in source:
+            if not line.startswith("set_max_transition") or "-clock_path" not in line:
+                continue
+            found = re.search(r"\s([0-9.]+)\s+\[get_clocks \{?([^\]}]*)\}?\]", line)
+            if not found:
+                raise Unmeasured(f"unparsed limit in {path}: {line.strip()}")
+            for clock in found.group(2).split():
+                limits[clock] = min(limits.get(clock, float("inf")), float(found.group(1)))
+    return limits
+
+
+def slew_run(level, mode, corner, lines, libraries, out):
+    files = []
+    constraints = None
+    macros = {}
+    outside = []
+    pins = []
+    unannotated = set()
+    listing = False
+    for line in lines:
+        fields = line.split()
+        if listing and line.startswith(" ") and len(fields) == 1:
+            unannotated.add(fields[0])
+            continue
+        listing = line.startswith("Found ") and line.endswith("unannotated drivers.")
+        if fields[:1] == ["library"] and len(fields) == 2:
+            files.append(fields[1])
+        elif fields[:1] == ["constraints"] and len(fields) == 2:
+            constraints = fields[1]
+        elif fields[:1] == ["macro"] and len(fields) == 3:
+            macros[fields[2]] = fields[1]
+        elif fields[:1] == ["outside"] and len(fields) == 2:
+            outside.append(fields[1])
+        elif fields[:1] == ["clockpin"]:
+            if len(fields) != 9:
+                raise Unmeasured(f"unparsed line: {line}")
+            clocks, cell, port, _, driver, rise, fall, name = fields[1:]
+            pins.append((name, cell, port, clocks, driver == "1", max(float(rise), float(fall))))
+
+    run = f"{level} {mode} {corner}"
+    if not pins:
+        raise Unmeasured(f"{run}: no clock pin measured")
+    if outside:
+        raise Unmeasured(f"{run}: {len(outside)} register clock pins outside the clock network, such as {outside[0]}")
+    bare = [name for name, _, _, _, driver, _ in pins if driver and name in unannotated]
+    if bare:
+        raise Unmeasured(f"{run}: {len(bare)} clock nets without parasitics, such as the one of {bare[0]}")
+    if constraints is None:
+        raise Unmeasured(f"{run}: the constraints were not written")
+    limits = clock_path_limits(constraints)
+    if not limits:
+        raise Unmeasured(f"{run}: the constraints set no clock-path transition limit")
+
+    # cells by library
+    owners = {}
+    for path in files:
+        if path not in libraries:
+            libraries[path] = liberty_limits(path)
+        for cell in libraries[path][1]:
+            if cell in owners:
+                raise Unmeasured(f"{run}: {cell} is in {owners[cell]} and {path}")
+            owners[cell] = path
+
+    measured = []
+    own_limits = {}
+    idle = 0
+    for name, cell, port, clocks, _, slew in pins:
+        if clocks == "-":
+            idle += 1
+            continue
+        if cell not in owners:
+            raise Unmeasured(f"{run}: no Liberty view read holds {cell} of {name}")
+        unlimited = [clock for clock in clocks.split(",") if clock not in limits]
+        if unlimited:
+            raise Unmeasured(f"{run}: the constraints set no clock-path limit on {unlimited[0]}")
+        limit = min(limits[clock] for clock in clocks.split(","))
+        source = "constraints"
+        if (cell, port) not in own_limits:
+            own_limits[(cell, port)] = liberty_limit(libraries[owners[cell]], cell, port)
+        own, kind = own_limits[(cell, port)]
+        if own is not None and own < limit:
+            limit, source = own, kind
+        measured.append((limit - slew, name, cell, port, clocks, slew, limit, source))
+    if not measured:
+        raise Unmeasured(f"{run}: no clock reaches any pin of the clock network")
+
+    measured.sort()
+    macro_pins = [item for item in measured if item[2] in macros.values()]
+    reached = {item[1].rsplit("/", 1)[0] for item in macro_pins}
+    if len(macros) != LEVEL_MACROS[level] or reached != set(macros):
+        raise Unmeasured(f"{run}: {len(reached)} of {len(macros)} macros have a clock pin in the tree, "
+                         f"{LEVEL_MACROS[level]} expected")
+    with open(os.path.join(out, f"{level}_{mode}_{corner}.pins"), "w") as table:
+        table.write(f"{'slack':>8} {'slew':>7} {'limit':>7}  {'limit from':16} {'cell/pin':40} {'clocks':12} pin\n")
+        for slack, name, cell, port, clocks, slew, limit, source in measured:
+            table.write(f"{slack:8.4f} {slew:7.4f} {limit:7.4f}  {source:16} {cell + '/' + port:40} {clocks:12} {name}\n")
+    macro_limits = {(cell, port): own_limits[(cell, port)] + (limit,) for _, _, cell, port, _, _, limit, _ in macro_pins}
+    unknown = [f"{cell}/{port}" for (cell, port), (own, _, _) in macro_limits.items() if own is None]
+    if unknown:
+        raise Unmeasured(f"{run}: no Liberty max_transition for {unknown[0]}")
+    return {"run": run, "level": level, "mode": mode, "corner": corner, "pins": measured, "idle": idle,
+            "macro_pins": macro_pins, "macro_limits": macro_limits, "limits": limits,
+            "files": {cell: owners[cell] for cell in set(macros.values())}}
+
+
+def clock_slew(inputs, out):
+    libraries = {}
+    runs = []
+    for level in inputs.args.levels:
+        for mode in inputs.args.modes:
+            for corner in ("slow", "fast"):
+                environment = inputs.environment(corner, mode)
+                environment.update({"LEVEL": level, "PARTITION_DB": inputs.args.partition_db})
+                tool = "sta" if level == "badajoz" else "openroad"
+                lines = session("scripts/clock_slew.tcl", environment,
+                                os.path.join(out, f"{level}_{mode}_{corner}.log"), tool)
+                runs.append(slew_run(level, mode, corner, lines, libraries, out))
+
+    print(f"Clock-path slew, {inputs.label()}")
+    print("(worst of rise and fall at every pin of every clock tree, against the lower of the constraints'")
+    print("clock-path limit and the pin's own Liberty max_transition)")
+    passed = True
+    for run in runs:
+        pins = run["pins"]
+        over = [item for item in pins if item[0] < 0]
+        passed &= not over
+        limits = ", ".join(f"{clock} {limit:.3f}" for clock, limit in sorted(run["limits"].items()))
+        print()
+        print(f"{run['run']}: {len(pins)} clock pins, {len(run['macro_pins'])} of them on macros, "
+              f"{len(over)} over the limit")
+        print(f"  clock-path limits in the constraints (ns): {limits}")
+        for (cell, port), (own, kind, limit) in sorted(run["macro_limits"].items()):
+            print(f"  {cell}/{port}: max_transition {own:.4f} ns ({kind}) in {os.path.basename(run['files'][cell])}, "
+                  f"limit {limit:.4f} ns")
+        if run["idle"]:
+            print(f"  note: {run['idle']} pins of the clock network carry no clock in this mode")
+        print(f"  {'slack':>7} {'slew':>7} {'limit':>7}  {'cell/pin':36} pin")
+        shown = pins[:max(WORST_PINS, min(len(over), LISTED_OVER))]
+        shown += [item for item in run["macro_pins"][:2] if item not in shown]
+        for slack, name, cell, port, clocks, slew, limit, source in shown:
+            print(f"  {slack:7.3f} {slew:7.3f} {limit:7.3f}  {cell + '/' + port:36} {name}")
+        if len(over) > LISTED_OVER:
+            print(f"  and {len(over) - LISTED_OVER} more over the limit in {run['level']}_{run['mode']}_{run['corner']}.pins")
+        print(f"{run['run']}: {verdict(not over)}")
+
+    print()
+    print("Least slack of each run, and its pin")
+    print(f"{'level':9} {'mode':6} {'corner':7} {'pins':>6} {'over':>5} {'slew ns':>8} {'limit':>7} {'slack':>7}  "
+          f"verdict  pin")
+    for run in runs:
+        slack, name, _, _, _, slew, limit, _ = run["pins"][0]
+        over = sum(1 for item in run["pins"] if item[0] < 0)
+        print(f"{run['level']:9} {run['mode']:6} {run['corner']:7} {len(run['pins']):6d} {over:5d} "
+              f"{slew:8.3f} {limit:7.3f} {slack:7.3f}  {verdict(over == 0):7}  {name}")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("target", choices=["clock", "capture", "flat"])
+    parser.add_argument("target", choices=["clock", "capture", "flat", "slew"])
     parser.add_argument("--top-db", default="build/flow/badajoz/final.odb")
     parser.add_argument("--partition-db", default="build/flow/sdi_link/final.odb")
     parser.add_argument("--top-netlist", default="build/flow/badajoz/final.v")
@@ -320,6 +555,10 @@ def main():
                         help="netlists and estimated parasitics from the databases of these levels (default both), "
                         "before routing")
     parser.add_argument("--window", type=float, nargs=2, default=[2.6, 2.4], metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--levels", nargs="+", choices=["sdi_link", "badajoz"], default=["sdi_link", "badajoz"],
+                        help="levels of the clock-path slew")
+    parser.add_argument("--modes", nargs="+", choices=["func", "shift"], default=["func", "shift"],
+                        help="modes of the clock-path slew")
     parser.add_argument("--doctor", help="Tcl sourced after the constraints, for a bad case")
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
@@ -330,7 +569,8 @@ def main():
     os.makedirs(out, exist_ok=True)
     try:
         inputs = Inputs(args, out)
-        passed = {"clock": clock_report, "capture": capture_slack, "flat": flat_timing}[args.target](inputs, out)
+        passed = {"clock": clock_report, "capture": capture_slack, "flat": flat_timing,
+                  "slew": clock_slew}[args.target](inputs, out)
     except Unmeasured as error:
         print(f"ERROR {error}")
         print(f"{args.target}: FAIL, not measured")

@@ -199,7 +199,7 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | `proofs`, `proofs-bad` | proofs that mutation survivors reach no output, and their bad inputs |
 | `integration-tables` | the pin, scan chain and edge clearance tables and the ring latency of the integration notes |
 | `scan-shift`, `scan-shift-bad` | the scan shift simulation through every chain and its bad input |
-| `clock-report`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure |
+| `clock-report`, `clock-slew`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure |
 | `partition-ports`, `scan-shift-link-x` and their `-bad` targets | the checks that stand in for two items that the partitions' abstracts hide from `signoff` at the top |
 | `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
