@@ -23,10 +23,12 @@ source flow/common/antennas.tcl
 # repair on global-route parasitics
 # after the antenna repair, so that the diodes' load is seen. The slew margin
 # is wider than in placement, because a long net can still lose a fifth of
-# its slew headroom between global and detailed routing.
+# its slew headroom between global and detailed routing. Nets longer than
+# 300 um are buffered as well, because the extracted slew of a 400 um net from
+# a size-1 flop came out 50% above its estimate and over the 1.0 ns limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 
