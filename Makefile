@@ -11,7 +11,7 @@ rtl_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p i
 BADAJOZ_RTL ?= $(call rtl_files,design.json)
 SDI_LINK_RTL ?= $(call rtl_files,$(firstword $(wildcard designs/sdi_link.json) design.json))
 
-.PHONY: all early early-sdi_link early-badajoz ci ci-place check-floorplan test-checks clean-flow
+.PHONY: all early early-sdi_link early-badajoz ci ci-place check-floorplan test-checks test-floorplan-top clean-flow
 all: gds abstract-sdi_link
 
 # stages of each level
@@ -430,12 +430,17 @@ check-floorplan: $(BUILD)/sdi_link/place.odb $(foreach level,$(FLOORPLAN_LEVELS)
 		LEVEL=$$level CHECK_DB=$(BUILD)/$$level/place.odb PARTITION_DB=$(BUILD)/sdi_link/place.odb \
 			$(OPENROAD) scripts/check_floorplan.tcl \
 			> $(BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
-		grep -E '^(FAIL|check_floorplan|utilization|scan flops)' $(BUILD)/$$level/check_floorplan.log; \
+		grep -E '^(FAIL|check_floorplan|utilization|scan flops|rows|release loop|crossing|raster|pin table|empty region)' $(BUILD)/$$level/check_floorplan.log; \
 	done; exit $$status
 
 # each bad case must make its check fail
 test-checks: $(BUILD)/sdi_link/place.odb
 	scripts/test_checks.sh
+
+# the top's floorplan rules on a small generated top and its bad cases, as CI
+# has no top layout
+test-floorplan-top:
+	scripts/test_floorplan_top.sh
 
 early: early-sdi_link early-badajoz
 early-sdi_link: $(BUILD)/sdi_link/place.odb

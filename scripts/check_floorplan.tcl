@@ -4,6 +4,13 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures 0
 
+# rules left out of a run on a generated database
+set skipped {}
+if {[info exists ::env(SKIP_RULES)]} {
+    set skipped $::env(SKIP_RULES)
+    puts "rules not checked: [join $skipped {, }]"
+}
+
 proc fail {message} {
     global failures
     incr failures
@@ -42,11 +49,14 @@ if {$level eq "sdi_link"} {
     set max_layer TopMetal1
     set placements {
         sdi_link {{14.88 10.08 R0} {1138.08 10.08 R0} {2261.28 10.08 R0} {3384.48 10.08 R0}}
-        RM_IHPSG13_2P_1024x32_c2_bm_bist {
-            {858.24 733.51 MX} {1587.84 733.51 MX} {2317.44 733.51 MX} {3047.04 733.51 MX} {3776.64 733.51 MX}
-            {858.24 1553.58 R0} {1587.84 1553.58 R0} {2317.44 1553.58 R0} {3047.04 1553.58 R0} {3776.64 1553.58 R0}
+        RM_IHPSG13_1P_1024x64_c2_bm_bist {{29.76 838.93 MX} {29.76 1780.38 R0}}
+    }
+    # the line buffers in the lower row face up and in the upper row down,
+    # both into the central channel
+    foreach {y orient} {790.02 MX 1780.38 R0} {
+        foreach index {0 1 2 3 4} {
+            dict lappend placements RM_IHPSG13_2P_1024x32_c2_bm_bist [list [format %.2f [expr {858.24 + 729.6 * $index}]] $y $orient]
         }
-        RM_IHPSG13_1P_1024x64_c2_bm_bist {{29.76 782.42 MX} {29.76 1553.58 R0}}
     }
     set sides {
         south {link*_data* lclk* link*_rst_n}
@@ -137,33 +147,35 @@ if {$intruders > 10} {
 # utilization
 # the top is counted flat, with every cell and macro of each partition copy,
 # over its whole core
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set content [expr {$cell_area + $macro_area}]
-if {$level eq "badajoz"} {
-    set copies 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "sdi_link"} {
-            incr copies
+if {"utilization" ni $skipped} {
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set content [expr {$cell_area + $macro_area}]
+    if {$level eq "badajoz"} {
+        set copies 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "sdi_link"} {
+                incr copies
+            }
         }
-    }
-    set partition_area 0.0
-    if {![info exists ::env(PARTITION_DB)] || ![file readable $::env(PARTITION_DB)]} {
-        fail "utilization: no partition database to count the partitions' cells from (PARTITION_DB)"
-    } else {
-        set partition_db [odb::dbDatabase_create]
-        odb::read_db $partition_db $::env(PARTITION_DB)
-        foreach inst [[[$partition_db getChip] getBlock] getInsts] {
-            set box [$inst getBBox]
-            set partition_area [expr {$partition_area + [um [$box getDX]] * [um [$box getDY]]}]
+        set partition_area 0.0
+        if {![info exists ::env(PARTITION_DB)] || ![file readable $::env(PARTITION_DB)]} {
+            fail "utilization: no partition database to count the partitions' cells from (PARTITION_DB)"
+        } else {
+            set partition_db [odb::dbDatabase_create]
+            odb::read_db $partition_db $::env(PARTITION_DB)
+            foreach inst [[[$partition_db getChip] getBlock] getInsts] {
+                set box [$inst getBBox]
+                set partition_area [expr {$partition_area + [um [$box getDX]] * [um [$box getDY]]}]
+            }
         }
+        set content [expr {$content + $copies * $partition_area}]
     }
-    set content [expr {$content + $copies * $partition_area}]
-}
-set used [expr {100.0 * $content / $core_area}]
-puts [format "utilization: %.1f%%" $used]
-if {$used < [lindex $utilization 0] || $used > [lindex $utilization 1]} {
-    fail [format "utilization: %.1f%%, the plan allows %s%% to %s%%" $used {*}$utilization]
+    set used [expr {100.0 * $content / $core_area}]
+    puts [format "utilization: %.1f%%" $used]
+    if {$used < [lindex $utilization 0] || $used > [lindex $utilization 1]} {
+        fail [format "utilization: %.1f%%, the plan allows %s%% to %s%%" $used {*}$utilization]
+    }
 }
 
 # pin sides
@@ -277,99 +289,101 @@ proc plain_name {object} {
     return [string map {\\ {}} [$object getName]]
 }
 
-set scan_flops 0
-set plain 0
-set enable [[$block findBTerm scan_en] getNet]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-        incr scan_flops
-        set sce [[$inst findITerm SCE] getNet]
-        if {$sce eq "NULL" || [driving_root $sce] ne $enable} {
-            fail "chains: [plain_name $inst] does not take scan_en"
+if {"chains" ni $skipped} {
+    set scan_flops 0
+    set plain 0
+    set enable [[$block findBTerm scan_en] getNet]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            incr scan_flops
+            set sce [[$inst findITerm SCE] getNet]
+            if {$sce eq "NULL" || [driving_root $sce] ne $enable} {
+                fail "chains: [plain_name $inst] does not take scan_en"
+            }
+        } elseif {[string match sg13g2_df* $master]} {
+            incr plain
         }
-    } elseif {[string match sg13g2_df* $master]} {
-        incr plain
     }
-}
-puts "scan flops: $scan_flops, plain flops: $plain"
-if {$plain} {
-    fail "chains: $plain flops are not scan flops"
-}
-
-set chained 0
-set lengths {}
-set traced {}
-dict for {bit expected} $chain_clocks {
-    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-    set chain {}
-    set end ""
-    while {$net ne "NULL" && [llength $chain] <= $scan_flops} {
-        set loads [chain_loads $net]
-        if {[llength $loads] != 1} {
-            fail "chains: chain $bit splits or stops after [llength $chain] flops"
-            break
-        }
-        set next [lindex $loads 0]
-        if {[string match scan_out* $next]} {
-            set end $next
-            break
-        }
-        lappend chain $next
-        set net [[$next findITerm Q] getNet]
-    }
-    if {$end ne "scan_out\[$bit\]"} {
-        fail "chains: chain $bit does not reach scan_out\[$bit\]"
-    }
-    set clocks [lsort -unique [lmap inst $chain {clock_of $inst}]]
-    if {$clocks ne [list $expected]} {
-        fail "chains: chain $bit mixes clocks {$clocks}, the plan has $expected"
+    puts "scan flops: $scan_flops, plain flops: $plain"
+    if {$plain} {
+        fail "chains: $plain flops are not scan flops"
     }
 
-    # the register that drives scan_out, found from the port
-    set root [driving_root [[$block findBTerm "scan_out\[$bit\]"] getNet]]
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set last [$iterm getInst]
-            if {[regexp {\.stage1(\[\d+\])?(\$|$)} [plain_name $last]] || [regexp {\.stage1(\[\d+\])?$} [plain_name $root]]} {
-                fail "chains: chain $bit ends on the synchronizer's first stage [plain_name $last]"
+    set chained 0
+    set lengths {}
+    set traced {}
+    dict for {bit expected} $chain_clocks {
+        set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+        set chain {}
+        set end ""
+        while {$net ne "NULL" && [llength $chain] <= $scan_flops} {
+            set loads [chain_loads $net]
+            if {[llength $loads] != 1} {
+                fail "chains: chain $bit splits or stops after [llength $chain] flops"
+                break
+            }
+            set next [lindex $loads 0]
+            if {[string match scan_out* $next]} {
+                set end $next
+                break
+            }
+            lappend chain $next
+            set net [[$next findITerm Q] getNet]
+        }
+        if {$end ne "scan_out\[$bit\]"} {
+            fail "chains: chain $bit does not reach scan_out\[$bit\]"
+        }
+        set clocks [lsort -unique [lmap inst $chain {clock_of $inst}]]
+        if {$clocks ne [list $expected]} {
+            fail "chains: chain $bit mixes clocks {$clocks}, the plan has $expected"
+        }
+
+        # the register that drives scan_out, found from the port
+        set root [driving_root [[$block findBTerm "scan_out\[$bit\]"] getNet]]
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set last [$iterm getInst]
+                if {[regexp {\.stage1(\[\d+\])?(\$|$)} [plain_name $last]] || [regexp {\.stage1(\[\d+\])?$} [plain_name $root]]} {
+                    fail "chains: chain $bit ends on the synchronizer's first stage [plain_name $last]"
+                }
             }
         }
+        dict lappend lengths $expected [llength $chain]
+        dict set traced $bit [lmap inst $chain {plain_name $inst}]
+        incr chained [llength $chain]
+        puts "chain $bit: [llength $chain] flops on $expected"
     }
-    dict lappend lengths $expected [llength $chain]
-    dict set traced $bit [lmap inst $chain {plain_name $inst}]
-    incr chained [llength $chain]
-    puts "chain $bit: [llength $chain] flops on $expected"
-}
-if {$chained != $scan_flops} {
-    fail "chains: [expr {$scan_flops - $chained}] scan flops are on no chain"
-}
-dict for {clock counts} $lengths {
-    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
-        fail "chains: the $clock chains are not balanced ([join $counts {, }] flops)"
+    if {$chained != $scan_flops} {
+        fail "chains: [expr {$scan_flops - $chained}] scan flops are on no chain"
     }
-}
-
-# chain order file of the shift simulation
-set order_file $build/scan_chains.txt
-if {[info exists ::env(CHAIN_FILE)]} {
-    set order_file $::env(CHAIN_FILE)
-}
-if {![file readable $order_file]} {
-    fail "chains: no chain order file $order_file"
-} else {
-    set listed {}
-    set source [open $order_file]
-    foreach line [split [read $source] \n] {
-        if {[llength $line] == 3} {
-            lassign $line bit position name
-            dict lappend listed $bit $name
+    dict for {clock counts} $lengths {
+        if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+            fail "chains: the $clock chains are not balanced ([join $counts {, }] flops)"
         }
     }
-    close $source
-    dict for {bit names} $traced {
-        if {![dict exists $listed $bit] || [dict get $listed $bit] ne $names} {
-            fail "chains: chain $bit differs from $order_file"
+
+    # chain order file of the shift simulation
+    set order_file $build/scan_chains.txt
+    if {[info exists ::env(CHAIN_FILE)]} {
+        set order_file $::env(CHAIN_FILE)
+    }
+    if {![file readable $order_file]} {
+        fail "chains: no chain order file $order_file"
+    } else {
+        set listed {}
+        set source [open $order_file]
+        foreach line [split [read $source] \n] {
+            if {[llength $line] == 3} {
+                lassign $line bit position name
+                dict lappend listed $bit $name
+            }
+        }
+        close $source
+        dict for {bit names} $traced {
+            if {![dict exists $listed $bit] || [dict get $listed $bit] ne $names} {
+                fail "chains: chain $bit differs from $order_file"
+            }
         }
     }
 }
@@ -403,6 +417,29 @@ foreach net [$block getNets] {
             }
         }
     }
+}
+
+# top rules from release 1.2
+if {$level eq "badajoz"} {
+    source scripts/floorplan_top_rules.tcl
+    set rows [macro_rows]
+    puts "rows: [join [lmap row $rows {format "%s y %.2f to %.2f, %d macros" [dict get $row name] [dict get $row bottom] [dict get $row top] [llength [dict get $row macros]]}] {; }]"
+    if {[llength $rows] != 2} {
+        fail "rows: the macros stand in [llength $rows] rows, the plan has two"
+    } else {
+        set partition_top [lindex $keep_out 3]
+        set bands [floorplan_bands $rows $partition_top $halo]
+        band_census $bands $rows
+        release_loop [dict get $bands {release band}]
+        crossing_rule $rows
+        empty_region_report $rows $halo $partition_top 10.0
+    }
+    raster_registers 100.0
+    set pin_table doc/integration_pins.rst
+    if {[info exists ::env(PIN_TABLE)]} {
+        set pin_table $::env(PIN_TABLE)
+    }
+    pin_table_rule $pin_table
 }
 
 if {$failures} {

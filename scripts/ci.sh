@@ -35,6 +35,7 @@ step floorplan-check make check-floorplan FLOORPLAN_LEVELS=sdi_link
 step async-pins-synth make async-pins ASYNC_PINS_NETLIST=build/flow/sdi_link/synth.v
 step async-pins-bad-input make async-pins-bad
 step check-bad-inputs make test-checks
+step floorplan-top-bad-inputs make test-floorplan-top
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
 step clock-gating make clock-gating

@@ -194,6 +194,7 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | `check-lef`, `check-liberty` and their `-bad` targets | the hand-off LEF held to its database and GDS, and the top's Liberty to flat timing at its ports |
 | `images` | the layout pictures in `runs/` |
 | `ci-place`, `check-floorplan`, `test-checks` | the placement, floorplan and scan checks and their bad inputs |
+| `test-floorplan-top` | the top's floorplan rules of release 1.2 on a small generated top, unchanged and with one rule broken in each case |
 | `xcheck`, `xcheck-bad` | the four-state reset check and its bad input |
 | `clock-gating`, `reset-known` and their `-bad` targets | four-state checks that every root clock stops as the interface specification says, and that every register a reset clears is known through each reset |
 | `proofs`, `proofs-bad` | proofs that mutation survivors reach no output, and their bad inputs |
