@@ -569,6 +569,24 @@ proc crossing_stages {row launch chain net} {
     return $worst
 }
 
+proc launcher_kind {driver} {
+    if {![llength $driver]} {
+        return none
+    }
+    lassign $driver kind object
+    if {$kind eq "bterm"} {
+        return port
+    }
+    set inst [$object getInst]
+    if {[is_partition $inst]} {
+        return "partition output"
+    }
+    if {[[$inst getMaster] isBlock]} {
+        return "SRAM output"
+    }
+    return [expr {[is_register $inst] ? "flop" : "gate"}]
+}
+
 proc crossing_rule {rows} {
     set block [ord::get_db_block]
     set crossing {}
@@ -587,6 +605,8 @@ proc crossing_rule {rows} {
     set passed 0
     set failed {}
     set kinds {}
+    set launchers {}
+    set crossed_by {}
     dict for {net crossed} $crossing {
         set driver [net_driver $net]
         set row_names [join [lmap row $crossed {dict get $row name}] " and "]
@@ -640,6 +660,8 @@ proc crossing_rule {rows} {
         }
         if {[llength $problems]} {
             lappend failed "crossing: [plain_name $net] from [driver_name $driver] crosses the $row_names, [join $problems {, }]; buffer stages launch/gap/far: [join $counts {, }]"
+            dict incr launchers [launcher_kind $launch]
+            dict incr crossed_by $row_names
         } else {
             incr passed
         }
@@ -650,6 +672,8 @@ proc crossing_rule {rows} {
     puts "crossing: [dict size $crossing] nets cross a macro row, $exempt_count exempt ($reasons), $passed pass, [llength $failed] fail"
     if {[dict size $kinds]} {
         puts "crossing: failing nets by kind: [join [lmap {kind count} $kinds {string cat "$kind $count"}] {, }]"
+        puts "crossing: failing nets by launch: [join [lmap {kind count} $launchers {string cat "$kind $count"}] {, }]"
+        puts "crossing: failing nets by row: [join [lmap {rows count} $crossed_by {string cat "$rows $count"}] {, }]"
     }
     set shown 0
     foreach message $failed {
