@@ -1,8 +1,6 @@
-# A small top in the floorplan of release 1.2: the plan's die, macros and
-# pins, stand-ins for the four link partitions, and a few cells of each kind
-# that the top rules of check_floorplan.tcl look at. It runs in a scratch tree
-# whose build folder takes the stand-in views, since setup.tcl reads the
-# partition's LEF and Liberty from there.
+# A small top in the floorplan of release 1.2 for the top rules of
+# check_floorplan.tcl. It runs in a scratch tree whose build folder takes the
+# stand-in partition views, because setup.tcl reads them from there.
 
 # stand-in partition
 # pins on the north edge, each with its timing against cclk where it has one
