@@ -637,11 +637,7 @@ proc crossing_rule {rows} {
             dict incr kinds "launched by nothing"
         } elseif {![launches_from_register $launch]} {
             set what [expr {[lindex $launch 0] eq "bterm" ? "a port" : "a gate"}]
-            if {$launch eq $driver} {
-                lappend problems "launched by $what, not a register"
-            } else {
-                lappend problems "launched by $what, [driver_name $launch], not a register"
-            }
+            lappend problems "launched by $what, not a register"
             dict incr kinds "launched by $what"
         }
         set point [driver_point [expr {[llength $launch] ? $launch : $driver}]]
@@ -659,7 +655,11 @@ proc crossing_rule {rows} {
             dict incr kinds "more than one buffer stage on a side"
         }
         if {[llength $problems]} {
-            lappend failed "crossing: [plain_name $net] from [driver_name $driver] crosses the $row_names, [join $problems {, }]; buffer stages launch/gap/far: [join $counts {, }]"
+            set source [driver_name $driver]
+            if {[llength $launch] && $launch ne $driver} {
+                append source " through buffers from [driver_name $launch]"
+            }
+            lappend failed "crossing: [plain_name $net] from $source crosses the $row_names, [join $problems {, }]; buffer stages launch/gap/far: [join $counts {, }]"
             dict incr launchers [launcher_kind $launch]
             dict incr crossed_by $row_names
         } else {
