@@ -68,9 +68,18 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/scan.odb flow/%/pdn.tcl
 $(BUILD)/%/gpl.odb: $(BUILD)/%/pdn.odb flow/%/gpl.tcl
 	$(call run_stage,gpl)
 
+# the top's release loop and raster cells moved into their bands
+.PHONY: bands-badajoz
+bands-badajoz: $(BUILD)/badajoz/bands.odb
+$(BUILD)/badajoz/bands.odb: $(BUILD)/badajoz/gpl.odb flow/badajoz/bands.tcl
+	$(OPENROAD) flow/badajoz/bands.tcl > $(BUILD)/badajoz/bands.log 2>&1 || (tail -30 $(BUILD)/badajoz/bands.log; false)
+	@grep -E '^(release|north) band|copies' $(BUILD)/badajoz/bands.log
+
 # scan chains stitched by location, and their order for the shift simulation
 $(BUILD)/%/stitch.odb: $(BUILD)/%/gpl.odb flow/%/stitch.tcl flow/common/stitch.tcl
 	$(call run_stage,stitch)
+$(BUILD)/badajoz/stitch.odb: $(BUILD)/badajoz/bands.odb
+$(BUILD)/badajoz/place.odb: flow/badajoz/crossings.tcl
 
 $(BUILD)/%/place.odb: $(BUILD)/%/stitch.odb flow/%/place.tcl flow/common/port_buffers.tcl flow/common/report.tcl
 	$(call run_stage,place)

@@ -197,3 +197,79 @@ sign-off run's fault check repeats that.
      - ``+test=lock`` (kinds 1 and 2), ``+test=lines`` (kinds 0 and 2) and
        ``+test=resets_link_core +seed=1`` (kind 3) fail on the RTL without
        the break fields; ``+test=stop`` checks that a stop names no link
+
+Release 1.2 floorplan
+---------------------
+
+The change of the top's floorplan for release 1.2 (plan, Floorplan) was
+reviewed in the same way against the statement of work. Findings F1 to F5
+come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A crossing rule for every net that crosses a macro row cannot be met
+       by the clock trunks, ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode`` and the ``rclk`` ring nets, which must cross the rows.
+       A register on a raw reset would also delay its asynchronous
+       assertion.
+     - minor
+     - The rule covers ``cclk`` data nets only. Those nets are named
+       exemptions, crossing at the rows' ends or in the gaps and held to the
+       transition limits. The floorplan check takes clock nets from the clock
+       network and the others by name, and fails on any other crossing net
+       that breaks the rule.
+     - The floorplan check's bad input in CI (a ``cclk`` data net crossing a
+       row from a gate with no launching register), and the check on the
+       placed top in ``make signoff``
+   * - F2
+     - Launching the ready path by a register in the north band before it
+       crosses the upper row adds a cycle between ``raster_ready`` and the
+       producers' stall logic. The two-entry skid buffer then loses a beat
+       whenever ready is low for two cycles or more.
+     - serious
+     - The ``raster_ready`` flop drives the stall logic in the channel
+       directly across the upper row, as a register-launched crossing. If a
+       register is ever added to that path, ``raster_out`` must grow by the
+       cycles added.
+     - The testbench's stall run (ready low for 1, 5, 595, 793 and 1,600
+       cycles, every beat checked in order) on the release 1.2 netlist at
+       gate level in sign-off, and the flat setup slack from the ready flop
+       to the stall logic at the slow corner in the run record
+   * - F3
+     - A rule that no large region of the core stays empty cannot be met,
+       because the 52% starting utilization counts the macros and the
+       partitions, and the top's own cells fill only about a fifth of the
+       area between the rows and bands.
+     - minor
+     - The rule is dropped. The plan states the placement density, and the
+       floorplan check's report and the placement picture give the largest
+       empty region.
+     - The floorplan check's report on the placed top
+   * - F4
+     - A clock-slew check against the constraints' 0.5 ns alone passes an
+       SRAM clock pin at 0.45 ns at the fast corner, where the macro's own
+       Liberty limit is 0.38 ns.
+     - minor
+     - The clock-slew script compares each pin with the lower of the
+       constraints' clock-path limit and its own Liberty limit. SRAM inputs
+       and clock pins allow 0.595 ns at the slow corner and 0.38 ns at the
+       fast corner.
+     - ``make clock-slew-bad`` (an SRAM clock pin at 0.45 ns at the fast
+       corner must fail), and ``make clock-slew`` on the final layout
+   * - F5
+     - The TopMetal1 strap pitch must divide the partition pitch, or the
+       top's straps miss the supply straps of some partition copies and the
+       two grids do not join. The pitch is 1,123.2 um.
+     - minor
+     - The plan gives 1,123.2 um (2,340 tracks, 15 straps of 74.88 um), and
+       the floorplan keeps the partitions' places of release 1.1.
+     - ``make check-lef`` and the top's grid check in sign-off on the
+       release 1.2 layout

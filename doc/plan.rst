@@ -437,7 +437,10 @@ Floorplan
 
 The floorplan follows the data flow from the links on the south edge to the
 raster port on the north edge. Coordinates are in um from the die's
-south-west corner.
+south-west corner. The die, the partitions and every pin are those of
+release 1.1. From release 1.2 both macro rows stand higher, so that the
+release loop lies beside the partitions' pins and the raster registers beside
+theirs.
 
 .. list-table::
    :header-rows: 1
@@ -450,52 +453,146 @@ south-west corner.
        x = 14.88 + 1,123.2 k, y = 10.08, with 29.28 um channels between
        them. No top cell stands below y = 636.72.
    * - release band
-     - y 636.72 to 732.88. The ``release`` logic in the middle, the
-       registers that face the partitions' ``buf_*`` pins, and the cclk
-       trunks to the partitions.
+     - y 636.72 to 785.02, the lower row's halo. ``release_unit`` and every
+       gate of the one-cycle release and pop loop, over the partitions'
+       ``buf_*`` pins, and the ``cclk`` trunks into the partitions.
    * - lower macro row
-     - y 732.88 to 1,118.88. LB0 to LB4 in MX (pins up) at
-       x = 858.24 + 729.6 i, and EM0 in MX at x = 29.76.
+     - y 790.02 to 1,175.39. LB0 to LB4 in MX (pins up) at
+       x = 858.24 + 729.6 i, and EM0 in MX at x = 29.76, y = 838.93.
    * - central channel
-     - y 1,118.88 to 1,553.58. ``lb_write``, the read capture rows of both
-       macro rows, the realignment buffer, ``pattern_gen``, ``compare``,
-       ``mismatch_log`` and ``error_map``.
+     - y 1,175.39 to 1,780.38 (604.99 um). ``lb_write``, the read capture
+       registers of both rows, ``lb_read`` and its realignment buffer,
+       ``pattern_gen``, ``compare``, ``mismatch_log``, ``error_map``, and the
+       top ring node, configuration and counters at the west end beside the
+       ring pins.
    * - upper macro row
-     - y 1,553.58 to 1,939.58. LB5 to LB9 in R0 (pins down) above LB0 to
+     - y 1,780.38 to 2,165.75. LB5 to LB9 in R0 (pins down) above LB0 to
        LB4, and EM1 in R0 above EM0.
    * - north band
-     - y 1,939.58 to 2,246.16. The raster port buffers, and the repair
-       buffers of the nets that cross the upper row. Global placement keeps
-       logic out of it.
+     - y 2,165.75 to the core's top at 2,241.54, cells from the halo at
+       2,170.75. ``raster_out`` (skid buffer and port registers) and the
+       ``raster_ready`` flop, between x = 1,400 and 3,100 under the raster
+       pins, which span x = 1,656 to 2,836.
    * - west edge
-     - The clock, ring and test pins, within the height of the central
-       channel. The top ring node and the ``rclk`` root gate stand in the
-       west part of the channel, and the ``cclk`` root gate in the release
-       band.
+     - The clock, ring and test pins, centred on y = 1,336.23 as released,
+       within the central channel.
 
 Both macro rows turn their pins toward the central channel, so the read
 capture flops sit in two rows along its edges, and the writer reaches both
 rows from the middle. LB4 ends at x = 858.24 + 4 x 729.6 + 685.49 = 4,462.13,
 and EM0 ends at 814.24, 44 um west of LB0. The lower line-buffer macros stand
-at y = 1,118.88 - 385.37 = 733.51 and EM0 at 1,118.88 - 336.46 = 782.42, so
+at y = 1,175.39 - 385.37 = 790.02 and EM0 at 1,175.39 - 336.46 = 838.93, so
 that their pin edges meet the channel.
 
-Above y = 636.72 the die has 1,609.44 um, of which the two macro rows take
-772 um and the three bands share 837.44 um. The first placement put about
-66,000 um2 of cells in the release band and beside the lower row,
-361,000 um2 in the central channel and 230,000 um2 in the north band. The
-central channel therefore takes 434.70 um (115 rows), the north band
-306.58 um and the release band 96.16 um. The channel is the widest band
-because it also takes the pins of all twelve macros and the 160-bit paths
-between them.
+Band heights
+~~~~~~~~~~~~
 
-With the north band filled that way, 1,039 nets crossed the upper row over
-the line buffers, whose Metal4 supply pins leave little room for signals,
-and the top's detailed route did not converge there. Global placement
-therefore keeps the north band free, and the central channel and the
-release band hold all of the top's logic. On the routed layout 341 nets cross the
-upper row, most of them the raster nets between their registers in the
-channel and the port buffers on the north edge.
+Above the partitions' keep-out the die has 2,246.16 - 636.72 = 1,609.44 um.
+The two macro rows take 2 x 385.37 = 770.74 um, which leaves 838.70 um for
+the three bands. The north band is sized first. Its cells (the raster
+registers, the skid buffer's selects and the ready flop, 48,516 um2 with the
+placer's padding) must lie within 100 um of pins spread over 1,180 um, so
+they take a strip about 1,700 um long. At the placement density of 0.62
+that strip needs 48,516 / (0.62 x 1,700) = 46 um of rows. The band is 80.41
+um up to the die's edge, 70.79 um of rows above the upper row's halo.
+
+The release band takes the loop's 3,474 cells (74,414 um2 with padding).
+Spread over the width of the four partitions' pins they need about 27 um of
+rows, and the band is 148.30 um of rows, so that the trunks into the
+partitions and the buffers of the 160 sample bits that leave the partitions
+for the channel find room beside them. The lower row starts at
+y = 790.02 (209 rows of 3.78 um above the core's origin).
+
+The central channel keeps the remainder, 604.99 um, 170 um more than the
+434.70 um of release 1.1, for about 520,000 um2 of cells and the pins of all
+twelve macros.
+
+The 52% starting utilization counts the macros and the partitions, so the
+top's own cells (about 755,000 um2 after repair) fill only about a fifth of
+the area between the rows and bands, and much of the core holds no cell
+whatever the floorplan. The placement density of 0.62 is chosen for routing
+and short wires. The floorplan check reports the largest region without a
+cell or macro, and the placement picture shows it.
+
+Crossings of the macro rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row pieces narrower than 80 um are removed (see Partition pitch and rows), so
+the 44 um gaps between macros and the strips at the rows' ends carry wires
+and no cells. A net that crosses a row is therefore a straight wire of about
+395 um (the row and both halos) with no buffer on it. The gaps of one row
+are 27.84 + 44.00 + 4 x 44.11 + 27.84 = 276.12 um wide, 575 tracks on each of
+the vertical signal layers Metal2 and Metal4. Over the macros, whose
+obstructions cover Metal1 to Metal4, a wire crosses on TopMetal1 (vertical,
+2.28 um pitch, about 260 free tracks over a line buffer between the supply
+straps) and turns on Metal5. The lower row is crossed by the
+160 sample bits, the tags and status of the four partitions, the release
+unit's outputs and the configuration, and the upper row by the read side's
+slots, the ready path and the raster's events.
+
+The rules that the layout keeps are these:
+
+- No gate of the release and pop loop lies above the lower macro row, and no
+  net of it runs over a macro.
+- A ``cclk`` data net that crosses a macro row is launched by a register (a
+  flop, an SRAM output or a partition output that its timing view gives as
+  clocked) and crosses with at most one buffer stage on each side, so that
+  the wire gets nearly a whole cycle.
+- Clock nets, ``core_rst_n`` and ``ring_rst_n`` with the synchronized copies
+  that go to the partitions' pins of the same names, ``scan_en``,
+  ``test_mode`` and the ``rclk`` ring nets are exempt and held to the
+  transition limits. A register on a raw reset would delay its asynchronous
+  assertion.
+- The raster port registers and the ``raster_ready`` flop lie within 100 um
+  of their pins. The ready flop's output drives the producers' stall logic
+  in the channel directly, across the upper row. A register added to that
+  path would make the two-entry skid buffer lose a beat whenever ready is
+  low for two cycles or more, so ``raster_out`` would have to grow by the
+  cycles added.
+
+Placement
+~~~~~~~~~
+
+Global placement places every cell with both bands blocked, so that the
+top's logic settles in the central channel. The next stage of the flow finds
+the loop and the raster cells by connectivity, as the registers
+of ``release_unit`` and ``raster_out`` and the gates in the fan-in cones of
+the partitions' release inputs, of the raster outputs and of those
+registers, back to registers, macros, partitions and ports. They are moved
+into their bands, keeping each cell's x and its order in y, and detailed
+placement legalizes them. By connectivity alone, with no blockage, 2,779 of
+the loop's 3,474 cells went into the central channel beside the writer,
+which takes the release unit's outputs. The placer's own regions could not
+be used: it counted every fixed instance of the die into each region and
+diverged.
+
+The raster cone reaches back through the read side's four-way head select
+to its slot registers in the channel, so the upper row is crossed by the
+four slots (4 x 183 nets) and not by the 183 outputs of the select, which
+are gate outputs. A gate of a band whose output also reaches cells
+elsewhere is copied, with the gates of its band that feed it back to the
+registers, and the copy drives the cells elsewhere. In the same way a gate
+in both cones stays in the north band and the release band gets a copy.
+On this release's placement 471 gates are copied.
+
+The raster port registers and the ready flop are then set under their own
+pins, and detailed placement keeps each within a few um of that place.
+
+Every ``cclk`` data net that still crosses a row after placement is driven
+by a register (a flop or a partition output). Before repair it gets one
+strong buffer beside that register for each band that it reaches, and in
+that band one buffer for each group of up to eight loads, so that it crosses
+with one buffer stage on each side and keeps a fanout of eight. These nets
+are closed to repair, which would otherwise chain buffers along the crossing
+wire. On the placement of this release 1,355 nets were buffered so, with
+1,434 buffers.
+
+The project's floorplan check holds each rule above on the placed layout,
+together with the macro places and orientations, the keep-outs and the pins,
+which must equal the pin table of the integration notes.
+
+Partitions
+~~~~~~~~~~
 
 Inside a partition the front end fills the southern 116 um from the link pins
 upward. EB0 (MX) at y = 120.96 and EB1 (R0) at y = 337.93 lie in the middle

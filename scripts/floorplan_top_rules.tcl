@@ -50,8 +50,10 @@ proc is_register {inst} {
     return [expr {[$master isSequential] && ![$master isBlock]}]
 }
 
-proc is_buffer_or_inverter {inst} {
-    return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+# an inverter is logic: synthesis uses it for the design's own inversions,
+# and repair buffers with non-inverting cells
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
 proc signal_iterms {inst direction} {
@@ -140,7 +142,7 @@ proc tree_root {net} {
     set chain {}
     while {[llength $chain] < 64} {
         set driver [net_driver $net]
-        if {[lindex $driver 0] ne "iterm" || ![is_buffer_or_inverter [[lindex $driver 1] getInst]]} {
+        if {[lindex $driver 0] ne "iterm" || ![is_buffer [[lindex $driver 1] getInst]]} {
             break
         }
         set inst [[lindex $driver 1] getInst]
@@ -160,7 +162,7 @@ proc tree_nets {net} {
     for {set index 0} {$index < [llength $found]} {incr index} {
         foreach iterm [[lindex $found $index] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer_or_inverter $inst]} {
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
                 set output [buffer_output $inst]
                 if {$output ne "" && [$output getNet] ni $found} {
                     lappend found [$output getNet]
@@ -179,7 +181,7 @@ proc tree_paths {net {stages {}}} {
             continue
         }
         set inst [$iterm getInst]
-        if {[is_buffer_or_inverter $inst] && [llength $stages] < 64} {
+        if {[is_buffer $inst] && [llength $stages] < 64} {
             set output [buffer_output $inst]
             if {$output ne ""} {
                 lappend paths {*}[tree_paths [$output getNet] [concat $stages [list $inst]]]
@@ -318,9 +320,12 @@ proc band_census {bands rows} {
 }
 
 # release loop
-# the release unit's registers and the gates of the fan-in cones of the
-# partitions' release inputs and of those registers' data pins. The gates are
-# found by connectivity, as synthesis leaves them without hierarchical names.
+# the release unit's registers and the gates that lie on a path from the
+# partitions' buf_* outputs or those registers to the partitions' release
+# inputs or those registers' data pins. The gates are found by connectivity,
+# as synthesis leaves them without hierarchical names. Gates that only bring
+# in other registers' values, such as the buffers of a net that crosses the
+# lower row into the band, are not part of the loop.
 proc release_loop {band} {
     set block [ord::get_db_block]
     set registers {}
@@ -381,6 +386,54 @@ proc release_loop {band} {
         dict set gates $inst 1
         foreach input $inputs {
             lappend pending [$input getNet]
+        }
+    }
+    # forward from the partitions' buf_* outputs and the registers
+    set forward {}
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[is_partition $inst]} {
+            foreach iterm [signal_iterms $inst output] {
+                if {[string match buf_* [[$iterm getMTerm] getName]]} {
+                    lappend pending [$iterm getNet]
+                }
+            }
+        }
+    }
+    foreach register $registers {
+        foreach iterm [signal_iterms $register output] {
+            lappend pending [$iterm getNet]
+        }
+    }
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lreplace $pending end end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![dict exists $gates $inst] || [dict exists $forward $inst]} {
+                continue
+            }
+            dict set forward $inst 1
+            foreach output [signal_iterms $inst output] {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    set gates $forward
+    foreach net [dict keys $nets] {
+        set driver [net_driver $net]
+        if {[lindex $driver 0] ne "iterm"} {
+            dict unset nets $net
+            continue
+        }
+        set inst [[lindex $driver 1] getInst]
+        if {![dict exists $gates $inst] && ![is_partition $inst] && [lsearch -exact $registers $inst] < 0} {
+            dict unset nets $net
         }
     }
     set cells [concat $registers [dict keys $gates]]

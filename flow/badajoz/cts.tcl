@@ -23,6 +23,21 @@ clock_tree_synthesis -clk_nets {cclk cclk_gated rclk rclk_gated} -sink_clusterin
     -sink_clustering_max_diameter 100 -distance_between_buffers 500 -repair_clock_nets
 detailed_placement
 
+# root gate outputs
+# the kit's clock gate has a single size, and it drove the tree's first
+# buffers with edges of 0.73 ns (rclk) and 0.51 ns (cclk) at the slow corner,
+# over the 0.5 ns clock-path limit. A strong buffer beside each gate takes
+# that wire.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell sg13g2_buf_8 -buffer_name root_gate_out \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+
 # cclk skew
 # the tree builder leaves the SRAM clock pins 1 ns early on a tree of their
 # own and the registers in the east 0.8 ns late, 2.0 ns of skew in all. Delay

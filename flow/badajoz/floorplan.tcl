@@ -36,15 +36,17 @@ foreach link $links index {0 1 2 3} {
 
 # line buffer and error map
 # the lower row faces its pins up and the upper row down, both into the
-# central channel between y = 1118.88 and 1553.58, where the writer, the read
-# capture and the compare logic sit
+# central channel between y = 1175.39 and 1780.38, where the writer, the read
+# capture and the compare logic sit. The release band below the lower row
+# holds the release loop beside the partitions' pins, and the north band above
+# the upper row the raster port registers beside theirs.
 set line_buffers [instances_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set error_maps [instances_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
 if {[llength $line_buffers] != 10 || [llength $error_maps] != 2} {
     error "expected ten line buffer and two error map macros"
 }
-set channel_bottom 1118.88
-set channel_top 1553.58
+set channel_bottom 1175.39
+set channel_top 1780.38
 foreach index {0 1 2 3 4} {
     set x [expr {858.24 + 729.6 * $index}]
     place_macro -macro_name [lindex $line_buffers $index] -location [list $x [expr {$channel_bottom - 385.37}]] -orientation MX -exact
@@ -75,10 +77,28 @@ set die [$block getDieArea]
 set row_top [expr {[[[$block findInst [lindex $links 0]] getBBox] yMax] + [ord::microns_to_dbu 10.08]}]
 set partition_row [odb::dbBlockage_create $block 0 0 [$die xMax] $row_top]
 
+# pockets beside the error maps
+# the error map macros are 48.91 um shorter than the line buffers, so rows
+# remain below EM0 and above EM1 within the height of the macro rows. They are
+# kept free, so that every top cell lies in a band or in the channel and no net
+# reaches into a row from the side.
+set halo [ord::microns_to_dbu 5]
+foreach error_map $error_maps row_buffer [list [lindex $line_buffers 0] [lindex $line_buffers 5]] {
+    set box [[$block findInst $error_map] getBBox]
+    set row [[$block findInst $row_buffer] getBBox]
+    if {[$box yMax] == [$row yMax]} {
+        set pocket [list [$row yMin] [$box yMin]]
+    } else {
+        set pocket [list [$box yMax] [$row yMax]]
+    }
+    odb::dbBlockage_create $block 0 [expr {[lindex $pocket 0] - $halo}] [expr {[$row xMin] - $halo}] [expr {[lindex $pocket 1] + $halo}]
+}
+
 # ports
 # each link and its chains sit right under the partition pins they feed, the
 # raster leaves north with raster_ready in the middle, and the clocks, ring and
-# test ports enter from the west within the central channel
+# test ports enter from the west within the central channel. Chip integration
+# has routed to these places, so they stay as released.
 foreach link $links {
     set inst [$block findInst $link]
     set origin_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
@@ -104,7 +124,8 @@ place_edge_pins $raster_pins north [expr {[ord::dbu_to_microns [$die xMax]] / 2}
 set west_pins [concat [ports_matching {scan_en test_mode}] [lrange [ports_matching {scan_in*}] 16 19] \
     [lrange [ports_matching {scan_out*}] 16 19] [ports_matching {core_rst_n cclk rclk ring_rst_n}] \
     [ports_matching {ring_in_valid ring_in_data*}] [ports_matching {ring_out_valid ring_out_data*}]]
-place_edge_pins $west_pins west [expr {($channel_bottom + $channel_top) / 2}] 5.04
+# the west pins keep their release 1.1 places, centred on y = 1336.23
+place_edge_pins $west_pins west 1336.23 5.04
 
 report_design_area
 write_stage floorplan

@@ -10,27 +10,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# north band kept free during global placement
-# with cells north of the upper macro row, a third of the top's logic went
-# there and 1,039 nets crossed the row over the line buffers, whose Metal4
-# supply pins leave the router too little room. Logic stays between the
-# macro rows, and only the raster port buffers and repair buffers on the
-# nets that cross the row are placed north of it later.
+# placement between the bands
+# the release band and the north band are blocked, so that all cells settle
+# in the central channel. The next stage moves the cells of each band into it.
+# The placer's own regions were tried for the bands: they count every fixed
+# instance of the die into each region, and placement diverged.
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set north_band [odb::dbBlockage_create $block 0 [ord::microns_to_dbu 1890.0] [$die xMax] [$die yMax]]
-
-# south strip kept free during global placement
-# the line-buffer writer's entry registers went to the strip between the
-# partitions and the lower macro row, and its wr_data registers between the
-# rows, so every select from one to the other crossed the row and missed
-# setup after routing. The partitions' buffer outputs are registered, so the
-# row is crossed by the paths from them instead.
-set south_strip [odb::dbBlockage_create $block 0 [ord::microns_to_dbu 626.64] [$die xMax] [ord::microns_to_dbu 733.51]]
-
-# global placement
+set bands {}
+foreach {y_min y_max} {636.72 790.02 2165.75 2246.16} {
+    lappend bands [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $y_min] [[$block getDieArea] xMax] [ord::microns_to_dbu $y_max]]
+}
 global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1
-odb::dbBlockage_destroy $north_band
-odb::dbBlockage_destroy $south_strip
+foreach blockage $bands {
+    odb::dbBlockage_destroy $blockage
+}
 
 write_stage gpl

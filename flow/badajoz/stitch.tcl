@@ -1,6 +1,6 @@
 set level badajoz
 source flow/common/setup.tcl
-open_stage gpl
+open_stage bands
 
 # the top's own chains, three on cclk and one on rclk, with their ports on
 # the west edge. Chains 0 to 15 pass through the partitions, which carry
