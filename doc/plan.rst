@@ -524,8 +524,8 @@ and no cells. A net that crosses a row is therefore a straight wire of about
 are 27.84 + 44.00 + 4 x 44.11 + 27.84 = 276.12 um wide, 575 tracks on each of
 the vertical signal layers Metal2 and Metal4. Over the macros, whose
 obstructions cover Metal1 to Metal4, a wire crosses on TopMetal1 (vertical,
-2.28 um pitch, about 260 free tracks over a line buffer between the supply
-straps) and turns on Metal5. The lower row is crossed by the
+every other track of 2.28 um usable, about 150 tracks over a line buffer
+beside the supply straps) and turns on Metal5. The lower row is crossed by the
 160 sample bits, the tags and status of the four partitions, the release
 unit's outputs and the configuration, and the upper row by the read side's
 slots, the ready path and the raster's events.

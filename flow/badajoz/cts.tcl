@@ -63,7 +63,7 @@ report_block_clock cclk
 # setup repair
 # hold waits for the balance on global routes, which moves the clock
 # arrivals by up to 0.8 ns
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # corner.
 global_route -start_incremental
 repair_design -slew_margin 35 -cap_margin 35
-repair_timing -setup -setup_margin 0.5 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 0.5 -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -114,7 +114,7 @@ if {$strengthened > 0} {
     }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 # rclk inputs
 # the flat view of the block (make flat-timing) takes the budget of the
 # inputs on rclk from the mean rclk arrival at all its registers, the

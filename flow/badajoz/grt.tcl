@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
                 }
             }
         }
+        # a row crossing's net stays closed to repair, and opens for its diode
+        set closed [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach target $targets {
             set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
             [$diode findITerm A] connect $net
@@ -41,6 +44,7 @@ foreach inst [$block getInsts] {
             $diode setPlacementStatus PLACED
             incr diodes
         }
+        $net setDoNotTouch $closed
     }
 }
 puts "partition antenna diodes: $diodes"
@@ -98,7 +102,7 @@ global_route -start_incremental
 # is wider than in placement, because a long net can still lose a fifth of
 # its slew headroom between global and detailed routing.
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt/congestion_repair.rpt

@@ -31,8 +31,10 @@ optimize_mirroring
 check_placement -verbose
 
 # setup repair
+# pins are not swapped and gates not cloned, here and in the later stages,
+# since either would reconnect the closed nets of the row crossings
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 

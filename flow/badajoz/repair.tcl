@@ -11,7 +11,7 @@ global_route -start_incremental
 # so setup is repaired again at full effort, and hold after it may not
 # spend setup slack
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 
 # scan inputs of the partitions

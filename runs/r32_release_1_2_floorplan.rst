@@ -1,0 +1,169 @@
+Release 1.2 floorplan at placement and global route
+====================================================
+
+Release 1.2 moves the top's macro rows north, so that the release loop
+lies in a band right above the partitions' ``buf_*`` pins and the raster
+port registers in a band under the raster pins, and it adds transition
+limits to every mode's constraints at both levels (plan, Floorplan and
+Timing budgets). The die, the partitions' places and every pin stay as in
+release 1.1. This record covers the partition's rebuild with the limits and
+the top's new floorplan through placement and global routing, all in the
+working build on 2026-12-27. No release run was made, and release 1.1 stays
+the release.
+
+Partition with transition limits
+--------------------------------
+
+With ``set_max_transition 1.0`` and ``-clock_path 0.5`` in its constraints,
+the partition's flow ran from its floorplan. The routed partition had ten
+pins over 1.0 ns, all on the read-data flops beside the elastic buffer's
+outputs, which drive about 400 um to the output band with a size-1 flop::
+
+    place2458/A                             1.00    1.08   -0.08 (VIOLATED)
+    u_ebuf.read_data[46]$_DFF_PN0_/Q        1.00    1.07   -0.07 (VIOLATED)
+
+The net's extracted slew came out about 50% above the global-route
+estimate that repair had met with its 30% margin. The global-route repair
+now buffers every net longer than 300 um, and the rebuilt partition has no
+pin over either limit. Its sign-off (``signoff run signoff/sdi_link.toml``,
+without ``--record``) passed 28 checks, with mutants open as before and the
+record check failing only because the figures differ from the recorded
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run O (release 1.1)
+     - rebuilt with limits
+   * - setup, slow corner
+     - +0.268 ns
+     - +0.288 ns
+   * - hold, fast corner
+     - +0.038 ns
+     - +0.032 ns
+   * - cell area
+     - 184,818 um2
+     - 186,618 um2
+   * - wire length
+     - 591,180 um
+     - 553,534 um
+   * - IR drop
+     - 0.55%
+     - 0.53%
+   * - worst clock-path slew (``make clock-slew``, slow corner)
+     - 0.307 ns
+     - 0.274 ns
+
+The partition's LEF abstract is byte-identical to release 1.1's, so its
+pins, outline and obstructions did not change.
+
+Top: placement by bands
+-----------------------
+
+Global placement by connectivity alone, with the rows in their new places
+and no blockage, put 2,779 of the release loop's 3,474 cells into the
+central channel beside the line-buffer writer. OpenROAD's placement regions
+were tried next, as a group of the loop's cells in a region over the
+release band. The placer counted every fixed instance of the die into each
+region (``GPL-0017 Fixed instances area: 2850059.520 um^2`` for a region of
+665,570 um2, utilization ``-3.406 %``) and diverged::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+A second global placement of the band cells alone, with every other cell
+held, diverged the same way. The flow therefore places everything with
+both bands blocked, and a new stage (``bands``) moves the loop and the
+raster cells into their bands, keeping x and the order in y, for detailed
+placement to legalize (largest displacement 177 um).
+
+The first version of the loop's cone followed every input of the release
+unit's registers and took in the core reset, whose synchronizer output
+passes an OR gate with ``test_mode``; copies of the reset gate then stood in
+the channel. The cones now follow the registers' data pins only.
+
+Repair against the 1.0 ns limit made no progress in ten minutes on this
+placement (``Remaining 43299`` at iteration 0), while against the tables'
+own 2.5 ns it ended in 29 seconds. It now runs in two rounds, the first
+against 2.5 ns with wires over 400 um buffered, the second against 1.0 ns,
+which then has about forty nets to mend.
+
+The floorplan check of release 1.2 at first failed 473 crossing nets, all
+on buffer stages: repair had chained buffers along the crossing wires and
+behind them. The place stage now buffers every register-launched crossing
+net itself (one buffer beside the register for each band reached, one for
+each group of eight loads in that band) and closes those nets to repair.
+On the last placement the check passes:
+
+::
+
+    release loop: 3831 cells (433 registers, 3398 gates) and 3871 nets behind 4 buf_flush and 4 buf_pop pins
+    crossing: 1400 nets cross a macro row, 47 exempt (rclk ring 22, clock network 2, ring_rst_n 2, core_rst_n 10, test_mode 1, scan_en 10), 1353 pass, 0 fail
+    raster: 164 port registers within 100.0 um of their pins, 0 further
+    pin table: 396 pins in doc/integration_pins.rst, 396 in the database, 0 differ
+    empty region: largest 1608 x 90 um from (2881.92, 683.78) to (4489.92, 773.78), 1.4% of the core (bins of 10 um)
+    check_floorplan: badajoz passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - at placement (ideal clocks, slow corner)
+     - release 1.1 (run O)
+     - release 1.2 floorplan
+   * - worst setup, ``cclk``
+     - +0.390 ns
+     - -0.009 ns (``u_compare`` into ``u_mismatch_log``)
+   * - release loop, ``u_link3`` into ``u_release``
+     -
+     - +0.027 ns
+   * - nets across the upper row
+     - 341 on the routed layout
+     - 1,031
+   * - nets across the lower row
+     -
+     - 384
+
+Top: clock tree and global route
+--------------------------------
+
+The clock tree gets a ``sg13g2_buf_8`` beside each root gate: in release
+1.1 the single-size gate drove its first buffers with 0.73 ns (``rclk``) and
+0.51 ns (``cclk``) edges, which ``make clock-slew`` finds over the 0.5 ns
+limit. On estimated wires the ``cclk`` tree reaches 3.204 to 3.598 ns
+block-wide, 0.394 ns of skew (release 1.1: 4.115 / 0.441 ns after
+routing).
+
+Global routing of this placement needed extra iterations against overflow
+and was still at iteration 20 of 100 after 17 minutes (release 1.1's whole
+stage took 9 minutes), when it was stopped. The cause is the upper row:
+1,031 nets cross it, 855 of them between x = 2,000 and 3,000 um, where the
+three line buffers under the raster pins and their gaps offer about 730
+vertical tracks (TopMetal1 over the macros at every other track, Metal2 and
+Metal4 in the gaps). Most of them are the read side's four slots
+(4 x 183 nets), which the crossing rule sends across because the four-way
+select behind them is logic, and the 160 raster bits that the compare unit
+takes back from the port registers. Release 1.1 routed 341 crossing nets,
+and an earlier floorplan whose upper row 1,039 nets crossed stalled in
+detailed routing there (run records r15 and r17).
+
+A second arrangement was tried beside it, with the slot registers and the
+realignment in the north band, which then spans the die's width: 989 nets
+cross a row, but the slot's parity bit then took -1.970 ns at placement
+(``u_line_buffer.rd_data[193]`` into ``u_lb_read.slot3[181]``) and the ready
+path -0.388 ns.
+
+What stays open
+---------------
+
+- The upper row's crossing count. The next attempts are to bring the
+  crossings down to the raster's own width (the 183 select outputs and the
+  160 compare bits), which the crossing rule allows only with a register
+  after the select, a change of the read side that must keep the skid
+  buffer's behaviour at the port (design review, F2), or to give the
+  crossing nets more tracks.
+- Detailed routing, the ECO and antenna stages, sign-off and the project
+  scripts on the new layout have not run, so no figure of release 1.2's
+  routed layout exists yet.
+- ``make clock-slew`` fails on release 1.1's layout (six pins at the two
+  root gates' outputs, up to 0.734 ns); the root gate buffers are in the
+  flow but have not reached a final layout.
