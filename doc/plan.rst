@@ -559,7 +559,8 @@ the loop and the raster cells by connectivity, as the registers
 of ``release_unit`` and ``raster_out`` and the gates in the fan-in cones of
 the partitions' release inputs, of the raster outputs and of those
 registers, back to registers, macros, partitions and ports. They are moved
-into their bands, keeping each cell's x and its order in y, and detailed
+into their bands, each keeping its order in y and going to the 10 um column
+nearest its x that still has room at a density of 0.6, and detailed
 placement legalizes them. By connectivity alone, with no blockage, 2,779 of
 the loop's 3,474 cells went into the central channel beside the writer,
 which takes the release unit's outputs. The placer's own regions could not
@@ -584,8 +585,8 @@ strong buffer beside that register for each band that it reaches, and in
 that band one buffer for each group of up to eight loads, so that it crosses
 with one buffer stage on each side and keeps a fanout of eight. These nets
 are closed to repair, which would otherwise chain buffers along the crossing
-wire. On the placement of this release 1,355 nets were buffered so, with
-1,434 buffers.
+wire. On the placement of this release 1,359 nets were buffered so, with
+1,438 buffers.
 
 The project's floorplan check holds each rule above on the placed layout,
 together with the macro places and orientations, the keep-outs and the pins,

@@ -93,12 +93,13 @@ on buffer stages: repair had chained buffers along the crossing wires and
 behind them. The place stage now buffers every register-launched crossing
 net itself (one buffer beside the register for each band reached, one for
 each group of eight loads in that band) and closes those nets to repair.
-On the last placement the check passes:
+On the last placement, with the band cells given columns as described
+below, the check passes:
 
 ::
 
     release loop: 3831 cells (433 registers, 3398 gates) and 3871 nets behind 4 buf_flush and 4 buf_pop pins
-    crossing: 1400 nets cross a macro row, 47 exempt (rclk ring 22, clock network 2, ring_rst_n 2, core_rst_n 10, test_mode 1, scan_en 10), 1353 pass, 0 fail
+    crossing: 1404 nets cross a macro row, 47 exempt (rclk ring 22, clock network 2, ring_rst_n 2, core_rst_n 10, test_mode 1, scan_en 10), 1357 pass, 0 fail
     raster: 164 port registers within 100.0 um of their pins, 0 further
     pin table: 396 pins in doc/integration_pins.rst, 396 in the database, 0 differ
     empty region: largest 1608 x 90 um from (2881.92, 683.78) to (4489.92, 773.78), 1.4% of the core (bins of 10 um)
@@ -112,7 +113,7 @@ On the last placement the check passes:
      - release 1.2 floorplan
    * - worst setup, ``cclk``
      - +0.390 ns
-     - -0.009 ns (``u_compare`` into ``u_mismatch_log``)
+     - -0.077 ns (-0.009 ns before the band cells were given columns)
    * - release loop, ``u_link3`` into ``u_release``
      -
      - +0.027 ns
@@ -135,7 +136,23 @@ routing).
 
 Global routing of this placement needed extra iterations against overflow
 and was still at iteration 20 of 100 after 17 minutes (release 1.1's whole
-stage took 9 minutes), when it was stopped. The cause is the upper row:
+stage took 9 minutes), when it was stopped; a second run, after the setup
+repair change, was stopped at iteration 11. A global route of the same
+clock-tree database with three extra iterations and congestion allowed
+left this overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          372042        108309           29.11%             1 /  4 / 1362
+    Metal3          652602        231373           35.45%             6 /  1 / 722
+    Metal4         1059179        177001           16.71%             1 / 11 / 22894
+    Metal5         1434631        212087           14.78%             6 /  1 / 2826
+    TopMetal1         158062         26037           16.47%             0 /  3 / 2500
+    Total          3676516        754807           20.53%            14 / 20 / 30304
+
+Of the vertical overflow, 22,036 of 23,507 lies over the upper row between
+x = 1,500 and 3,500 um, and of the horizontal overflow, 2,070 over the
+upper row and 1,350 in the north band, both between x = 2,000 and 3,000 um.
+The cause is the upper row:
 1,031 nets cross it, 855 of them between x = 2,000 and 3,000 um, where the
 three line buffers under the raster pins and their gaps offer about 730
 vertical tracks (TopMetal1 over the macros at every other track, Metal2 and
@@ -150,7 +167,13 @@ A second arrangement was tried beside it, with the slot registers and the
 realignment in the north band, which then spans the die's width: 989 nets
 cross a row, but the slot's parity bit then took -1.970 ns at placement
 (``u_line_buffer.rd_data[193]`` into ``u_lb_read.slot3[181]``) and the ready
-path -0.388 ns.
+path -0.388 ns, and the same trial global route left a total overflow of
+206,464. Its 7,658 band cells had been moved into the band at their own x,
+and detailed placement pushed the cells of crowded stretches across the
+upper row into the channel, so that the parity tree ran between the bands
+(``_58656_`` at y = 1,765 um between two gates at y = 2,188 um). The band
+step now gives each cell the nearest 10 um column with room at a density
+of 0.6.
 
 What stays open
 ---------------

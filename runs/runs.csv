@@ -66,3 +66,7 @@ r30_release_1_1,flat timing (badajoz run N),0.260,0.00,0.011,0,not run,
 r31_release_1_1_rebuild,sign-off (badajoz run O; release 1.1 rebuilt from commit 10b0275; identical to run N),0.310,0.00,-0.561,0,0,755237
 r31_release_1_1_rebuild,sign-off (sdi_link run O; identical to run I),0.268,0.00,0.038,0,0,184818
 r31_release_1_1_rebuild,flat timing (badajoz run O),0.260,0.00,0.011,0,not run,
+r32_release_1_2_floorplan,sign-off (sdi_link rebuilt with transition limits; without --record),0.288,0.00,0.032,0,0,186618
+r32_release_1_2_floorplan,placement (badajoz release 1.2 floorplan; ideal clocks; floorplan check passes),-0.077,-1.43,not run,not run,not run,749171
+r32_release_1_2_floorplan,global route (badajoz; stopped at extra iteration 20 with overflow; trial route with 3 iterations left 30304),,,,30304,not run,
+r32_release_1_2_floorplan,global route (badajoz; slot registers and realignment in the north band; trial route with 3 iterations),,,,206464,not run,

@@ -193,17 +193,36 @@ for {set index 1} {$index <= $copy_count} {incr index} {
 }
 
 # cells into their bands
-# each keeps its x and its order in y, and detailed placement legalizes them
+# each keeps its order in y and goes to the 10 um column nearest its x that
+# still has room at a density of 0.6, so that detailed placement has only
+# short moves to make and no cell spills across a row
 foreach {place x_min y_min x_max y_max} {release 1.92 640.0 4489.92 781.0 north 1400.0 2172.0 3100.0 2237.0} {
     set cells [lmap {name where} $band {expr {$where eq $place ? [$block findInst $name] : [continue]}}]
     set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
     set low [tcl::mathfunc::min {*}$ys]
     set high [tcl::mathfunc::max {*}$ys]
-    foreach inst $cells {
-        lassign [$inst getLocation] x y
-        set x [expr {min(max([ord::dbu_to_microns $x], $x_min), $x_max - 10.0)}]
+    set columns [expr {int(($x_max - $x_min) / 10.0)}]
+    set room [lrepeat $columns [expr {10.0 * ($y_max - $y_min) * 0.6}]]
+    foreach entry [lsort -real -index 1 [lmap inst $cells {list $inst [ord::dbu_to_microns [lindex [$inst getLocation] 0]]}]] {
+        lassign $entry inst x
+        set box [$inst getBBox]
+        set area [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+        set home [expr {max(0, min($columns - 1, int(($x - $x_min) / 10.0)))}]
+        set column -1
+        for {set step 0} {$step < $columns && $column < 0} {incr step} {
+            foreach candidate [list [expr {$home - $step}] [expr {$home + $step}]] {
+                if {$column < 0 && $candidate >= 0 && $candidate < $columns && [lindex $room $candidate] >= $area} {
+                    set column $candidate
+                }
+            }
+        }
+        if {$column < 0} {
+            error "$place band is full"
+        }
+        lset room $column [expr {[lindex $room $column] - $area}]
+        lassign [$inst getLocation] old_x y
         set y [expr {$y_min + ($y_max - $y_min - 4.0) * ($y - $low) / max(1, $high - $low)}]
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setLocation [ord::microns_to_dbu [expr {$x_min + 10.0 * $column}]] [ord::microns_to_dbu $y]
     }
     puts "$place band: [llength $cells] cells"
 }

@@ -60,6 +60,35 @@ Changes from release 1.0, and run record r30):
 - The idle power figure stands in the table below, where release 1.0's
   README had a placeholder.
 
+### Release 1.2, in progress
+
+Release 1.2 redesigns the top's floorplan along the data flow and adds
+transition limits (1.0 ns on data, 0.5 ns on clock paths) to every mode's
+constraints at both levels. The die, the partitions' places and every pin
+stay as released. It is not made yet, and release 1.1 stays the release.
+The state at commit 2b573d1 and after (run record r32, working build of
+2026-12-27):
+- Partition: rebuilt with the limits. Its sign-off passes 28 checks, with
+  mutants open as before (setup +0.288 ns, hold +0.032 ns), `make
+  clock-slew` passes on it (0.274 ns at worst), and its LEF is identical to
+  release 1.1's.
+- Top: both macro rows stand higher (lower row at y = 790.02, upper at
+  1,780.38), the release loop is placed in a band over the partitions'
+  pins and the raster port registers under their pins, and every
+  register-launched net that crosses a row gets one buffer on each side.
+  The project's floorplan check passes on that placement (no failure among
+  1,404 crossing nets; 164 raster registers within 100 um; 396 pins equal to
+  the pin table). Worst setup at placement is -0.077 ns (ideal clocks).
+- Open: 1,031 nets cross the upper row, most of them the read side's four
+  slots, and global routing had not removed the overflow after 20 extra
+  iterations. Detailed routing, sign-off and the scripts have not run on
+  the new floorplan.
+- New checks: the floorplan check holds the top's release 1.2 rules, with
+  bad inputs on a small generated top in CI (`make test-floorplan-top`),
+  and `make clock-slew` measures the clock-path slew at every clock-tree pin
+  of both levels. On release 1.1's layout it fails at the two root gates'
+  outputs (up to 0.734 ns); the flow now puts a buffer beside each gate.
+
 The partition's layout is run I's in both releases (the same DEF
 checksum), since neither its RTL nor its flow has changed. The top's
 layout is release 1.0's up to its eco stage (the same placement DEF and
@@ -161,7 +190,8 @@ runs the reference model's tests, `signoff run` with
 `lock,design,bench,coverage,mutants` at the top and
 `lock,design,bench,coverage` for the partition, the partition through
 placement with its constraint and supply checks, the floorplan and scan check
-on the placed partition with its bad inputs, the trace of the partition's
+on the placed partition with its bad inputs, the top's floorplan rules on a
+small generated top with their bad inputs, the trace of the partition's
 asynchronous pins on its synthesized netlist with its bad input, the
 four-state reset, clock gating and reset-known checks with their bad inputs,
 the bad inputs of the strict antenna check and of the layout comparison, and
@@ -187,6 +217,7 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | target | result |
 |---|---|
 | `synth-sdi_link`, `synth-badajoz` | netlists under `build/flow/LEVEL/` |
+| `bands-badajoz` | the top's release loop and raster cells moved into their bands after global placement, with the gates copied at the band edges |
 | `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, and `antenna.odb`, a diode, or a buffer where a diode does not help, on the free sites next to each pin within 10% of its antenna ratio, before `final`) |
 | `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top; the top's antenna stage also has `build/flow/sdi_link/sdi_link_antenna.lef` made, the LEF with the antenna properties of its pins, which the top's sign-off and the hand-off read too |
 | `handoff RUN=I` | the hand-off views of both levels and their manifests under `build/handoff/`, from the layouts of the named run |
