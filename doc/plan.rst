@@ -528,7 +528,8 @@ every other track of 2.28 um usable, about 150 tracks over a line buffer
 beside the supply straps) and turns on Metal5. The lower row is crossed by the
 160 sample bits, the tags and status of the four partitions, the release
 unit's outputs and the configuration, and the upper row by the read side's
-slots, the ready path and the raster's events.
+head beat, the 185 bits of the leaving beat that ``compare`` takes back
+from the port registers, the ready path and the raster's events.
 
 The rules that the layout keeps are these:
 
@@ -567,14 +568,19 @@ which takes the release unit's outputs. The placer's own regions could not
 be used: it counted every fixed instance of the die into each region and
 diverged.
 
-The raster cone reaches back through the read side's four-way head select
-to its slot registers in the channel, so the upper row is crossed by the
-four slots (4 x 183 nets) and not by the 183 outputs of the select, which
-are gate outputs. A gate of a band whose output also reaches cells
-elsewhere is copied, with the gates of its band that feed it back to the
-registers, and the copy drives the cells elsewhere. In the same way a gate
-in both cones stays in the north band and the release band gets a copy.
-On this release's placement 471 gates are copied.
+The read side keeps the beat at the head of its four slots in a register of
+its own, loaded every cycle with the slot that the next read pointer
+selects, or with the beat being formed when that slot is being written. The
+beat therefore leaves ``lb_read`` from a register, exactly as it left the
+select before, and the upper row is crossed by that register's 183 bits.
+When the beat left through the select, the crossing rule sent all four slots
+across (4 x 183 nets), 1,031 nets crossed the upper row, and global routing
+could not remove the overflow over it (run record r32). A gate of a band
+whose output also reaches cells elsewhere is copied, with the gates of its
+band that feed it back to the registers, and the copy drives the cells
+elsewhere. In the same way a gate in both cones stays in the north band and
+the release band gets a copy. On this release's placement 337 gates are
+copied.
 
 The raster port registers and the ready flop are then set under their own
 pins, and detailed placement keeps each within a few um of that place.
@@ -585,8 +591,8 @@ strong buffer beside that register for each band that it reaches, and in
 that band one buffer for each group of up to eight loads, so that it crosses
 with one buffer stage on each side and keeps a fanout of eight. These nets
 are closed to repair, which would otherwise chain buffers along the crossing
-wire. On the placement of this release 1,359 nets were buffered so, with
-1,438 buffers.
+wire. On the placement of this release 805 nets were buffered so, with 883
+buffers.
 
 The project's floorplan check holds each rule above on the placed layout,
 together with the macro places and orientations, the keep-outs and the pins,

@@ -313,20 +313,37 @@ module lb_read (
             write_pointer <= 2'd0;
             count <= 3'd0;
         end else begin
-            read_pointer <= read_pointer + {1'b0, pop};
+            read_pointer <= next_read_pointer;
             write_pointer <= write_pointer - dropped[1:0] + {1'b0, push};
             count <= count - dropped - {2'd0, pop} + {2'd0, push};
         end
     end
 
-    reg [182:0] head;
+    // the head is kept in a register of its own, loaded with the slot that the
+    // next read pointer selects, so that the beat leaves from a register and not
+    // from the select: the raster port registers stand beyond the upper macro
+    // row, which the four slots' 732 nets could not all cross
+    wire [1:0] next_read_pointer = read_pointer + {1'b0, pop};
+    reg [182:0] next_head;
     always @(*) begin
-        case (read_pointer)
-            2'd0: head = slot0;
-            2'd1: head = slot1;
-            2'd2: head = slot2;
-            default: head = slot3;
+        case (next_read_pointer)
+            2'd0: next_head = slot0;
+            2'd1: next_head = slot1;
+            2'd2: next_head = slot2;
+            default: next_head = slot3;
         endcase
+        if (push & (write_pointer == next_read_pointer)) begin
+            next_head = formed;
+        end
+    end
+
+    reg [182:0] head;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 183'd0;
+        end else begin
+            head <= next_head;
+        end
     end
 
     // nothing leaves in the cycle that drops entries
