@@ -653,6 +653,24 @@ log-cosim-bad: $(LOG_COSIM)/sim
 	vvp -n $< +bad=1 > $(LOG_COSIM)/cosim_bad.out
 	grep -E '^cycles 100000 .* mismatches [1-9][0-9]* FAIL$$' $(LOG_COSIM)/cosim_bad.out
 
+# the read side with its head register against its version with the select,
+# on random inputs, and the bad input with one read-data bit flipped into it
+.PHONY: read-cosim read-cosim-bad
+READ_COSIM := build/read_cosim
+READ_BEFORE := cd0b6a1
+$(READ_COSIM)/sim: tests/cases/lb_read_cosim.v rtl/lb_read.v
+	mkdir -p $(READ_COSIM)
+	git show $(READ_BEFORE):rtl/lb_read.v | sed 's/^module lb_read /module lb_read_old /' > $(READ_COSIM)/before.v
+	iverilog -g2005 -s lb_read_cosim -o $@ $< $(READ_COSIM)/before.v rtl/lb_read.v
+
+read-cosim: $(READ_COSIM)/sim
+	vvp -n $< | tee $(READ_COSIM)/cosim.out
+	grep -E '^cycles 100000 beats [1-9][0-9]* mismatches 0 PASS$$' $(READ_COSIM)/cosim.out
+
+read-cosim-bad: $(READ_COSIM)/sim
+	vvp -n $< +bad=1 > $(READ_COSIM)/cosim_bad.out
+	grep -E '^cycles 100000 .* mismatches [1-9][0-9]* FAIL$$' $(READ_COSIM)/cosim_bad.out
+
 # tables of the integration notes, from the final layouts and a ring
 # simulation of the RTL. The layouts are read as they stand and never remade
 # from here.

@@ -934,6 +934,20 @@ finding or a failing test, and is listed in this section with it.
        reference early and wrote one line more than the specification
        (section Run and stop) allows. With the longer start the run passes,
        as do the other eleven.
+   * - The read side keeps the beat at the head of its four slots in a
+       register, loaded every cycle with the slot that the next read pointer
+       selects, or with the beat being formed when that slot is written in
+       the same cycle. Before, the beat left through a four-way select of
+       the slots. The register holds what the select gave in every cycle.
+     - The release 1.2 floorplan lets only register outputs cross a macro
+       row, so the four slots (4 x 183 nets) crossed the upper row to the
+       raster registers, and a trial global route left 30,304 of overflow
+       over the row (run record r32). The top's bench, coverage and
+       mutants pass as before. In a co-simulation against the version with
+       the select (``make read-cosim``, random inputs) every output agreed
+       in each of 100,000 cycles, which carried 46,178 beats, and with one
+       read-data bit flipped into the new version every 1,000 cycles it
+       fails (``make read-cosim-bad``). No formal proof was run.
    * - The error map record names the links that broke an aborted pair
        (bits 43:40) and the kind of each break (bits 54:47: tag out of
        place, truncated, ended early, reset). The release unit forms the

@@ -89,6 +89,7 @@ module lb_read (
 
     // beats that can still arrive must fit beside those already held
     wire pop = beat_valid & beat_ready;
+    wire [1:0] next_read_pointer = read_pointer + {1'b0, pop};
     wire [3:0] held = {1'b0, count} - {3'd0, pop};
     wire [3:0] in_flight = {3'd0, stage1[16]} + {3'd0, stage2[16]} + {3'd0, stage3[16]};
     wire room = (held + in_flight) < 4'd4;
@@ -323,7 +324,6 @@ module lb_read (
     // next read pointer selects, so that the beat leaves from a register and not
     // from the select: the raster port registers stand beyond the upper macro
     // row, which the four slots' 732 nets could not all cross
-    wire [1:0] next_read_pointer = read_pointer + {1'b0, pop};
     reg [182:0] next_head;
     always @(*) begin
         case (next_read_pointer)

@@ -70,3 +70,5 @@ r32_release_1_2_floorplan,sign-off (sdi_link rebuilt with transition limits; wit
 r32_release_1_2_floorplan,placement (badajoz release 1.2 floorplan; ideal clocks; floorplan check passes),-0.077,-1.43,not run,not run,not run,749171
 r32_release_1_2_floorplan,global route (badajoz; stopped at extra iteration 20 with overflow; trial route with 3 iterations left 30304),,,,30304,not run,
 r32_release_1_2_floorplan,global route (badajoz; slot registers and realignment in the north band; trial route with 3 iterations),,,,206464,not run,
+r32_release_1_2_floorplan,placement (badajoz with the read side's head register; floorplan check passes),-0.070,-1.44,not run,not run,not run,750084
+r32_release_1_2_floorplan,global route (badajoz with the head register; trial route with 3 iterations),,,,4282,not run,

@@ -66,7 +66,7 @@ Release 1.2 redesigns the top's floorplan along the data flow and adds
 transition limits (1.0 ns on data, 0.5 ns on clock paths) to every mode's
 constraints at both levels. The die, the partitions' places and every pin
 stay as released. It is not made yet, and release 1.1 stays the release.
-The state at commit 2b573d1 and after (run record r32, working build of
+The state at commit 1819da7 and after (run record r32, working build of
 2026-12-27):
 - Partition: rebuilt with the limits. Its sign-off passes 28 checks, with
   mutants open as before (setup +0.288 ns, hold +0.032 ns), `make
@@ -76,13 +76,16 @@ The state at commit 2b573d1 and after (run record r32, working build of
   1,780.38), the release loop is placed in a band over the partitions'
   pins and the raster port registers under their pins, and every
   register-launched net that crosses a row gets one buffer on each side.
-  The project's floorplan check passes on that placement (no failure among
-  1,404 crossing nets; 164 raster registers within 100 um; 396 pins equal to
-  the pin table). Worst setup at placement is -0.077 ns (ideal clocks).
-- Open: 1,031 nets cross the upper row, most of them the read side's four
-  slots, and global routing had not removed the overflow after 20 extra
-  iterations. Detailed routing, sign-off and the scripts have not run on
-  the new floorplan.
+  The read side now hands its beat on from a register (an RTL change, plan
+  section RTL freeze), which took the nets across the upper row from 1,031
+  to 481. The project's floorplan check passes on the placement (845
+  crossing nets, none failing; 164 raster registers within 100 um; 396 pins
+  equal to the pin table). Worst setup at placement is -0.070 ns (ideal
+  clocks), and a trial global route with three extra iterations left 4,282
+  of overflow, against 30,304 before the RTL change.
+- Open: global routing without overflow, then detailed routing, the ECO and
+  antenna stages, sign-off and the project scripts on the new floorplan,
+  and the release run.
 - New checks: the floorplan check holds the top's release 1.2 rules, with
   bad inputs on a small generated top in CI (`make test-floorplan-top`),
   and `make clock-slew` measures the clock-path slew at every clock-tree pin
@@ -235,6 +238,7 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | `partition-ports`, `scan-shift-link-x` and their `-bad` targets | the checks that stand in for two items that the partitions' abstracts hide from `signoff` at the top |
 | `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
+| `read-cosim`, `read-cosim-bad` | the read side with its head register against its version with the select, and the bad input |
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
 | `antenna-compare` | the strict deck's ratio of every gate from 50 upward set beside the router's count of the same pin and layer, at the top and in the partition, as a measurement (`COMPARE_GDS`, `COMPARE_ODB`, `COMPARE_PARTITION`, `COMPARE_OUT`; run record r28) |
 | `layout-changes OLD_GDS=... NEW_GDS=... OLD_DEF=... NEW_DEF=... OUT=...`, `layout-changes-bad` | what an ECO changed between two layouts of the top: a flat XOR of every layer, the components, pins, nets and special nets of the DEFs, and a verdict that passes only when every placed cell that changed is an addition of a master in `ONLY_ADDED` (default `sg13g2_antennanp`) or a move named in `ALLOW_MOVED`, every removed cell is named in `ALLOW_REMOVED`, with the fill re-placed on exactly the sites that they free; the bad inputs are generated |
