@@ -219,6 +219,12 @@ before. Synthesis gives 40,750 cells against 39,649.
 
 Global routing of this placement (the flow's own stage, 100 extra iterations allowed) was still running when this record was written.
 
+The placement with the head register is in ``runs/badajoz_place.png``
+(``flow/common/image.py`` on the placement DEF, as ``make images`` draws
+it): the release loop sits in the band over the middle two partitions'
+pins, the raster cells under the raster pins at the north edge, and the
+channel's east end holds few cells.
+
 What stays open
 ---------------
 
