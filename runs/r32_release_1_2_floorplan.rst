@@ -228,6 +228,18 @@ channel's east end holds few cells.
 What stays open
 ---------------
 
+- Global routing of the placement with the head register. The trial
+  route's overflow lies over the upper row between x = 1,500 and 3,000 um
+  (2,192 vertical and 605 horizontal, and 436 horizontal in the north
+  band above it), where the head
+  register's 183 bits and the 185 bits that ``compare`` takes back from the
+  port registers cross, and in the release band between x = 1,000 and
+  1,500 um (794 vertical). The release band's overflowing tiles carry the
+  release unit's own nets (the rate counters ``g_rate``, the time stamps
+  ``low`` and ``high``), whose 3,906 cells were packed there at the column
+  density of 0.6. The next changes to judge at global route are a lower
+  column density in the release band and a wider spread of the crossing
+  nets along the upper row.
 - Detailed routing, the ECO and antenna stages, sign-off and the project
   scripts on the new layout have not run, so no figure of release 1.2's
   routed layout exists yet.
