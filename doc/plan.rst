@@ -561,8 +561,10 @@ of ``release_unit`` and ``raster_out`` and the gates in the fan-in cones of
 the partitions' release inputs, of the raster outputs and of those
 registers, back to registers, macros, partitions and ports. They are moved
 into their bands, each keeping its order in y and going to the 10 um column
-nearest its x that still has room at a density of 0.6, and detailed
-placement legalizes them. By connectivity alone, with no blockage, 2,779 of
+nearest its x that still has room, at a density of 0.35 in the release band
+and 0.6 in the north band, and detailed placement legalizes them. At 0.6
+the release unit's own nets (its rate counters and time stamps) overflowed
+the release band's tracks in a trial global route. By connectivity alone, with no blockage, 2,779 of
 the loop's 3,474 cells went into the central channel beside the writer,
 which takes the release unit's outputs. The placer's own regions could not
 be used: it counted every fixed instance of the die into each region and

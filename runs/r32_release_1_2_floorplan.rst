@@ -237,9 +237,16 @@ What stays open
   1,500 um (794 vertical). The release band's overflowing tiles carry the
   release unit's own nets (the rate counters ``g_rate``, the time stamps
   ``low`` and ``high``), whose 3,906 cells were packed there at the column
-  density of 0.6. The next changes to judge at global route are a lower
-  column density in the release band and a wider spread of the crossing
-  nets along the upper row.
+  density of 0.6. With the release band filled to 0.35 instead (the
+  flow as committed), the same trial route leaves 3,491 of overflow, none
+  of it in the release band, and all of it over the upper row between
+  x = 1,500 and 3,000 um (2,344 vertical, 679 horizontal) and in the north
+  band above it (402 horizontal). The three line buffers and gaps under
+  the raster pins offer about 540 vertical tracks, against the 481 nets
+  that cross there. The next change to judge at global route is to let
+  these nets cross farther from the pins, for example with ``compare``
+  placed to one side so that the 185 bits it takes back run along the
+  north band before they cross.
 - Detailed routing, the ECO and antenna stages, sign-off and the project
   scripts on the new layout have not run, so no figure of release 1.2's
   routed layout exists yet.

@@ -72,3 +72,4 @@ r32_release_1_2_floorplan,global route (badajoz; stopped at extra iteration 20 w
 r32_release_1_2_floorplan,global route (badajoz; slot registers and realignment in the north band; trial route with 3 iterations),,,,206464,not run,
 r32_release_1_2_floorplan,placement (badajoz with the read side's head register; floorplan check passes),-0.070,-1.44,not run,not run,not run,750084
 r32_release_1_2_floorplan,global route (badajoz with the head register; trial route with 3 iterations),,,,4282,not run,
+r32_release_1_2_floorplan,global route (badajoz with the head register and the release band at 0.35; trial route with 3 iterations),,,,3491,not run,

@@ -194,15 +194,16 @@ for {set index 1} {$index <= $copy_count} {incr index} {
 
 # cells into their bands
 # each keeps its order in y and goes to the 10 um column nearest its x that
-# still has room at a density of 0.6, so that detailed placement has only
-# short moves to make and no cell spills across a row
-foreach {place x_min y_min x_max y_max} {release 1.92 640.0 4489.92 781.0 north 1400.0 2172.0 3100.0 2237.0} {
+# still has room, so that detailed placement has only short moves to make and
+# no cell spills across a row. At 0.6 the release unit's own nets overflowed
+# the release band in a trial global route, so that band is filled to 0.35.
+foreach {place x_min y_min x_max y_max density} {release 1.92 640.0 4489.92 781.0 0.35 north 1400.0 2172.0 3100.0 2237.0 0.6} {
     set cells [lmap {name where} $band {expr {$where eq $place ? [$block findInst $name] : [continue]}}]
     set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
     set low [tcl::mathfunc::min {*}$ys]
     set high [tcl::mathfunc::max {*}$ys]
     set columns [expr {int(($x_max - $x_min) / 10.0)}]
-    set room [lrepeat $columns [expr {10.0 * ($y_max - $y_min) * 0.6}]]
+    set room [lrepeat $columns [expr {10.0 * ($y_max - $y_min) * $density}]]
     foreach entry [lsort -real -index 1 [lmap inst $cells {list $inst [ord::dbu_to_microns [lindex [$inst getLocation] 0]]}]] {
         lassign $entry inst x
         set box [$inst getBBox]

@@ -66,7 +66,7 @@ Release 1.2 redesigns the top's floorplan along the data flow and adds
 transition limits (1.0 ns on data, 0.5 ns on clock paths) to every mode's
 constraints at both levels. The die, the partitions' places and every pin
 stay as released. It is not made yet, and release 1.1 stays the release.
-The state at commit 1819da7 and after (run record r32, working build of
+The state at the commits from 1819da7 on (run record r32, working build of
 2026-12-27):
 - Partition: rebuilt with the limits. Its sign-off passes 28 checks, with
   mutants open as before (setup +0.288 ns, hold +0.032 ns), `make
@@ -81,8 +81,9 @@ The state at commit 1819da7 and after (run record r32, working build of
   to 481. The project's floorplan check passes on the placement (845
   crossing nets, none failing; 164 raster registers within 100 um; 396 pins
   equal to the pin table). Worst setup at placement is -0.070 ns (ideal
-  clocks), and a trial global route with three extra iterations left 4,282
-  of overflow, against 30,304 before the RTL change.
+  clocks), and a trial global route with three extra iterations left 3,491
+  of overflow, all of it over the upper row near the raster pins, against
+  30,304 before the RTL change.
 - Open: global routing without overflow, then detailed routing, the ECO and
   antenna stages, sign-off and the project scripts on the new floorplan,
   and the release run.
