@@ -243,10 +243,13 @@ What stays open
   x = 1,500 and 3,000 um (2,344 vertical, 679 horizontal) and in the north
   band above it (402 horizontal). The three line buffers and gaps under
   the raster pins offer about 540 vertical tracks, against the 481 nets
-  that cross there. The next change to judge at global route is to let
-  these nets cross farther from the pins, for example with ``compare``
-  placed to one side so that the 185 bits it takes back run along the
-  north band before they cross.
+  that cross there. Two trials put the far-side buffer of each upper-row
+  crossing twice as far from the pins' middle as its loads, so that the
+  nets cross farther out. With every such net moved, the trial route left
+  3,103 (vertical 1,092, but horizontal 2,011, as the nets ran back along
+  the north band and over the row), and with only the nets that come down
+  to the channel moved, 3,348. Neither was kept. The crossing demand near
+  the pins stays the open problem for the next attempt.
 - Detailed routing, the ECO and antenna stages, sign-off and the project
   scripts on the new layout have not run, so no figure of release 1.2's
   routed layout exists yet.

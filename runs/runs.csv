@@ -73,3 +73,5 @@ r32_release_1_2_floorplan,global route (badajoz; slot registers and realignment 
 r32_release_1_2_floorplan,placement (badajoz with the read side's head register; floorplan check passes),-0.070,-1.44,not run,not run,not run,750084
 r32_release_1_2_floorplan,global route (badajoz with the head register; trial route with 3 iterations),,,,4282,not run,
 r32_release_1_2_floorplan,global route (badajoz with the head register and the release band at 0.35; trial route with 3 iterations),,,,3491,not run,
+r32_release_1_2_floorplan,global route (badajoz trial: far-side buffers of every upper-row crossing moved out; not kept),,,,3103,not run,
+r32_release_1_2_floorplan,global route (badajoz trial: far-side buffers of the nets coming down moved out; not kept),,,,3348,not run,
