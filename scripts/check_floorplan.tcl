@@ -49,14 +49,16 @@ if {$level eq "sdi_link"} {
     set max_layer TopMetal1
     set placements {
         sdi_link {{14.88 10.08 R0} {1138.08 10.08 R0} {2261.28 10.08 R0} {3384.48 10.08 R0}}
-        RM_IHPSG13_1P_1024x64_c2_bm_bist {{29.76 838.93 MX} {29.76 1780.38 R0}}
+        RM_IHPSG13_1P_1024x64_c2_bm_bist {{29.76 838.93 MX} {29.76 1750.14 R0}}
     }
-    # the line buffers in the lower row face up and in the upper row down,
-    # both into the central channel
-    foreach {y orient} {790.02 MX 1780.38 R0} {
-        foreach index {0 1 2 3 4} {
-            dict lappend placements RM_IHPSG13_2P_1024x32_c2_bm_bist [list [format %.2f [expr {858.24 + 729.6 * $index}]] $y $orient]
-        }
+    # the line buffers in the lower row face up, at a pitch of 729.6 um, and
+    # in the upper row down, with wider gaps under the raster pins, both into
+    # the central channel
+    foreach index {0 1 2 3 4} {
+        dict lappend placements RM_IHPSG13_2P_1024x32_c2_bm_bist [list [format %.2f [expr {858.24 + 729.6 * $index}]] 790.02 MX]
+    }
+    foreach x {834.24 1586.40 2338.56 3090.72 3796.32} {
+        dict lappend placements RM_IHPSG13_2P_1024x32_c2_bm_bist [list $x 1750.14 R0]
     }
     set sides {
         south {link*_data* lclk* link*_rst_n}

@@ -37,7 +37,7 @@ fi
 
 # every top rule reports on it, the crossings with each kind of exemption
 reports=(
-    "rows: lower row y 790.02 to 1175.39, 6 macros; upper row y 1780.38 to 2165.75, 6 macros"
+    "rows: lower row y 790.02 to 1175.39, 6 macros; upper row y 1750.14 to 2135.51, 6 macros"
     "release loop: 15 cells (3 registers, 12 gates)"
     "crossing: 12 nets cross a macro row, 6 exempt (clock network 2, core_rst_n 1, rclk ring 1, ring_rst_n 1, scan_en 1), 6 pass, 0 fail"
     "raster: 164 port registers within 100.0 um of their pins, 0 further"
@@ -53,7 +53,7 @@ done
 
 # case, text that the check must print
 cases=(
-    "floorplan_top_macro_row.tcl macros: u_line_buffer.u_lb7.u_macro at (2317.44, 1553.58), the plan has (2317.44, 1780.38)"
+    "floorplan_top_macro_row.tcl macros: u_line_buffer.u_lb7.u_macro at (2317.44, 1553.58), the plan has (2338.56, 1750.14)"
     "floorplan_top_third_row.tcl rows: the macros stand in 3 rows, the plan has two"
     "floorplan_top_crossing_nand.tcl crossing: stall_n from _700_/Y (sg13g2_nand2_1) crosses the upper row, launched by a gate"
     "floorplan_top_crossing_buffers.tcl crossing: take_valid from u_release.take_valid/Q (sg13g2_sdfrbpq_1) crosses the lower row, more than one buffer stage on a side; buffer stages launch/gap/far: lower row 0/0/2"

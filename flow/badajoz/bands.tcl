@@ -197,7 +197,7 @@ for {set index 1} {$index <= $copy_count} {incr index} {
 # still has room, so that detailed placement has only short moves to make and
 # no cell spills across a row. At 0.6 the release unit's own nets overflowed
 # the release band in a trial global route, so that band is filled to 0.35.
-foreach {place x_min y_min x_max y_max density} {release 1.92 640.0 4489.92 781.0 0.35 north 1400.0 2172.0 3100.0 2237.0 0.6} {
+foreach {place x_min y_min x_max y_max density} {release 1.92 640.0 4489.92 781.0 0.35 north 1400.0 2142.0 3100.0 2237.0 0.6} {
     set cells [lmap {name where} $band {expr {$where eq $place ? [$block findInst $name] : [continue]}}]
     set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
     set low [tcl::mathfunc::min {*}$ys]

@@ -13,7 +13,8 @@ proc band_of_y {y} {
     if {$y < [ord::microns_to_dbu 982.70]} {
         return south
     }
-    if {$y < [ord::microns_to_dbu 1973.07]} {
+    # the middle of the upper row, 1750.14 + 385.37 / 2
+    if {$y < [ord::microns_to_dbu 1942.83]} {
         return channel
     }
     return north

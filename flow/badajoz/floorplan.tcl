@@ -8,7 +8,11 @@ read_constraints
 
 # outline
 initialize_floorplan -die_area {0 0 4492.32 2246.16} -core_area {1.92 3.78 4489.92 2241.54} -site CoreSite
-make_layer_tracks
+# TopMetal1 tracks at 3.28 um, the layer's width plus spacing (1.64 + 1.64), so
+# that every track can be used: at the kit's 2.28 um only every other one can,
+# and the global router then had one track a tile over the upper row, where
+# TopMetal1 is the only upright layer across the macros
+make_layer_tracks 3.28
 
 # synthesis buffers, resized and rebuilt in placement
 remove_buffers
@@ -36,21 +40,30 @@ foreach link $links index {0 1 2 3} {
 
 # line buffer and error map
 # the lower row faces its pins up and the upper row down, both into the
-# central channel between y = 1175.39 and 1780.38, where the writer, the read
+# central channel between y = 1175.39 and 1750.14, where the writer, the read
 # capture and the compare logic sit. The release band below the lower row
 # holds the release loop beside the partitions' pins, and the north band above
 # the upper row the raster port registers beside theirs.
+# The upper row stands 30.24 um (eight rows) lower than the first release 1.2
+# floorplan, so that the north band has 101 um of rows instead of 71: in a
+# trial global route its horizontal tracks overflowed under the raster pins,
+# where every net that crosses the row turns along the band. For the same
+# reason the upper row's gaps under the raster pins are 66.67 um wide instead
+# of 44.1 um, the gaps at its west and east ends 20 um, and LB9 ends 8 um from
+# the core's edge: the gaps carry the crossing nets on Metal2 and Metal4, and
+# over a macro only TopMetal1 runs upright. The lower row keeps its places
+# over the partitions.
 set line_buffers [instances_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
 set error_maps [instances_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
 if {[llength $line_buffers] != 10 || [llength $error_maps] != 2} {
     error "expected ten line buffer and two error map macros"
 }
 set channel_bottom 1175.39
-set channel_top 1780.38
-foreach index {0 1 2 3 4} {
+set channel_top 1750.14
+foreach index {0 1 2 3 4} upper_x {834.24 1586.40 2338.56 3090.72 3796.32} {
     set x [expr {858.24 + 729.6 * $index}]
     place_macro -macro_name [lindex $line_buffers $index] -location [list $x [expr {$channel_bottom - 385.37}]] -orientation MX -exact
-    place_macro -macro_name [lindex $line_buffers [expr {$index + 5}]] -location [list $x $channel_top] -orientation R0 -exact
+    place_macro -macro_name [lindex $line_buffers [expr {$index + 5}]] -location [list $upper_x $channel_top] -orientation R0 -exact
 }
 place_macro -macro_name [lindex $error_maps 0] -location [list 29.76 [expr {$channel_bottom - 336.46}]] -orientation MX -exact
 place_macro -macro_name [lindex $error_maps 1] -location [list 29.76 $channel_top] -orientation R0 -exact

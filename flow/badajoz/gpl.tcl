@@ -17,7 +17,8 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # instance of the die into each region, and placement diverged.
 set block [ord::get_db_block]
 set bands {}
-foreach {y_min y_max} {636.72 790.02 2165.75 2246.16} {
+# the north band starts at the upper row's top edge, 1750.14 + 385.37
+foreach {y_min y_max} {636.72 790.02 2135.51 2246.16} {
     lappend bands [odb::dbBlockage_create $block 0 [ord::microns_to_dbu $y_min] [[$block getDieArea] xMax] [ord::microns_to_dbu $y_max]]
 }
 global_placement -density 0.62 -timing_driven -routability_driven -pad_left 1 -pad_right 1

@@ -63,13 +63,15 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
-# the kit's TopMetal1 tracks stand 2.28 um apart, below the layer's 1.64 um
-# width plus 1.64 um spacing, so only every other track can be used and the
-# global router is given half of the layer. With every other track removed
-# instead, most tiles held no TopMetal1 track beside the supply straps, the
-# clock's long branches went to Metal3 to Metal5, and the tree came 2.4 ns
-# later on the routes than estimated.
-set_global_routing_layer_adjustment TopMetal1 0.5
+# the top's TopMetal1 tracks stand 3.28 um apart (floorplan), the layer's
+# width plus spacing, so every track can be used and the layer gets no
+# adjustment: a tile of 7.2 um holds two. On the kit's 2.28 um tracks only
+# every other one could be used, and the layer's 0.5 then left one track a
+# tile, which was not enough for the nets that cross the upper row near the
+# raster pins. With every other 2.28 um track removed instead (a 4.56 um
+# pitch), most tiles had held no TopMetal1 track beside the supply straps and
+# the clock's long branches had gone to Metal3 to Metal5.
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # global route
 # without -allow_congestion the stage stops on overflow, so detailed routing

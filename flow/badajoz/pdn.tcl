@@ -26,10 +26,13 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # line buffer and error map macros
 # their supply pins stand upright on Metal4 along the pin edge, so Metal5
-# stripes cross them and rise to the TopMetal1 straps
+# stripes cross them and rise to the TopMetal1 straps. A pair every 30 um
+# (every 10 um before release 1.2) crosses each upright pin 12 or 13 times and
+# leaves Metal5 over the macros to the global router, which in a trial route
+# had at most one horizontal track a tile over the upper row.
 define_pdn_grid -macro -name sram -cells {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} \
     -voltage_domains CORE -halo {5 5 5 5} -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 10.0 -spacing 2.8 -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 30.0 -spacing 2.8 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -48,11 +48,12 @@ proc place_edge_pins {names edge center pitch} {
 }
 
 # the track grid of every routing layer, shared by both levels so that the
-# partition's pins land on the top's tracks
-proc make_layer_tracks {} {
+# partition's pins land on the top's tracks. The top gives TopMetal1 a pitch
+# of its own (floorplan); the partition keeps the kit's 2.28 um.
+proc make_layer_tracks {{top_metal1_pitch 2.28}} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
     }
-    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch $top_metal1_pitch -y_offset 1.64 -y_pitch $top_metal1_pitch
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }

@@ -213,18 +213,18 @@ link_design badajoz
 
 # floorplan as in the flow
 initialize_floorplan -die_area {0 0 4492.32 2246.16} -core_area {1.92 3.78 4489.92 2241.54} -site CoreSite
-make_layer_tracks
+make_layer_tracks 3.28
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 foreach link {0 1 2 3} {
     place_macro -macro_name u_link$link -location [list [expr {14.88 + 1123.2 * $link}] 10.08] -orientation R0 -exact
 }
-foreach index {0 1 2 3 4} {
+foreach index {0 1 2 3 4} upper_x {834.24 1586.40 2338.56 3090.72 3796.32} {
     set x [expr {858.24 + 729.6 * $index}]
     place_macro -macro_name u_line_buffer.u_lb$index.u_macro -location [list $x 790.02] -orientation MX -exact
-    place_macro -macro_name u_line_buffer.u_lb[expr {$index + 5}].u_macro -location [list $x 1780.38] -orientation R0 -exact
+    place_macro -macro_name u_line_buffer.u_lb[expr {$index + 5}].u_macro -location [list $upper_x 1750.14] -orientation R0 -exact
 }
 place_macro -macro_name u_error_map.u_em0.u_macro -location {29.76 838.93} -orientation MX -exact
-place_macro -macro_name u_error_map.u_em1.u_macro -location {29.76 1780.38} -orientation R0 -exact
+place_macro -macro_name u_error_map.u_em1.u_macro -location {29.76 1750.14} -orientation R0 -exact
 
 set block [ord::get_db_block]
 dict for {name place} $places {
