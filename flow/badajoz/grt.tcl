@@ -79,7 +79,10 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 file mkdir $build/reports/grt
 global_route -congestion_report_file $build/reports/grt/congestion.rpt -congestion_iterations 100 -verbose
 
+source flow/badajoz/closed_nets.tcl
+open_closed_nets
 source flow/common/antennas.tcl
+close_nets_again
 
 # cclk skew on the routes
 # the delay cells of each pass are placed and routed before the next pass
