@@ -460,17 +460,19 @@ theirs.
      - y 790.02 to 1,175.39. LB0 to LB4 in MX (pins up) at
        x = 858.24 + 729.6 i, and EM0 in MX at x = 29.76, y = 838.93.
    * - central channel
-     - y 1,175.39 to 1,780.38 (604.99 um). ``lb_write``, the read capture
+     - y 1,175.39 to 1,750.14 (574.75 um). ``lb_write``, the read capture
        registers of both rows, ``lb_read`` and its realignment buffer,
        ``pattern_gen``, ``compare``, ``mismatch_log``, ``error_map``, and the
        top ring node, configuration and counters at the west end beside the
        ring pins.
    * - upper macro row
-     - y 1,780.38 to 2,165.75. LB5 to LB9 in R0 (pins down) above LB0 to
-       LB4, and EM1 in R0 above EM0.
+     - y 1,750.14 to 2,135.51. EM1 in R0 at x = 29.76, and LB5 to LB9 in R0
+       (pins down) at x = 834.24, 1,586.40, 2,338.56, 3,090.72 and
+       3,796.32, so that the gaps under the raster pins are wider (Crossings
+       of the macro rows).
    * - north band
-     - y 2,165.75 to the core's top at 2,241.54, cells from the halo at
-       2,170.75. ``raster_out`` (skid buffer and port registers) and the
+     - y 2,135.51 to the core's top at 2,241.54, cells from the halo at
+       2,140.51. ``raster_out`` (skid buffer and port registers) and the
        ``raster_ready`` flop, between x = 1,400 and 3,100 under the raster
        pins, which span x = 1,656 to 2,836.
    * - west edge
@@ -482,7 +484,9 @@ capture flops sit in two rows along its edges, and the writer reaches both
 rows from the middle. LB4 ends at x = 858.24 + 4 x 729.6 + 685.49 = 4,462.13,
 and EM0 ends at 814.24, 44 um west of LB0. The lower line-buffer macros stand
 at y = 1,175.39 - 385.37 = 790.02 and EM0 at 1,175.39 - 336.46 = 838.93, so
-that their pin edges meet the channel.
+that their pin edges meet the channel. In the upper row the gaps are, from
+west to east, 20.00, 66.67, 66.67, 66.67 and 20.11 um, and LB9 ends at
+4,481.81, 8.11 um inside the core.
 
 Band heights
 ~~~~~~~~~~~~
@@ -493,8 +497,16 @@ the three bands. The north band is sized first. Its cells (the raster
 registers, the skid buffer's selects and the ready flop, 48,516 um2 with the
 placer's padding) must lie within 100 um of pins spread over 1,180 um, so
 they take a strip about 1,700 um long. At the placement density of 0.62
-that strip needs 48,516 / (0.62 x 1,700) = 46 um of rows. The band is 80.41
-um up to the die's edge, 70.79 um of rows above the upper row's halo.
+that strip needs 48,516 / (0.62 x 1,700) = 46 um of rows. The band's
+height is set by its wires, though: every net that crosses the upper row
+near the raster pins turns along the band to its register. With 70.79 um of
+rows, a trial global route of the placed design overflowed the band's
+horizontal tracks under the pins (489 of overflow in three extra
+iterations, and 832 over the row's top edge, where Metal5 is the only
+horizontal layer over the macros). The upper row therefore stands eight
+rows (30.24 um) lower, and the band is 110.65 um up to the die's edge,
+101.03 um of rows above the upper row's halo. The same trial route then
+left no overflow in the band (run record r33).
 
 The release band takes the loop's 3,474 cells (74,414 um2 with padding).
 Spread over the width of the four partitions' pins they need about 27 um of
@@ -503,7 +515,7 @@ partitions and the buffers of the 160 sample bits that leave the partitions
 for the channel find room beside them. The lower row starts at
 y = 790.02 (209 rows of 3.78 um above the core's origin).
 
-The central channel keeps the remainder, 604.99 um, 170 um more than the
+The central channel keeps the remainder, 574.75 um, 140 um more than the
 434.70 um of release 1.1, for about 520,000 um2 of cells and the pins of all
 twelve macros.
 
@@ -518,18 +530,43 @@ Crossings of the macro rows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Row pieces narrower than 80 um are removed (see Partition pitch and rows), so
-the 44 um gaps between macros and the strips at the rows' ends carry wires
+the gaps between macros and the strips at the rows' ends carry wires
 and no cells. A net that crosses a row is therefore a straight wire of about
-395 um (the row and both halos) with no buffer on it. The gaps of one row
-are 27.84 + 44.00 + 4 x 44.11 + 27.84 = 276.12 um wide, 575 tracks on each of
-the vertical signal layers Metal2 and Metal4. Over the macros, whose
-obstructions cover Metal1 to Metal4, a wire crosses on TopMetal1 (vertical,
-every other track of 2.28 um usable, about 150 tracks over a line buffer
-beside the supply straps) and turns on Metal5. The lower row is crossed by the
+395 um (the row and both halos) with no buffer on it. The gaps of the lower
+row are 27.84 + 44.00 + 4 x 44.11 + 27.84 = 276.12 um wide, 575 tracks on
+each of the vertical signal layers Metal2 and Metal4. Over the macros, whose
+obstructions cover Metal1 to Metal4, a wire crosses on TopMetal1 (the only
+vertical layer there) and turns on Metal5. The lower row is crossed by the
 160 sample bits, the tags and status of the four partitions, the release
 unit's outputs and the configuration, and the upper row by the read side's
 head beat, the 185 bits of the leaving beat that ``compare`` takes back
 from the port registers, the ready path and the raster's events.
+
+The upper row's crossings gather under the raster pins (x = 1,656 to 2,836):
+481 nets cross it between x = 1,500 and 3,000 um on the placement with the
+head register. The row gives them room in three ways.
+
+- Its gaps under and beside the pins are 66.67 um wide (about 139 tracks
+  of Metal2 and of Metal4 each), taken from the gaps at the row's ends (20 um)
+  and from the east strip. The upper row's gaps and strips still add up to
+  about 276 um.
+- The top's TopMetal1 tracks stand 3.28 um apart, the layer's width plus
+  spacing (1.64 + 1.64 um), so that every track can be used. On the kit's
+  2.28 um tracks only every other track can be used, and the global router
+  then counted one track for each 7.2 um tile. Now it counts two, about
+  340 tracks over LB6 and LB7 beside the supply straps. The partition keeps
+  the kit's tracks.
+- The SRAMs' Metal5 supply stripes stand in pairs every 30 um instead of
+  every 10 um. At 10 um the pairs left the global router at most one
+  horizontal track a tile over the macros, where Metal3 is obstructed, and
+  nets that turn toward a gap had no room there. Each upright Metal4 supply
+  pin of a macro still meets 12 or 13 stripe pairs.
+
+With three extra iterations, a trial global route of the clock-tree
+database left 3,477 of overflow on the first release 1.2 floorplan, 1,631
+with the wider gaps and TopMetal1 tracks, 445 with the stripes as well, and
+19 with the taller north band, none of it over the upper row (run record
+r33).
 
 The rules that the layout keeps are these:
 
