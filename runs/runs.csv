@@ -75,3 +75,8 @@ r32_release_1_2_floorplan,global route (badajoz with the head register; trial ro
 r32_release_1_2_floorplan,global route (badajoz with the head register and the release band at 0.35; trial route with 3 iterations),,,,3491,not run,
 r32_release_1_2_floorplan,global route (badajoz trial: far-side buffers of every upper-row crossing moved out; not kept),,,,3103,not run,
 r32_release_1_2_floorplan,global route (badajoz trial: far-side buffers of the nets coming down moved out; not kept),,,,3348,not run,
+r33_upper_row_crossings,global route (badajoz trial A: committed release 1.2 floorplan; 3 iterations),,,,3477,not run,
+r33_upper_row_crossings,global route (badajoz trial B: upper-row gaps 66.67 um and TopMetal1 tracks at 3.28 um; 3 iterations),,,,1631,not run,
+r33_upper_row_crossings,global route (badajoz trial B2: B and SRAM Metal5 stripes every 30 um; 3 iterations),,,,445,not run,
+r33_upper_row_crossings,global route (badajoz trial B3: B2 and the upper row 30.24 um lower; 3 iterations),,,,19,not run,
+r33_upper_row_crossings,global route (badajoz B3; flow's stage; stopped in antenna repair by ODB-0373 on a closed crossing net),,,,0,not run,
