@@ -80,7 +80,6 @@ $(BUILD)/%/stitch.odb: $(BUILD)/%/gpl.odb flow/%/stitch.tcl flow/common/stitch.t
 	$(call run_stage,stitch)
 $(BUILD)/badajoz/stitch.odb: $(BUILD)/badajoz/bands.odb
 $(BUILD)/badajoz/place.odb: flow/badajoz/crossings.tcl
-$(BUILD)/badajoz/grt.odb $(BUILD)/badajoz/eco.odb $(BUILD)/badajoz/antenna.odb: flow/badajoz/closed_nets.tcl
 
 $(BUILD)/%/place.odb: $(BUILD)/%/stitch.odb flow/%/place.tcl flow/common/port_buffers.tcl flow/common/report.tcl
 	$(call run_stage,place)

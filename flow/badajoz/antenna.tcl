@@ -9,8 +9,6 @@ set clock_tree_built 1
 source flow/common/setup.tcl
 open_stage eco
 source flow/common/pin_diodes.tcl
-source flow/badajoz/closed_nets.tcl
-open_closed_nets
 file mkdir $build/reports/antenna
 
 set block [ord::get_db_block]
@@ -212,7 +210,6 @@ dict for {pin entry} $near {
     puts "antenna: left $pin on [lindex $entry 0], ratio [lindex $entry 1] on [lindex $entry 2] with [lindex $entry 3] in the macro"
 }
 global_connect
-close_nets_again
 
 write_stage antenna
 

@@ -67,15 +67,12 @@ detailed_route -output_drc $build/reports/eco/drc.rpt -verbose 1 -droute_end_ite
 # one round of diodes left a net over the ratio on the final layout, so the
 # repair is tried again while any remains
 source flow/common/diodes.tcl
-source flow/badajoz/closed_nets.tcl
-open_closed_nets
 set antenna_round 0
 while {[check_antennas] && $antenna_round < 3} {
     place_violation_diodes $build/reports/eco/antennas_$antenna_round.rpt eco_diode_$antenna_round
     detailed_route -output_drc $build/reports/eco/drc_antennas.rpt -verbose 1 -droute_end_iter 20
     incr antenna_round
 }
-close_nets_again
 global_connect
 
 # last repair on the new routes

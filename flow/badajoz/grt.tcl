@@ -79,10 +79,23 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 file mkdir $build/reports/grt
 global_route -congestion_report_file $build/reports/grt/congestion.rpt -congestion_iterations 100 -verbose
 
-source flow/badajoz/closed_nets.tcl
-open_closed_nets
+# row crossings open to repair
+# the place stage closed every buffered row crossing to repair, so that the
+# placed layout keeps one buffer stage on each side of a row. On global routes
+# about forty of them broke the 1.0 ns transition limit, the nets along the
+# bands that run 1 to 4 mm from a partition output or a band register to its
+# loads, and only repeaters mend those. From here on the nets are open to
+# repair and to the antenna diodes, which OpenROAD refuses to connect to a
+# closed net (ODB-0373).
+set opened 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr opened
+    }
+}
+puts "row crossings opened to repair: $opened"
 source flow/common/antennas.tcl
-close_nets_again
 
 # cclk skew on the routes
 # the delay cells of each pass are placed and routed before the next pass
