@@ -105,7 +105,9 @@ proc band_copy {block inst place} {
     }
     set name "band_copy_[incr ::copy_count]"
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set output [odb::dbNet_create $block $name]
+    # a net named as its instance makes the net's internal SPEF nodes read as
+    # the instance's pins (STA-1652), so its parasitics are lost
+    set output [odb::dbNet_create $block ${name}_net]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {

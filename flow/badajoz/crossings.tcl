@@ -40,7 +40,7 @@ proc split_loads {block loads point prefix cell} {
     global split_count
     set name ${prefix}_[incr split_count]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach load $loads {
         if {[$load getNet] ne "NULL"} {
             $load disconnect
