@@ -580,7 +580,7 @@ async-pins-bad: $(BUILD)/sdi_link/synth.v scripts/async_pins.py tests/cases/asyn
 # that must fail it.
 # MEASURE_ARGS can point them at other views, for example
 # "--estimate badajoz --top-db build/flow/badajoz/place.odb" before the top is routed.
-.PHONY: clock-report clock-report-bad clock-slew clock-slew-bad capture-slack capture-slack-bad flat-timing flat-timing-bad power-ratio power-ratio-bad
+.PHONY: clock-report clock-report-bad clock-slew clock-slew-bad capture-slack capture-slack-bad flat-timing flat-timing-bad release-path release-path-bad power-ratio power-ratio-bad
 MEASURE := build/measure
 MEASURE_ARGS ?=
 
@@ -626,6 +626,21 @@ flat-timing-bad:
 	! scripts/timing_view.py flat $(MEASURE_ARGS) --doctor tests/cases/flat_slow_release.tcl \
 		--out $(MEASURE)/flat_bad > $(MEASURE)/flat_bad.out 2>&1
 	grep -E '^  release u_link3 setup +-[0-9]' $(MEASURE)/flat_bad.out
+
+# worst path of each side of the release loop, with its slew and the routed
+# wire of its nets, for comparing layouts. Its bad input is the top's database
+# from global routing, whose nets have no routed wire.
+RELEASE_PATH_BAD_DB ?= $(BUILD)/badajoz/grt.odb
+
+release-path:
+	scripts/timing_view.py release $(MEASURE_ARGS)
+
+release-path-bad:
+	mkdir -p $(MEASURE)
+	! scripts/timing_view.py release $(MEASURE_ARGS) --top-db $(RELEASE_PATH_BAD_DB) \
+		--out $(MEASURE)/release_bad > $(MEASURE)/release_bad.out 2>&1
+	grep -E '^net \S+: no routed wire in ' $(MEASURE)/release_bad.out
+	grep -E '^release: FAIL, not measured$$' $(MEASURE)/release_bad.out
 
 power-ratio:
 	scripts/power_ratio.py $(MEASURE_ARGS)

@@ -17,18 +17,16 @@ foreach check {max min} {
 # release path
 # from the head registers of any partition through the top's release logic
 # into the pop and flush registers of each partition
-set heads [get_pins {u_link*/buf_valid u_link*/buf_sol u_link*/buf_status u_link*/buf_line* u_link*/buf_data*
-    u_link*/buf_count* u_link*/buf_high u_link*/buf_reset u_link*/buf_mark}]
 foreach link {0 1 2 3} {
-    set commands [get_pins "u_link$link/buf_pop u_link$link/buf_flush"]
+    set commands [release_commands $link]
     foreach check {max min} {
-        set path [find_timing_paths -path_delay $check -through $heads -through $commands -group_path_count 1]
+        set path [find_timing_paths -path_delay $check -through $release_heads -through $commands -group_path_count 1]
         if {$path eq ""} {
             error "no release path into u_link$link"
         }
         puts [format "release %d %s %.4f %s %s" $link $check [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        report_checks -path_delay $check -through $heads -through $commands -format full_clock_expanded \
+        report_checks -path_delay $check -through $release_heads -through $commands -format full_clock_expanded \
             > $::env(REPORT_DIR)/${mode}_${corner}_release${link}_$check.rpt
     }
 }

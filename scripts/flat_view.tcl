@@ -57,6 +57,15 @@ foreach line [split [read $source] \n] {
     eval $line
 }
 
+# release loop
+# the partitions' registered head outputs, and the pop and flush inputs that
+# the top drives from them within the same cycle
+set release_heads [get_pins {u_link*/buf_valid u_link*/buf_sol u_link*/buf_status u_link*/buf_line* u_link*/buf_data*
+    u_link*/buf_count* u_link*/buf_high u_link*/buf_reset u_link*/buf_mark}]
+proc release_commands {link} {
+    return [get_pins "u_link$link/buf_pop u_link$link/buf_flush"]
+}
+
 if {[info exists ::env(DOCTOR)] && $::env(DOCTOR) ne ""} {
     source $::env(DOCTOR)
 }

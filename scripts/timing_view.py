@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Clock insertion and skew, link capture slack and flat timing of the final
-layout, with the partition's netlist and parasitics in every copy, and the
-clock-path slew of both levels."""
+"""Clock insertion and skew, link capture slack, flat timing and the release
+loop's worst paths of the final layout, with the partition's netlist and
+parasitics in every copy, and the clock-path slew of both levels."""
 
 import argparse
 import glob
@@ -33,7 +33,7 @@ class Unmeasured(Exception):
 
 def session(script, env, log, tool="sta"):
     with open(log, "w") as output:
-        result = subprocess.run([tool, "-no_init", "-no_splash", "-threads", "2", "-exit", script],
+        result = subprocess.run([*tool.split(), "-no_init", "-no_splash", "-threads", "2", "-exit", script],
                                 env={**os.environ, **env}, stdout=output, stderr=subprocess.STDOUT)
     with open(log) as output:
         lines = output.read().splitlines()
@@ -68,7 +68,6 @@ class Inputs:
         self.notes = []
         self.spefs = {}
         self.netlists = {}
-        os.makedirs(self.views, exist_ok=True)
         levels = {"badajoz": (args.top_db, args.top_netlist, args.top_spef),
                   "sdi_link": (args.partition_db, args.partition_netlist, args.partition_spef)}
         if args.estimate == []:
@@ -93,6 +92,7 @@ class Inputs:
         names first, so that a run beside this one never reads half a file."""
         if not self.stale(spef, database) and (not netlist or not self.stale(netlist, database)):
             return
+        os.makedirs(self.views, exist_ok=True)
         temporary = f".{os.getpid()}"
         log = spef.replace(".spef", ".log")
         openroad("scripts/parasitics.tcl", {"DB": database, "KIND": kind, "SPEF": spef + temporary,
@@ -310,6 +310,196 @@ def flat_timing(inputs, out):
         if unmatched:
             print(f"  note: {unmatched} constraints name a pin that is no timing endpoint in the flat view")
     return passed
+
+
+NUMBER = r"(-?\d+\.\d+)"
+REPORT_LINES = {
+    "driver": re.compile(rf"\s*{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)"),
+    "load": re.compile(rf"\s*{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)"),
+    "net": re.compile(r"\s+(\S+) \(net\)"),
+    "arrival": re.compile(rf"\s*{NUMBER}\s+data arrival time"),
+    "slack": re.compile(rf"\s*{NUMBER}\s+slack \((?:MET|VIOLATED)\)"),
+    "step": re.compile(rf"\s*(?:{NUMBER}\s+)?{NUMBER}\s+(clock \S+ \((rise|fall) edge\)|clock source latency|"
+                       r"clock uncertainty|clock reconvergence pessimism|library setup time|data required time)"),
+    "heading": re.compile(r"(Endpoint|Path Group|Path Type): \S+|\s+\([a-z -]+ clocked by \S+\)|"
+                          r"\s+Cap\s+Slew\s+Delay\s+Time\s+Description|-+|"),
+}
+LINK_NAME = re.compile(r"(u_link\d)/(.+)")
+
+
+def path_report(path, start, end):
+    """The launch clock's arrival at the startpoint, the data path's pins and
+    its net segments, from a full_clock_expanded report with slew, cap, input
+    pins and nets."""
+    with open(path) as report:
+        lines = report.read().splitlines()
+    while lines and lines[0].startswith("Warning "):
+        lines.pop(0)
+    if not lines or not lines[0].startswith("Startpoint: "):
+        raise Unmeasured(f"{path} holds no path")
+
+    items = []
+    for line in lines[1:]:
+        for kind, pattern in REPORT_LINES.items():
+            found = pattern.fullmatch(line)
+            if found:
+                break
+        else:
+            raise Unmeasured(f"unparsed line in {path}: {line}")
+        if kind == "driver":
+            cap, slew, _, time, edge, pin, cell = found.groups()
+            items.append({"kind": kind, "cap": float(cap), "slew": float(slew), "time": float(time),
+                          "edge": edge, "pin": pin, "cell": cell})
+        elif kind == "load":
+            slew, _, time, edge, pin, cell = found.groups()
+            items.append({"kind": kind, "slew": float(slew), "time": float(time), "edge": edge, "pin": pin,
+                          "cell": cell})
+        elif kind in ("net", "arrival", "slack"):
+            items.append({"kind": kind, "value": found.group(1)})
+
+    pins = [position for position, item in enumerate(items) if item["kind"] in ("driver", "load")]
+    first = next((position for position in pins if items[position]["pin"] == start), None)
+    if first is None or first == pins[0]:
+        raise Unmeasured(f"{path}: no launch clock pin ahead of {start}")
+    clock_pin = items[pins[pins.index(first) - 1]]
+    if clock_pin["pin"].rsplit("/", 1)[0] != start.rsplit("/", 1)[0]:
+        raise Unmeasured(f"{path}: {clock_pin['pin']} ahead of {start} is not its clock pin")
+    last = next((position for position in pins if position > first and items[position]["pin"] == end), None)
+    if last is None:
+        raise Unmeasured(f"{path}: {end} does not follow {start}")
+    arrival = next((item["value"] for item in items if item["kind"] == "arrival"), None)
+    slack = [item["value"] for item in items if item["kind"] == "slack"]
+    if arrival is None or float(arrival) != items[last]["time"] or len(slack) != 1:
+        raise Unmeasured(f"{path}: the data arrival or slack does not match the path")
+
+    data = items[first:last + 1]
+    segments = []
+    driver = None
+    net = None
+    for item in data:
+        if item["kind"] == "driver":
+            driver = item
+            net = None
+        elif item["kind"] == "net" and driver and net is None:
+            net = item["value"]
+        elif item["kind"] == "load" and net:
+            segments.append({"net": net, "driver": driver, "load": item})
+            driver = None
+            net = None
+        else:
+            raise Unmeasured(f"{path}: the data path runs {item['kind']} {item.get('pin', item.get('value'))} "
+                             f"out of order")
+    pins = [item for item in data if item["kind"] != "net"]
+    return {"launch": clock_pin["time"], "clock_pin": clock_pin["pin"], "arrival": items[last]["time"],
+            "slack": float(slack[0]), "pins": pins, "segments": segments}
+
+
+def route_lengths(database, requests, out, name):
+    """Routed length in um of each (kind, name), where kind is a net, or a pin
+    whose net is wanted."""
+    listing = os.path.join(out, f"{name}_requests.txt")
+    with open(listing, "w") as requested:
+        for key, (kind, item) in enumerate(requests):
+            requested.write(f"{key} {kind} {item}\n")
+    lines = session("scripts/route_length.py", {"DB": database, "REQUESTS": listing},
+                    os.path.join(out, f"{name}_lengths.log"), "openroad -python")
+    lengths = {}
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["wire"] and len(fields) == 4:
+            lengths[requests[int(fields[1])]] = (float(fields[2]), fields[3])
+    if len(lengths) != len(requests):
+        raise Unmeasured(f"{database}: {len(requests) - len(lengths)} of {len(requests)} nets without a length")
+    return lengths
+
+
+def release_path(inputs, out):
+    database = {"top": require(inputs.args.top_db, "top database"),
+                "partition": require(inputs.args.partition_db, "partition database")}
+    lines = session("scripts/release_path.tcl", inputs.environment("slow"), os.path.join(out, "release_path.log"))
+    paths = {}
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["loop"] and len(fields) == 7:
+            link, side, slack, start, end, report = int(fields[1]), fields[2], float(fields[3]), *fields[4:]
+            paths[(link, side)] = {**path_report(report, start, end), "start": start, "end": end}
+            if paths[(link, side)]["slack"] != slack:
+                raise Unmeasured(f"{report} reads a slack of {paths[(link, side)]['slack']}, not {slack}")
+    if len(paths) != 8:
+        raise Unmeasured(f"{len(paths)} release loop paths found, 8 expected")
+
+    # wire of each segment
+    # a net that crosses into a partition is counted at the top as far as the
+    # partition's pin, and the rest is the partition's own net of that pin
+    requests = {"top": [], "partition": []}
+    for path in paths.values():
+        path["wires"] = []
+        for segment in path["segments"]:
+            inside = LINK_NAME.fullmatch(segment["net"])
+            if inside:
+                wires = [(inside.group(1), "net", inside.group(2))]
+            else:
+                wires = [("top", "net", segment["net"])]
+                for pin in (segment["driver"]["pin"], segment["load"]["pin"]):
+                    crossing = LINK_NAME.fullmatch(pin)
+                    if crossing:
+                        wires.append((crossing.group(1), "pin", crossing.group(2)))
+            for level, kind, name in wires:
+                known = requests["top" if level == "top" else "partition"]
+                if (kind, name) not in known:
+                    known.append((kind, name))
+            path["wires"].append(wires)
+    lengths = {level: route_lengths(database[level], requests[level], out, level) for level in requests}
+    for path in paths.values():
+        top = {}
+        partition = {}
+        for wires in path["wires"]:
+            for level, kind, name in wires:
+                if level == "top":
+                    length, net = lengths["top"][(kind, name)]
+                    top[net] = length
+                else:
+                    length, net = lengths["partition"][(kind, name)]
+                    partition[(level, net)] = length
+        path["top_wire"] = sum(top.values())
+        path["partition_wire"] = sum(partition.values())
+        path["slew"] = max(path["pins"], key=lambda pin: pin["slew"])
+
+    print(f"Release and pop loop, slow corner, func mode, {inputs.label()}")
+    print("pop: from the head outputs of any partition into this partition's buf_pop or buf_flush")
+    print("release: from this partition's head outputs into the release unit's registers")
+    print("delay: arrival at the endpoint less the launch clock's arrival at the startpoint")
+    print("top um: routed wire of the path's top-level nets in the top's database")
+    print("partition um: routed wire of the partition's own nets (u_linkN/...) and of its side of each net")
+    print("at its pins, from the partition's database, not included in top um")
+    print()
+    print(f"{'path':16} {'slack ns':>9} {'delay ns':>9} {'slew ns':>8} {'top um':>9} {'partition um':>13}  "
+          f"largest slew at")
+    rows = [(f"u_link{link} {side}", paths[(link, side)]) for side in ("pop", "release") for link in range(4)]
+    for side in ("pop", "release"):
+        worst = min((path for (_, name), path in paths.items() if name == side), key=lambda path: path["slack"])
+        rows.append((f"worst {side}", worst))
+    for name, path in rows:
+        print(f"{name:16} {path['slack']:9.4f} {path['arrival'] - path['launch']:9.4f} {path['slew']['slew']:8.4f} "
+              f"{path['top_wire']:9.1f} {path['partition_wire']:13.1f}  {path['slew']['pin']}")
+
+    for link, side in sorted(paths, key=lambda key: (key[1], key[0])):
+        path = paths[(link, side)]
+        print()
+        print(f"u_link{link} {side}: {path['start']} -> {path['end']}")
+        print(f"  launch clock at {path['clock_pin']} {path['launch']:.4f} ns, data arrival {path['arrival']:.4f} ns")
+        print(f"  {'level':8} {'wire um':>9} {'cap pF':>7} {'slew ns':>8}  net: driver (cell) -> load, slew at the load")
+        for segment, wires in zip(path["segments"], path["wires"]):
+            driver = segment["driver"]
+            load = segment["load"]
+            for number, (level, kind, name) in enumerate(wires):
+                length, net = lengths["top" if level == "top" else "partition"][(kind, name)]
+                if number == 0:
+                    print(f"  {level:8} {length:9.1f} {driver['cap']:7.4f} {load['slew']:8.4f}  {segment['net']}: "
+                          f"{driver['pin']} ({driver['cell']}) -> {load['pin']}")
+                else:
+                    print(f"  {level:8} {length:9.1f} {'':7} {'':8}  {net}: the net of {name} in the partition")
+    return all(path["slack"] >= 0 for path in paths.values())
 
 
 LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"[^"]*"|[{}():;]|[^\s{}():;,"\\]+', re.S)
@@ -544,7 +734,7 @@ def clock_slew(inputs, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("target", choices=["clock", "capture", "flat", "slew"])
+    parser.add_argument("target", choices=["clock", "capture", "flat", "release", "slew"])
     parser.add_argument("--top-db", default="build/flow/badajoz/final.odb")
     parser.add_argument("--partition-db", default="build/flow/sdi_link/final.odb")
     parser.add_argument("--top-netlist", default="build/flow/badajoz/final.v")
@@ -570,7 +760,7 @@ def main():
     try:
         inputs = Inputs(args, out)
         passed = {"clock": clock_report, "capture": capture_slack, "flat": flat_timing,
-                  "slew": clock_slew}[args.target](inputs, out)
+                  "release": release_path, "slew": clock_slew}[args.target](inputs, out)
     except Unmeasured as error:
         print(f"ERROR {error}")
         print(f"{args.target}: FAIL, not measured")
