@@ -631,7 +631,15 @@ that band one buffer for each group of up to eight loads, so that it crosses
 with one buffer stage on each side and keeps a fanout of eight. These nets
 are closed to repair, which would otherwise chain buffers along the crossing
 wire. On the placement of this release 805 nets were buffered so, with 883
-buffers.
+buffers. From global routing on the nets are open to repair again. On global
+routes about forty of them broke the 1.0 ns transition limit, all of them
+nets that run 1 to 4 mm along a band from a partition output or a band
+register to loads far from it in x (the ring's return from ``u_link3`` to
+the ring node at the west end, ``analysis_run`` to all four partitions, the
+partitions' ``buf_*`` outputs into release logic beside another partition),
+and only repeaters mend those. The floorplan check therefore holds the
+crossing rule on the placed layout, and a repeater that the later repair
+adds on such a net is not counted against it.
 
 The project's floorplan check holds each rule above on the placed layout,
 together with the macro places and orientations, the keep-outs and the pins,

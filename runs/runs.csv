@@ -80,3 +80,6 @@ r33_upper_row_crossings,global route (badajoz trial B: upper-row gaps 66.67 um a
 r33_upper_row_crossings,global route (badajoz trial B2: B and SRAM Metal5 stripes every 30 um; 3 iterations),,,,445,not run,
 r33_upper_row_crossings,global route (badajoz trial B3: B2 and the upper row 30.24 um lower; 3 iterations),,,,19,not run,
 r33_upper_row_crossings,global route (badajoz B3; flow's stage; stopped in antenna repair by ODB-0373 on a closed crossing net),,,,0,not run,
+r34_release_1_2_preview,placement (badajoz; committed flow at eight threads; floorplan check passes),-0.065,,not run,not run,not run,
+r34_release_1_2_preview,global route (badajoz; committed flow at eight threads; after the repair stage),0.051,,0.052,0,not run,
+r34_release_1_2_preview,detailed route (badajoz working build at seven threads; routed parasitics before the eco repair),-0.446,,-0.077,0,0,

@@ -1,0 +1,152 @@
+Release 1.2: stopped release runs and the working build
+=======================================================
+
+With the upper row's overflow removed (run record r33), the release run of
+release 1.2 was started three times on 2026-12-27, each from a clean clone
+with an empty build folder (``make signoff RUN=P``), and each was stopped
+when a working build of the same flow ahead of it, or the run itself,
+showed a fault that would have made the release wrong. The faults and their
+fixes are below. None of the three runs is a release, and release 1.1
+stays the release. The working build then took the fixed flow through
+the top's sign-off, as a preview of release 1.2.
+
+Stopped release runs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - stopped in
+     - cause
+     - fix
+   * - 12:27 UTC
+     - 6104e7b
+     - the partition's flow
+     - The working build's global-route stage stopped in its antenna repair
+       (``ODB-0373``, a diode on a closed crossing net).
+     - 7541382: the antenna steps open the crossing nets.
+   * - 12:33 UTC
+     - 781714b
+     - the top's placement
+     - The working build's global-route repair left 147 pins over the
+       1.0 ns transition limit, up to 2.90 ns, all on crossing nets that the
+       place stage had closed to repair.
+     - 0a10b4c: the crossing nets are open to repair from global routing on.
+   * - 12:58 UTC
+     - 0a10b4c
+     - the top's detailed routing
+     - The working build's eco stage read its parasitics with 1,000
+       ``STA-1652`` warnings: the band copies and crossing buffers had nets
+       named as their instances, so the SPEF reader took each such net's
+       internal nodes for the instance's pins and lost the net's parasitics.
+       Sign-off's parasitics check fails a net with partial parasitics.
+     - 455c462: those nets get names of their own.
+
+The third run's partition had finished, and its sign-off ended SIGNOFF OPEN
+with 28 checks passed and only mutants open, as before. Its DEF and LEF are
+identical to those of the working build's partition (session 13's rebuild
+with the transition limits), so the partition's layout does not depend on
+the top's flow.
+
+Closed crossing nets on global routes
+-------------------------------------
+
+The place stage closes every buffered crossing to repair, so that the
+placed layout keeps one buffer stage on each side of a row. On the working
+build's global routes 147 pins of closed nets were over the limit::
+
+    partition_diode_320/A                   1.00    2.90   -1.90 (VIOLATED)
+    _51916_/B_N                             1.00    2.90   -1.90 (VIOLATED)
+    _52423_/A1                              1.00    2.31   -1.31 (VIOLATED)
+    band_copy_136/A1                        1.00    2.10   -1.10 (VIOLATED)
+
+They are nets that run 1 to 4 mm along a band. ``u_link3``'s ring outputs
+return to the ring node at the die's west end (nine nets of 3.75 mm, each
+from one ``sg13g2_buf_8``), ``analysis_run`` runs from the ring's control
+register to all four partitions, and some of the partitions' ``buf_*``
+outputs reach release logic beside another partition (``u_link3``
+``buf_data[122]`` into a gate at x = 872 um, 3 mm away, from the
+partition's own output buffer). Only repeaters mend these, so the nets are
+open to repair from global routing on. The global-route stage opened 1,694
+nets, and its repair then left three pins over the limit (up to 1.56 ns) on
+global routes.
+
+The fixed flow at eight threads
+-------------------------------
+
+The flow at commit f05ea55 ran at eight threads, as the flow pins it, from
+the third release run's synthesis and the working build's partition (both
+identical to a clean build's), in a build of its own. Its placement gave the
+same worst setup slack as the third release run's (-0.065 ns with ideal
+clocks), and the project's floorplan check passed on it with the partition's
+database::
+
+    utilization: 53.0%
+    release loop: 3897 cells (433 registers, 3464 gates) and 3937 nets behind 4 buf_flush and 4 buf_pop pins
+    crossing: 852 nets cross a macro row, 47 exempt (ring_rst_n 1, rclk ring 22, clock network 2, core_rst_n 10, test_mode 2, scan_en 10), 805 pass, 0 fail
+    raster: 164 port registers within 100.0 um of their pins, 0 further
+    pin table: 396 pins in doc/integration_pins.rst, 396 in the database, 0 differ
+    check_floorplan: badajoz passed
+
+Its global route had no overflow, and after the repair stage the worst setup
+slack was +0.051 ns and the worst hold slack +0.052 ns on global routes.
+
+The working build through routing
+---------------------------------
+
+The working build (seven threads, the flow of 0a10b4c with its nets renamed
+on the routed database) routed with no violation and no antenna violation.
+On the routed parasitics before the eco stage's repair (``eco_before``), at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run O)
+     - working build
+   * - wire length after detailed routing
+     - 4,457,604 um
+     - 4,944,788 um
+   * - worst setup slack
+     - -0.426 ns (``u_lb_write`` into itself)
+     - -0.446 ns (``u_lb_write`` into itself)
+   * - release loop, partitions into ``u_release``
+     - -0.212 ns (``u_link2/buf_count[1]`` into ``u_release.pops[7]``)
+     - +1.190 ns (``u_link3/buf_valid`` into ``u_release.pops[9]``)
+   * - ``u_compare`` into ``u_mismatch_log``
+     - +0.353 ns
+     - -0.379 ns (41 endpoints)
+   * - worst hold slack, fast corner
+     - -0.105 ns
+     - -0.077 ns
+
+The eco stage's repair takes release 1.1's -0.426 ns to +0.310 ns at
+sign-off. The compare paths into the mismatch log are new among the
+failing ones: ``compare`` stands in the channel under the upper row and the
+log beside the error maps at the west end. The working build's eco stage
+had then spent over an hour in its incremental global route, in FastRoute's
+maze routing, when this record was written. A full global route of the
+same database with three extra iterations leaves 2,077 of overflow, all of
+it upright in the partition row at the partitions' scan input pins, which
+the delay cells above each partition reach across it, and release 1.1's
+database leaves 2,260 there in the same trial, so the slow route is not new
+to this floorplan.
+
+The delay cells in front of the partitions' scan inputs
+(``sg13g2_dlygate4sd3_1``, placed 8 um above each partition) drive the
+wire to the pin on the partition's south edge. On the routed parasitics
+their nets read up to 2.54 ns of transition (``u_link3/scan_in[1]``), over
+the 1.0 ns limit, and the eco stage's repair is the first that can see
+them. Whether it mends them was not known when this record was written.
+
+What stays open
+---------------
+
+The release run of release 1.2 has not been made. The working build ran at
+seven threads beside the release runs, and its nets were renamed on its
+routed database by a one-off script before the eco stage ran, where the
+fixed flow names them when they are made, so its figures preview release
+1.2 but are not its figures.

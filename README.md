@@ -66,32 +66,44 @@ Release 1.2 redesigns the top's floorplan along the data flow and adds
 transition limits (1.0 ns on data, 0.5 ns on clock paths) to every mode's
 constraints at both levels. The die, the partitions' places and every pin
 stay as released. It is not made yet, and release 1.1 stays the release.
-The state at the commits from 1819da7 on (run record r32, working build of
+The state at commit f05ea55 (run records r32 to r34, working builds of
 2026-12-27):
 - Partition: rebuilt with the limits. Its sign-off passes 28 checks, with
   mutants open as before (setup +0.288 ns, hold +0.032 ns), `make
   clock-slew` passes on it (0.274 ns at worst), and its LEF is identical to
-  release 1.1's.
-- Top: both macro rows stand higher (lower row at y = 790.02, upper at
-  1,780.38), the release loop is placed in a band over the partitions'
-  pins and the raster port registers under their pins, and every
-  register-launched net that crosses a row gets one buffer on each side.
-  The read side now hands its beat on from a register (an RTL change, plan
-  section RTL freeze), which took the nets across the upper row from 1,031
-  to 481. The project's floorplan check passes on the placement (845
-  crossing nets, none failing; 164 raster registers within 100 um; 396 pins
-  equal to the pin table). Worst setup at placement is -0.070 ns (ideal
-  clocks), and a trial global route with three extra iterations left 3,491
-  of overflow, all of it over the upper row near the raster pins, against
-  30,304 before the RTL change.
-- Open: global routing without overflow, then detailed routing, the ECO and
-  antenna stages, sign-off and the project scripts on the new floorplan,
-  and the release run.
+  release 1.1's. A release run's clean build of it gave the same DEF and LEF.
+- Top floorplan: the lower row at y = 790.02 and the upper row at
+  1,750.14, the release loop in a band over the partitions' pins and the
+  raster port registers under their pins, every register-launched net that
+  crosses a row with one buffer on each side, and the read side's beat
+  handed on from a register (an RTL change, plan section RTL freeze). The
+  upper row's gaps under the raster pins are 66.67 um wide, the top's
+  TopMetal1 tracks stand 3.28 um apart and the SRAMs' Metal5 supply stripes
+  every 30 um, which took a trial global route from 3,477 of overflow to 19
+  (run record r33). The project's floorplan check passes on the placement
+  of the committed flow at eight threads (852 crossing nets, none failing;
+  164 raster registers within 100 um; 396 pins equal to the pin table;
+  utilization 53.0%).
+- Top routing, working build at seven threads (run record r34): global
+  routing with no overflow, detailed routing with no violation and 4.94 m
+  of wire (release 1.1: 4.46 m). On the routed parasitics before the eco
+  stage's repair, the release loop's worst path has +1.190 ns (release 1.1:
+  -0.212 ns) and the worst path of the block -0.446 ns (release 1.1:
+  -0.426 ns), both at the slow corner.
+- Three release runs were started and stopped, each on a fault that the
+  working build showed ahead of it: a diode refused on a closed crossing
+  net, closed crossing nets over the transition limit on global routes,
+  and nets named as their instances, which lost their parasitics. Each is
+  fixed in the flow (run record r34).
+- Open: the release run itself, and with it sign-off, the project scripts
+  and every figure of release 1.2's routed layout.
 - New checks: the floorplan check holds the top's release 1.2 rules, with
   bad inputs on a small generated top in CI (`make test-floorplan-top`),
-  and `make clock-slew` measures the clock-path slew at every clock-tree pin
-  of both levels. On release 1.1's layout it fails at the two root gates'
-  outputs (up to 0.734 ns); the flow now puts a buffer beside each gate.
+  `make clock-slew` measures the clock-path slew at every clock-tree pin
+  of both levels, and `make release-path` measures both sides of the
+  release loop with their slews and routed wire length. `make clock-slew`
+  fails on release 1.1's layout at the two root gates' outputs (up to
+  0.734 ns); the flow now puts a buffer beside each gate.
 
 The partition's layout is run I's in both releases (the same DEF
 checksum), since neither its RTL nor its flow has changed. The top's
