@@ -36,9 +36,13 @@ detailed_placement
 check_placement -verbose
 
 # wires
-# every signal wire is routed again on the updated guides: with only the
-# changed nets' wires removed, the router met wires of the SRAM pins' nets
-# that it cannot read back (DRT-1010, a non-orthogonal segment on Metal2)
+# every signal wire is routed again on new guides: with only the changed
+# nets' wires removed, the router met wires of the SRAM pins' nets that it
+# cannot read back (DRT-1010, a non-orthogonal segment on Metal2). The guides
+# come from a full global route with the global-route stage's settings. The
+# incremental router, given every net, was still in its single-threaded maze
+# routing after more than an hour on the release 1.2 floorplan, where a full
+# route took under three minutes with no overflow.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -46,6 +50,7 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
+global_route -end_incremental
 set rewired 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
@@ -58,7 +63,12 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $changed cells new, resized or moved, $rewired nets routed again"
-global_route -end_incremental
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.0
+global_route -congestion_iterations 100
 
 # detailed route
 file mkdir $build/reports/eco
