@@ -91,7 +91,9 @@ database::
     check_floorplan: badajoz passed
 
 Its global route had no overflow, and after the repair stage the worst setup
-slack was +0.051 ns and the worst hold slack +0.052 ns on global routes.
+slack was +0.051 ns and the worst hold slack +0.052 ns on global routes. Its
+eco stage and the stages after it run the flow of commit 0352f4f, which
+changes only the eco stage (below).
 
 The working build through routing
 ---------------------------------
@@ -127,26 +129,63 @@ The eco stage's repair takes release 1.1's -0.426 ns to +0.310 ns at
 sign-off. The compare paths into the mismatch log are new among the
 failing ones: ``compare`` stands in the channel under the upper row and the
 log beside the error maps at the west end. The working build's eco stage
-had then spent over an hour in its incremental global route, in FastRoute's
-maze routing, when this record was written. A full global route of the
-same database with three extra iterations leaves 2,077 of overflow, all of
-it upright in the partition row at the partitions' scan input pins, which
-the delay cells above each partition reach across it, and release 1.1's
-database leaves 2,260 there in the same trial, so the slow route is not new
-to this floorplan.
+then spent 69 minutes in its incremental global route, in FastRoute's
+single-threaded maze routing, and was stopped. The stage removes every
+signal wire, so the incremental router had all 49,260 nets to route. A full
+global route of the same database with the global-route stage's settings
+took 2 minutes 42 seconds and left no overflow::
+
+    Total          3998822        702401           17.57%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:02:42
+
+With three extra iterations only, the same route leaves 2,077 of overflow,
+all of it upright in the partition row at the partitions' scan input pins,
+which the delay cells above each partition reach across it. Release 1.1's
+database leaves 2,260 there in the same trial, so the overflow that the
+incremental router worked on is not new to this floorplan. The eco stage
+now ends the incremental mode before it removes the wires and takes the
+guides from a full global route (commit 0352f4f). The working build's eco
+stage ran again so.
+
+In the working build's eco stage run again this way, the repair, the full
+global route and the first detailed route (from 11,105 violations to none)
+took 36 minutes, against 69 minutes of the incremental route that had not ended.
+The first repair on the routes found 604 slew violations at its 35% margin
+and left none (331 buffers in 351 nets, 272 cells resized). On the routes
+after that repair, before the stage's last repair, the worst setup slack
+was +0.188 ns and the worst hold slack -0.045 ns (fast corner), with 28
+pins over the 1.0 ns limit, up to 1.53 ns on band copies in the channel
+(``band_copy_146/A``), and one buffer over the fanout of eight
+(``wire36313/X``, 10). The last repair then changed 20 cells and routed 16
+nets again. The stage's own figures after it were not yet written when this
+record was closed.
 
 The delay cells in front of the partitions' scan inputs
 (``sg13g2_dlygate4sd3_1``, placed 8 um above each partition) drive the
 wire to the pin on the partition's south edge. On the routed parasitics
 their nets read up to 2.54 ns of transition (``u_link3/scan_in[1]``), over
 the 1.0 ns limit, and the eco stage's repair is the first that can see
-them. Whether it mends them was not known when this record was written.
+them. None of them was among the pins over the limit after that repair.
 
 What stays open
 ---------------
 
-The release run of release 1.2 has not been made. The working build ran at
-seven threads beside the release runs, and its nets were renamed on its
-routed database by a one-off script before the eco stage ran, where the
-fixed flow names them when they are made, so its figures preview release
-1.2 but are not its figures.
+- The release run of release 1.2. The flow at commit 0352f4f ran at eight
+  threads in a build of its own, as far as the eco stage, when this record
+  was closed. It is the flow that the release run will use.
+- The working build ran at seven threads beside the release runs, and its
+  nets were renamed on its routed database by a one-off script before the
+  eco stage ran, where the fixed flow names them when they are made. Its
+  figures preview release 1.2 but are not its figures, and none of its
+  stages after the eco stage, nor any sign-off of it, had run.
+- Whether the eco stage's last repair leaves every pin within the 1.0 ns
+  transition limit, the fanout of eight and hold at the fast corner is not
+  known. If it does not, the last violations need an ECO stage of their
+  own on the routed database.
+- A repeater that repair adds from global routing on, on a crossing net,
+  breaks the crossing rule's one buffer stage on each side on the routed
+  layout, and the floorplan check reads only the placed layout. How many
+  crossing nets carry such repeaters on the final layout has not been
+  counted.
+- The top's extra drc decks and the two tool rows wait for release 1.2's
+  layout.

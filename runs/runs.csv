@@ -83,3 +83,4 @@ r33_upper_row_crossings,global route (badajoz B3; flow's stage; stopped in anten
 r34_release_1_2_preview,placement (badajoz; committed flow at eight threads; floorplan check passes),-0.065,,not run,not run,not run,
 r34_release_1_2_preview,global route (badajoz; committed flow at eight threads; after the repair stage),0.051,,0.052,0,not run,
 r34_release_1_2_preview,detailed route (badajoz working build at seven threads; routed parasitics before the eco repair),-0.446,,-0.077,0,0,
+r34_release_1_2_preview,eco (badajoz working build; routes after the first repair; 28 pins over 1.0 ns; fanout 10 at one buffer),0.188,,-0.045,not run,0,

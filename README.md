@@ -66,7 +66,7 @@ Release 1.2 redesigns the top's floorplan along the data flow and adds
 transition limits (1.0 ns on data, 0.5 ns on clock paths) to every mode's
 constraints at both levels. The die, the partitions' places and every pin
 stay as released. It is not made yet, and release 1.1 stays the release.
-The state at commit f05ea55 (run records r32 to r34, working builds of
+The state at commit 0352f4f (run records r32 to r34, working builds of
 2026-12-27):
 - Partition: rebuilt with the limits. Its sign-off passes 28 checks, with
   mutants open as before (setup +0.288 ns, hold +0.032 ns), `make
@@ -94,9 +94,17 @@ The state at commit f05ea55 (run records r32 to r34, working builds of
   working build showed ahead of it: a diode refused on a closed crossing
   net, closed crossing nets over the transition limit on global routes,
   and nets named as their instances, which lost their parasitics. Each is
-  fixed in the flow (run record r34).
+  fixed in the flow, and the eco stage now takes its guides from a full
+  global route, since the incremental router had not ended after 69
+  minutes (run record r34).
 - Open: the release run itself, and with it sign-off, the project scripts
-  and every figure of release 1.2's routed layout.
+  and every figure of release 1.2's routed layout. Whether the eco stage's
+  last repair leaves every pin within the transition limit, the fanout
+  limit and fast-corner hold is not known yet (before it, 28 pins were up
+  to 1.53 ns and hold was -0.045 ns in the working build). Repeaters that
+  repair adds to crossing nets from global routing on are not counted
+  against the crossing rule, which the floorplan check holds on the placed
+  layout.
 - New checks: the floorplan check holds the top's release 1.2 rules, with
   bad inputs on a small generated top in CI (`make test-floorplan-top`),
   `make clock-slew` measures the clock-path slew at every clock-tree pin
