@@ -167,6 +167,26 @@ their nets read up to 2.54 ns of transition (``u_link3/scan_in[1]``), over
 the 1.0 ns limit, and the eco stage's repair is the first that can see
 them. None of them was among the pins over the limit after that repair.
 
+Release loop measurement
+------------------------
+
+``make release-path`` (``scripts/timing_view.py release``) reports both sides
+of the release loop for every link at the slow corner: from the head
+outputs of any partition into a partition's ``buf_pop`` or ``buf_flush``
+(pop), and from a partition's head outputs into the release unit's own
+registers (release), with the data path delay, the largest slew on the path
+and the routed wire of its top-level nets from the top's database. On
+release 1.1's layout (run O, sign-off's extracted parasitics)::
+
+    path              slack ns  delay ns  slew ns    top um  partition um  largest slew at
+    worst pop           1.9456    6.7506   1.1509    5947.1         123.2  place15437/A
+    worst release       0.2603    8.3474   2.3393    3461.5         118.2  place14596/A
+
+The worst release side is run record r26's path, ``u_link2``'s head count
+into ``u_release.pops[7]``, where a ``sg13g2_nor3_2`` drives 1,111 um of wire
+(0.24 pF) with 2.33 ns of slew. Its bad input, a database without detailed
+routes, fails. The measurement has not yet run on a layout of release 1.2.
+
 What stays open
 ---------------
 
