@@ -157,8 +157,23 @@ was +0.188 ns and the worst hold slack -0.045 ns (fast corner), with 28
 pins over the 1.0 ns limit, up to 1.53 ns on band copies in the channel
 (``band_copy_146/A``), and one buffer over the fanout of eight
 (``wire36313/X``, 10). The last repair then changed 20 cells and routed 16
-nets again. The stage's own figures after it were not yet written when this
-record was closed.
+nets again. The stage's own figures on its final routes (it took two hours,
+against 71 minutes in release 1.1) were::
+
+    _39433_/A                               1.00    1.17   -0.17 (VIOLATED)
+    _39429_/B                               1.00    1.08   -0.08 (VIOLATED)
+    hold36438/A                             1.00    1.02   -0.02 (VIOLATED)
+    worst setup slack slow cclk 0.210
+    worst hold slack fast cclk 0.011
+
+Seven pins on three nets stay over the 1.0 ns limit, up to 1.17 ns, and
+setup and hold are met at the stage's own corners. The antenna stage that
+followed stopped before any route::
+
+    Error: antenna.tcl, 202 no free site for sg13g2_antennanp within three rows of u_link3/scan_in[0]
+
+The partitions' scan inputs lie on their south edges, where the top has no
+rows, and with its repeaters that net now needs a diode at the pin.
 
 The delay cells in front of the partitions' scan inputs
 (``sg13g2_dlygate4sd3_1``, placed 8 um above each partition) drive the
@@ -198,10 +213,11 @@ What stays open
   eco stage ran, where the fixed flow names them when they are made. Its
   figures preview release 1.2 but are not its figures, and none of its
   stages after the eco stage, nor any sign-off of it, had run.
-- Whether the eco stage's last repair leaves every pin within the 1.0 ns
-  transition limit, the fanout of eight and hold at the fast corner is not
-  known. If it does not, the last violations need an ECO stage of their
-  own on the routed database.
+- The eco stage leaves seven pins up to 1.17 ns over the 1.0 ns limit in
+  the working build, and they need a scripted ECO stage of their own on the
+  routed database. The antenna stage must find a place for a diode or a
+  buffer at a partition's scan input, which has no row within three rows
+  of it.
 - A repeater that repair adds from global routing on, on a crossing net,
   breaks the crossing rule's one buffer stage on each side on the routed
   layout, and the floorplan check reads only the placed layout. How many

@@ -84,3 +84,5 @@ r34_release_1_2_preview,placement (badajoz; committed flow at eight threads; flo
 r34_release_1_2_preview,global route (badajoz; committed flow at eight threads; after the repair stage),0.051,,0.052,0,not run,
 r34_release_1_2_preview,detailed route (badajoz working build at seven threads; routed parasitics before the eco repair),-0.446,,-0.077,0,0,
 r34_release_1_2_preview,eco (badajoz working build; routes after the first repair; 28 pins over 1.0 ns; fanout 10 at one buffer),0.188,,-0.045,not run,0,
+r34_release_1_2_preview,eco (badajoz working build; stage's final routes; 7 pins up to 1.17 ns over 1.0 ns),0.210,,0.011,not run,0,
+r34_release_1_2_preview,antenna (badajoz working build; stopped: no free site for a diode at u_link3/scan_in[0]),,,,not run,not run,

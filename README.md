@@ -98,10 +98,11 @@ The state at commit 0352f4f (run records r32 to r34, working builds of
   global route, since the incremental router had not ended after 69
   minutes (run record r34).
 - Open: the release run itself, and with it sign-off, the project scripts
-  and every figure of release 1.2's routed layout. Whether the eco stage's
-  last repair leaves every pin within the transition limit, the fanout
-  limit and fast-corner hold is not known yet (before it, 28 pins were up
-  to 1.53 ns and hold was -0.045 ns in the working build). Repeaters that
+  and every figure of release 1.2's routed layout. In the working build the eco
+  stage ends with setup +0.210 ns and hold +0.011 ns at its own corners but
+  seven pins up to 1.17 ns over the 1.0 ns limit, and the antenna stage
+  after it stops, finding no free site for a diode at `u_link3/scan_in[0]`
+  on the partition's south edge (run record r34). Repeaters that
   repair adds to crossing nets from global routing on are not counted
   against the crossing rule, which the floorplan check holds on the placed
   layout.
