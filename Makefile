@@ -219,7 +219,7 @@ eco-picture: $(BUILD)/badajoz/final.odb flow/common/views.py
 # they read its parasitics; each part leaves its exit status in
 # build/signoff/done, and the target fails if any part failed.
 .PHONY: signoff handoff
-SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports async-pins clock-report clock-slew capture-slack flat-timing power-ratio
+SIGNOFF_SCRIPTS := check-floorplan xcheck clock-gating reset-known proofs scan-shift scan-shift-link-x partition-ports async-pins reset-reach clock-report clock-slew capture-slack flat-timing power-ratio
 SIGNOFF_DONE := build/signoff/done
 TOP_EXTRACTED := build/signoff/badajoz/parasitics/slow_1p08V_125C.log
 signoff:
@@ -573,6 +573,34 @@ async-pins-bad: $(BUILD)/sdi_link/synth.v scripts/async_pins.py tests/cases/asyn
 	grep -E '^FAIL core_rst_n reaches u_decoder\.active\$$\S* RESET_B \(reset\), no synchronizer of this port$$' \
 		$(ASYNC_PINS_OUT)/extra_load.out
 	test "$$(grep -c '^FAIL' $(ASYNC_PINS_OUT)/extra_load.out)" = 1
+
+# every register that a reset reaches asynchronously, traced through the
+# partition's netlist stitched in at each u_linkN, is cleared by the same reset
+# or is a synchronizer first stage. RESET_REACH_STAGE=synth reads the
+# synthesized netlists. The bad input clears the register behind buf_high from
+# link_rst_n as well, and names one stale exemption.
+.PHONY: reset-reach reset-reach-bad
+RESET_REACH_STAGE ?= final
+RESET_REACH_TOP ?= $(BUILD)/badajoz/$(RESET_REACH_STAGE).v
+RESET_REACH_PARTITION ?= $(BUILD)/sdi_link/$(RESET_REACH_STAGE).v
+RESET_REACH_OUT ?= build/reset_reach
+RESET_REACH := nice -n 10 scripts/reset_reach.py --liberty $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(sdi_link_MACROS) $(badajoz_MACROS),--liberty $(SRAM)/lib/$(macro)_typ_1p20V_25C.lib) \
+	--exemptions scripts/reset_reach_exemptions.txt
+reset-reach:
+	$(RESET_REACH) --top $(RESET_REACH_TOP) --partition $(RESET_REACH_PARTITION)
+
+reset-reach-bad: $(BUILD)/badajoz/synth.v $(BUILD)/sdi_link/synth.v scripts/reset_reach.py tests/cases/reset_reach_far_clear.py
+	mkdir -p $(RESET_REACH_OUT)
+	python3 tests/cases/reset_reach_far_clear.py $(BUILD)/sdi_link/synth.v $(RESET_REACH_OUT)/far_clear.v
+	! $(RESET_REACH) --exemptions tests/cases/reset_reach_stale.txt --top $(BUILD)/badajoz/synth.v \
+		--partition $(RESET_REACH_OUT)/far_clear.v > $(RESET_REACH_OUT)/far_clear.out 2>&1
+	for link in 0 1 2 3; do \
+		grep -m1 -E "^FAIL link$${link}_rst_n: u_release\.\S+ D, clock cclk, from u_link$${link}/u_ebuf\.buf_high$$" \
+			$(RESET_REACH_OUT)/far_clear.out || exit 1; \
+	done
+	grep -E '^FAIL exemption tests/cases/reset_reach_stale\.txt:[0-9]+ \(core_rst_n u_release\.pops\[\*\] D\) matches no endpoint$$' \
+		$(RESET_REACH_OUT)/far_clear.out
 
 # own measurements on the final layout: clock trees, clock-path slew, link
 # capture slack, flat timing and the idle power ratio, each with the bad input

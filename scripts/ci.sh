@@ -34,6 +34,8 @@ step partition-place make ci-place
 step floorplan-check make check-floorplan FLOORPLAN_LEVELS=sdi_link
 step async-pins-synth make async-pins ASYNC_PINS_NETLIST=build/flow/sdi_link/synth.v
 step async-pins-bad-input make async-pins-bad
+step reset-reach-synth make build/flow/badajoz/synth.v build/flow/sdi_link/synth.v reset-reach RESET_REACH_STAGE=synth
+step reset-reach-bad-input make reset-reach-bad
 step check-bad-inputs make test-checks
 step floorplan-top-bad-inputs make test-floorplan-top
 step xcheck make xcheck
