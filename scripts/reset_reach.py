@@ -721,6 +721,49 @@ def function_inputs(design, instance):
     return live
 
 
+# registers and macro clock pins behind a clock gate, through buffers, logic
+# and further gates
+
+def behind_gate(design, gate):
+    cell = design.instances[gate]
+    found = []
+    pending = [design.pin_net(gate, output) for output in cell.outputs()]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, pin in design.loads.get(net, []):
+            load_cell = design.instances[load]
+            if load_cell.kind == "logic":
+                pending += [design.pin_net(load, output) for output in design.live_outputs(load, pin)]
+            elif load_cell.kind == "gate" and load_cell.roles.get(pin) == "clock":
+                pending += [design.pin_net(load, output) for output in load_cell.outputs()]
+            elif load_cell.roles.get(pin) == "clock":
+                found.append((load, pin))
+    return found
+
+
+# a gate enable passes where a pulse that the gate cuts short reaches only
+# registers that the reset is clearing or that have no reset, and macros
+# whose inputs on that clock are exempt for the reset
+def gate_hazards(design, reach, gate, exemptions):
+    hazards = []
+    for instance, clock_pin in behind_gate(design, gate):
+        cell = design.instances[instance]
+        name = register_name(instance)
+        if cell.kind == "macro":
+            pins = [pin for pin, clock in cell.related_clock.items() if clock == clock_pin]
+            if not all(any(item.matches(reach.reset, name, pin) for item in exemptions) for pin in pins):
+                hazards.append(name)
+        elif instance not in reach.cleared:
+            asynchronous = [pin for pin, role in cell.roles.items() if role in ("clear", "preset")]
+            if any(design.pin_value(instance, pin) is None for pin in asynchronous):
+                hazards.append(name)
+    return sorted(set(hazards))
+
+
 # exemptions
 
 # brackets in a pattern are literal, as register names hold bit and generate indices
@@ -813,7 +856,9 @@ def main():
           "also clears or sets that register asynchronously, or if it is a synchronizer first stage: a register "
           "whose data pin a register on another clock or an input port drives through buffers and inverters "
           "alone, and whose outputs drive nothing but data pins of registers on its own clock, again through "
-          "buffers and inverters alone. Anything else fails unless an exemption names it")
+          "buffers and inverters alone. A clock gate enable passes if every register behind the gate is "
+          "cleared by the same reset or has no reset, and every macro behind it has its inputs on that clock "
+          "exempt for the reset. Anything else fails unless an exemption names it")
 
     clocks = Clocks(design)
     failures = []
@@ -823,6 +868,7 @@ def main():
         reach = Reach(design, reset)
         counts = Counter()
         accepted = []
+        gates = []
         for instance, pin, role, net in sorted(reach.endpoints):
             register = register_name(instance)
             clock = clocks.of_pin(instance, pin)
@@ -837,6 +883,13 @@ def main():
                     seconds = ", ".join(register_name(item) for item in stages[(instance, pin)])
                     accepted.append(f"{register} {pin} on {clock} (second stage {seconds})")
                     continue
+            hazards = []
+            if role == "gate enable":
+                hazards = gate_hazards(design, reach, instance, exemptions)
+                if not hazards:
+                    counts["gate"] += 1
+                    gates.append(f"{register} {pin} on {clock}")
+                    continue
             exemption = next((item for item in exemptions if item.matches(reset, register, pin)), None)
             if exemption:
                 exemption.matched += 1
@@ -846,10 +899,15 @@ def main():
             launch, chain = reach.origin(net)
             via = f" (cleared through {', '.join(register_name(item) for item in chain)})" if chain else ""
             what = "" if role == "data" else f" ({role})"
+            behind = ""
+            if hazards:
+                listed = ", ".join(hazards[:3]) + (f" and {len(hazards) - 3} more" if len(hazards) > 3 else "")
+                behind = f", behind the gate {listed}"
             failures.append(f"{reset}: {register} {pin}{what}, clock {clock}, "
-                            f"from {register_name(launch) if launch else 'port ' + reset}{via}")
+                            f"from {register_name(launch) if launch else 'port ' + reset}{via}{behind}")
         summary.append((reset, len(reach.cleared), len(reach.endpoints), counts))
         print(f"{reset}: synchronizer first stages: {', '.join(accepted) if accepted else 'none'}")
+        print(f"{reset}: clock gate enables with nothing at risk behind them: {', '.join(gates) if gates else 'none'}")
         outputs = Counter(name.split("[", 1)[0] for name in set(reach.outputs))
         listed = ", ".join(name if number == 1 else f"{name} ({number} bits)" for name, number in sorted(outputs.items()))
         print(f"{reset}: output ports reached: {listed or 'none'}")
@@ -862,10 +920,10 @@ def main():
             failures.append(f"exemption {exemption.line} ({exemption.text}) matches no endpoint")
     for failure in failures:
         print(f"FAIL {failure}")
-    print("reset  registers-cleared  pins-reached  on-cleared  on-synchronizer  exempt  failing")
+    print("reset        cleared   reached  on-cleared  synchronizer  gate  exempt  failing")
     for reset, cleared, endpoints, counts in summary:
-        print(f"{reset:<12} {cleared:>6} {endpoints:>6} {counts['cleared']:>6} {counts['synchronizer']:>6} "
-              f"{counts['exempt']:>6} {counts['fail']:>6}")
+        print(f"{reset:<12} {cleared:>7} {endpoints:>9} {counts['cleared']:>11} {counts['synchronizer']:>13} "
+              f"{counts['gate']:>5} {counts['exempt']:>7} {counts['fail']:>8}")
     for exemption in exemptions:
         print(f"exemption {exemption.line}: {exemption.text}, {plural(exemption.matched, 'pin')}")
     for text in NOT_COVERED:
