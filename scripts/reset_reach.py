@@ -614,7 +614,7 @@ class Reach:
                     continue
                 role = design.live_role(instance, pin)
                 if role is None:
-                    self.masked[cell.roles.get(pin)] += 1
+                    self.masked[pin] += 1
                 elif role in ("clear", "preset"):
                     if instance not in self.cleared:
                         self.cleared[instance] = (pin, net)
