@@ -19,7 +19,8 @@
     "rtl/sram_2p_256x32.v",
     "rtl/clock_gate.v",
     "rtl/sync_2ff.v",
-    "rtl/reset_sync.v"
+    "rtl/reset_sync.v",
+    "rtl/reset_cross.v"
   ],
   "inc": [],
   "clocks": [

@@ -819,13 +819,19 @@ Registers without reset
 -----------------------
 
 Every register is cleared by the reset of its root clock's domain, with
-three exceptions. Registers of the core's datapath that hold samples,
+four exceptions. Registers of the core's datapath that hold samples,
 line-buffer words, addresses or time stamps, and that are read only under a
 valid bit that is reset, have no reset, so that scan and the tie cells cost
-less. A register that captures a macro output holds the last word read. The
-ring's input stage on the ungated ``rclk`` takes the ring input ports on every
-edge. The datapath registers without reset are these, and the reset-known
-check (``make reset-known``) reads this table:
+less. The fields that cross a ring handshake (the request's kind, address and
+register select, and the result or response) are read on the far side only
+under the handshake, and have no reset, so that the reset of their own domain
+never changes them between the far side's clock edges. The error map's macro
+inputs have no reset, so that a core reset never cuts a record write short,
+and take their idle values on the first edge of the reset. A register that
+captures a macro output holds the last word read. The ring's input stage on
+the ungated ``rclk`` takes the ring input ports on every edge. The registers
+without reset are these, and the reset-known check (``make reset-known``)
+reads this table:
 
 .. list-table::
    :header-rows: 1
@@ -836,6 +842,9 @@ check (``make reset-known``) reads this table:
    * - ``compare``
      - ``actual``, ``cmp_actual``, ``cmp_expected``
      - received and expected beats
+   * - ``error_map``
+     - ``even_enable``, ``even_write``, ``even_address``, ``even_data``, ``odd_enable``, ``odd_write``, ``odd_address``, ``odd_data``
+     - the record macros' inputs
    * - ``lb_write``
      - ``entry``, ``entry_pair``, ``rest``, ``wr_addr``, ``wr_data``
      - entries on their way into the line buffer, and their addresses
@@ -848,6 +857,12 @@ check (``make reset-known``) reads this table:
    * - ``release_unit``
      - ``high01``, ``low01``, ``high23``, ``low23``, ``oldest``, ``newest``
      - time stamps of the links' line starts for ``SKEW``
+   * - ``top_ring``
+     - ``request_kind``, ``request_address``, ``core_result``
+     - fields of the top node's handshake with the core
+   * - ``link_ring``
+     - ``select``, ``response``
+     - fields of a link node's handshake with its ``lclk`` registers
 
 Verification
 ------------
@@ -1007,6 +1022,48 @@ finding or a failing test, and is listed in this section with it.
        entries are not popped. The field was a defect of the interface
        specification, which now defines the break fields (sections Release
        and Error map).
+   * - The error map keeps each pair's counts in accumulators tagged with
+       the pair number until the pair closes: two for the beats (the pair
+       being sent and the one before it, which closes two cycles after its
+       last beat) and four for the status events (one per pair, at its last
+       pops or at a late abort). A close reads and clears only the
+       accumulators of its own pair. Before, two slots chosen by bit 0 of
+       the pair number were shared by every pair of that parity and cleared
+       when any pair of that parity closed.
+     - Two pairs of the same parity are often open at once. An abandoned
+       pair closes only when the beat that ``raster_out`` holds for it
+       leaves, which can be thousands of cycles later, pairs skipped by
+       abandonment or an abort make pairs read one after the other the same
+       parity, and the next pair's first beat could be counted into a
+       closing slot. A record then took another pair's count, first
+       mismatch and status bits, and lost its own when the slot was
+       cleared. The bench's records run (stalls past the single-pair budget
+       with pairs abandoned behind them, an aborted pair, mismatches and
+       CRC and checksum errors on every line but one) checks every record.
+   * - Each end of a crossing between two reset domains takes the other
+       domain's reset through a ``reset_cross``: the far reset clears only
+       its first stage, and two stages behind it carry the reset into the
+       domain on clock edges. This domain's own reset still clears every
+       stage at once. The read side of each elastic buffer takes the link
+       reset this way, its write side the core reset, and the link's
+       ``lclk`` end of the ring crossing the ring reset. The top's core and
+       ring ends of its crossing take the ring and core resets the same
+       way. The ``rclk`` end of a link's ring crossing is cleared by the
+       ring reset alone, and while its ready synchronizer shows the link in
+       reset it sets its request to the returned acknowledge. The top's core
+       gate also opens while a link reset is seen, so that the read side
+       clears while the core is idle. The handshake fields and the error
+       map's macro inputs lose their reset (section Registers without
+       reset).
+     - A link reset cleared the read side at once, and its outputs reach
+       the release unit's registers, every partition's ``pop_taken`` and
+       ``lb_write`` through logic, between ``cclk`` edges. The same held
+       for the ring reset into the core (the error map's read request, the
+       log's arm pulse), the core reset into the ring end and into each
+       link's truncation counter, and a link or ring reset into the other
+       end of a link's ring crossing. The reset-reach check (``make
+       reset-reach``) traces every reset across both levels and listed
+       these on the netlists before the change.
 
 Starting utilization is taken as the flow takes it: the cells and macros of
 the placed netlist, before the clock tree and timing repair, over the core.

@@ -179,6 +179,7 @@ module badajoz #(
         .cclk               (cclk),
         .ring_rst_n         (ring_rst_n),
         .core_rst_n         (core_rst_n),
+        .link_rst_n         ({link3_rst_n, link2_rst_n, link1_rst_n, link0_rst_n}),
         .test_mode          (test_mode),
         .rclk_gated         (rclk_gated),
         .cclk_gated         (cclk_gated),

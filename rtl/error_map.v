@@ -3,16 +3,12 @@ module error_map (
     input         rst_n,
     input         clear,
     input         cmp_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  [11:0] cmp_line,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  [8:0]  cmp_beat,
     input  [15:0] cmp_mask,
     input         cmp_parity,
     input         pair_status_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  [10:0] pair_status_index,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  [15:0] pair_status,
     input  [11:0] pair_break,
     input         pair_end_valid,
@@ -29,13 +25,13 @@ module error_map (
 
     // input registers
     reg         beat_valid;
-    reg         beat_slot;
+    reg  [10:0] beat_pair;
     reg         beat_odd;
     reg  [8:0]  beat_number;
     reg  [15:0] beat_mask;
     reg         beat_parity;
     reg         status_valid;
-    reg         status_slot;
+    reg  [10:0] status_pair;
     reg  [15:0] status_bits;
     reg  [11:0] break_bits;
     reg         end_valid;
@@ -49,13 +45,13 @@ module error_map (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
-            beat_slot <= 1'b0;
+            beat_pair <= 11'd0;
             beat_odd <= 1'b0;
             beat_number <= 9'd0;
             beat_mask <= 16'd0;
             beat_parity <= 1'b0;
             status_valid <= 1'b0;
-            status_slot <= 1'b0;
+            status_pair <= 11'd0;
             status_bits <= 16'd0;
             break_bits <= 12'd0;
             end_valid <= 1'b0;
@@ -67,13 +63,13 @@ module error_map (
             clear_start <= 1'b0;
         end else begin
             beat_valid <= cmp_valid;
-            beat_slot <= cmp_line[1];
+            beat_pair <= cmp_line[11:1];
             beat_odd <= cmp_line[0];
             beat_number <= cmp_beat;
             beat_mask <= cmp_mask;
             beat_parity <= cmp_parity;
             status_valid <= pair_status_valid;
-            status_slot <= pair_status_index[0];
+            status_pair <= pair_status_index;
             status_bits <= pair_status;
             break_bits <= pair_break;
             end_valid <= pair_end_valid;
@@ -129,98 +125,144 @@ module error_map (
         end
     end
 
+    // beat accumulators, tagged with their pair
+    // The beats that leave are in raster order and a pair closes two cycles after its last
+    // beat here, so besides the pair being sent only the one before it can still be open.
+    localparam integer BEAT_BITS = 30;
 
-    // per-pair accumulators, slot p mod 2
-    wire [2*14-1:0] slot_count;
-    wire [2*13-1:0] slot_sample;
-    wire [1:0]      slot_odd;
-    wire [1:0]      slot_parity;
-    wire [2*16-1:0] slot_status;
-    wire [2*12-1:0] slot_break;
+    reg                  current_valid;
+    reg  [10:0]          current_pair;
+    reg  [BEAT_BITS-1:0] current;
+    reg                  previous_valid;
+    reg  [10:0]          previous_pair;
+    reg  [BEAT_BITS-1:0] previous;
+
+    // fields: count, found, first mismatch, its line bit, parity
+    wire [BEAT_BITS-1:0] beat_empty = {14'd0, 1'b0, 13'h1fff, 1'b0, 1'b0};
+    wire close_current = close_valid & current_valid & (current_pair == close_pair);
+    wire close_previous = close_valid & previous_valid & (previous_pair == close_pair);
+    wire beat_take = beat_valid & ~clear_start;
+    wire beat_new = beat_take & ~(current_valid & (current_pair == beat_pair));
+    wire [BEAT_BITS-1:0] beat_base = beat_new ? beat_empty : current;
+    wire take_first = beat_mismatch & ~beat_base[15];
+    wire [BEAT_BITS-1:0] beat_sum = {
+        beat_base[29:16] + {9'd0, beat_count},
+        beat_base[15] | beat_mismatch,
+        take_first ? {beat_number, first_lane} : beat_base[14:2],
+        take_first ? beat_odd : beat_base[1],
+        beat_base[0] | beat_parity
+    };
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_valid <= 1'b0;
+            current_pair <= 11'd0;
+            current <= {14'd0, 1'b0, 13'h1fff, 1'b0, 1'b0};
+            previous_valid <= 1'b0;
+            previous_pair <= 11'd0;
+            previous <= {14'd0, 1'b0, 13'h1fff, 1'b0, 1'b0};
+        end else if (clear_start) begin
+            current_valid <= 1'b0;
+            previous_valid <= 1'b0;
+        end else if (beat_new) begin
+            current_valid <= 1'b1;
+            current_pair <= beat_pair;
+            current <= beat_sum;
+            previous_valid <= current_valid & ~close_current;
+            previous_pair <= current_pair;
+            previous <= current;
+        end else begin
+            if (beat_take) begin
+                current <= beat_sum;
+            end else if (close_current) begin
+                current_valid <= 1'b0;
+            end
+            if (close_previous) begin
+                previous_valid <= 1'b0;
+            end
+        end
+    end
+
+    // status accumulators, tagged with their pair
+    // A pair takes one status event, at its last pops or at a late abort, and keeps it until it
+    // closes. At most four pairs hold one at a time: the two in the line buffer and two whose
+    // last beats are still queued in lb_read or held in raster_out. One entry is left free
+    // for the event of a fifth, which cannot come before one of them closes.
+    localparam integer ENTRIES = 4;
+
+    reg  [ENTRIES-1:0] entry_valid;
+    reg  [10:0]        entry_pair [0:ENTRIES-1];
+    reg  [15:0]        entry_status [0:ENTRIES-1];
+    reg  [11:0]        entry_break [0:ENTRIES-1];
+    reg  [ENTRIES-1:0] entry_close;
+    reg  [ENTRIES-1:0] entry_same;
+    reg  [ENTRIES-1:0] entry_take;
+    reg  [15:0]        closing_status;
+    reg  [11:0]        closing_break;
+    reg                placed;
+    integer            entry;
+    integer            position;
+
+    always @* begin
+        closing_status = 16'd0;
+        closing_break = 12'd0;
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
+            entry_close[entry] = close_valid & entry_valid[entry] & (entry_pair[entry] == close_pair);
+            entry_same[entry] = entry_valid[entry] & (entry_pair[entry] == status_pair);
+            if (entry_close[entry]) begin
+                closing_status = closing_status | entry_status[entry];
+                closing_break = closing_break | entry_break[entry];
+            end
+        end
+    end
+
+    // a repeated pair number, possible only under a stall of more than a frame, reuses its entry
+    always @* begin
+        entry_take = {ENTRIES{1'b0}};
+        placed = |entry_same;
+        for (position = 0; position < ENTRIES; position = position + 1) begin
+            if (entry_same[position]) begin
+                entry_take[position] = 1'b1;
+            end else if (~placed & ~entry_valid[position]) begin
+                entry_take[position] = 1'b1;
+                placed = 1'b1;
+            end
+        end
+        entry_take = entry_take & {ENTRIES{status_valid & ~clear_start}};
+    end
 
     genvar slot;
     generate
-        for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
-            localparam SLOT_ID = slot;
-            reg  [13:0] count;
-            reg         found;
-            reg  [12:0] sample;
-            reg         odd;
-            reg         parity;
-            reg  [15:0] status;
-            reg  [11:0] broke;
-            wire fresh = clear_start | (close_valid & (close_pair[0] == SLOT_ID[0]));
-            wire beat_here = beat_valid & (beat_slot == SLOT_ID[0]) & ~clear_start;
-            wire status_here = status_valid & (status_slot == SLOT_ID[0]) & ~clear_start;
-            wire [13:0] count_base = fresh ? 14'd0 : count;
-            wire found_base = fresh ? 1'b0 : found;
-            wire [12:0] sample_base = fresh ? 13'h1fff : sample;
-            wire odd_base = fresh ? 1'b0 : odd;
-            wire parity_base = fresh ? 1'b0 : parity;
-            wire [15:0] status_base = fresh ? 16'd0 : status;
-            wire [11:0] break_base = fresh ? 12'd0 : broke;
-            wire take_first = beat_here & beat_mismatch & ~found_base;
-
+        for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : g_entry
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    count <= 14'd0;
-                    parity <= 1'b0;
-                end else if (beat_here) begin
-                    count <= count_base + {9'd0, beat_count};
-                    parity <= parity_base | beat_parity;
-                end else begin
-                    count <= count_base;
-                    parity <= parity_base;
+                    entry_valid[slot] <= 1'b0;
+                    entry_pair[slot] <= 11'd0;
+                    entry_status[slot] <= 16'd0;
+                    entry_break[slot] <= 12'd0;
+                end else if (clear_start) begin
+                    entry_valid[slot] <= 1'b0;
+                end else if (entry_take[slot]) begin
+                    entry_valid[slot] <= 1'b1;
+                    entry_pair[slot] <= status_pair;
+                    entry_status[slot] <= status_bits;
+                    entry_break[slot] <= break_bits;
+                end else if (entry_close[slot]) begin
+                    entry_valid[slot] <= 1'b0;
                 end
             end
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    found <= 1'b0;
-                    sample <= 13'h1fff;
-                    odd <= 1'b0;
-                end else if (take_first) begin
-                    found <= 1'b1;
-                    sample <= {beat_number, first_lane};
-                    odd <= beat_odd;
-                end else begin
-                    found <= found_base;
-                    sample <= sample_base;
-                    odd <= odd_base;
-                end
-            end
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    status <= 16'd0;
-                    broke <= 12'd0;
-                end else if (status_here) begin
-                    status <= status_base | status_bits;
-                    broke <= break_base | break_bits;
-                end else begin
-                    status <= status_base;
-                    broke <= break_base;
-                end
-            end
-
-            assign slot_count[slot*14 +: 14] = count;
-            assign slot_sample[slot*13 +: 13] = sample;
-            assign slot_odd[slot] = odd;
-            assign slot_parity[slot] = parity;
-            assign slot_status[slot*16 +: 16] = status;
-            assign slot_break[slot*12 +: 12] = broke;
         end
     endgenerate
 
     // record of the closing pair
-    wire        close_slot = close_pair[0];
-    wire [15:0] status_word = close_slot ? slot_status[31:16] : slot_status[15:0];
-    wire [11:0] break_word = close_break | (close_slot ? slot_break[23:12] : slot_break[11:0]);
+    wire [BEAT_BITS-1:0] beat_word = close_current ? current : (close_previous ? previous : beat_empty);
+    wire [15:0] status_word = closing_status;
+    wire [11:0] break_word = close_break | closing_break;
     wire [63:0] record;
 
-    assign record[13:0] = close_slot ? slot_count[27:14] : slot_count[13:0];
-    assign record[26:14] = close_slot ? slot_sample[25:13] : slot_sample[12:0];
-    assign record[27] = slot_odd[close_slot];
+    assign record[13:0] = beat_word[29:16];
+    assign record[26:14] = beat_word[14:2];
+    assign record[27] = beat_word[1];
     assign record[28] = status_word[0];
     assign record[29] = status_word[1];
     assign record[30] = status_word[4];
@@ -235,7 +277,7 @@ module error_map (
     assign record[39] = status_word[14];
     assign record[43:40] = break_word[3:0];
     assign record[44] = close_abandoned;
-    assign record[45] = slot_parity[close_slot];
+    assign record[45] = beat_word[0];
     assign record[46] = 1'b1;
     assign record[54:47] = break_word[11:4];
     assign record[63:55] = 9'd0;
@@ -282,6 +324,8 @@ module error_map (
     end
 
     // macro input registers
+    // These have no reset, so that a core reset never cuts a record write
+    // short. Each takes its idle value on the first edge of the reset.
     reg         even_enable;
     reg         even_write;
     reg  [9:0]  even_address;
@@ -291,13 +335,8 @@ module error_map (
     reg  [9:0]  odd_address;
     reg  [63:0] odd_data;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            even_enable <= 1'b0;
-            even_write <= 1'b0;
-            even_address <= 10'd0;
-            even_data <= 64'd0;
-        end else if (write_even) begin
+    always @(posedge clk) begin
+        if (write_even) begin
             even_enable <= 1'b1;
             even_write <= 1'b1;
             even_address <= close_pair[10:1];
@@ -317,13 +356,8 @@ module error_map (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            odd_enable <= 1'b0;
-            odd_write <= 1'b0;
-            odd_address <= 10'd0;
-            odd_data <= 64'd0;
-        end else if (write_odd) begin
+    always @(posedge clk) begin
+        if (write_odd) begin
             odd_enable <= 1'b1;
             odd_write <= 1'b1;
             odd_address <= close_pair[10:1];

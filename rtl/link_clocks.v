@@ -24,6 +24,9 @@ module link_clocks (
     reg  [5:0] run_history;
 
     // reset synchronizers, lclk ones on the ungated clock
+    // A domain's own reset clears its registers at once. The reset of another
+    // domain reaches them a clock edge after being sampled, so that no register
+    // that this reset does not clear sees the change between edges.
     reset_sync u_link_rst (
         .clk       (lclk),
         .rst_n     (link_rst_n),
@@ -31,31 +34,35 @@ module link_clocks (
         .rst_n_out (link_rst_l_n)
     );
 
-    reset_sync u_write_rst (
+    reset_cross u_write_rst (
         .clk       (lclk),
-        .rst_n     (link_rst_n & core_rst_n),
+        .rst_n     (link_rst_n),
+        .far_rst_n (core_rst_n),
         .test_mode (test_mode),
         .rst_n_out (write_rst_l_n)
     );
 
-    reset_sync u_cross_rst_l (
+    reset_cross u_cross_rst_l (
         .clk       (lclk),
-        .rst_n     (link_rst_n & ring_rst_n),
+        .rst_n     (link_rst_n),
+        .far_rst_n (ring_rst_n),
         .test_mode (test_mode),
         .rst_n_out (cross_rst_l_n)
     );
 
     // the partition's cclk and rclk pins are already gated at the top
-    reset_sync u_read_rst (
+    reset_cross u_read_rst (
         .clk       (cclk),
-        .rst_n     (link_rst_n & core_rst_n),
+        .rst_n     (core_rst_n),
+        .far_rst_n (link_rst_n),
         .test_mode (test_mode),
         .rst_n_out (read_rst_c_n)
     );
 
+    // the rclk end of the ring crossing sees a link reset through its ready synchronizer
     reset_sync u_cross_rst_r (
         .clk       (rclk),
-        .rst_n     (link_rst_n & ring_rst_n),
+        .rst_n     (ring_rst_n),
         .test_mode (test_mode),
         .rst_n_out (cross_rst_r_n)
     );

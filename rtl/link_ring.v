@@ -144,13 +144,18 @@ module link_ring (
     end
 
     always @(posedge lclk or negedge cross_rst_l_n) begin
-        if (!cross_rst_l_n) begin
+        if (!cross_rst_l_n)
             acknowledge <= 1'b0;
-            response <= 16'd0;
-        end else if (ring_pending) begin
+        else if (ring_pending)
             acknowledge <= request_l;
+    end
+
+    // response and select are read across the crossing only under the
+    // handshake, so they have no reset, which would reach the far end between
+    // its edges
+    always @(posedge lclk) begin
+        if (ring_pending)
             response <= register_value;
-        end
     end
 
     // crossing, rclk end
@@ -192,7 +197,9 @@ module link_ring (
         end else begin
             near_ready <= 1'b1;
             tick_previous <= tick;
-            if (issue)
+            if (~far_ready)
+                request <= acknowledge_r;
+            else if (issue)
                 request <= ~request;
             ring_busy <= issue | (request ^ acknowledge_r);
         end
@@ -223,6 +230,11 @@ module link_ring (
     assign lclk_register = (address >= 16'h0002) & (address <= 16'h0008);
     assign issue = (state == DECODE) & lclk_register & ~write & ready & ~(request ^ acknowledge_r);
 
+    always @(posedge rclk) begin
+        if (issue)
+            select <= address[2:0] - 3'd2;
+    end
+
     always @(posedge rclk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             state <= PASS;
@@ -233,7 +245,6 @@ module link_ring (
             status <= 8'd0;
             wait_count <= 6'd0;
             quiet_count <= 4'd0;
-            select <= 3'd0;
             link_run <= 1'b0;
             ring_out_data <= 8'd0;
             ring_out_valid <= 1'b0;
@@ -293,7 +304,6 @@ module link_ring (
                         else if (request ^ acknowledge_r)
                             status <= 8'h83;
                         else begin
-                            select <= address[2:0] - 3'd2;
                             state <= WAIT;
                         end
                     end else begin

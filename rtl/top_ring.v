@@ -5,6 +5,7 @@ module top_ring #(
     input         cclk,
     input         ring_rst_n,
     input         core_rst_n,
+    input  [3:0]  link_rst_n,
     input         test_mode,
     output        rclk_gated,
     output        cclk_gated,
@@ -79,8 +80,8 @@ module top_ring #(
     // reset synchronizers
     wire ring_reset_n;
     wire core_reset_n;
-    wire core_reset_ring_n;
-    wire ring_reset_core_n;
+    wire ring_end_reset_n;
+    wire core_end_reset_n;
 
     reset_sync u_ring_reset (
         .clk       (rclk),
@@ -96,23 +97,22 @@ module top_ring #(
         .rst_n_out (core_reset_n)
     );
 
-    reset_sync u_core_reset_ring (
+    // each end of the core crossing takes the other domain's reset on its own clock edge
+    reset_cross u_ring_end_reset (
         .clk       (rclk),
-        .rst_n     (core_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_reset_ring_n)
-    );
-
-    reset_sync u_ring_reset_core (
-        .clk       (cclk),
         .rst_n     (ring_rst_n),
+        .far_rst_n (core_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (ring_reset_core_n)
+        .rst_n_out (ring_end_reset_n)
     );
 
-    // either reset clears both ends of the core crossing
-    wire ring_end_reset_n = ring_reset_n & core_reset_ring_n;
-    wire core_end_reset_n = core_reset_n & ring_reset_core_n;
+    reset_cross u_core_end_reset (
+        .clk       (cclk),
+        .rst_n     (core_rst_n),
+        .far_rst_n (ring_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_end_reset_n)
+    );
 
     assign ring_rst_sync_n = ring_reset_n;
     assign core_rst_sync_n = core_reset_n;
@@ -128,9 +128,22 @@ module top_ring #(
         .gated_clk (rclk_gated)
     );
 
+    // A link reset reaches the partitions' read sides on cclk edges, so the
+    // core gate also opens while one is seen.
+    wire [3:0] links_out_of_reset;
+
+    sync_2ff #(
+        .WIDTH (4)
+    ) u_link_reset_sync (
+        .clk   (cclk),
+        .rst_n (core_reset_n),
+        .d     (link_rst_n),
+        .q     (links_out_of_reset)
+    );
+
     clock_gate u_cclk_gate (
         .clk       (cclk),
-        .enable    (cclk_enable | ~core_reset_n),
+        .enable    (cclk_enable | ~core_reset_n | ~(&links_out_of_reset)),
         .test_mode (test_mode),
         .gated_clk (cclk_gated)
     );
@@ -322,17 +335,21 @@ module top_ring #(
     reg  [31:0] reply_data;
     reg  [7:0]  reply_status;
 
-    wire core_down = ~core_reset_ring_n;
+    wire core_down = ~ring_end_reset_n;
     wire deciding = (access_state == ACCESS_DECIDE);
     wire issue = deciding & core_access & ~core_down & ~crossing_busy;
 
     always @(posedge rclk_gated or negedge ring_end_reset_n) begin
-        if (!ring_end_reset_n) begin
+        if (!ring_end_reset_n)
             request_toggle <= 1'b0;
-            request_kind <= KIND_ARM;
-            request_address <= 12'd0;
-        end else if (issue) begin
+        else if (issue)
             request_toggle <= ~request_toggle;
+    end
+
+    // kind and address are read in cclk only while a request is pending, so
+    // they have no reset, which would reach the cclk end between its edges
+    always @(posedge rclk_gated) begin
+        if (issue) begin
             request_kind <= core_kind;
             request_address <= address[11:0];
         end
@@ -561,7 +578,6 @@ module top_ring #(
         if (!core_end_reset_n) begin
             core_state <= CORE_IDLE;
             ack_toggle <= 1'b0;
-            core_result <= 32'd0;
             arm_pulse <= 1'b0;
             log_index <= 6'd0;
             log_half <= 1'b0;
@@ -581,7 +597,6 @@ module top_ring #(
                                 core_state <= CORE_LOG;
                             end
                             KIND_STATUS: begin
-                                core_result <= status_value;
                                 ack_toggle <= ~ack_toggle;
                             end
                             KIND_LOG: begin
@@ -601,23 +616,37 @@ module top_ring #(
                     core_state <= CORE_LOG_READ;
                 end
                 CORE_LOG_READ: begin
-                    if (log_half) begin
-                        core_result <= log_rd_entry[63:32];
-                    end else begin
-                        core_result <= log_rd_entry[31:0];
-                    end
                     ack_toggle <= ~ack_toggle;
                     core_state <= CORE_IDLE;
                 end
                 default: begin
                     if (em_rd_ack) begin
-                        core_result <= em_rd_data;
                         ack_toggle <= ~ack_toggle;
                         core_state <= CORE_IDLE;
                     end
                 end
             endcase
         end
+    end
+
+    // the result is read in rclk only after the acknowledge, so it has no
+    // reset, which would reach the rclk end between its edges
+    always @(posedge cclk_gated) begin
+        case (core_state)
+            CORE_IDLE: begin
+                if (core_pending & (request_kind == KIND_STATUS))
+                    core_result <= status_value;
+            end
+            CORE_LOG_READ: begin
+                core_result <= log_half ? log_rd_entry[63:32] : log_rd_entry[31:0];
+            end
+            CORE_RECORD: begin
+                if (em_rd_ack)
+                    core_result <= em_rd_data;
+            end
+            default: begin
+            end
+        endcase
     end
 
     assign log_arm = arm_pulse;

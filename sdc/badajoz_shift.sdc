@@ -69,8 +69,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
 # asynchronous resets
 # each reset port reaches only reset synchronizers: core_rst_n and ring_rst_n
 # those of the top's ring node, and link0_rst_n to link3_rst_n those inside
-# their partition. Only the spread of their arrival is bounded, and the
-# synchronizers stand in for the hold check.
+# their partition and the synchronizer that opens the core gate. Only the
+# spread of their arrival is bounded, and the synchronizers stand in for the
+# hold check.
 set_max_delay 9.5 -ignore_clock_latency -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {link*_rst_n core_rst_n ring_rst_n}]
 
