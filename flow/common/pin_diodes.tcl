@@ -237,3 +237,37 @@ proc place_pin_fixes {pins prefix {buffered {}}} {
     puts "antenna fixes placed beside their pins: $count on [dict size $nets] nets, $buffers of them buffers"
     return [list $nets $diodes]
 }
+
+# a diode on the free sites nearest to each of $ports, joined to the port's
+# net and fixed there, named ${prefix}_N
+proc place_port_diodes {ports prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set width [$master getWidth]
+    lassign [diode_row_spans $block] rows taken height
+    set count 0
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "no port $port with a net for its diode"
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set spot [diode_spot $rows $taken $height $x $y $width 3]
+        if {$spot eq ""} {
+            error "no free site for a diode within three rows of port $port"
+        }
+        lassign $spot at ry orient
+        set cell [odb::dbInst_create $block $master ${prefix}_$count]
+        $cell setOrient $orient
+        $cell setLocation $at $ry
+        $cell setPlacementStatus FIRM
+        [$cell findITerm A] connect [$bterm getNet]
+        dict lappend taken $ry [list $at [expr {$at + $width}]]
+        puts [format "diode %s for port %s, %.2f um from the pin" [$cell getName] $port \
+            [expr {(abs($at + $width / 2 - $x) + abs($ry - $y)) / 1000.0}]]
+        incr count
+    }
+    return $count
+}

@@ -22,6 +22,14 @@ repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
+# diodes at the scan inputs
+# the top drives them from its rows above the partition, about 600 um of wire
+# away, and has no row near these pins on the partition's south edge for a
+# diode of its own. The diodes appear in the abstract's ANTENNADIFFAREA.
+source flow/common/pin_diodes.tcl
+place_port_diodes [lmap port [get_ports scan_in*] {get_full_name $port}] scan_in_diode
+check_placement -verbose
+
 # supplies of the cells added by repair
 global_connect
 
