@@ -141,11 +141,12 @@ opens. The line number is LN[6:0] in bits 8 to 2 of LN0 and LN[10:7] in bits
 42 to 1121 are active (V = 0).
 
 The line CRC of each stream is CRC-18 with the polynomial
-x^18 + x^5 + x^4 + 1, cleared before word 0, taken over bits 0 to 9 of words
-0 to 1925 of that stream (active samples, EAV and LN), least significant bit
-first. CR0 carries CRC bits 8 to 0 in its bits 8 to 0, CR1 carries CRC bits
-17 to 9, and bit 9 of each is the inverse of bit 8. A line has a CRC error
-when either received word differs from the computed one.
+x^18 + x^5 + x^4 + 1, cleared before word 0, taken over bits 0 to 9 of the
+words of that stream from word 0 through LN1 (words 0 to 1925 when the EAV
+is in place), least significant bit first. CR0 carries CRC bits 8 to 0 in
+its bits 8 to 0, CR1 carries CRC bits 17 to 9, and bit 9 of each is the
+inverse of bit 8. A line has a CRC error when either received word differs
+from the computed one.
 
 An ancillary data packet in either stream starts with the flag 000 3FF 3FF,
 followed by DID, SDID (or DBN), DC and DC user words, and ends with the
@@ -158,21 +159,27 @@ inside it.
 Link receiver
 -------------
 
-Alignment. The framer searches the descrambled stream for 3FF 3FF 000 000
-000 000 at every bit position. It is locked once two timing references in a
-row are found at the same bit position. While locked, a timing reference at
+Alignment. The framer searches the descrambled stream for 3FF 3FF 000 000 000
+000 at every bit position. It is locked once two timing references in a row
+are found at the same bit position. While locked, a timing reference at
 another position counts as a miss, and so does a line of 1,100 cycles with no
 timing reference at all. Three misses in a row end the lock, and the framer
-then aligns to the next timing reference that it finds. Words are decoded
-only while the framer is locked. When a link's run begins, the framer
-searches afresh: a reference whose last word arrives in the first three
-cycles of the link's clock, or one held from before a stop, is not
+searches again as at the start, from the next timing reference after the
+third miss. Words are decoded only while the framer is locked, and the timing
+reference that completes the lock is decoded. When a link's run begins, the
+framer searches afresh: a reference whose last word arrives in the first
+three cycles of the link's clock, or one held from before a stop, is not
 counted.
 
 Line number. The active samples of a line arrive before its LN words, so a
 line start is tagged with the predicted number: the LN received in the
-previous line plus one, wrapping from 1125 to 1. The first line after lock
-has no prediction and is not written.
+previous line plus one, wrapping from 1125 to 1. A line start has a
+prediction only when the LN of the line before it was decoded, so a line that
+follows one without an EAV has none. A line without a prediction is not
+written. The CRC and the packets of a line are checked only when its SAV was
+decoded. After a lock at an EAV, the next line has a prediction, and the line
+under way is not checked and gets no status entry. After a lock at an SAV,
+the line that it opens is checked but has no prediction.
 
 Writing. A link writes active lines into its elastic buffer while the link
 run bit (link ``CONTROL.RUN``) and the analysis run bit (top
@@ -227,9 +234,13 @@ the next line start at once.
        sample entries and the status entry. The expected line then becomes
        the released line plus one, wrapping from 1121 to 42.
 
-While a head waits in acquire or wait, a buffer that passes 192 entries
-flushes every ready head, increments ``HIGH_WATER`` and returns the release
-to acquire, so that the expected line is discarded.
+In acquire or wait, the release flushes every ready head, increments
+``HIGH_WATER`` and returns to acquire, so that the expected line is
+discarded, in any cycle in which:
+
+- at least one buffer holds 192 entries or more,
+- at least one head is ready, and
+- no release, acquisition, jump or mismatch flush takes place.
 
 During pop, every popped entry is checked. Pops 1 to 959 must be plain sample
 entries and pop 960 a status entry, in all four links, and no buffer may be
@@ -308,8 +319,10 @@ Stall budget. Reading a pair may begin once its last sample entry (pop 959)
 is written, and the line buffer holds two pairs. The receiver may hold ``raster_ready`` low for
 up to 595 cycles in every line pair, or up to 793 cycles in a single pair. A
 pair that is still being read when the writer starts the pair two later is
-abandoned. No further beat of it is sent, the next beat sent is a line start,
-its record gets the abandoned flag and ``PAIRS_ABANDONED`` increments.
+abandoned. Beats of it that ``raster_out`` already holds, at most two, still
+leave as the valid and ready rules require. No other beat of it is sent, and
+the next pair starts at its line start. The abandoned pair's record gets the
+abandoned flag and ``PAIRS_ABANDONED`` increments.
 
 Test pattern
 ------------
@@ -416,7 +429,8 @@ order, up to 16 from one beat, and then stops. ``LOG_DEPTH`` is 16.
 
 Error map. Each line pair has a 64-bit record, written once the pair's last
 beat has left or the pair has been abandoned or aborted. Records are cleared
-to zero when ``CONTROL.RUN`` is set.
+to zero when ``CONTROL.RUN`` is set. They are held in SRAM, which no reset
+clears, so they are undefined after power-up until the first run starts.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +497,11 @@ Status 80 is done, 81 means that the register's domain did not answer
 not decoded or the register is read-only for a write, and 83 means that the
 domain's crossing is still waiting for a late acknowledge. A frame that
 leaves with status 00 was addressed to no node. Only one frame may be in the
-ring. A frame that starts at ``ring_in`` before the response of the previous
-one has left ``ring_out`` is discarded whole and counted in
+ring. The next frame is taken when its first byte is sampled at ``ring_in``
+at the ``rclk`` edge after the one that launches the last byte of the
+previous response at ``ring_out``, or later. The first byte may therefore be
+presented in the cycle in which the last response byte is at ``ring_out``. A
+frame whose first byte is sampled earlier is discarded whole and counted in
 ``RING_DROPPED``.
 
 A node that takes a frame holds it until the access ends. Registers that live
@@ -495,6 +512,8 @@ seen no edge for 16 ``rclk`` cycles. After such an error the crossing stays
 busy until the late acknowledge arrives and is discarded. Accesses to that
 domain in the meantime end at once with status 83. A write that ended with
 81 may still take effect.
+
+Bits that no field below names read as zero, and writes to them are ignored.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -531,7 +550,8 @@ Top registers (node 0)
      - ``LOG_STATUS``
      - RO
      - cclk
-     - bits 7:0 entries held, bit 8 full, bit 9 armed
+     - bits 7:0 entries held, bit 8 full, bit 9 armed (cleared when the log
+       is full)
    * - 0005
      - ``RELEASE_STATUS``
      - RO
@@ -556,7 +576,7 @@ Top registers (node 0)
      - ``PAIRS_ABORTED``
      - RO
      - cclk
-     - released pairs aborted
+     - released pairs aborted for a violation
    * - 000B
      - ``HIGH_WATER``
      - RO
@@ -581,12 +601,13 @@ Top registers (node 0)
      - ``RING_DROPPED``
      - RO
      - rclk
-     - frames discarded at ``ring_in``
+     - frames discarded because another was in the ring
    * - 0100 + 2i, 0101 + 2i
      - log entry i
      - RO
      - cclk
-     - bits 31:0, then bits 63:32; zero for i at or beyond the entries held
+     - bits 31:0, then bits 63:32, i from 0 to ``LOG_DEPTH`` - 1; zero for i
+       at or beyond the entries held
    * - 1000 + 2p, 1001 + 2p
      - record of pair p
      - RO
@@ -632,12 +653,12 @@ Link registers (nodes 1 to 4)
      - ``CRC_C``
      - RO
      - lclk
-     - lines with a C CRC error
+     - lines whose received CR words in C differ from the computed CRC
    * - 0005
      - ``CRC_Y``
      - RO
      - lclk
-     - lines with a Y CRC error
+     - lines whose received CR words in Y differ from the computed CRC
    * - 0006
      - ``CHECKSUM``
      - RO
@@ -664,12 +685,18 @@ Run and stop
 ------------
 
 Setting ``CONTROL.RUN`` starts the analysis. Clearing it stops the release
-at once. A pair being written is aborted and one being read is abandoned,
-each with its record written. ``raster_out`` still delivers the beats it
-holds, and ``raster_valid`` then stays low. The buffers are emptied, and the
-core clock stops once every buffer has been empty for 16 cycles and
-``raster_out`` is empty. While stopped, ``raster_valid`` stays low, also
-while a ring access runs the core clock.
+and the reading of the line buffer within three ``cclk`` cycles of the top
+node acting on the write, before the write's response leaves ``ring_out``. A
+pair being written is aborted and one being read is abandoned, each with its
+record written, and neither is counted in ``PAIRS_ABORTED`` or
+``PAIRS_ABANDONED``. A pair whose last beat has already been read from the
+line buffer is not abandoned. Its remaining beats leave and the pair
+completes. At most six beats leave after the stop: up to four already read
+from the line buffer and two in ``raster_out``. Of an abandoned pair, only
+the beats in ``raster_out`` leave. ``raster_valid`` then stays low. The
+buffers are emptied, and the core clock stops once every buffer has been
+empty for 16 cycles and ``raster_out`` is empty. While stopped,
+``raster_valid`` stays low, also while a ring access runs the core clock.
 
 Every root clock is gated, and its gate is open only while one of the
 conditions in the table holds. Once none holds, the gated clock gives at most
@@ -737,15 +764,23 @@ handshake that it reaches is cleared.
      - all rclk logic and every configuration register
      - the ring crossings' far ends
 
-A reset of one domain alone leaves the others running. Because
-``ring_rst_n`` clears ``CONTROL.RUN``, it also stops the analysis. No port
-accepts a transfer while the logic behind it is in reset: ``raster_valid`` is
-low, and a ring frame that starts at ``ring_in`` while ``ring_rst_n`` is low
-or in the first two ``rclk`` cycles after its release is discarded. A link
-in reset reports no head, so no line is released, and an aborted pair
+A reset of one domain alone leaves the others running. Because ``ring_rst_n``
+clears ``CONTROL.RUN``, it also stops the analysis. No port accepts a
+transfer while the logic behind it is in reset. ``raster_valid`` is low, and
+bytes at ``ring_in`` are ignored while ``ring_rst_n`` is low. The next byte
+after the release is taken as the first byte of a frame, and a frame whose
+first byte arrives in the first two ``rclk`` cycles after the release is
+discarded whole and not counted in ``RING_DROPPED``. The host must therefore
+send nothing while ``ring_rst_n`` is low, and no frame may be under way at
+``ring_in`` when it is asserted or released. If one is, its bytes after the
+release are taken as a new frame, and every later frame is misframed until
+the next ring reset.
+
+A link in reset reports no head, so no line is released, and an aborted pair
 follows if that link was part of a released line. Ring accesses to a domain
-that is in reset end with status 81. Register contents after a reset are the
-reset values: zero, except ``ID``.
+that is in reset end with status 81. After a reset, registers hold their
+reset values, zero except ``ID``. The records of the error map are the
+exception, since no reset clears them (Compare, log and records).
 
 Where requests meet
 -------------------
