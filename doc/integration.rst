@@ -325,20 +325,29 @@ Resets
 active low. Each is asserted asynchronously and released through a
 synchronizer inside the block, so the chip may assert and release them at any
 time and in any order, without synchronizing them. Each must stay low for at
-least 160 ns, which is four ``rclk`` cycles. All clocks were running in the
-resets that were simulated, and a reset with a clock stopped (a link without
-``lclk`` at power-up, for example) was not simulated.
+least 160 ns, which is four ``rclk`` cycles.
 
 At power-up the chip must:
 
 1. Hold all six resets low while the supplies and clocks settle, and for at
-   least 160 ns with the clocks running.
+   least 160 ns with ``cclk``, ``rclk`` and every ``lclk`` that is present
+   running.
 2. Release them in any order.
-3. Start the first ring frame no earlier than the third ``rclk`` cycle after
-   ``ring_rst_n`` is released. An earlier frame is discarded.
+3. Send nothing on the ring while ``ring_rst_n`` is low, and start the first
+   frame no earlier than the third ``rclk`` cycle after its release. An
+   earlier frame is discarded, and a frame under way across the release
+   misframes every later frame until the next ring reset.
 4. Write the top's ``PATTERN`` and ``FLAT`` before setting its
    ``CONTROL.RUN``, because they are taken when ``RUN`` goes from 0 to 1.
    Each link's ``CONTROL.RUN`` can be set before or after.
+
+A link without a signal may have no ``lclk`` when the chip is switched on,
+and its reset may be released all the same. Its ``lclk`` logic then stays in
+reset, because the reset is released on that clock. The link reports no
+head, so no line is released, and ring accesses to its ``lclk`` registers end
+with status 81. The other links work normally, and the link leaves reset by
+itself once ``lclk`` runs. The testbench releases no reset with a clock
+stopped.
 
 Any reset can later be asserted alone while the other domains run. The
 interface specification (Resets) gives what each clears.
@@ -358,8 +367,10 @@ interface specification (Resets) gives what each clears.
        accesses to ``cclk`` registers end with status 81.
    * - ``ring_rst_n``
      - The configuration registers clear, so ``CONTROL.RUN`` clears and the
-       analysis stops. Frames at ``ring_in`` are discarded, also in the first
-       two ``rclk`` cycles after the release.
+       analysis stops. Bytes at ``ring_in`` are ignored, and a frame that
+       starts in the first two ``rclk`` cycles after the release is
+       discarded. A frame under way at ``ring_in`` when ``ring_rst_n`` falls
+       or rises misframes every later frame until the next ring reset.
 
 In shift mode ``test_mode`` holds all synchronized resets inactive.
 
