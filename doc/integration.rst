@@ -280,7 +280,8 @@ specification (Run and stop) holds, and then closes after a stated number of
 edges. In short, ``lclkN`` runs while link N and the analysis both run,
 ``cclk`` while the analysis runs or drains after a stop, and ``rclk`` while a
 frame is in the ring. Each also runs for a pending ring access into its
-domain and while the reset of that domain is asserted. In the idle state (no
+domain and while the reset of that domain is asserted, and ``cclk`` also while
+a link reset is seen. In the idle state (no
 video, ``lclk`` running, analysis stopped, no ring traffic) all gates are
 closed and the macros are deselected. Idle standard-cell power is then 2.11%
 of full load (2.25 mW against 106.30 mW at the typical corner). Only the
@@ -350,7 +351,9 @@ itself once ``lclk`` runs. The testbench releases no reset with a clock
 stopped.
 
 Any reset can later be asserted alone while the other domains run. The
-interface specification (Resets) gives what each clears.
+interface specification (Resets) gives what each clears. A link whose
+``lclk`` is stopped takes a core reset only once its ``lclk`` runs again, so
+the chip must assert that link's reset together with ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1

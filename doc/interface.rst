@@ -746,23 +746,37 @@ Resets
 Each reset is asserted asynchronously and released synchronously in its own
 domain. It must stay low for at least 160 ns, which covers four cycles of the
 slowest clock (``rclk``), so that every synchronizer, pipeline and
-handshake that it reaches is cleared.
+handshake that it reaches is cleared. In another domain a reset takes effect
+through a synchronizer on that domain's clock, three clock edges after it is
+asserted there, and it is held until then while that clock is stopped.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - clears
-     - also clears
+     - clears at once
+     - clears on another domain's clock
    * - ``linkN_rst_n``
-     - link N's lclk logic, counters and the buffer's write side
-     - the buffer's read side and the link's ring crossing
+     - link N's lclk logic, counters, the buffer's write side and the lclk
+       end of the link's ring crossing
+     - the buffer's read side (``cclk``)
    * - ``core_rst_n``
-     - all cclk logic, the line buffer state, log and counters
-     - every buffer's write side and the top's ring crossing
+     - all cclk logic, the line buffer state, log, counters, every buffer's
+       read side and the core end of the top's ring crossing
+     - every buffer's write side (``lclkN``) and the ring end of the top's
+       ring crossing (``rclk``)
    * - ``ring_rst_n``
-     - all rclk logic and every configuration register
-     - the ring crossings' far ends
+     - all rclk logic, every configuration register and the ring ends of
+       the links' ring crossings
+     - the lclk end of each link's ring crossing (``lclkN``) and the core end
+       of the top's ring crossing (``cclk``)
+
+The core clock runs while a link reset is seen, so the read side is cleared
+within the reset's length. A link whose ``lclk`` is stopped takes a core or
+ring reset only once its ``lclk`` runs again, and until then its write side
+holds the entries it had. A core reset must therefore be applied together with
+the reset of every link whose ``lclk`` is stopped. A record that is being
+written when ``core_rst_n`` is asserted can be left undefined.
 
 A reset of one domain alone leaves the others running. Because ``ring_rst_n``
 clears ``CONTROL.RUN``, it also stops the analysis. No port accepts a
