@@ -280,7 +280,8 @@ specification (Run and stop) holds, and then closes after a stated number of
 edges. In short, ``lclkN`` runs while link N and the analysis both run,
 ``cclk`` while the analysis runs or drains after a stop, and ``rclk`` while a
 frame is in the ring. Each also runs for a pending ring access into its
-domain and while the reset of that domain is asserted. In the idle state (no
+domain and while the reset of that domain is asserted, and ``cclk`` also while
+a link reset is seen. In the idle state (no
 video, ``lclk`` running, analysis stopped, no ring traffic) all gates are
 closed and the macros are deselected. Idle standard-cell power is then 2.11%
 of full load (2.25 mW against 106.30 mW at the typical corner). Only the
@@ -325,23 +326,34 @@ Resets
 active low. Each is asserted asynchronously and released through a
 synchronizer inside the block, so the chip may assert and release them at any
 time and in any order, without synchronizing them. Each must stay low for at
-least 160 ns, which is four ``rclk`` cycles. All clocks were running in the
-resets that were simulated, and a reset with a clock stopped (a link without
-``lclk`` at power-up, for example) was not simulated.
+least 160 ns, which is four ``rclk`` cycles.
 
 At power-up the chip must:
 
 1. Hold all six resets low while the supplies and clocks settle, and for at
-   least 160 ns with the clocks running.
+   least 160 ns with ``cclk``, ``rclk`` and every ``lclk`` that is present
+   running.
 2. Release them in any order.
-3. Start the first ring frame no earlier than the third ``rclk`` cycle after
-   ``ring_rst_n`` is released. An earlier frame is discarded.
+3. Send nothing on the ring while ``ring_rst_n`` is low, and start the first
+   frame no earlier than the third ``rclk`` cycle after its release. An
+   earlier frame is discarded, and a frame under way across the release
+   misframes every later frame until the next ring reset.
 4. Write the top's ``PATTERN`` and ``FLAT`` before setting its
    ``CONTROL.RUN``, because they are taken when ``RUN`` goes from 0 to 1.
    Each link's ``CONTROL.RUN`` can be set before or after.
 
+A link without a signal may have no ``lclk`` when the chip is switched on,
+and its reset may be released all the same. Its ``lclk`` logic then stays in
+reset, because the reset is released on that clock. The link reports no
+head, so no line is released, and ring accesses to its ``lclk`` registers end
+with status 81. The other links work normally, and the link leaves reset by
+itself once ``lclk`` runs. The testbench releases no reset with a clock
+stopped.
+
 Any reset can later be asserted alone while the other domains run. The
-interface specification (Resets) gives what each clears.
+interface specification (Resets) gives what each clears. A link whose
+``lclk`` is stopped takes a core reset only once its ``lclk`` runs again, so
+the chip must assert that link's reset together with ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +370,10 @@ interface specification (Resets) gives what each clears.
        accesses to ``cclk`` registers end with status 81.
    * - ``ring_rst_n``
      - The configuration registers clear, so ``CONTROL.RUN`` clears and the
-       analysis stops. Frames at ``ring_in`` are discarded, also in the first
-       two ``rclk`` cycles after the release.
+       analysis stops. Bytes at ``ring_in`` are ignored, and a frame that
+       starts in the first two ``rclk`` cycles after the release is
+       discarded. A frame under way at ``ring_in`` when ``ring_rst_n`` falls
+       or rises misframes every later frame until the next ring reset.
 
 In shift mode ``test_mode`` holds all synchronized resets inactive.
 
