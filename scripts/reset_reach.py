@@ -645,13 +645,21 @@ class Reach:
 
 
 # synchronizer first stage: a register, not cleared by the reset, whose data
-# pin is driven through buffers and inverters alone by a register on another
-# clock or by an input port, and whose outputs drive, again through buffers and
-# inverters alone, nothing but the data pins of registers on its own clock
+# pin is driven through buffers and inverters alone by an input port, by a
+# register on another clock or by a reset flag (a register with a constant data
+# input, so that only its clear or set moves it), and whose outputs drive,
+# again through buffers and inverters alone, nothing but the data pins of
+# registers on its own clock
 
 def single_input(design, instance):
     cell = design.instances[instance]
     return cell.kind == "logic" and len(cell.functions) == 1 and len(function_inputs(design, instance)) == 1
+
+
+def reset_flag(design, instance):
+    next_state = design.instances[instance].next_state
+    live, _ = next_state.under(design.pin_constants(instance, next_state.pins))
+    return not live
 
 
 def first_stage(design, clocks, instance, pin):
@@ -673,7 +681,9 @@ def first_stage(design, clocks, instance, pin):
         if single_input(design, driver):
             net = design.pin_net(driver, function_inputs(design, driver).pop())
             continue
-        if design.instances[driver].kind != "register" or clocks.of_pin(driver) == clock:
+        if design.instances[driver].kind != "register":
+            return None
+        if clocks.of_pin(driver) == clock and not reset_flag(design, driver):
             return None
         break
     else:
@@ -854,9 +864,9 @@ def main():
     print("rule: a register data pin, clock gate enable or macro input that a reset reaches through logic, "
           "from its port or from a register that it clears or sets asynchronously, passes if the same reset "
           "also clears or sets that register asynchronously, or if it is a synchronizer first stage: a register "
-          "whose data pin a register on another clock or an input port drives through buffers and inverters "
-          "alone, and whose outputs drive nothing but data pins of registers on its own clock, again through "
-          "buffers and inverters alone. A clock gate enable passes if every register behind the gate is "
+          "whose data pin an input port, a register on another clock or a reset flag (a register with a constant "
+          "data input) drives through buffers and inverters alone, and whose outputs drive nothing but data pins "
+          "of registers on its own clock, again through buffers and inverters alone. A clock gate enable passes if every register behind the gate is "
           "cleared by the same reset or has no reset, and every macro behind it has its inputs on that clock "
           "exempt for the reset. Anything else fails unless an exemption names it")
 
