@@ -124,7 +124,14 @@ scheme = "other"
 modes = ["func"]
 from = ["link*_rst_n"]
 to = ["u_link*.link_rst_n"]
-reason = "link reset wired straight to its partition, where it reaches only the reset synchronizers that the partition's crossings check lists"
+reason = "link reset wired straight to its partition, where it reaches only the reset synchronizers that the partition's crossings check lists; make reset-reach traces it through the partition's netlist and the top's and finds no register of another domain that it reaches between clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["link*_rst_n"]
+to = ["u_ring.u_link_reset_sync.stage1"]
+reason = "link resets taken into cclk by the synchronizer that keeps the core gate open while one is seen, so that the partitions' read sides clear on cclk edges"
 
 [[crossing]]
 scheme = "other"

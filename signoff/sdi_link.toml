@@ -132,8 +132,8 @@ reason = "the link's run bit, a static setting"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocks.u_cross_rst_l.stage2"]
-reason = "the lclk end's reset state, taken into rclk so that an access to a link in reset ends with status 81"
+from = ["u_clocks.u_cross_rst_l.stage3"]
+reason = "the lclk end's reset state, taken into rclk so that an access to a link in reset ends with status 81 and the rclk end's request follows the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -149,7 +149,7 @@ reason = "read value held in lclk until the next request; taken in rclk on the s
 scheme = "reset"
 modes = ["func"]
 from = ["link_rst_n", "core_rst_n"]
-reason = "resets asserted asynchronously and released through reset synchronizers in every domain they clear"
+reason = "resets asserted asynchronously and released through reset synchronizers in their own domains, and in the other domain taken by the first stage of a reset synchronizer whose two later stages bring them in on clock edges"
 
 # the ring reset is synchronous to rclk, where it clears the ring node directly;
 # only its way into lclk is a crossing
@@ -157,5 +157,5 @@ reason = "resets asserted asynchronously and released through reset synchronizer
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n"]
-to = ["u_clocks.u_cross_rst_l.stage1", "u_clocks.u_cross_rst_l.stage2"]
-reason = "the ring reset clears the lclk end of the ring crossing through a reset synchronizer"
+to = ["u_clocks.u_cross_rst_l.stage1"]
+reason = "the ring reset clears the first stage of the lclk end's reset synchronizer, whose two later stages bring it into lclk on clock edges"
