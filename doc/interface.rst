@@ -718,9 +718,10 @@ clock, and then stays low.
      - 4
    * - ``cclk``
      - ``u_ring.u_cclk_gate``
-     - the top's ``CONTROL.RUN`` is set, the core drains after a stop, a
-       ring access to a ``cclk`` register is pending, or ``core_rst_n`` is
-       asserted
+     - the top's ``CONTROL.RUN`` is set, the core drains after a stop, the
+       error map clears or accesses its records, a ring access to a
+       ``cclk`` register is pending, ``core_rst_n`` is asserted or a link
+       reset is seen
      - 3
    * - ``rclk``
      - ``u_ring.u_rclk_gate``
@@ -734,7 +735,9 @@ until its own last byte. A ring access is pending while its frame is in the
 ring, and after it ends with status 81 until the late acknowledge has
 arrived. A reset holds its gate open until it is released at its port.
 
-The drain lasts until the core clock stops as described above. With no line
+The drain lasts until the core clock stops as described above. A link
+reset is seen from two edges after ``linkN_rst_n`` falls until two edges
+after it rises. With no line
 in the buffers or the data path, the core clock gives at most 19 rising
 edges after ``CONTROL.RUN`` is cleared. In the idle state (no video, ``lclk``
 running, ``RUN`` clear and no ring traffic) none of the conditions holds, so

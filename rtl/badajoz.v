@@ -75,6 +75,7 @@ module badajoz #(
     wire [9:0]    cfg_flat_y;
     wire [9:0]    cfg_flat_c;
     wire          core_busy;
+    wire          map_busy;
 
     // release to line buffer
     wire          take_valid;
@@ -388,7 +389,7 @@ module badajoz #(
         .rel_rate          (rel_rate),
         .skew_last         (skew_last),
         .skew_max          (skew_max),
-        .datapath_busy     (write_busy | read_busy | raster_busy | compare_busy),
+        .datapath_busy     (write_busy | read_busy | raster_busy | compare_busy | map_busy),
         .core_busy         (core_busy)
     );
 
@@ -564,7 +565,8 @@ module badajoz #(
         .rd_req             (em_rd_req),
         .rd_addr            (em_rd_addr),
         .rd_ack             (em_rd_ack),
-        .rd_data            (em_rd_data)
+        .rd_data            (em_rd_data),
+        .busy               (map_busy)
     );
 
 endmodule

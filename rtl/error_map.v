@@ -18,7 +18,8 @@ module error_map (
     input         rd_req,
     input  [11:0] rd_addr,
     output        rd_ack,
-    output [31:0] rd_data
+    output [31:0] rd_data,
+    output        busy
 );
 
     localparam [9:0] LAST_ADDRESS = 10'd539;
@@ -451,5 +452,9 @@ module error_map (
 
     assign rd_ack = ack;
     assign rd_data = data;
+
+    // The core gate stays open until the macros are deselected, so that a
+    // core reset, which opens it between edges, finds them idle.
+    assign busy = clearing | read_waiting | (|read_stage) | end_valid | close_valid | even_enable | odd_enable;
 
 endmodule

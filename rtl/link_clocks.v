@@ -42,9 +42,11 @@ module link_clocks (
         .rst_n_out (write_rst_l_n)
     );
 
+    // the lclk end of the ring crossing belongs to the ring's handshake, so a
+    // link reset leaves it as it is and only the ring reset clears it
     reset_cross u_cross_rst_l (
         .clk       (lclk),
-        .rst_n     (link_rst_n),
+        .rst_n     (1'b1),
         .far_rst_n (ring_rst_n),
         .test_mode (test_mode),
         .rst_n_out (cross_rst_l_n)
@@ -59,7 +61,6 @@ module link_clocks (
         .rst_n_out (read_rst_c_n)
     );
 
-    // the rclk end of the ring crossing sees a link reset through its ready synchronizer
     reset_sync u_cross_rst_r (
         .clk       (rclk),
         .rst_n     (ring_rst_n),

@@ -112,8 +112,10 @@ module link_ring (
     end
 
     // crossing, lclk end
-    // The request is a toggle. Both ends are cleared by the ring and the link
-    // reset together, so neither can see a phantom request after a reset.
+    // The request is a toggle. Only the ring reset clears the two ends, and a
+    // link reset leaves them as they are, so neither can see a phantom request
+    // after a reset. The lclk end's readiness tells the rclk end that the
+    // link is in reset.
     reg        request;
     reg  [2:0] select;
     wire       request_l;
@@ -158,6 +160,15 @@ module link_ring (
             response <= register_value;
     end
 
+    reg lclk_ready;
+
+    always @(posedge lclk_free or negedge link_rst_l_n) begin
+        if (!link_rst_l_n)
+            lclk_ready <= 1'b0;
+        else
+            lclk_ready <= cross_rst_l_n;
+    end
+
     // crossing, rclk end
     wire acknowledge_r;
     wire far_ready;
@@ -177,7 +188,7 @@ module link_ring (
     sync_2ff u_ready_sync (
         .clk   (rclk),
         .rst_n (cross_rst_r_n),
-        .d     (cross_rst_l_n),
+        .d     (lclk_ready),
         .q     (far_ready)
     );
 
@@ -197,9 +208,7 @@ module link_ring (
         end else begin
             near_ready <= 1'b1;
             tick_previous <= tick;
-            if (~far_ready)
-                request <= acknowledge_r;
-            else if (issue)
+            if (issue)
                 request <= ~request;
             ring_busy <= issue | (request ^ acknowledge_r);
         end

@@ -217,6 +217,12 @@ def reset_sources(cell_name, own=False):
     return found
 
 
+# whether a flop's asynchronous clear comes from a reset_cross alone
+def crossing_end(cell_name):
+    drivers = {driver.get(bit) for bit in reset_pins(top["cells"][cell_name]) if not isinstance(bit, str)}
+    return bool(drivers) and all(instance_module.get(instance_of(name)) == "reset_cross" for name in drivers)
+
+
 # register names, the reg that the flop's output bit is declared as at the flop's own scope
 declarations = {}
 
@@ -321,6 +327,10 @@ for entry in bits:
         elif entry["module"] == "reset_cross":
             entry["clears"] = reset_sources(entry["cell"], own=True)
             entry["also"] = set(entry["sources"]) - entry["clears"]
+        elif DOMAIN_RESET[entry["root"]] not in entry["sources"] and crossing_end(entry["cell"]):
+            # a crossing's far end that only another domain's reset clears,
+            # through a reset_cross on this clock, by the end of its length
+            entry["also"] = set(entry["sources"])
         else:
             entry["clears"] = {DOMAIN_RESET[entry["root"]]}
         link = re.match(r"u_link(\d)\.", entry["register"])

@@ -765,8 +765,12 @@ def gate_hazards(design, reach, gate, exemptions):
         name = register_name(instance)
         if cell.kind == "macro":
             pins = [pin for pin, clock in cell.related_clock.items() if clock == clock_pin]
-            if not all(any(item.matches(reach.reset, name, pin) for item in exemptions) for pin in pins):
+            covering = [next((item for item in exemptions if item.matches(reach.reset, name, pin)), None) for pin in pins]
+            if not all(covering):
                 hazards.append(name)
+            else:
+                for item in covering:
+                    item.matched += 1
         elif instance not in reach.cleared:
             asynchronous = [pin for pin, role in cell.roles.items() if role in ("clear", "preset")]
             if any(design.pin_value(instance, pin) is None for pin in asynchronous):

@@ -103,6 +103,10 @@ fails = "bench:run/test=errors"
 patch = "tests/faults/c6_counters_unqualified.patch"
 fails = "bench:run/test=stop"
 
+[[fault]]
+patch = "tests/faults/e1_parity_accumulators.patch"
+fails = "bench:run/test=stall"
+
 # scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -132,8 +132,8 @@ reason = "the link's run bit, a static setting"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocks.u_cross_rst_l.stage3"]
-reason = "the lclk end's reset state, taken into rclk so that an access to a link in reset ends with status 81 and the rclk end's request follows the acknowledge"
+from = ["u_ring.lclk_ready"]
+reason = "the lclk end's readiness (the link out of reset and the lclk end out of the ring reset), taken into rclk so that an access to a link in reset ends with status 81"
 
 [[crossing]]
 scheme = "qualified"

@@ -121,7 +121,11 @@ module clock_gating_tb;
     reg  [3:0] link_access = 4'd0;
 
     wire [3:0] lclk_wanted = ~link_rst_n | (link_run & {4{top_run === 1'b1}}) | link_access;
-    wire       cclk_wanted = ~core_rst_n | (top_run === 1'b1) | core_access;
+    // a link reset is seen two cclk edges after its port, and the error map
+    // keeps the core clock while it clears or accesses its records
+    wire       link_reset_seen = ~(&dut.u_ring.links_out_of_reset);
+    wire       cclk_wanted = ~core_rst_n | (top_run === 1'b1) | core_access | (link_reset_seen === 1'b1)
+                             | (dut.u_error_map.busy === 1'b1);
     wire       rclk_wanted = ~ring_rst_n | frame_in_ring;
 
     wire [7:0] cclk_allowance = (top_run === 1'b1) ? CCLK_DRAIN_EDGES : CCLK_STOP_EDGES;
