@@ -760,8 +760,9 @@ asserted there, and it is held until then while that clock is stopped.
      - clears at once
      - clears on another domain's clock
    * - ``linkN_rst_n``
-     - link N's lclk logic, counters, the buffer's write side and the lclk
-       end of the link's ring crossing
+     - link N's lclk logic, counters and the buffer's write side, but not
+       the lclk end of the link's ring crossing, which only the ring reset
+       clears
      - the buffer's read side (``cclk``)
    * - ``core_rst_n``
      - all cclk logic, the line buffer state, log, counters, every buffer's
