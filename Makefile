@@ -106,7 +106,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/corner_paras
 
 # the top's antenna ECO on its routed database: a diode on the free sites
 # next to each pin that the eco stage leaves over its ratio
-$(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/report.tcl \
+$(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/strengthen.tcl flow/common/report.tcl \
 		$(BUILD)/sdi_link/sdi_link_antenna.lef
 	$(call run_stage,antenna)
 

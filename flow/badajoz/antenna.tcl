@@ -1,4 +1,4 @@
-# antenna ECO on the routed top
+# antenna and transition ECO on the routed top
 # A diode that the legalizer moves away joins the net above the layer that
 # breaks the ratio (run J: raster_data[88] into u_compare.actual[88] on
 # Metal2, ratio 619, after the eco stage's diode rounds). This stage puts a
@@ -126,6 +126,81 @@ foreach inst [$block getInsts] {
 set shared_factor 2.1
 puts "antenna: [dict size $shared_nets] nets on macro inputs"
 
+# transitions on the routes
+# the eco stage's last repair reads estimates for the nets it changes, and on
+# the working build of run record r34 its routes left seven pins on three
+# nets over the 1.0 ns limit (up to 1.17 ns). Their drivers are strengthened
+# here on the extracted routes, at the slow corner with sign-off's 12% more
+# capacitance and a 5% margin, and their nets routed again. The first route
+# of this session also takes the SRAM pins' nets (DRT-1010, below).
+source flow/common/corner_parasitics.tcl
+source flow/common/strengthen.tcl
+set first 1
+set slew_round 0
+while {$slew_round < 2} {
+    estimate_parasitics -placement
+    read_corner_parasitics antenna_slew_$slew_round
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    set strengthened [strengthen_slew antenna_slew_$slew_round 0.05]
+    puts "transition round $slew_round: $strengthened drivers strengthened"
+    if {$strengthened == 0} {
+        global_route -end_incremental
+        break
+    }
+
+    # only new and resized cells move in legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    set rewired 0
+    foreach net [concat [dict values $nets] [expr {$first ? [dict values $macro_nets] : {}}]] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    set first 0
+    puts "transition round $slew_round: $rewired nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/antenna/drc_slew_$slew_round.rpt -verbose 1 -droute_end_iter 40
+    foreach net [dict values $nets] {
+        if {[$net getWire] eq "NULL"} {
+            error "transition round $slew_round left net [$net getName] without a wire"
+        }
+    }
+    incr slew_round
+}
+
 # rounds of fixes
 # a pin within 10% of its limit by the router's count gets a fix, because
 # the kit's deck reads the drawn shapes up to a few percent higher. A pin
@@ -134,7 +209,6 @@ puts "antenna: [dict size $shared_nets] nets on macro inputs"
 # beside it instead and the diode is taken off.
 set margin 0.1
 set round 0
-set first 1
 set diodes [dict create]
 while {$round < 5} {
     set over [pins_over $pin_car $margin $build/reports/antenna/pins_$round.rpt $shared_nets $shared_factor]

@@ -67,3 +67,78 @@ proc strengthen_drivers {routes margin} {
     }
     return $count
 }
+
+# drivers of pins over the transition limit on the routed nets
+# each net with a pin over the limit, less the margin, at any corner gets a
+# larger cell of its driver's kind (a buffer or an inverter), or else a buffer
+# beside the driver that takes over all its loads. A driver that is a port, a
+# partition or a macro cannot be changed here and is listed. Returns the
+# number of drivers changed.
+proc strengthen_slew {routes margin} {
+    global build
+    set source [open $build/$routes.spef]
+    set text [read $source]
+    close $source
+    set scale [expr {1.12 / (1.0 - $margin)}]
+    set scaled [open $build/${routes}_slew_margin.spef w]
+    puts -nonewline $scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $scaled
+    unset text
+    read_spef -corner slow $build/${routes}_slew_margin.spef
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    read_spef -corner slow $build/${routes}_slow.spef
+
+    set drivers [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+            if {[string match *VIOLATED* $line]} {
+                error "strengthen: unparsed line in the transition report: $line"
+            }
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "strengthen: $name at $slew ns is a port and is left"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "strengthen: $name at $slew ns has no single driving pin and is left"
+            continue
+        }
+        set driver_name [get_full_name $driver]
+        if {![dict exists $drivers $driver_name] || $slew > [dict get $drivers $driver_name]} {
+            dict set drivers $driver_name $slew
+        }
+    }
+
+    set count 0
+    dict for {driver_name slew} $drivers {
+        set driver [get_pins $driver_name]
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![string match sg13g2_* $master]} {
+            puts "strengthen: $driver_name ($master) drives $slew ns and cannot be changed here"
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
+            set cell sg13g2_${kind}_[expr {$size < 2 ? 2 : $size * 2}]
+            replace_cell [get_full_name $inst] $cell
+            puts "strengthen: $driver_name $master -> $cell (transition $slew ns)"
+        } else {
+            set net [get_full_name [get_nets -of_objects $driver]]
+            set dbinst [sta::sta_to_db_inst $inst]
+            lassign [$dbinst getLocation] x y
+            set name slew_buffer_$count
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+            puts "strengthen: $driver_name $master -> sg13g2_buf_8 after it (transition $slew ns)"
+        }
+        incr count
+    }
+    return $count
+}
