@@ -586,11 +586,14 @@ MEASURE_ARGS ?=
 clock-report:
 	scripts/timing_view.py clock $(MEASURE_ARGS)
 
+# the other links are copies of the same partition, so link 0 passing in the
+# same run shows that link 2 fails on the delay of the bad input alone
 clock-report-bad:
 	mkdir -p $(MEASURE)
 	! scripts/timing_view.py clock $(MEASURE_ARGS) --doctor tests/cases/clock_late_capture_branch.tcl \
 		--out $(MEASURE)/clock_bad > $(MEASURE)/clock_bad.out 2>&1
 	grep -E '^lclk2 capture skew .*FAIL' $(MEASURE)/clock_bad.out
+	grep -E '^lclk0 capture skew .*PASS' $(MEASURE)/clock_bad.out
 
 # the bad input's pin is within the clock-path limit at the slow corner and
 # over the macro's own limit at the fast corner, where it must be the only one

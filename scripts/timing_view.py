@@ -142,65 +142,143 @@ def verdict(passed):
     return ("PASS" if passed else "FAIL") + ("(estimated)" if ESTIMATED else "")
 
 
+def worst_skew(nodes, sinks):
+    """Latest late arrival less the earliest early arrival over every pair of
+    sinks, less the late-minus-early difference at the pair's last common
+    driver pin. Each node passes its latest and earliest sink up to its own
+    driver, so the tree is read once from the leaves."""
+    depth = {}
+    for name in nodes:
+        chain = []
+        while name != "-" and name not in depth:
+            chain.append(name)
+            name = nodes[name][2]
+        base = depth.get(name, -1)
+        for number, node in enumerate(reversed(chain)):
+            depth[node] = base + number + 1
+
+    below = defaultdict(list)
+    for late, early, parent, pin in sinks:
+        below[parent].append(((late, pin), (early, pin)))
+    worst = None
+    for node in sorted(depth, key=depth.get, reverse=True):
+        entries = below.pop(node, [])
+        if not entries:
+            continue
+        late_node, early_node, parent = nodes[node]
+        credit = late_node - early_node
+        latest, earliest = entries[0]
+        for late, early in entries[1:]:
+            for skew, late_pin, early_pin in ((latest[0] - early[0], latest[1], early[1]),
+                                              (late[0] - earliest[0], late[1], earliest[1])):
+                if worst is None or skew - credit > worst["skew"]:
+                    worst = {"skew": skew - credit, "late": late_pin, "early": early_pin, "common": node,
+                             "credit": credit}
+            latest = max(latest, late)
+            earliest = min(earliest, early)
+        if parent != "-":
+            below[parent].append((latest, earliest))
+    return worst
+
+
 def clock_report(inputs, out):
     lines = session("scripts/clock_report.tcl", inputs.environment("slow"), os.path.join(out, "clock_report.log"))
-    groups = defaultdict(list)
+    nodes = defaultdict(dict)
+    sinks = []
     for line in lines:
         fields = line.split()
-        if fields[:1] == ["sink"] and len(fields) == 6:
-            clock, place, kind, insertion, pin = fields[1:]
-            groups[(clock, place, kind)].append((float(insertion), pin))
-    if not groups:
+        if fields[:1] == ["node"] and len(fields) == 6:
+            clock, late, early, parent, pin = fields[1:]
+            nodes[clock][pin] = (float(late), float(early), parent)
+        elif fields[:1] == ["sink"] and len(fields) == 8:
+            clock, place, kind, late, early, parent, pin = fields[1:]
+            sinks.append({"clock": clock, "place": place, "kind": kind, "late": float(late), "early": float(early),
+                          "parent": parent, "pin": pin})
+        elif fields[:1] in (["node"], ["sink"]):
+            raise Unmeasured(f"unparsed line: {line}")
+    if not sinks:
         raise Unmeasured("the clock report lists no sink")
+    for clock, tree in nodes.items():
+        loose = [pin for pin, (_, _, parent) in tree.items() if parent != "-" and parent not in tree]
+        if loose:
+            raise Unmeasured(f"{clock}: {loose[0]} hangs from no pin of the tree")
+    loose = [sink["pin"] for sink in sinks if sink["parent"] not in nodes[sink["clock"]]]
+    if loose:
+        raise Unmeasured(f"{loose[0]} hangs from no pin of its clock tree")
+    if not any(sink["late"] > sink["early"] for sink in sinks):
+        raise Unmeasured("no sink has a late arrival after its early one, so the on-chip derate is missing")
+
+    def measure(chosen):
+        clock = chosen[0]["clock"]
+        worst = worst_skew(nodes[clock], [(sink["late"], sink["early"], sink["parent"], sink["pin"]) for sink in chosen])
+        latest = max(chosen, key=lambda sink: sink["late"])
+        return latest, worst
+
+    groups = defaultdict(list)
+    for sink in sinks:
+        groups[(sink["clock"], sink["place"], sink["kind"])].append(sink)
 
     print(f"Clock insertion and skew, slow corner, func mode, {inputs.label()}")
-    print("(mean of early and late arrival at each sink, from the clock port)")
+    print("measure: insertion is the late arrival at a sink; skew is the latest late arrival less the earliest early "
+          "arrival over every pair of sinks, less the late-minus-early difference at their last common tree pin, "
+          "with the on-chip derates of the constraints")
     print()
-    print(f"{'clock':7} {'sinks':22} {'count':>6} {'min ns':>8} {'max ns':>8} {'skew ns':>8}")
-    for (clock, place, kind), values in sorted(groups.items()):
-        times = [value for value, _ in values]
-        print(f"{clock:7} {place + ' ' + kind:22} {len(times):6d} {min(times):8.3f} {max(times):8.3f} "
-              f"{max(times) - min(times):8.3f}")
+    print(f"{'clock':7} {'sinks':22} {'count':>6} {'early ns':>9} {'late ns':>8} {'skew ns':>8}")
+    for (clock, place, kind), chosen in sorted(groups.items()):
+        latest, worst = measure(chosen)
+        skew = f"{worst['skew']:8.3f}" if worst else f"{'-':>8}"
+        print(f"{clock:7} {place + ' ' + kind:22} {len(chosen):6d} {min(sink['early'] for sink in chosen):9.3f} "
+              f"{latest['late']:8.3f} {skew}")
     print()
 
     checks = []
+    pairs = []
 
-    def check(name, value, limit, detail=""):
-        checks.append((name, value, limit, value <= limit, detail))
+    def check(name, chosen, insertion_limit, skew_limit):
+        latest, worst = measure(chosen)
+        if insertion_limit is not None:
+            checks.append((f"{name} insertion", latest["late"], insertion_limit, latest["pin"]))
+        if worst is None:
+            raise Unmeasured(f"{name}: fewer than two sinks")
+        checks.append((f"{name} skew", worst["skew"], skew_limit, f"{worst['early']} to {worst['late']}"))
+        pairs.append((name, worst, nodes[chosen[0]["clock"]]))
 
     for link in range(4):
         clock = f"lclk{link}"
-        sinks = [item for (name, _, _), values in groups.items() if name == clock for item in values]
-        capture = groups.get((clock, f"u_link{link}", "capture"), [])
-        if not sinks:
+        chosen = [sink for sink in sinks if sink["clock"] == clock]
+        capture = [sink for sink in chosen if sink["place"] == f"u_link{link}" and sink["kind"] == "capture"]
+        if not chosen:
             raise Unmeasured(f"{clock} reaches no sink")
         if len(capture) != CAPTURE_FLOPS:
             raise Unmeasured(f"{clock} reaches {len(capture)} capture flops in u_link{link}, not {CAPTURE_FLOPS}")
-        latest = max(sinks)
-        earliest = min(sinks)
-        check(f"{clock} insertion", latest[0], LIMITS["lclk_insertion"], latest[1])
-        check(f"{clock} skew", latest[0] - earliest[0], LIMITS["lclk_skew"], f"{earliest[1]} to {latest[1]}")
-        first = min(capture)
-        last = max(capture)
-        check(f"{clock} capture skew", last[0] - first[0], LIMITS["capture_skew"], f"{first[1]} to {last[1]}")
+        check(clock, chosen, LIMITS["lclk_insertion"], LIMITS["lclk_skew"])
+        check(f"{clock} capture", capture, None, LIMITS["capture_skew"])
 
-    core = [item for (name, _, _), values in groups.items() if name == "cclk" for item in values]
-    core_macros = {pin.rsplit("/", 1)[0] for (name, _, kind), values in groups.items()
-                   if name == "cclk" and kind == "macros" for _, pin in values}
-    partitions = {place for (name, place, _) in groups if name == "cclk" and place != "top"}
+    core = [sink for sink in sinks if sink["clock"] == "cclk"]
+    core_macros = {sink["pin"].rsplit("/", 1)[0] for sink in core if sink["kind"] == "macros"}
+    partitions = {sink["place"] for sink in core if sink["place"] != "top"}
     if len(core_macros) != MACROS:
         raise Unmeasured(f"cclk reaches {len(core_macros)} macros, not {MACROS}")
     if len(partitions) != 4:
         raise Unmeasured(f"cclk reaches the flops of {len(partitions)} partitions, not 4")
-    latest = max(core)
-    earliest = min(core)
-    check("cclk insertion", latest[0], LIMITS["cclk_insertion"], latest[1])
-    check("cclk skew", latest[0] - earliest[0], LIMITS["cclk_skew"], f"{earliest[1]} to {latest[1]}")
+    check("cclk", core, LIMITS["cclk_insertion"], LIMITS["cclk_skew"])
 
     print(f"{'target':20} {'ns':>8} {'limit':>7}  verdict  sink")
-    for name, value, limit, passed, detail in checks:
-        print(f"{name:20} {value:8.3f} {limit:7.2f}  {verdict(passed):7}  {detail}")
-    return all(passed for *_, passed, _ in checks)
+    for name, value, limit, detail in checks:
+        print(f"{name:20} {value:8.3f} {limit:7.2f}  {verdict(value <= limit):7}  {detail}")
+    print()
+
+    print("Worst pair of each skew (late and early arrival, ns)")
+    for name, worst, tree in pairs:
+        late_sink = next(sink for sink in sinks if sink["pin"] == worst["late"])
+        early_sink = next(sink for sink in sinks if sink["pin"] == worst["early"])
+        common_late, common_early, _ = tree[worst["common"]]
+        print(f"{name}: {late_sink['late']:.3f} - {early_sink['early']:.3f} - {worst['credit']:.3f} credit "
+              f"= {worst['skew']:.3f}")
+        print(f"  late   {late_sink['late']:7.3f} {late_sink['early']:7.3f}  {worst['late']}")
+        print(f"  early  {early_sink['late']:7.3f} {early_sink['early']:7.3f}  {worst['early']}")
+        print(f"  common {common_late:7.3f} {common_early:7.3f}  {worst['common']}")
+    return all(value <= limit for _, value, limit, _ in checks)
 
 
 def capture_slack(inputs, out):
