@@ -75,8 +75,10 @@ puts "link capture padding: [llength $padding] delay cells"
 # hold and setup repair
 estimate_parasitics -placement
 # the hold margin stays small, because a delay cell on a release output
-# costs more setup than its 1.0 ns budget leaves
-repair_timing -hold -hold_margin 0.05
+# costs more setup than its 1.0 ns budget leaves, and a hold fix may not take
+# setup below 0.1 ns: without that bound a dlygate4sd3_1 on buf_data[8] left
+# the routed output 0.136 ns short of setup at sign-off
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 detailed_placement
 check_placement -verbose

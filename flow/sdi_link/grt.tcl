@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 
 # elastic buffer read data
 # a macro data output may drive 64 fF. Repair left the first buffer of
