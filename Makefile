@@ -507,6 +507,8 @@ reset-known-bad:
 	! grep -E '^FAIL u_link[023]\.' build/reset_known/cr_next.out
 	! scripts/reset_known.py tests/cases/reset_known_request_sync.patch > build/reset_known/request_sync.out 2>&1
 	for link in 0 1 2 3; do grep -m1 -F "FAIL u_link$$link.u_ring.u_request_sync.stage2 is unknown link$$link reset idle at its assertion" build/reset_known/request_sync.out || exit 1; done
+	! scripts/reset_known.py tests/cases/reset_known_link_sync.patch > build/reset_known/link_sync.out 2>&1
+	for link in 0 1 2 3; do grep -m1 -F "FAIL u_link$$link.u_clocks.u_link_rst.stage1 on lclk$$link has no asynchronous reset" build/reset_known/link_sync.out || exit 1; done
 
 # scan shift through every chain, and its bad input
 .PHONY: scan-shift scan-shift-bad
@@ -657,6 +659,10 @@ flat-timing-bad:
 	! scripts/timing_view.py flat $(MEASURE_ARGS) --doctor tests/cases/flat_slow_release.tcl \
 		--out $(MEASURE)/flat_bad > $(MEASURE)/flat_bad.out 2>&1
 	grep -E '^  release u_link3 setup +-[0-9]' $(MEASURE)/flat_bad.out
+	! scripts/timing_view.py flat $(MEASURE_ARGS) --doctor tests/cases/flat_slow_far_reset.tcl \
+		--out $(MEASURE)/flat_far_bad > $(MEASURE)/flat_far_bad.out 2>&1
+	grep -E '^func +slow +-[0-9.]+ / .*FAIL' $(MEASURE)/flat_far_bad.out
+	grep -E '^  setup u_link2/u_clocks\.u_read_rst\.stage3' $(MEASURE)/flat_far_bad.out
 
 # worst path of each side of the release loop, with its slew and the routed
 # wire of its nets, for comparing layouts. Its bad input is the top's database

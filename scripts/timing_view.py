@@ -319,6 +319,7 @@ def capture_slack(inputs, out):
 
 def flat_timing(inputs, out):
     rows = []
+    far_rows = []
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
             lines = session("scripts/flat_timing.tcl", inputs.environment(corner, mode),
@@ -327,6 +328,7 @@ def flat_timing(inputs, out):
             paths = defaultdict(list)
             release = {}
             link_data = {}
+            far_reset = {}
             unmatched = sum(1 for line in lines if line.startswith("Warning") and "not a valid" in line)
             for line in lines:
                 fields = line.split()
@@ -339,10 +341,16 @@ def flat_timing(inputs, out):
                     release[(int(fields[1]), fields[2])] = (float(fields[3]), fields[4], fields[5])
                 elif fields[:1] == ["linkdata"] and len(fields) == 6:
                     link_data[(int(fields[1]), fields[2])] = (float(fields[3]), fields[4], fields[5])
+                elif fields[:1] == ["farreset"] and len(fields) == 6:
+                    far_reset[fields[1]] = (float(fields[2]), int(fields[3]), fields[4], fields[5])
             if len(release) != 8 or len(link_data) != 8 or not paths["max"] or not paths["min"]:
                 raise Unmeasured(f"the flat timing report of {mode} {corner} is incomplete")
+            if mode == "func" and len(far_reset) != 2:
+                raise Unmeasured(f"the flat timing report of {mode} {corner} has no far reset paths")
             totals = {check: (sum(ends.values()), len(ends)) for check, ends in failing.items()}
             rows.append((mode, corner, totals, paths, release, link_data, unmatched))
+            if far_reset:
+                far_rows.append((mode, corner, far_reset))
 
     print(f"Flat timing across the hierarchy, {inputs.label()}")
     print()
@@ -370,6 +378,16 @@ def flat_timing(inputs, out):
     for mode, corner, totals, paths, release, link_data, unmatched in rows:
         cells = [f"{link_data[(link, 'max')][0]:7.3f}/{link_data[(link, 'min')][0]:<7.3f}" for link in range(4)]
         print(f"{mode:6} {corner:7} " + " ".join(f"{cell:>15}" for cell in cells))
+
+    print()
+    print("Far resets through the asynchronous clears (setup / hold slack, ns; paths to registers)")
+    for mode, corner, far_reset in far_rows:
+        setup, hold = far_reset["max"], far_reset["min"]
+        met = setup[0] >= 0 and hold[0] >= 0
+        passed &= met
+        print(f"{mode:6} {corner:7} {setup[0]:7.3f} / {hold[0]:<7.3f} {setup[1]:6d}  {verdict(met)}")
+        print(f"  setup {setup[2]} -> {setup[3]}")
+        print(f"  hold  {hold[2]} -> {hold[3]}")
 
     for mode, corner, totals, paths, release, link_data, unmatched in rows:
         print()

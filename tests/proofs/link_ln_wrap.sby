@@ -1,4 +1,4 @@
-# survivor sdi_link 29: the line-number wrap compare changes only predictions that no written line can take
+# survivor sdi_link 30: the line-number wrap compare changes only predictions that no written line can take
 [tasks]
 proof
 bad
@@ -11,8 +11,8 @@ timeout 1800
 abc pdr
 
 [script]
-proof: tcl mutant.tcl sdi_link/29
-bad: tcl mutant.tcl sdi_link/29 proofs_bad.tcl
+proof: tcl mutant.tcl sdi_link/30
+bad: tcl mutant.tcl sdi_link/30 proofs_bad.tcl
 read_verilog -formal link_decoder.v link_crc_step.v link_anc_check.v link_anc_step.v
 read_verilog -formal decoder_miter.sv
 chparam -set LINE_WHEN_WRITTEN 1 decoder_miter

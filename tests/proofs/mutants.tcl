@@ -1,7 +1,7 @@
 # survivor: file, module, then pairs of original and changed text
 set mutants [dict create]
 
-dict set mutants sdi_link/29 {link_decoder.v link_decoder {
+dict set mutants sdi_link/30 {link_decoder.v link_decoder {
     {(ln_received >= 11'd1125)}
     {((ln_received ^ 11'd4) >= 11'd1125)}
 }}
