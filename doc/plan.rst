@@ -805,8 +805,12 @@ Reset lengths
 
 Every reset must stay low for at least 160 ns. A reset clears its
 domain asynchronously, and it also clears the far end of each buffer and
-handshake that its domain meets, which runs on another clock. There its
-effect passes a two-flop synchronizer and the handshake register behind it.
+handshake that its domain meets, which runs on another clock. There it
+enters through a ``reset_cross``, whose first stage the far reset clears and
+which holds it while that clock is stopped, and whose two further stages
+bring it in on the far clock's edges, so that no register of the far domain
+that it does not clear sees a change between edges. Its effect then passes
+the far end's own synchronizer and the handshake register behind it.
 The length is chosen so that no far end needs to take the reset
 asynchronously. Even where a far end samples the reset as a level, one cycle
 for the first sampling edge, two for the synchronizer flops and one for the
@@ -1037,9 +1041,13 @@ finding or a failing test, and is listed in this section with it.
        parity, and the next pair's first beat could be counted into a
        closing slot. A record then took another pair's count, first
        mismatch and status bits, and lost its own when the slot was
-       cleared. The bench's records run (stalls past the single-pair budget
-       with pairs abandoned behind them, an aborted pair, mismatches and
-       CRC and checksum errors on every line but one) checks every record.
+       cleared. The bench's records test (``+test=records``, which the
+       ``stall`` run also runs after its own checks: stalls past the
+       single-pair budget with pairs abandoned behind them, an aborted pair,
+       mismatches and CRC and checksum errors on every line but one) checks
+       records 0 to 31 field by field. It failed 22 checks in seven records
+       before the change and passes after it, and fault e1, which matches a
+       closing pair by parity, makes the ``stall`` run fail.
    * - Each end of a crossing between two reset domains takes the other
        domain's reset through a ``reset_cross``: the far reset clears only
        its first stage, and two stages behind it carry the reset into the
