@@ -1053,15 +1053,19 @@ finding or a failing test, and is listed in this section with it.
        its first stage, and two stages behind it carry the reset into the
        domain on clock edges. This domain's own reset still clears every
        stage at once. The read side of each elastic buffer takes the link
-       reset this way, its write side the core reset, and the link's
-       ``lclk`` end of the ring crossing the ring reset. The top's core and
-       ring ends of its crossing take the ring and core resets the same
-       way. The ``rclk`` end of a link's ring crossing is cleared by the
-       ring reset alone, and while its ready synchronizer shows the link in
-       reset it sets its request to the returned acknowledge. The top's core
-       gate also opens while a link reset is seen, so that the read side
-       clears while the core is idle. The handshake fields and the error
-       map's macro inputs lose their reset (section Registers without
+       reset this way, and its write side the core reset. The top's core
+       and ring ends of its crossing take the ring and core resets the same
+       way. A link's ring crossing belongs to the ring's handshake: its
+       ``rclk`` end is cleared by the ring reset, its ``lclk`` end by the
+       ring reset through a ``reset_cross``, and a link reset leaves both
+       as they are, so that neither end sees a phantom request. The
+       ``rclk`` end learns that the link is in reset from ``lclk_ready``
+       through its ready synchronizer. The top's core gate also opens while
+       a link reset is seen, so that the read side clears while the core is
+       idle, and it stays open while the error map clears, accesses or
+       writes its records, so that a core reset that opens it between edges
+       finds the record macros deselected. The handshake fields and the
+       error map's macro inputs lose their reset (section Registers without
        reset).
      - A link reset cleared the read side at once, and its outputs reach
        the release unit's registers, every partition's ``pop_taken`` and
