@@ -12,10 +12,13 @@ source flow/common/pin_diodes.tcl
 file mkdir $build/reports/antenna
 
 set block [ord::get_db_block]
-# nets on the SRAM pins
+# nets on the pins of the SRAMs and partitions and on the block's ports
+# the router reads their wires back from disk with a diagonal first segment
+# (DRT-1010): on the release 1.2 floorplan it stopped so on nets at the
+# partitions' north edge and at the raster ports as well as at the SRAMs
 set macro_nets {}
 foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -25,7 +28,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "antenna: [dict size $macro_nets] nets on SRAM pins"
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set macro_nets [$net getName] $net
+    }
+}
+puts "antenna: [dict size $macro_nets] nets on SRAM, partition and port pins"
 
 # the partition's antenna properties
 # the top was placed and routed with the partition's abstract as release 1.0
@@ -132,7 +141,7 @@ puts "antenna: [dict size $shared_nets] nets on macro inputs"
 # nets over the 1.0 ns limit (up to 1.17 ns). Their drivers are strengthened
 # here on the extracted routes, at the slow corner with sign-off's 12% more
 # capacitance and a 5% margin, and their nets routed again. The first route
-# of this session also takes the SRAM pins' nets (DRT-1010, below).
+# of this session also takes the nets on block and port pins (DRT-1010).
 source flow/common/corner_parasitics.tcl
 source flow/common/strengthen.tcl
 set first 1
@@ -253,9 +262,9 @@ while {$round < 5} {
     check_placement -verbose
     set rewired 0
     # a router started on a database read back from disk stops with
-    # DRT-1010 on the wires of the SRAM pins' nets (a path that starts with
-    # a zero extension is read as a diagonal segment), so those nets are
-    # routed again in the first round as well
+    # DRT-1010 on the wires of the nets on block and port pins (a path that
+    # starts with a zero extension is read as a diagonal segment), so those
+    # nets are routed again in the first round as well
     foreach net [concat [dict values $nets] [expr {$first ? [dict values $macro_nets] : {}}]] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
