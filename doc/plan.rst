@@ -808,9 +808,12 @@ domain asynchronously, and it also clears the far end of each buffer and
 handshake that its domain meets, which runs on another clock. There it
 enters through a ``reset_cross``, whose first stage the far reset clears and
 which holds it while that clock is stopped, and whose two further stages
-bring it in on the far clock's edges, so that no register of the far domain
-that it does not clear sees a change between edges. Its effect then passes
-the far end's own synchronizer and the handshake register behind it.
+bring it in on the far clock's edges, so that its effect on the far domain
+starts at a clock edge and is timed as a path from it. The buffers' read
+sides take it as a synchronous clear, and the other far ends through their
+clears, whose paths the flat timing check (``make flat-timing``) times with
+the clear-to-output arcs that sign-off leaves out. Its effect then passes the
+far end's own synchronizer and the handshake register behind it.
 The length is chosen so that no far end needs to take the reset
 asynchronously. Even where a far end samples the reset as a level, one cycle
 for the first sampling edge, two for the synchronizer flops and one for the
@@ -1053,7 +1056,9 @@ finding or a failing test, and is listed in this section with it.
        its first stage, and two stages behind it carry the reset into the
        domain on clock edges. This domain's own reset still clears every
        stage at once. The read side of each elastic buffer takes the link
-       reset this way, and its write side the core reset. The top's core
+       reset this way as a synchronous clear, so that its outputs to the top
+       change only at ``cclk`` edges, with the core reset as its own reset,
+       and its write side takes the core reset through its clears. The top's core
        and ring ends of its crossing take the ring and core resets the same
        way. A link's ring crossing belongs to the ring's handshake: its
        ``rclk`` end is cleared by the ring reset, its ``lclk`` end by the

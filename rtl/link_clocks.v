@@ -14,6 +14,7 @@ module link_clocks (
     output write_rst_l_n,
     output cross_rst_l_n,
     output read_rst_c_n,
+    output read_clear_c,
     output cross_rst_r_n,
     output run,
     output restart
@@ -53,13 +54,27 @@ module link_clocks (
     );
 
     // the partition's cclk and rclk pins are already gated at the top
+    // The read side's own reset is the core reset. A link reset reaches it as
+    // a synchronous clear, brought in on cclk edges, so that its outputs to the
+    // top change only at those edges.
+    wire read_link_ok_c;
+
+    reset_sync u_read_core_rst (
+        .clk       (cclk),
+        .rst_n     (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (read_rst_c_n)
+    );
+
     reset_cross u_read_rst (
         .clk       (cclk),
         .rst_n     (core_rst_n),
         .far_rst_n (link_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (read_rst_c_n)
+        .rst_n_out (read_link_ok_c)
     );
+
+    assign read_clear_c = ~read_link_ok_c;
 
     reset_sync u_cross_rst_r (
         .clk       (rclk),

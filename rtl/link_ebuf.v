@@ -13,6 +13,7 @@ module link_ebuf (
     // read side, cclk
     input             cclk,
     input             read_rst_n,
+    input             read_clear,
     output            buf_valid,
     output            buf_sol,
     output            buf_status,
@@ -189,6 +190,19 @@ module link_ebuf (
             buf_high <= 1'b0;
             mark_previous <= 1'b0;
             buf_mark <= 1'b0;
+        end else if (read_clear) begin
+            write_pointer_c <= 9'd0;
+            read_pointer <= 9'd0;
+            release_pointer <= 9'd0;
+            release_gray <= 9'd0;
+            read_enable <= 1'b0;
+            read_address <= 8'd0;
+            fetching <= 1'b0;
+            read_valid <= 1'b0;
+            stored <= 9'd0;
+            buf_high <= 1'b0;
+            mark_previous <= 1'b0;
+            buf_mark <= 1'b0;
         end else begin
             write_pointer_c <= write_binary_c;
             read_enable <= issue;
@@ -218,17 +232,19 @@ module link_ebuf (
             read_data <= {read_high, read_low};
     end
 
-    // read side reset flag, set at once and cleared by the first clock after
+    // read side reset flag, set while the side is held clear and cleared by
+    // the first clock after
     always @(posedge cclk or negedge read_rst_n) begin
         if (!read_rst_n)
             buf_reset <= 1'b1;
         else
-            buf_reset <= 1'b0;
+            buf_reset <= read_clear;
     end
 
     link_prefetch u_prefetch (
         .clk        (cclk),
         .rst_n      (read_rst_n),
+        .clear      (read_clear),
         .in_valid   (read_valid),
         .in_entry   (read_data[52:0]),
         .pop        (buf_pop),

@@ -1,6 +1,7 @@
 module link_prefetch (
     input             clk,
     input             rst_n,
+    input             clear,
     input             in_valid,
     input      [52:0] in_entry,
     input             pop,
@@ -30,6 +31,9 @@ module link_prefetch (
         if (!rst_n) begin
             pop_taken <= 1'b0;
             flush_taken <= 1'b0;
+        end else if (clear) begin
+            pop_taken <= 1'b0;
+            flush_taken <= 1'b0;
         end else begin
             pop_taken <= pop;
             flush_taken <= flush;
@@ -56,6 +60,11 @@ module link_prefetch (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            store <= 424'd0;
+            count <= 4'd0;
+            flushing <= 1'b0;
+            head_valid <= 1'b0;
+        end else if (clear) begin
             store <= 424'd0;
             count <= 4'd0;
             flushing <= 1'b0;

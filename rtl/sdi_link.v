@@ -43,6 +43,7 @@ module sdi_link (
     wire        write_rst_l_n;
     wire        cross_rst_l_n;
     wire        read_rst_c_n;
+    wire        read_clear_c;
     wire        cross_rst_r_n;
     wire        run;
     wire        restart;
@@ -83,6 +84,7 @@ module sdi_link (
         .write_rst_l_n (write_rst_l_n),
         .cross_rst_l_n (cross_rst_l_n),
         .read_rst_c_n  (read_rst_c_n),
+        .read_clear_c  (read_clear_c),
         .cross_rst_r_n (cross_rst_r_n),
         .run           (run),
         .restart       (restart)
@@ -144,6 +146,7 @@ module sdi_link (
         .truncate_event (truncate_event),
         .cclk           (cclk),
         .read_rst_n     (read_rst_c_n),
+        .read_clear     (read_clear_c),
         .buf_valid      (buf_valid),
         .buf_sol        (buf_sol),
         .buf_status     (buf_status),

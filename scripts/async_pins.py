@@ -8,13 +8,15 @@ from collections import Counter, deque
 
 # the partition inputs that the top times as crossings, and the synchronizer
 # registers that rtl/link_clocks.v gives each of them. core_rst_n clears the
-# three stages of the read side's reset synchronizer (cclk), its own domain,
-# and only the first stage of the write side's (lclk), whose later stages
-# take it on lclk edges. analysis_run is bit 0 of the run synchronizer's
+# read side's reset synchronizer and the three stages of its link reset
+# crossing (cclk), its own domain, and only the first stage of the write
+# side's reset crossing (lclk), whose later stages take it on lclk edges. analysis_run is bit 0 of the run synchronizer's
 # first stage on lclk. Every other endpoint fails.
 EXPECTED = {
     "core_rst_n": [
         ("u_clocks.u_write_rst.stage1", "reset", "u_clocks.u_write_rst", "lclk"),
+        ("u_clocks.u_read_core_rst.stage1", "reset", "u_clocks.u_read_core_rst", "cclk"),
+        ("u_clocks.u_read_core_rst.stage2", "reset", "u_clocks.u_read_core_rst", "cclk"),
         ("u_clocks.u_read_rst.stage1", "reset", "u_clocks.u_read_rst", "cclk"),
         ("u_clocks.u_read_rst.stage2", "reset", "u_clocks.u_read_rst", "cclk"),
         ("u_clocks.u_read_rst.stage3", "reset", "u_clocks.u_read_rst", "cclk"),

@@ -45,12 +45,13 @@ foreach link {0 1 2 3} {
     }
 }
 # far resets
-# a reset_cross brings another domain's reset in on a clock edge, and the
+# a reset_cross brings another domain's reset in on a clock edge, and except
+# on the buffers' read sides, which take it as a synchronous clear, the
 # registers behind it take it through their asynchronous clears. The timing
 # graph leaves the clear-to-output arcs out unless told, so in func mode these
 # paths are timed here with them, from each reset_cross's last stage through
-# the clears to every register that the change reaches. Shift mode holds the
-# resets inactive.
+# the clears to every register data pin that the change reaches (scan pins
+# aside, which func mode does not use). Shift mode holds the resets inactive.
 if {$mode eq "func"} {
     set stages {}
     foreach pin [get_pins -hierarchical *stage3*/CLK] {
@@ -67,7 +68,7 @@ if {$mode eq "func"} {
         set count 0
         foreach path [find_timing_paths -from $stages -path_delay $check -group_path_count 100000 -endpoint_path_count 1] {
             set end [get_property $path endpoint]
-            if {[regexp {/(RESET_B|SET_B)$} [get_full_name $end]]} {
+            if {[regexp {/(RESET_B|SET_B|SCD|SCE)$} [get_full_name $end]]} {
                 continue
             }
             incr count

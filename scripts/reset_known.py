@@ -223,6 +223,32 @@ def crossing_end(cell_name):
     return bool(drivers) and all(instance_module.get(instance_of(name)) == "reset_cross" for name in drivers)
 
 
+# the resets that reach a flop's D input as a synchronous clear: a reset_cross
+# output within a few levels of logic ahead of it
+def synchronous_sources(cell_name, depth=6):
+    found = set()
+    pending = [(bit, 0) for bit in top["cells"][cell_name]["connections"]["D"] if not isinstance(bit, str)]
+    seen = set()
+    while pending:
+        bit, level = pending.pop()
+        if bit in seen or level > depth:
+            continue
+        seen.add(bit)
+        source = driver.get(bit)
+        if source is None:
+            continue
+        cell = top["cells"][source]
+        if cell["type"] in FLOPS:
+            if instance_module.get(instance_of(source)) == "reset_cross":
+                found |= reset_sources(source)
+            continue
+        if cell["type"].startswith("$"):
+            for pin, direction in cell["port_directions"].items():
+                if direction == "input":
+                    pending += [(b, level + 1) for b in cell["connections"][pin] if not isinstance(b, str)]
+    return found
+
+
 # register names, the reg that the flop's output bit is declared as at the flop's own scope
 declarations = {}
 
@@ -333,10 +359,15 @@ for entry in bits:
             entry["also"] = set(entry["sources"])
         else:
             entry["clears"] = {DOMAIN_RESET[entry["root"]]}
+        # far ends by place and clock. A reset synchronizer belongs to the reset
+        # it carries, a synchronizer of the far side's state takes that side's
+        # cleared value on its own edges, and a memory capture is judged for
+        # its own reset only.
         link = re.match(r"u_link(\d)\.", entry["register"])
-        if link and entry["root"] == "cclk":
+        far = entry["module"] not in ("reset_sync", "reset_cross", "sync_2ff") and entry["class"] == "reset"
+        if far and link and entry["root"] == "cclk":
             entry["also"].add(f"link{link.group(1)}_rst_n")
-        if link and entry["root"].startswith("lclk") and ".u_ebuf." in entry["register"] + ".":
+        if far and link and entry["root"].startswith("lclk") and ".u_ebuf." in entry["register"] + ".":
             entry["also"].add("core_rst_n")
 
 for module, registers in DATA_REGISTERS.items():
@@ -353,7 +384,7 @@ for entry in bits:
         problems.append(f"{entry['register']} on {entry['root']} has no asynchronous reset")
         reported.add(entry["register"])
         continue
-    missing = (entry["clears"] | entry["also"]) - entry["sources"]
+    missing = (entry["clears"] | entry["also"]) - entry["sources"] - synchronous_sources(entry["cell"])
     if missing:
         problems.append(f"{entry['register']} on {entry['root']} is not cleared by {', '.join(sorted(missing))}")
         reported.add(entry["register"])

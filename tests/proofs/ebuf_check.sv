@@ -37,7 +37,7 @@ module ebuf_check (
         .lclk (lclk), .write_rst_n (write_rst_n), .run (run),
         .entry_valid (entry_valid), .entry_sol (entry_sol), .entry_status (entry_status),
         .entry_line (entry_line), .entry_data (entry_data), .truncate_event (),
-        .cclk (cclk), .read_rst_n (read_rst_n),
+        .cclk (cclk), .read_rst_n (read_rst_n), .read_clear (1'b0),
         .buf_valid (), .buf_sol (), .buf_status (), .buf_line (), .buf_data (), .buf_count (count),
         .buf_high (), .buf_reset (), .buf_mark (), .buf_pop (buf_pop), .buf_flush (buf_flush),
         .skipping (skipping), .full (full),
