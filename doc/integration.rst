@@ -257,13 +257,13 @@ them for the block's sake.
      - forwarded by each link's deserializer
      - 74.25 MHz or 74.25/1.001 MHz (13.468 ns)
      - ``u_linkN.u_clocks.u_lclk_gate``
-     - 2.431 to 2.631 ns, skew 0.200 ns, capture flops within 0.180 ns
+     - 2.594 ns, skew 0.273 ns, capture flops within 0.224 ns
      - 4.6 ns, skew 0.5 ns, capture flops within 0.3 ns
    * - ``cclk``
      - board oscillator
      - 105 MHz (9.524 ns)
      - ``u_ring.u_cclk_gate``
-     - 3.675 to 4.115 ns, skew 0.441 ns across the block
+     - 3.761 ns, skew 0.605 ns across the block
      - 5.1 ns, skew 0.7 ns
    * - ``rclk``
      - host controller
@@ -272,8 +272,13 @@ them for the block's sake.
      - 2.617 to 3.048 ns
      - none
 
-Insertion is the mean of early and late arrival at each sink, counted from
-the clock port at the slow corner in mode ``func``.
+Insertion is the latest late arrival at a sink, counted from the clock port
+at the slow corner in mode ``func`` with the sign-off constraints' 5% derate.
+Skew is the latest late arrival less the earliest early arrival, less the
+late-minus-early difference at the two sinks' last common point of the tree.
+The figures are those of the release 1.2 floorplan after detailed routing
+(run record r35). The ``rclk`` figures are the mean of early and late arrival
+on release 1.1.
 
 Each gate opens only while one of the conditions in the interface
 specification (Run and stop) holds, and then closes after a stated number of

@@ -746,7 +746,8 @@ Clock plan
      - 4.6 ns
      - 0.5 ns, capture flops within 0.3 ns
    * - ``cclk``
-     - near the ``cclk`` port
+     - where placement puts it, near the die's centre (about 2.3 mm from
+       the port on the release 1.2 floorplan)
      - about 1.2 ns in a partition under about 2.6 ns of top trunk
      - 5.1 ns
      - 0.7 ns across the block, macro clock pins and partition flops

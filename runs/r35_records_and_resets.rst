@@ -1,0 +1,161 @@
+Error records, reset crossings and the clock measure
+====================================================
+
+Two RTL defects were repaired on 2026-12-28, the clock report took up the
+on-chip variation that the clock targets include, and the repaired design
+went into layout with the release 1.2 floorplan. This record gives the
+causes, the checks that show them, the layout runs and what they found.
+
+Error records
+-------------
+
+The error map kept its per-pair accumulators (count, first mismatch, parity,
+status and break) in two slots chosen by bit 0 of the pair number, and a
+close of any pair of that parity cleared the slot. Two pairs of one parity
+are often open at once: an abandoned pair closes only when the beat that
+``raster_out`` holds for it leaves, pairs skipped by abandonment or an abort
+make pairs read one after the other the same parity, and a close came a
+cycle after the next pair's first beat. The map now tags its accumulators
+with the pair number: two for beats (the pair being sent and the one before
+it, which closes two cycles after its last beat) and four for status events
+(one per pair), and a close reads and clears only its own pair's.
+
+The bench's records test (``+test=records``, run by ``stall`` after its own
+checks, since the sign-off command takes at most twelve runs) was written
+from the interface specification. It stalls the receiver past the
+single-pair budget with pairs abandoned behind it, aborts a pair with a link
+reset while an earlier pair is still sent under a stall, puts one to four
+mismatches in every picture line and CRC and checksum errors on every line
+but one, and checks records 0 to 31 field by field. On the RTL before the
+change it failed 22 checks in records 2, 4, 6, 8, 10, 13 and 15, for
+example::
+
+    record 2 mismatch count is 0, expected 1
+    record 8 CRC error bits 35:28 is 00100111, expected 00000000
+    record 15 mismatch count is 3, expected 0
+
+After it, ``0 of 32 records differ`` and the top's bench passes 20 of 20
+items. Fault e1 (``tests/faults/e1_parity_accumulators.patch``) matches a
+closing pair to its accumulators by bit 0 alone, and the ``stall`` run fails
+on it. Records 32 to 1079 are not read, because each takes two ring reads.
+
+Reset crossings
+---------------
+
+A link reset cleared the read side of its elastic buffer at once, and the
+read side's outputs reach the release unit, ``lb_write`` and every
+partition's ``pop_taken`` through logic, so the reset changed them between
+``cclk`` edges. The same class stood where the ring reset reached the core
+(the error map's read request, the log's arm), the core reset the ring end
+and each link's truncation counter, and a link or ring reset the other end
+of a link's ring crossing.
+
+``make reset-reach`` (``scripts/reset_reach.py``) traces each reset from its
+port through logic and through every asynchronous clear it reaches, with the
+partition's netlist stitched in at each ``u_linkN``, and fails every register
+data pin, clock gate enable or SRAM input so reached that the same reset
+does not clear and that is no synchronizer's first stage, unless an
+exemption with its reason names it. On the synthesized netlists before the
+change it failed 1,341 pins (``core_rst_n`` 239, ``ring_rst_n`` 86, each link
+reset 254). After it, none fails.
+
+The change, in the order in which the checks asked for it:
+
+- Each far end takes the other domain's reset through ``reset_cross``,
+  whose first stage the far reset clears and which holds it while the clock
+  is stopped, and whose two further stages bring it in on clock edges.
+- The read side of each elastic buffer takes the link reset as a
+  synchronous clear, with the core reset as its own asynchronous reset. A
+  first version took it through the read side's clears; the flat timing
+  check's new far-reset section found that effect 0.899 ns late at the
+  release unit on run R's clock-tree database (estimated parasitics), because
+  the partition's repair had built the read reset's net as a chain of seven
+  ``sg13g2_buf_1`` (3.6 ns) with nothing timing the clear-to-output arcs.
+- A link's ring crossing belongs to the ring's handshake: the ring reset
+  alone clears both ends, and the ``rclk`` end learns of the link reset from
+  ``lclk_ready``. The clock-gating check had seen ``lclk2`` run two edges too
+  many after its link reset, when the ``lclk`` end answered a phantom request.
+- The core gate stays open while a link reset is seen, and while the error
+  map clears, accesses or writes its records, so that a core reset that opens
+  it between edges finds the record macros deselected.
+- The handshake fields and the error map's macro inputs have no reset.
+
+Checks that changed with it: ``reset-known`` (far ends and synchronous
+clears, and a bad input for the partition's mutation survivor 16),
+``clock-gating`` (the two new ``cclk`` conditions), ``async-pins``, the
+``xcheck`` bad input, the review faults C2 and C4, and the partition's
+crossing configuration.
+
+Clock measure
+-------------
+
+The clock report took each sink's insertion as the mean of its early and
+late arrival, which took the 5% derate back out. It now takes the late
+arrival as the insertion and, for the skew, the latest late arrival less the
+earliest early arrival, less the late-minus-early difference at the two
+sinks' last common tree pin, found in one pass from the leaves up. On the
+working build of commit 6f44f84 (the release 1.2 floorplan before these
+changes) after detailed routing, with its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion (ns)
+     - skew (ns)
+     - limit (ns)
+   * - ``cclk``, block-wide
+     - 3.761
+     - 0.605
+     - 5.1, 0.7
+   * - ``lclk`` (each link)
+     - 2.594
+     - 0.273
+     - 4.6, 0.5
+   * - capture flops (each link)
+     -
+     - 0.224
+     - 0.3
+
+The worst ``cclk`` pair shares 0.946 ns of tree, down to the buffer beside
+the root gate, and its skew is 0.361 ns of spread, 0.334 ns of derate and
+0.090 ns of common-path credit. The root gate stands at the die's centre,
+2.28 mm from the ``cclk`` port. The report's bad input still fails on link
+2's capture skew (0.839 ns). Under the old measure the same routes read
+0.425 ns.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - Q
+     - 4dc1ad8, then 1651960
+     - Stopped twice. The first partition's sign-off failed its crossing
+       check on the renamed reset synchronizer stages, and the error map's
+       busy output then changed the top. The second partition's sign-off
+       failed setup on one release output by 0.136 ns (a hold fix's
+       ``dlygate4sd3_1`` on ``buf_data[8]``), so both hold repairs of the
+       partition now keep 0.1 ns of setup (b8cbe17).
+   * - R
+     - b8cbe17
+     - Partition: SIGNOFF OPEN, 28 checks passed, mutants open (24 of 30,
+       17 of 20 in control), setup +0.185 ns and hold +0.028 ns. The top
+       showed the slow far reset through the read side's clears above, and
+       ran on to test the eco and antenna stages on the release 1.2
+       floorplan.
+   * - S
+     - 9f54651
+     - The layout of the repaired design, started at 03:19 UTC.
+
+Before the top's antenna stage was run on a layout of the release 1.2
+floorplan, a copy of it ran on the working build's routed database. Its
+new transition round strengthened 57 drivers and routed their nets again,
+and its first detailed route stopped with ``DRT-1010`` on nets at the
+partitions' north edge and at the raster ports, which the router reads back
+from disk as it reads the SRAM pins' nets. The stage now routes those nets
+again in its first round as well (70340a0).
