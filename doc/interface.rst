@@ -750,8 +750,8 @@ Each reset is asserted asynchronously and released synchronously in its own
 domain. It must stay low for at least 160 ns, which covers four cycles of the
 slowest clock (``rclk``), so that every synchronizer, pipeline and
 handshake that it reaches is cleared. In another domain a reset takes effect
-through a synchronizer on that domain's clock, three clock edges after it is
-asserted there, and it is held until then while that clock is stopped.
+through a synchronizer on that domain's clock, by the third clock edge after
+it is asserted, and it is held until then while that clock is stopped.
 
 .. list-table::
    :header-rows: 1

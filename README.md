@@ -62,57 +62,57 @@ Changes from release 1.0, and run record r30):
 
 ### Release 1.2, in progress
 
-Release 1.2 redesigns the top's floorplan along the data flow and adds
-transition limits (1.0 ns on data, 0.5 ns on clock paths) to every mode's
-constraints at both levels. The die, the partitions' places and every pin
-stay as released. It is not made yet, and release 1.1 stays the release.
-The state at commit 0352f4f (run records r32 to r34, working builds of
-2026-12-27):
-- Partition: rebuilt with the limits. Its sign-off passes 28 checks, with
-  mutants open as before (setup +0.288 ns, hold +0.032 ns), `make
-  clock-slew` passes on it (0.274 ns at worst), and its LEF is identical to
-  release 1.1's. A release run's clean build of it gave the same DEF and LEF.
-- Top floorplan: the lower row at y = 790.02 and the upper row at
-  1,750.14, the release loop in a band over the partitions' pins and the
-  raster port registers under their pins, every register-launched net that
-  crosses a row with one buffer on each side, and the read side's beat
-  handed on from a register (an RTL change, plan section RTL freeze). The
-  upper row's gaps under the raster pins are 66.67 um wide, the top's
-  TopMetal1 tracks stand 3.28 um apart and the SRAMs' Metal5 supply stripes
-  every 30 um, which took a trial global route from 3,477 of overflow to 19
-  (run record r33). The project's floorplan check passes on the placement
-  of the committed flow at eight threads (852 crossing nets, none failing;
-  164 raster registers within 100 um; 396 pins equal to the pin table;
-  utilization 53.0%).
-- Top routing, working build at seven threads (run record r34): global
-  routing with no overflow, detailed routing with no violation and 4.94 m
-  of wire (release 1.1: 4.46 m). On the routed parasitics before the eco
-  stage's repair, the release loop's worst path has +1.190 ns (release 1.1:
-  -0.212 ns) and the worst path of the block -0.446 ns (release 1.1:
-  -0.426 ns), both at the slow corner.
-- Three release runs were started and stopped, each on a fault that the
-  working build showed ahead of it: a diode refused on a closed crossing
-  net, closed crossing nets over the transition limit on global routes,
-  and nets named as their instances, which lost their parasitics. Each is
-  fixed in the flow, and the eco stage now takes its guides from a full
-  global route, since the incremental router had not ended after 69
-  minutes (run record r34).
-- Open: the release run itself, and with it sign-off, the project scripts
-  and every figure of release 1.2's routed layout. In the working build the eco
-  stage ends with setup +0.210 ns and hold +0.011 ns at its own corners but
-  seven pins up to 1.17 ns over the 1.0 ns limit, and the antenna stage
-  after it stops, finding no free site for a diode at `u_link3/scan_in[0]`
-  on the partition's south edge (run record r34). Repeaters that
-  repair adds to crossing nets from global routing on are not counted
-  against the crossing rule, which the floorplan check holds on the placed
-  layout.
-- New checks: the floorplan check holds the top's release 1.2 rules, with
-  bad inputs on a small generated top in CI (`make test-floorplan-top`),
-  `make clock-slew` measures the clock-path slew at every clock-tree pin
-  of both levels, and `make release-path` measures both sides of the
-  release loop with their slews and routed wire length. `make clock-slew`
-  fails on release 1.1's layout at the two root gates' outputs (up to
-  0.734 ns); the flow now puts a buffer beside each gate.
+Release 1.2 is the block with the top's floorplan along the data flow,
+transition limits (1.0 ns on data, 0.5 ns on clock paths) in every mode's
+constraints at both levels, and two RTL repairs. The die, the partitions'
+places and every pin stay as released. It is not made yet, and release 1.1
+stays the release. The figures in this section name their runs (run records
+r32 to r35).
+
+RTL repairs (plan, section RTL freeze, and run record r35):
+- Error records. Each line pair's counts now stay in accumulators tagged
+  with its pair number until it closes, so that a record no longer takes
+  another pair's counts or status bits when two pairs of one parity are open
+  at once. The bench's records test (run by `stall`) failed 22 checks in
+  seven records before the repair and passes after it, and fault e1 makes it
+  fail again.
+- Reset crossings. A reset reaches another domain's registers only through
+  a `reset_cross` on that domain's clock, and the elastic buffers' read
+  sides take the link reset as a synchronous clear, so no register that a
+  reset does not clear sees it between clock edges. `make reset-reach`
+  traces every reset across both levels: it failed 1,341 pins on the
+  netlists before the repair and passes after it. The interface
+  specification (Resets) gives what each reset clears at once and what on
+  another domain's clock.
+
+Floorplan (run records r32 to r34): the lower row at y = 790.02 and the
+upper row at 1,750.14, the release loop in a band over the partitions' pins
+and the raster port registers under their pins, every register-launched net
+that crosses a row with one buffer on each side, 66.67 um gaps under the
+raster pins, TopMetal1 tracks 3.28 um apart and the SRAMs' Metal5 supply
+stripes every 30 um.
+
+Flow changes since release 1.1 besides the floorplan: the eco stage takes
+its guides from a full global route, the antenna stage first strengthens
+the drivers of pins over the transition limit on the routes and routes the
+nets on partition pins and ports again in its first round (DRT-1010), the
+partition puts a diode at each scan input on its south edge, where the top
+has no rows, and both hold repairs of the partition keep 0.1 ns of setup.
+
+Layout runs of 2026-12-28 (run record r35):
+- Run R, commit b8cbe17, the design before the read side's synchronous
+  clear: the partition signed off OPEN (28 checks passed, mutants open;
+  setup +0.185 ns, hold +0.028 ns), and the top's far reset through the read
+  side's clears came out 0.899 ns late, which led to the synchronous clear.
+  RUN_R_STATE
+- Run S, commit 9f54651, the layout of release 1.2's design, started at
+  03:19 UTC: RUN_S_STATE
+
+New and changed checks: `make reset-reach` and its bad input (also in CI
+on the synthesized netlists), the flat timing check's far-reset section,
+which times the paths through the asynchronous clears that sign-off leaves
+out, and the clock report's derated measure (below). The floorplan check,
+`make clock-slew` and `make release-path` came with the floorplan.
 
 The partition's layout is run I's in both releases (the same DEF
 checksum), since neither its RTL nor its flow has changed. The top's
@@ -187,8 +187,8 @@ parasitics.
 | outline | the die-area goal, 9.95 to 10.25 mm2 (partition 0.665 to 0.690 mm2) | 4,492.32 x 2,246.16 um (10.09 mm2); partition 1,093.92 x 616.56 um | both sign-offs |
 | starting utilization | 52% | partition 52.7%, top 52.2% flat | floorplan check |
 | link capture, slow and fast | setup and hold in the window | setup 2.115 / 2.224 ns, hold 1.559 / 1.954 ns, every link | capture-slack script |
-| lclk insertion and skew | 4.6 ns, 0.5 ns | 2.631 ns, 0.200 ns; capture flops within 0.180 ns | clock-report script |
-| cclk insertion and skew, block-wide | 5.1 ns, 0.7 ns | 4.115 ns, 0.441 ns | clock-report script |
+| lclk insertion and skew, with the derate | 4.6 ns, 0.5 ns | not measured on run N under this measure (the mean of early and late arrival gave 2.631 ns, 0.200 ns); 2.594 ns, 0.273 ns, capture flops within 0.224 ns (limit 0.3 ns) on the release 1.2 floorplan's working build (run record r35) | clock-report script |
+| cclk insertion and skew, block-wide, with the derate | 5.1 ns, 0.7 ns | not measured on run N under this measure (the mean gave 4.115 ns, 0.441 ns; with the derate and no credit its figures give about 0.83 ns); 3.761 ns, 0.605 ns on the working build (run record r35) | clock-report script |
 | idle power | at most 15% of full load | 2.11% (2.248 of 106.30 mW, typical corner) | power-ratio script |
 | power, workload | reported | 112.64 mW, the run's own total (the top's cells and macros, and each partition with its own run's 14.30 mW) | top sign-off |
 | static IR drop, partition | 1% of the 3% per rail | 0.55% | `sdi_link` sign-off |
@@ -217,8 +217,10 @@ runs the reference model's tests, `signoff run` with
 placement with its constraint and supply checks, the floorplan and scan check
 on the placed partition with its bad inputs, the top's floorplan rules on a
 small generated top with their bad inputs, the trace of the partition's
-asynchronous pins on its synthesized netlist with its bad input, the
-four-state reset, clock gating and reset-known checks with their bad inputs,
+asynchronous pins on its synthesized netlist with its bad input, the trace
+of every reset across both synthesized levels (`make reset-reach`) with its
+bad input, the four-state reset, clock gating and reset-known checks with
+their bad inputs,
 the bad inputs of the strict antenna check and of the layout comparison, and
 `signoff run --early` on both levels. It ends with a line
 `N passed, N failed`. CI runs it as `bash .ci/run`.
@@ -256,8 +258,9 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | `proofs`, `proofs-bad` | proofs that mutation survivors reach no output, and their bad inputs |
 | `integration-tables` | the pin, scan chain and edge clearance tables and the ring latency of the integration notes |
 | `scan-shift`, `scan-shift-bad` | the scan shift simulation through every chain and its bad input |
-| `clock-report`, `clock-slew`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure |
+| `clock-report`, `clock-slew`, `capture-slack`, `flat-timing`, `power-ratio` and their `-bad` targets | the targets that `signoff` does not measure; the clock report takes the derated late arrival as insertion and the late-minus-early spread less the common-path credit as skew, and the flat timing also times the far resets through the asynchronous clears |
 | `partition-ports`, `scan-shift-link-x` and their `-bad` targets | the checks that stand in for two items that the partitions' abstracts hide from `signoff` at the top |
+| `reset-reach`, `reset-reach-bad` | the trace of each reset through both levels' netlists (the final ones, or the synthesized with `RESET_REACH_STAGE=synth`) to every register, clock gate enable and SRAM input that it reaches, each of which must be cleared by the same reset, be a synchronizer's first stage or be named with its reason in `scripts/reset_reach_exemptions.txt`, and its bad input |
 | `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
 | `read-cosim`, `read-cosim-bad` | the read side with its head register against its version with the select, and the bad input |
