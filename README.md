@@ -221,7 +221,7 @@ asynchronous pins on its synthesized netlist with its bad input, the trace
 of every reset across both synthesized levels (`make reset-reach`) with its
 bad input, the four-state reset, clock gating and reset-known checks with
 their bad inputs,
-the bad inputs of the strict antenna check and of the layout comparison, and
+the bad input of the strict antenna check, and
 `signoff run --early` on both levels. It ends with a line
 `N passed, N failed`. CI runs it as `bash .ci/run`.
 
@@ -266,8 +266,8 @@ the bad inputs of the strict antenna check and of the layout comparison, and
 | `read-cosim`, `read-cosim-bad` | the read side with its head register against its version with the select, and the bad input |
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
 | `antenna-compare` | the strict deck's ratio of every gate from 50 upward set beside the router's count of the same pin and layer, at the top and in the partition, as a measurement (`COMPARE_GDS`, `COMPARE_ODB`, `COMPARE_PARTITION`, `COMPARE_OUT`; run record r28) |
-| `layout-changes OLD_GDS=... NEW_GDS=... OLD_DEF=... NEW_DEF=... OUT=...`, `layout-changes-bad` | what an ECO changed between two layouts of the top: a flat XOR of every layer, the components, pins, nets and special nets of the DEFs, and a verdict that passes only when every placed cell that changed is an addition of a master in `ONLY_ADDED` (default `sg13g2_antennanp`) or a move named in `ALLOW_MOVED`, every removed cell is named in `ALLOW_REMOVED`, with the fill re-placed on exactly the sites that they free; the bad inputs are generated |
-| `eco-picture OLD_DEF=...` | `runs/badajoz_eco.png`, the antenna stage's diodes and buffers on the top with the older layout's antenna diodes that they replace |
+| `layout-changes OLD_GDS=... NEW_GDS=... OLD_DEF=... NEW_DEF=... OUT=...`, `layout-changes-bad` | what an ECO changed between two layouts of the top: a flat XOR of every layer, the components, pins, nets and special nets of the DEFs, and a verdict that passes only when every placed cell that changed is an addition of a master in `ONLY_ADDED` (default `sg13g2_antennanp`) or a move named in `ALLOW_MOVED`, every removed cell is named in `ALLOW_REMOVED`, with the fill re-placed on exactly the sites that they free; the bad inputs are generated. It compared release 1.1 with release 1.0 at commit 10b0275. A layout of release 1.2 is made whole and needs no such comparison, so it stays outside the flow and CI |
+| `eco-picture OLD_DEF=...` | `runs/badajoz_eco.png`, the antenna stage's diodes and buffers on the top with the older layout's antenna diodes that they replace; made for release 1.1 at commit 10b0275 |
 | `early` | `signoff run --early` on both levels |
 | `signoff` | both levels to GDS, `signoff run --record` on each (the partition's while the top is built), the project's own checks beside the top's sign-off, then the hand-off views and their checks; each part's exit status is left in `build/signoff/done/` |
 | `ci` | everything CI runs |
