@@ -12,29 +12,58 @@ source flow/common/pin_diodes.tcl
 file mkdir $build/reports/antenna
 
 set block [ord::get_db_block]
-# nets on the pins of the SRAMs and partitions and on the block's ports
-# the router reads their wires back from disk with a diagonal first segment
-# (DRT-1010): on the release 1.2 floorplan it stopped so on nets at the
-# partitions' north edge and at the raster ports as well as at the SRAMs
-set macro_nets {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+# routes of the changed nets
+# The first route of the session takes every signal wire off and routes the
+# block again from a full global route with the global-route stage's
+# settings, as the eco stage does. A router started on a database read back
+# from disk stops with DRT-1010 on the wires of nets on block and port pins
+# (a path that starts with a zero extension is read as a diagonal segment),
+# and on the release 1.2 floorplan, with those nets routed again alone, it
+# left 606,224 violations (shorts and minimum areas against the wires that
+# it had read back) after three passes. Later rounds route only their nets.
+set first_route 1
+proc route_changes {nets report} {
+    global first_route
+    set block [ord::get_db_block]
+    if {$first_route} {
+        global_route -end_incremental
+        set rewired 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rewired
+            }
+        }
+        set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+        set_global_routing_layer_adjustment Metal2 0.65
+        set_global_routing_layer_adjustment Metal3 0.5
+        set_global_routing_layer_adjustment Metal4-Metal5 0.05
+        set_global_routing_layer_adjustment TopMetal1 0.0
+        global_route -congestion_iterations 100
+        set first_route 0
+    } else {
+        set rewired 0
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rewired
+            }
+        }
+        global_route -end_incremental
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set macro_nets [$net getName] $net
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 40
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} {
+            error "[file tail $report]: net [$net getName] has no wire"
         }
     }
+    return $rewired
 }
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set macro_nets [$net getName] $net
-    }
-}
-puts "antenna: [dict size $macro_nets] nets on SRAM, partition and port pins"
 
 # the partition's antenna properties
 # the top was placed and routed with the partition's abstract as release 1.0
@@ -140,11 +169,9 @@ puts "antenna: [dict size $shared_nets] nets on macro inputs"
 # the working build of run record r34 its routes left seven pins on three
 # nets over the 1.0 ns limit (up to 1.17 ns). Their drivers are strengthened
 # here on the extracted routes, at the slow corner with sign-off's 12% more
-# capacitance and a 5% margin, and their nets routed again. The first route
-# of this session also takes the nets on block and port pins (DRT-1010).
+# capacitance and a 5% margin, and their nets routed again.
 source flow/common/corner_parasitics.tcl
 source flow/common/strengthen.tcl
-set first 1
 set slew_round 0
 while {$slew_round < 2} {
     estimate_parasitics -placement
@@ -190,23 +217,8 @@ while {$slew_round < 2} {
             }
         }
     }
-    set rewired 0
-    foreach net [concat [dict values $nets] [expr {$first ? [dict values $macro_nets] : {}}]] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    set first 0
+    set rewired [route_changes [dict values $nets] $build/reports/antenna/drc_slew_$slew_round.rpt]
     puts "transition round $slew_round: $rewired nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $build/reports/antenna/drc_slew_$slew_round.rpt -verbose 1 -droute_end_iter 40
-    foreach net [dict values $nets] {
-        if {[$net getWire] eq "NULL"} {
-            error "transition round $slew_round left net [$net getName] without a wire"
-        }
-    }
     incr slew_round
 }
 
@@ -260,27 +272,8 @@ while {$round < 5} {
     }
     global_connect
     check_placement -verbose
-    set rewired 0
-    # a router started on a database read back from disk stops with
-    # DRT-1010 on the wires of the nets on block and port pins (a path that
-    # starts with a zero extension is read as a diagonal segment), so those
-    # nets are routed again in the first round as well
-    foreach net [concat [dict values $nets] [expr {$first ? [dict values $macro_nets] : {}}]] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    set first 0
+    set rewired [route_changes [dict values $nets] $build/reports/antenna/drc_$round.rpt]
     puts "antenna round $round: $rewired nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $build/reports/antenna/drc_$round.rpt -verbose 1 -droute_end_iter 40
-    foreach net [dict values $nets] {
-        if {[$net getWire] eq "NULL"} {
-            error "antenna round $round left net [$net getName] without a wire"
-        }
-    }
     incr round
 }
 

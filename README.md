@@ -108,6 +108,26 @@ Layout runs of 2026-12-28 (run record r35):
 - Run S, commit 9f54651, the layout of release 1.2's design, started at
   03:19 UTC: RUN_S_STATE
 
+Open for release 1.2:
+- Run S through sign-off, the project's scripts on its layout, and with them
+  every figure of the README's tables and the integration notes.
+- The far ends that take a reset through their clears (each buffer's write
+  side, the `lclk` end of a link's ring crossing, the top's two crossing
+  ends) are timed through those clears only by the flat timing check, since
+  sign-off leaves the clear-to-output arcs out.
+- Weakness: where a reset and an acknowledge cross together, a synchronizer
+  that resolves a cycle late can let the access end with status 80 and the
+  register's value from before the reset, instead of 81.
+- Weakness: the proof of survivor 22 (`make proofs`, `ebuf_skip_full`) resets
+  both sides of the buffer from one reset through `reset_sync`, as before the
+  repair, so it does not cover the read side's synchronous clear.
+- A core reset while a link's `lclk` is stopped clears that link's write
+  side only once `lclk` runs; the integration notes ask for that link's reset
+  together with the core reset.
+- The records test reads records 0 to 31 only, and the partition's mutants
+  stay at 24 of 30 (17 of 20 in control) in the new draw, with survivors
+  14, 15, 16, 21, 22 and 30 (`signoff/pending`).
+
 New and changed checks: `make reset-reach` and its bad input (also in CI
 on the synthesized netlists), the flat timing check's far-reset section,
 which times the paths through the asynchronous clears that sign-off leaves
