@@ -157,5 +157,16 @@ floorplan, a copy of it ran on the working build's routed database. Its
 new transition round strengthened 57 drivers and routed their nets again,
 and its first detailed route stopped with ``DRT-1010`` on nets at the
 partitions' north edge and at the raster ports, which the router reads back
-from disk as it reads the SRAM pins' nets. The stage now routes those nets
-again in its first round as well (70340a0).
+from disk as it reads the SRAM pins' nets. With those nets routed again as
+well (70340a0), the route left 609,075 violations after its first pass and
+606,224 after its third, shorts and minimum areas against the wires that it
+had read back (Metal3 206,705 shorts, Metal2 121,264 minimum areas), and
+stopped on ``DRT-0206`` (checkConnectivity)::
+
+    Viol/Layer      Metal1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing       99  14285      0   1698      0   7428      0    341
+    Min Area             0 121264      0  28921      0  17015      0    450
+    Short                0  14436     17 206705     20  64373      8 130456
+
+The stage's first route now takes every signal wire off and routes the
+block again from a full global route, as the eco stage does (6ff377e).

@@ -95,7 +95,7 @@ stripes every 30 um.
 Flow changes since release 1.1 besides the floorplan: the eco stage takes
 its guides from a full global route, the antenna stage first strengthens
 the drivers of pins over the transition limit on the routes and routes the
-nets on partition pins and ports again in its first round (DRT-1010), the
+whole block again in its first round, as the eco stage does, the
 partition puts a diode at each scan input on its south edge, where the top
 has no rows, and both hold repairs of the partition keep 0.1 ns of setup.
 
