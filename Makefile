@@ -509,6 +509,8 @@ reset-known-bad:
 	for link in 0 1 2 3; do grep -m1 -F "FAIL u_link$$link.u_ring.u_request_sync.stage2 is unknown link$$link reset idle at its assertion" build/reset_known/request_sync.out || exit 1; done
 	! scripts/reset_known.py tests/cases/reset_known_link_sync.patch > build/reset_known/link_sync.out 2>&1
 	for link in 0 1 2 3; do grep -m1 -F "FAIL u_link$$link.u_clocks.u_link_rst.stage1 on lclk$$link has no asynchronous reset" build/reset_known/link_sync.out || exit 1; done
+	! scripts/reset_known.py tests/cases/reset_known_read_core.patch > build/reset_known/read_core.out 2>&1
+	for link in 0 1 2 3; do grep -m1 -F "FAIL u_link$$link.u_ebuf.buf_reset on cclk has no asynchronous reset" build/reset_known/read_core.out || exit 1; done
 
 # scan shift through every chain, and its bad input
 .PHONY: scan-shift scan-shift-bad

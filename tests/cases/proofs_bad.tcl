@@ -1,12 +1,12 @@
 # changes that reach the outputs, one for each proof in tests/proofs
 set mutants [dict create]
 
-dict set mutants sdi_link/21 {link_decoder.v link_decoder {
+dict set mutants sdi_link/20 {link_decoder.v link_decoder {
     {assign tail = head_seen & (word0 == 10'h000) & (word1 == 10'h000);}
     {assign tail = (word0 == 10'h000) & (word1 == 10'h000);}
 }}
 
-dict set mutants sdi_link/22 {link_ebuf.v link_ebuf {
+dict set mutants sdi_link/21 {link_ebuf.v link_ebuf {
     {release_pointer_l <= 9'd0;}
     {release_pointer_l <= 9'd256;}
 }}
@@ -16,7 +16,7 @@ dict set mutants sdi_link/30 {link_decoder.v link_decoder {
     {(ln_received >= 11'd1025)}
 }}
 
-dict set mutants sdi_link/110 {link_framer.v link_framer {
+dict set mutants sdi_link/restart_shift {link_framer.v link_framer {
     {lock_lost <= 1'b1;}
     {lock_lost <= 1'b0;}
 }}

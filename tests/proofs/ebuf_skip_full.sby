@@ -1,4 +1,4 @@
-# survivor sdi_link 22: the buffer is never full while it skips after a write-side reset, so '~skip_now' cannot change a truncation
+# survivor sdi_link 21: the buffer is never full while it skips after a write-side reset, so '~skip_now' cannot change a truncation
 [tasks]
 proof
 bad
@@ -15,7 +15,7 @@ smtbmc yices
 
 [script]
 proof: read_verilog -formal link_ebuf.v
-bad: tcl mutant.tcl sdi_link/22 proofs_bad.tcl
+bad: tcl mutant.tcl sdi_link/21 proofs_bad.tcl
 bad: rename link_ebuf_mutant link_ebuf
 read_verilog -formal link_prefetch.v link_gray_decode.v sync_2ff.v
 hierarchy -top link_ebuf

@@ -1,4 +1,4 @@
-# survivor sdi_link 21: a reference is never seen in the cycle a lock ends inside a line, the only case in which 'tail & locked' and 'tail' give different decoder outputs
+# survivor sdi_link 20: a reference is never seen in the cycle a lock ends inside a line, the only case in which 'tail & locked' and 'tail' give different decoder outputs
 [tasks]
 proof
 bad
@@ -14,7 +14,7 @@ smtbmc yices
 
 [script]
 proof: read_verilog -formal link_decoder.v
-bad: tcl mutant.tcl sdi_link/21 proofs_bad.tcl
+bad: tcl mutant.tcl sdi_link/20 proofs_bad.tcl
 bad: rename link_decoder_mutant link_decoder
 read_verilog -formal link_framer.v link_crc_step.v link_anc_check.v link_anc_step.v
 proc

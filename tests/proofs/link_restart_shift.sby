@@ -1,4 +1,4 @@
-# survivor sdi_link 110: a framer shift taken during a run start changes aligned only in cycles whose group the decoder does not read
+# a survivor of an earlier draw: a framer shift taken during a run start changes aligned only in cycles whose group the decoder does not read
 [tasks]
 proof
 bad
@@ -13,8 +13,8 @@ bad: depth 20
 smtbmc yices
 
 [script]
-proof: tcl mutant.tcl sdi_link/110
-bad: tcl mutant.tcl sdi_link/110 proofs_bad.tcl
+proof: tcl mutant.tcl sdi_link/restart_shift
+bad: tcl mutant.tcl sdi_link/restart_shift proofs_bad.tcl
 read_verilog -formal link_framer.v
 proc
 expose link_framer/w:history1 link_framer/w:history2 link_framer/w:found link_framer/w:position link_framer/w:shift link_framer/w:position_valid link_framer/w:misses link_framer/w:quiet

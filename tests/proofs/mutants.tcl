@@ -6,7 +6,7 @@ dict set mutants sdi_link/30 {link_decoder.v link_decoder {
     {((ln_received ^ 11'd4) >= 11'd1125)}
 }}
 
-dict set mutants sdi_link/110 {link_framer.v link_framer {
+dict set mutants sdi_link/restart_shift {link_framer.v link_framer {
     {        end else if (restart) begin
 }
     {        end else if (restart) begin

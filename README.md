@@ -126,7 +126,9 @@ Open for release 1.2:
   together with the core reset.
 - The records test reads records 0 to 31 only, and the partition's mutants
   stay at 24 of 30 (17 of 20 in control) in the new draw, with survivors
-  14, 15, 16, 21, 22 and 30 (`signoff/pending`).
+  13, 15, 16, 20, 21 and 30 on run S (`signoff/pending`). Survivor 13, the
+  read side's core reset held inactive, is new: `make reset-known` fails on
+  it, but no bench run shows it at the ports.
 
 New and changed checks: `make reset-reach` and its bad input (also in CI
 on the synthesized netlists), the flat timing check's far-reset section,
