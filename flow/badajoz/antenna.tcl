@@ -174,7 +174,11 @@ source flow/common/corner_parasitics.tcl
 source flow/common/strengthen.tcl
 set slew_round 0
 while {$slew_round < 2} {
-    estimate_parasitics -placement
+    # after a round the routes cover every net, and the resized drivers leave
+    # the estimates in a state that estimate_parasitics refuses (EST-0104)
+    if {$slew_round == 0} {
+        estimate_parasitics -placement
+    }
     read_corner_parasitics antenna_slew_$slew_round
     set before {}
     foreach inst [$block getInsts] {
@@ -290,8 +294,9 @@ global_connect
 write_stage antenna
 
 # the stage's own figures on its routes
-source flow/common/corner_parasitics.tcl
-estimate_parasitics -placement
+if {$slew_round == 0} {
+    estimate_parasitics -placement
+}
 read_corner_parasitics antenna
 set stage antenna
 source flow/common/report.tcl

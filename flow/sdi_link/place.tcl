@@ -22,12 +22,13 @@ repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
-# diodes at the scan inputs
-# the top drives them from its rows above the partition, about 600 um of wire
-# away, and has no row near these pins on the partition's south edge for a
-# diode of its own. The diodes appear in the abstract's ANTENNADIFFAREA.
+# diodes at the scan inputs and the link reset
+# the top drives the scan inputs from its rows above the partition, and takes
+# the link reset to a synchronizer there as well, about 600 um of wire away,
+# and it has no row near these pins on the partition's south edge for a diode
+# of its own. The diodes appear in the abstract's ANTENNADIFFAREA.
 source flow/common/pin_diodes.tcl
-place_port_diodes [lmap port [get_ports scan_in*] {get_full_name $port}] scan_in_diode
+place_port_diodes [concat [lmap port [get_ports scan_in*] {get_full_name $port}] link_rst_n] port_diode
 check_placement -verbose
 
 # supplies of the cells added by repair
