@@ -81,6 +81,7 @@ $(BUILD)/%/stitch.odb: $(BUILD)/%/gpl.odb flow/%/stitch.tcl flow/common/stitch.t
 $(BUILD)/badajoz/stitch.odb: $(BUILD)/badajoz/bands.odb
 $(BUILD)/badajoz/place.odb: flow/badajoz/crossings.tcl
 $(BUILD)/sdi_link/place.odb: flow/common/pin_diodes.tcl
+$(BUILD)/sdi_link/route.odb: flow/common/strengthen.tcl flow/common/corner_parasitics.tcl
 
 $(BUILD)/%/place.odb: $(BUILD)/%/stitch.odb flow/%/place.tcl flow/common/port_buffers.tcl flow/common/report.tcl
 	$(call run_stage,place)

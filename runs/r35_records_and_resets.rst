@@ -146,11 +146,26 @@ Layout runs
      - Partition: SIGNOFF OPEN, 28 checks passed, mutants open (24 of 30,
        17 of 20 in control), setup +0.185 ns and hold +0.028 ns. The top
        showed the slow far reset through the read side's clears above, and
-       ran on to test the eco and antenna stages on the release 1.2
-       floorplan.
+       ran on to test the later stages on the release 1.2 floorplan: global
+       route with no overflow, detailed route with no violation, and the eco
+       stage in 55 minutes (from -0.852 ns setup and -0.068 ns hold on the
+       routes before its repair to +0.261 ns and +0.021 ns, 5.14 m of wire).
+       The antenna stage found no pin over the transition limit and 67 pins
+       within 10% of their antenna limit, and stopped on
+       ``u_link2/link_rst_n``: no free site for a diode within three rows.
+       The top now takes each link reset to the core gate's synchronizer
+       above the partitions as well, about 600 um from the pin on the
+       partition's south edge, so the partition puts a diode at
+       ``link_rst_n`` as at its scan inputs (1a1679b).
    * - S
      - 9f54651
-     - The layout of the repaired design, started at 03:19 UTC.
+     - Partition: SIGNOFF OPEN, 28 checks passed, mutants open (24 of 30,
+       17 of 20 in control; survivors 13, 15, 16, 20, 21 and 30), setup
+       +0.224 ns and hold +0.050 ns. Stopped in the top's detailed route,
+       because its partition had no diode at ``link_rst_n``.
+   * - T
+     - 1a1679b
+     - The layout of the repaired design, started at 04:33 UTC.
 
 Before the top's antenna stage was run on a layout of the release 1.2
 floorplan, a copy of it ran on the working build's routed database. Its

@@ -86,3 +86,9 @@ r34_release_1_2_preview,detailed route (badajoz working build at seven threads; 
 r34_release_1_2_preview,eco (badajoz working build; routes after the first repair; 28 pins over 1.0 ns; fanout 10 at one buffer),0.188,,-0.045,not run,0,
 r34_release_1_2_preview,eco (badajoz working build; stage's final routes; 7 pins up to 1.17 ns over 1.0 ns),0.210,,0.011,not run,0,
 r34_release_1_2_preview,antenna (badajoz working build; stopped: no free site for a diode at u_link3/scan_in[0]),,,,not run,not run,
+r35_records_and_resets,signoff (sdi_link run R; commit b8cbe17; OPEN: mutants),0.185,,0.028,0,0,195369
+r35_records_and_resets,global route (badajoz run R; after the repair stage),0.121,,0.050,0,not run,
+r35_records_and_resets,eco (badajoz run R; routed parasitics before the repair),-0.852,,-0.068,not run,0,
+r35_records_and_resets,eco (badajoz run R; stage's final routes; 5.14 m of wire),0.261,,0.021,not run,0,
+r35_records_and_resets,antenna (badajoz run R; stopped: no free site for a diode at u_link2/link_rst_n),,,,not run,not run,
+r35_records_and_resets,signoff (sdi_link run S; commit 9f54651; OPEN: mutants; stopped before the top's antenna stage),0.224,,0.050,0,0,196743

@@ -99,14 +99,20 @@ whole block again in its first round, as the eco stage does, the
 partition puts a diode at each scan input on its south edge, where the top
 has no rows, and both hold repairs of the partition keep 0.1 ns of setup.
 
-Layout runs of 2026-12-28 (run record r35):
+Layout runs of 2026-12-28 (run record r35), each `make signoff` from a
+clean clone with an empty build folder:
 - Run R, commit b8cbe17, the design before the read side's synchronous
-  clear: the partition signed off OPEN (28 checks passed, mutants open;
-  setup +0.185 ns, hold +0.028 ns), and the top's far reset through the read
-  side's clears came out 0.899 ns late, which led to the synchronous clear.
-  RUN_R_STATE
-- Run S, commit 9f54651, the layout of release 1.2's design, started at
-  03:19 UTC: RUN_S_STATE
+  clear. The partition signed off OPEN (28 checks passed, mutants open;
+  setup +0.185 ns, hold +0.028 ns). The top's far reset through the read
+  side's clears came out 0.899 ns late on its clock-tree database, which led
+  to the synchronous clear. The top then routed with no overflow and no
+  violation, and its eco stage ended at +0.261 ns setup and +0.021 ns hold,
+  but its antenna stage found no site for a diode at `u_link2/link_rst_n`.
+- Run S, commit 9f54651: the partition signed off OPEN (28 checks passed,
+  mutants open; setup +0.224 ns, hold +0.050 ns). It was stopped in the
+  top's detailed route, since its partition had no diode at `link_rst_n`.
+- Run T, commit 1a1679b, the layout of release 1.2's design, started at
+  04:33 UTC: RUN_T_STATE
 
 Open for release 1.2:
 - Run S through sign-off, the project's scripts on its layout, and with them
