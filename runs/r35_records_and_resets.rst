@@ -165,7 +165,15 @@ Layout runs
        because its partition had no diode at ``link_rst_n``.
    * - T
      - 1a1679b
-     - The layout of the repaired design, started at 04:33 UTC.
+     - Partition: SIGNOFF FAIL on electrical, four pins of one
+       ``sg13g2_xnor2_1`` net in the descrambler at 1.016 ns (limit 1.0 ns,
+       slow corner). Nothing after the global-route repair reads routed
+       parasitics in the partition, so its route stage now strengthens the
+       driver of every pin within 5% of the limit on its extracted routes
+       and routes those nets again (3df2d73). Stopped.
+   * - U
+     - 3df2d73
+     - The layout of the repaired design, started at 04:52 UTC.
 
 Before the top's antenna stage was run on a layout of the release 1.2
 floorplan, a copy of it ran on the working build's routed database. Its

@@ -111,8 +111,12 @@ clean clone with an empty build folder:
 - Run S, commit 9f54651: the partition signed off OPEN (28 checks passed,
   mutants open; setup +0.224 ns, hold +0.050 ns). It was stopped in the
   top's detailed route, since its partition had no diode at `link_rst_n`.
-- Run T, commit 1a1679b, the layout of release 1.2's design, started at
-  04:33 UTC: RUN_T_STATE
+- Run T, commit 1a1679b: the partition's sign-off failed its electrical
+  check on one net (four pins at 1.016 ns against 1.0 ns), so the
+  partition's route stage now strengthens drivers near the transition limit
+  on its routes, and the run was stopped.
+- Run U, commit 3df2d73, the layout of release 1.2's design, started at
+  04:52 UTC: RUN_U_STATE
 
 Open for release 1.2:
 - Run S through sign-off, the project's scripts on its layout, and with them
