@@ -173,7 +173,31 @@ Layout runs
        and routes those nets again (3df2d73). Stopped.
    * - U
      - 3df2d73
-     - The layout of the repaired design, started at 04:52 UTC.
+     - The layout of the repaired design, started at 04:52 UTC. Partition:
+       SIGNOFF OPEN at 05:16, 28 checks passed, mutants open (survivors 13,
+       15, 16, 20, 21 and 30), setup +0.190 ns and hold +0.046 ns, 11,267
+       cells; its route stage put a ``sg13g2_buf_8`` after ``_09615_``. The
+       top was in its flow when this record was written.
+
+The top's antenna stage of commit 1a1679b then ran on run R's eco database,
+with the partition's antenna abstract given the diffusion of a diode at
+``link_rst_n`` (2.0154 um2, that of the scan inputs' diodes), as run U's
+partition has. It strengthened no driver, placed diodes at 65 pins in its
+first round, routed the whole block again with no violation, then placed
+fixes at 115 and 2 pins in two more rounds and ended with no pin over its
+limit or within 10% of it::
+
+    antenna round 0: 65 pins within 10% of their limit or over it
+    antenna round 0: 51293 nets routed again
+    antenna round 1: 115 pins within 10% of their limit or over it
+    antenna round 2: 2 pins within 10% of their limit or over it
+    antenna round 3: 0 pins within 10% of their limit or over it
+    antenna: 0 pins over their limit, 0 within 10% of it or over
+
+Not run on any layout of the repaired design yet: the top's sign-off, the
+project's scripts (among them the new far-reset section of the flat timing,
+the clock report under the derated measure and ``make reset-reach`` on final
+netlists), and the hand-off.
 
 Before the top's antenna stage was run on a layout of the release 1.2
 floorplan, a copy of it ran on the working build's routed database. Its

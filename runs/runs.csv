@@ -93,3 +93,5 @@ r35_records_and_resets,eco (badajoz run R; stage's final routes; 5.14 m of wire)
 r35_records_and_resets,antenna (badajoz run R; stopped: no free site for a diode at u_link2/link_rst_n),,,,not run,not run,
 r35_records_and_resets,signoff (sdi_link run S; commit 9f54651; OPEN: mutants; stopped before the top's antenna stage),0.224,,0.050,0,0,196743
 r35_records_and_resets,signoff (sdi_link run T; commit 1a1679b; FAIL: electrical; four pins at 1.016 ns over 1.0 ns),,,,0,0,
+r35_records_and_resets,signoff (sdi_link run U; commit 3df2d73; OPEN: mutants),0.190,,0.046,0,0,196801
+r35_records_and_resets,antenna (badajoz; stage of commit 1a1679b on run R's eco database; 0 pins over or within 10%),,,,not run,0,

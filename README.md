@@ -116,7 +116,17 @@ clean clone with an empty build folder:
   partition's route stage now strengthens drivers near the transition limit
   on its routes, and the run was stopped.
 - Run U, commit 3df2d73, the layout of release 1.2's design, started at
-  04:52 UTC: RUN_U_STATE
+  04:52 UTC. Its partition signed off OPEN at 05:16 (28 checks passed,
+  mutants open with survivors 13, 15, 16, 20, 21 and 30; setup +0.190 ns,
+  hold +0.046 ns at the fast corner; 11,267 cells; the driver of one net
+  strengthened on its routes). The top was in its flow at this commit, and
+  its sign-off, the project's scripts on its layout and every figure of it
+  are still to come.
+- The top's antenna stage as committed ran on run R's eco database, with
+  the partition's abstract given a diode at `link_rst_n` as run U's has:
+  no pin over the transition limit, three rounds of diodes (65, 115 and 2
+  pins within 10% of their limit, the first after the whole block was
+  routed again with no violation), and no pin over or within 10% at the end.
 
 Open for release 1.2:
 - Run S through sign-off, the project's scripts on its layout, and with them
