@@ -177,7 +177,9 @@ Layout runs
        SIGNOFF OPEN at 05:16, 28 checks passed, mutants open (survivors 13,
        15, 16, 20, 21 and 30), setup +0.190 ns and hold +0.046 ns, 11,267
        cells; its route stage put a ``sg13g2_buf_8`` after ``_09615_``. The
-       top was in its flow when this record was written.
+       top's global route had no overflow (+0.050 ns setup, +0.051 ns hold
+       after the repair stage) and its detailed route no violation, and it
+       was in its eco stage when this record was written.
 
 The top's antenna stage of commit 1a1679b then ran on run R's eco database,
 with the partition's antenna abstract given the diffusion of a diode at

@@ -95,3 +95,5 @@ r35_records_and_resets,signoff (sdi_link run S; commit 9f54651; OPEN: mutants; s
 r35_records_and_resets,signoff (sdi_link run T; commit 1a1679b; FAIL: electrical; four pins at 1.016 ns over 1.0 ns),,,,0,0,
 r35_records_and_resets,signoff (sdi_link run U; commit 3df2d73; OPEN: mutants),0.190,,0.046,0,0,196801
 r35_records_and_resets,antenna (badajoz; stage of commit 1a1679b on run R's eco database; 0 pins over or within 10%),,,,not run,0,
+r35_records_and_resets,global route (badajoz run U; after the repair stage),0.050,,0.051,0,not run,
+r35_records_and_resets,route (badajoz run U; detailed route),,,,not run,0,

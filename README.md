@@ -119,9 +119,11 @@ clean clone with an empty build folder:
   04:52 UTC. Its partition signed off OPEN at 05:16 (28 checks passed,
   mutants open with survivors 13, 15, 16, 20, 21 and 30; setup +0.190 ns,
   hold +0.046 ns at the fast corner; 11,267 cells; the driver of one net
-  strengthened on its routes). The top was in its flow at this commit, and
-  its sign-off, the project's scripts on its layout and every figure of it
-  are still to come.
+  strengthened on its routes). Its top had global-routed with no overflow
+  (+0.050 ns setup and +0.051 ns hold after the repair stage) and
+  detail-routed with no violation, and was in its eco stage when this
+  commit was made. Its sign-off, the project's scripts on its layout and
+  every figure of it are still to come.
 - The top's antenna stage as committed ran on run R's eco database, with
   the partition's abstract given a diode at `link_rst_n` as run U's has:
   no pin over the transition limit, three rounds of diodes (65, 115 and 2
