@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 from collections import defaultdict
+from functools import lru_cache
 from pathlib import Path
 
 # the register set. Every flip-flop belongs to the domain of its root clock
@@ -224,7 +225,9 @@ def crossing_end(cell_name):
 
 
 # the resets that reach a flop's D input as a synchronous clear: a reset_cross
-# output within a few levels of logic ahead of it
+# output within a few levels of logic ahead of it; a flop cell's bits share
+# one D cone, so the result is kept per cell
+@lru_cache(maxsize=None)
 def synchronous_sources(cell_name, depth=6):
     found = set()
     pending = [(bit, 0) for bit in top["cells"][cell_name]["connections"]["D"] if not isinstance(bit, str)]
