@@ -1,8 +1,11 @@
 module ebuf_check (
     input        lclk,
     input        cclk,
-    input        reset_n,
-    input        run,
+    input        link_rst_n,
+    input        core_rst_n,
+    input        link_run,
+    input        analysis_run,
+    input        ring_pending,
     input        entry_valid,
     input        entry_sol,
     input        entry_status,
@@ -12,9 +15,13 @@ module ebuf_check (
     input        buf_flush
 );
 
+    wire       lclk_gated;
     wire       write_rst_n;
     wire       read_rst_n;
-    wire       write_stage1, write_stage2, read_stage1, read_stage2;
+    wire       read_clear;
+    wire       run;
+    wire       write_stage1, write_stage2, write_stage3;
+    wire       clear_stage1, clear_stage2, clear_stage3;
     wire       skipping;
     wire       full;
     wire [3:0] count;
@@ -22,22 +29,22 @@ module ebuf_check (
     wire [8:0] write_sync1, write_sync2, write_pointer_c, read_pointer, release_pointer, release_gray;
     wire       read_enable, fetching, read_valid;
 
-    // both sides leave the same reset, each through its own synchronizer
-    reset_sync u_write_rst (
-        .clk (lclk), .rst_n (reset_n), .test_mode (1'b0), .rst_n_out (write_rst_n),
-        .stage1 (write_stage1), .stage2 (write_stage2)
-    );
-
-    reset_sync u_read_rst (
-        .clk (cclk), .rst_n (reset_n), .test_mode (1'b0), .rst_n_out (read_rst_n),
-        .stage1 (read_stage1), .stage2 (read_stage2)
+    // the partition's clocks and resets, with the ring reset held off
+    link_clocks u_clocks (
+        .lclk (lclk), .cclk (cclk), .rclk (1'b0),
+        .link_rst_n (link_rst_n), .core_rst_n (core_rst_n), .ring_rst_n (1'b1), .test_mode (1'b0),
+        .link_run (link_run), .analysis_run (analysis_run), .ring_pending (ring_pending),
+        .lclk_gated (lclk_gated), .link_rst_l_n (), .write_rst_l_n (write_rst_n), .cross_rst_l_n (),
+        .read_rst_c_n (read_rst_n), .read_clear_c (read_clear), .cross_rst_r_n (), .run (run), .restart (),
+        .\u_write_rst.stage1 (write_stage1), .\u_write_rst.stage2 (write_stage2), .\u_write_rst.stage3 (write_stage3),
+        .\u_read_rst.stage1 (clear_stage1), .\u_read_rst.stage2 (clear_stage2), .\u_read_rst.stage3 (clear_stage3)
     );
 
     link_ebuf u_ebuf (
-        .lclk (lclk), .write_rst_n (write_rst_n), .run (run),
+        .lclk (lclk_gated), .write_rst_n (write_rst_n), .run (run),
         .entry_valid (entry_valid), .entry_sol (entry_sol), .entry_status (entry_status),
         .entry_line (entry_line), .entry_data (entry_data), .truncate_event (),
-        .cclk (cclk), .read_rst_n (read_rst_n), .read_clear (1'b0),
+        .cclk (cclk), .read_rst_n (read_rst_n), .read_clear (read_clear),
         .buf_valid (), .buf_sol (), .buf_status (), .buf_line (), .buf_data (), .buf_count (count),
         .buf_high (), .buf_reset (), .buf_mark (), .buf_pop (buf_pop), .buf_flush (buf_flush),
         .skipping (skipping), .full (full),
@@ -48,35 +55,88 @@ module ebuf_check (
         .release_gray (release_gray), .read_enable (read_enable), .fetching (fetching), .read_valid (read_valid)
     );
 
+    // clock edges and reset history
+    reg        lclk_last;
+    reg        cclk_last;
+    reg        link_rst_last = 1'b1;
+    reg        core_rst_last = 1'b1;
+    reg  [1:0] link_edges = 2'd0;
+    reg  [1:0] core_edges = 2'd0;
+    wire       lclk_rise = lclk & !lclk_last;
+    wire       cclk_rise = cclk & !cclk_last;
+
+    // An edge counts towards a reset only if the reset was already low in the
+    // step before it, because a flop samples its input from that step.
+    always @($global_clock) begin
+        lclk_last <= lclk;
+        cclk_last <= cclk;
+        link_rst_last <= link_rst_n;
+        core_rst_last <= core_rst_n;
+
+        if (link_rst_n)
+            link_edges <= 2'd0;
+        else if (cclk_rise && !link_rst_last && link_edges != 2'd3)
+            link_edges <= link_edges + 2'd1;
+
+        if (core_rst_n)
+            core_edges <= 2'd0;
+        else if (lclk_rise && !core_rst_last && core_edges != 2'd3)
+            core_edges <= core_edges + 2'd1;
+    end
+
+    // both resets asserted at the start
     reg start = 1'b1;
     always @($global_clock)
         start <= 1'b0;
     always @*
         if (start)
-            assume (!reset_n);
+            assume (!link_rst_n && !core_rst_n);
 
-    // a synchronizer's second stage leaves reset only after its first
+    // A reset is released only after the far clock has given three edges,
+    // which the specified minimum length covers, or while the other reset is
+    // still asserted. The second case is a core reset applied together with
+    // the link reset while lclk is stopped.
     always @* begin
-        assert (write_stage1 || !write_stage2);
-        assert (read_stage1 || !read_stage2);
+        if (link_rst_n && !link_rst_last)
+            assume (link_edges == 2'd3 || !core_rst_n);
+        if (core_rst_n && !core_rst_last)
+            assume (core_edges == 2'd3 || !link_rst_n);
     end
 
-    // nothing is written while the buffer skips, and both sides left the same reset
+    // reset synchronizers
+    always @* begin
+        if (link_rst_n && core_rst_n) begin
+            assert (write_stage1 || !write_stage2);
+            assert (write_stage2 || !write_stage3);
+            assert (clear_stage1 || !clear_stage2);
+        end
+        if (!core_rst_n && core_edges >= 2'd1)
+            assert (!write_stage2);
+        if (!core_rst_n && core_edges >= 2'd2)
+            assert (!write_stage3);
+        if (!link_rst_n && link_edges >= 2'd1)
+            assert (!clear_stage2 && write_sync1 == 9'd0);
+        if (!link_rst_n && link_edges >= 2'd2)
+            assert (!clear_stage3 && write_sync2 == 9'd0);
+    end
+
+    // read side empty and at pointer zero
+    wire read_idle = (write_sync1 == 9'd0) && (write_sync2 == 9'd0) && (write_pointer_c == 9'd0) &&
+                     (read_pointer == 9'd0) && !read_enable && !fetching && !read_valid && (count == 4'd0) &&
+                     (release_pointer == 9'd0) && (release_gray == 9'd0);
+
+    // Nothing is written while the buffer skips. The read side can still hold
+    // old entries early in a link reset, but is idle once it has seen the reset
+    // and stays so until the write side leaves the skip.
     always @*
         if (skipping) begin
             assert (write_pointer == 9'd0);
             assert (write_gray == 9'd0);
-            assert (write_sync1 == 9'd0);
-            assert (write_sync2 == 9'd0);
-            assert (write_pointer_c == 9'd0);
-            assert (read_pointer == 9'd0);
-            assert (!read_enable && !fetching && !read_valid);
-            assert (count == 4'd0);
-            assert (release_pointer == 9'd0);
-            assert (release_gray == 9'd0);
             assert (release_sync1 == 9'd0);
             assert (release_sync2 == 9'd0);
             assert (release_pointer_l == 9'd0);
+            if (link_rst_n || link_edges == 2'd3)
+                assert (read_idle);
         end
 
     always @*

@@ -140,9 +140,14 @@ Open for release 1.2:
 - Weakness: where a reset and an acknowledge cross together, a synchronizer
   that resolves a cycle late can let the access end with status 80 and the
   register's value from before the reset, instead of 81.
-- Weakness: the proof of survivor 22 (`make proofs`, `ebuf_skip_full`) resets
-  both sides of the buffer from one reset through `reset_sync`, as before the
-  repair, so it does not cover the read side's synchronous clear.
+- The proof of survivor 21 (`make proofs`, `ebuf_skip_full`) takes
+  independent link and core resets through `link_clocks`. It assumes that
+  each reset is held for three edges of the far clock, as the specified
+  length ensures, or is released while the other reset is still asserted.
+  Shorter resets break the buffer. A link reset that the read side has not
+  seen on three `cclk` edges lets the write side take a stale release
+  pointer while it skips, and a core reset of fewer than two `lclk` edges
+  lets the read side read entries that were never written.
 - A core reset while a link's `lclk` is stopped clears that link's write
   side only once `lclk` runs; the integration notes ask for that link's reset
   together with the core reset.
