@@ -564,11 +564,12 @@ proc capture_clocks {net} {
 
 # nets exempt by name: the reset ports and their synchronized copies at the
 # partitions' pins of the same names, scan_en and test_mode, each with its
-# buffer tree
+# buffer tree. The link resets also reach the core gate's synchronizer
+# above the partitions, so they cross both rows.
 proc named_exemptions {} {
     set block [ord::get_db_block]
     set exempt {}
-    foreach port {core_rst_n ring_rst_n scan_en test_mode} {
+    foreach port {core_rst_n ring_rst_n link0_rst_n link1_rst_n link2_rst_n link3_rst_n scan_en test_mode} {
         set bterm [$block findBTerm $port]
         if {$bterm eq "NULL"} {
             fail "crossing: no port $port to exempt"

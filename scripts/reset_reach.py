@@ -560,7 +560,7 @@ class Clocks:
                 if len(live) != 1:
                     result = f"unresolved at {instance} ({cell.name})"
                     break
-                net = design.pin_net(instance, live.pop())
+                net = design.pin_net(instance, next(iter(live)))
             else:
                 result = f"register {register_name(instance)}"
                 break

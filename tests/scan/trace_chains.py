@@ -80,7 +80,7 @@ def trace(modules, module, start_bit, prefix, depth=0):
         connections = cell["connections"]
         if BUFFERS.match(kind) and "A" in connections:
             bit = connections["A"][0]
-        elif cell_name.startswith("scan_out_gate_") and kind == "sg13g2_and2_1":
+        elif cell_name.startswith("scan_out_gate_") and re.fullmatch(r"sg13g2_and2_\d+", kind):
             # the output gate that holds scan_out low outside shift
             bit = connections["A"][0]
         elif INVERTERS.match(kind) and "A" in connections:
