@@ -16,61 +16,42 @@ Its outline is a 2:1 rectangle. The block routes signals on Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. The behaviour at the ports is
 given in the interface specification.
 
-Unless a figure names another source, it was measured on run N, the layouts
-of both levels that release 1.1 was built and signed off from. Release 1.0
-(run K) differs from it only as the section Changes from release 1.0 gives.
-The section Sources of the figures lists what was run for each figure and
-what was not run.
+Unless a figure names another source, it was measured on run U, the layouts
+of both levels made from the repaired RTL on the release 1.2 floorplan. Run
+U is not a release, and release 1.1 (run N) differs from it as the section
+Changes from release 1.1 gives. The section Sources of the figures lists
+what was run for each figure and what was not run.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 changes only the top's layout, and only by an antenna ECO on
-the routed database, with the antenna properties added to both LEF
-abstracts. The RTL, the constraints, the floorplan, the pins, the supply
-grid and the partition's layout are release 1.0's. The figures come from
-``make layout-changes`` between release 1.0's final GDS and DEF (run K) and
-release 1.1's (run N), with release 1.0's six antenna diodes named in
-``ALLOW_REMOVED``; it passed::
+This layout differs from release 1.1 in its RTL, the top's floorplan and
+the partition's layout. The outline, every pin (the pin table of Edges and
+pins is unchanged), the partitions' places, the supply pins and the feed
+points are release 1.1's. Release 1.1's own changes from release 1.0 are
+given in run record r30.
 
-   layout-changes: PASS, components added: sg13g2_antennanp 63; removed as allowed:
-   antenna_diode_0_0, ... antenna_diode_1_3; fill changes 954; 619 nets routed again,
-   0 nets added, 0 removed
+RTL
+  Each line pair's error record now takes only its own pair's counts and
+  status bits, also when two pairs of one parity are open at once (an
+  abandoned pair, or pairs skipped by abandonment or an abort). Each reset
+  now reaches another domain's registers through a synchronizer on that
+  domain's clock, and the elastic buffers' read sides take the link reset
+  as a synchronous clear. Resets gives what each reset clears at once and
+  what on another domain's clock. The ``cclk`` root gate also runs while a
+  link reset is seen and while the error map is busy.
 
-Cells
-  63 antenna diodes (``sg13g2_antennanp``, named ``antenna_fix_*``) are added
-  on 56 nets, on free sites next to the pins that they protect: 18 on inputs of the line-buffer SRAMs (``u_lb1`` ``A_ADDR[8]``, ``A_DIN[3]``, ``A_DIN[9]`` and ``A_DIN[12]``; ``u_lb2`` ``A_DIN[20]`` and ``A_DIN[21]``; ``u_lb4`` ``A_ADDR[5]`` and ``A_ADDR[6]``; ``u_lb6`` and ``u_lb8`` ``A_MEN`` and ``A_WEN``; ``u_lb7`` ``A_ADDR[3]``, ``A_ADDR[6]``, ``A_DIN[16]`` and ``B_ADDR[9]``; ``u_lb9`` ``A_ADDR[6]`` and ``A_ADDR[9]``), 8 on the input of a raster output's port buffer, 12 on register inputs, 1 on a ``cclk`` tree buffer (``clock_delay23243``) and 24 on other gates. No partition input needed one.
-  Release 1.0's own six antenna diodes (``antenna_diode_*``) are removed,
-  because the ECO starts again from the database before them. No other cell
-  is added, removed, moved or given another master, and the filler cells take
-  exactly the sites that the diodes free and leave (954 fill changes).
-  The picture in run record r30 shows where they stand.
-
-Nets
-  No net is added or removed. 58 nets change their connections: 56 gain a
-  diode, and two lose release 1.0's diode only. 619 nets are routed again:
-  500 nets on the top's SRAM pins, which the ECO routes again in full (22 of them with a new diode, and 4 of them ``cclk`` tree nets to SRAM clock pins), the 34 other nets with a new diode (one of them the ``cclk`` tree net ``clknet_1_0_0_cclk_gated``), and 85 nets that the router moved to make room (3 of them ``cclk`` tree nets). The pins, the ``VDD`` and ``VSS`` grids and every special
-  wire are unchanged.
-
-Layers
-  The XOR of the flat layouts changes Activ, GatPoly, Cont, Metal1,
-  Metal1.pin, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
-  TopMetal1 and Recog.diode, inside 40 boxes of 36,754 um2 in all where the
-  top's own shapes differ. The wells, the implants, the SRAM and boundary
-  layers, every pin layer other than Metal1.pin, every text layer and
-  TopMetal2 are unchanged, and so is every cell's own layout. The base
-  layers and Metal1 change with the diodes and with the filler cells placed
-  again around them, and the vias and upper metals with the nets routed
-  again.
-
-Abstracts
-  Every signal pin of the top's hand-off LEF, and of the partition's LEF,
-  carries the antenna properties of the section Antenna properties. Without
-  those lines, both LEFs are identical to release 1.0's.
+Floorplan and layout
+  The top's two macro rows stand at y = 790.02 and 1,750.14, the release
+  loop lies in a band over the partitions' pins and the raster port
+  registers under their pins, and the SRAMs' Metal5 supply stripes are 30 um
+  apart. Every cell of both levels was placed and routed again. Transition
+  limits of 1.0 ns on data and 0.5 ns on clock paths stand in the
+  constraints of every mode.
 
 Timing
-  Sign-off's setup and hold at each corner and mode, before (run K) and
-  after (run N):
+  Sign-off's setup and hold at each corner and mode, release 1.1 (run N)
+  and this layout (run U):
 
   .. list-table::
      :header-rows: 1
@@ -80,35 +61,32 @@ Timing
        - typical
        - fast
      * - func setup
-       - +0.296 / +0.310 ns
-       - +2.318 / +2.318 ns
-       - +2.333 / +2.333 ns
+       - +0.310 / +0.243 ns
+       - +2.318 / +2.237 ns
+       - +2.333 / +2.284 ns
      * - func hold
-       - +0.160 / +0.128 ns
-       - +0.109 / +0.084 ns
-       - +0.033 / +0.011 ns
+       - +0.128 / +0.127 ns
+       - +0.084 / +0.073 ns
+       - +0.011 / +0.043 ns
      * - shift setup
-       - +4.122 / +4.123 ns
-       - +6.367 / +6.367 ns
-       - +7.584 / +7.584 ns
+       - +4.123 / +4.259 ns
+       - +6.367 / +6.449 ns
+       - +7.584 / +7.635 ns
      * - shift hold, link data inputs at the partitions' pins (Timing budgets)
-       - -0.561 / -0.561 ns
-       - -0.456 / -0.456 ns
-       - -0.375 / -0.375 ns
+       - -0.561 / -0.516 ns
+       - -0.456 / -0.433 ns
+       - -0.375 / -0.363 ns
 
-  Hold at the fast corner fell on the line buffer's write data into
-  ``u_lb0``, whose clock now arrives 25 ps later behind the ``cclk`` tree net
-  that carries a new diode. Flat timing of both levels went from +0.246 to
-  +0.260 ns setup and from +0.033 to +0.011 ns hold.
+Clocks
+  The clock figures are now given as the derated late arrival and the
+  derated skew with the common-path credit (Clocks). Under that measure this
+  layout misses two targets, the block-wide ``cclk`` skew and the capture
+  skew of each link, which release 1.1 was not measured against.
 
 Hand-off views
-  The top's GDS, netlist, Liberty views and parasitics are written again
-  from the new layout. The top's SDCs differ from release 1.0's only in two
-  reference registers of the port budgets, which the hand-off resolves from
-  the clock arrivals (``u_lb_read.slot3[3]`` for ``cclk``,
-  ``u_ring.out_index[0]`` for ``rclk``); the budgets are the same. The
-  partition's netlist, Liberty views, SDCs and GDS content are release
-  1.0's.
+  Every view of both levels is written again from the new layouts. The
+  budgets of the hand-off SDCs are unchanged, and their reference registers
+  are resolved from the new clock arrivals.
 
 Edges and pins
 --------------
@@ -184,7 +162,7 @@ two grids join by overlap.
    * - Metal5, over each SRAM
      - horizontal
      - 2.2
-     - 10
+     - 30
      - the macro's Metal4 supply pins and TopMetal1
    * - Metal1
      - horizontal
@@ -215,25 +193,25 @@ budget.
 
    * - level
      - share
-     - worst drop on run N, ``VDD``
-     - worst drop on run N, ``VSS``
+     - worst drop on run U, ``VDD``
+     - worst drop on run U, ``VSS``
    * - inside a partition, from its TopMetal1 straps
      - 1% (12 mV)
-     - 0.30% (3.58 mV)
-     - 0.55% (6.64 mV)
+     - 0.38% (4.53 mV)
+     - 0.52% (6.28 mV)
    * - top, from the feed points to every cell and partition strap
      - 2% (24 mV)
-     - 0.07% (0.85 mV)
-     - 0.08% (0.95 mV)
+     - 0.09% (1.12 mV)
+     - 0.12% (1.39 mV)
    * - block
      - 3% (36 mV)
-     - 0.37%
-     - 0.63%
+     - 0.47%
+     - 0.64%
 
-The top's figures come from the ir check of the top's sign-off run on run N,
-with the feed points above and the 112.6 mW of total power that the check
+The top's figures come from the ir check of the top's sign-off run on run U,
+with the feed points above and the 119.4 mW of total power that the check
 took. The partition's figures come from the partition's sign-off run on run
-N, whose layout is identical to run I's. Both are static. Dynamic drop and
+U. Both are static. Dynamic drop and
 current density were not analysed.
 
 Clocks
@@ -251,34 +229,38 @@ them for the block's sake.
      - source
      - frequency (period in the SDC)
      - root gate
-     - insertion on run N
+     - insertion on run U
      - limit
    * - ``lclk0`` to ``lclk3``
      - forwarded by each link's deserializer
      - 74.25 MHz or 74.25/1.001 MHz (13.468 ns)
      - ``u_linkN.u_clocks.u_lclk_gate``
-     - 2.594 ns, skew 0.273 ns, capture flops within 0.224 ns
+     - 2.729 ns, skew 0.477 ns, capture flops within 0.368 ns (missed)
      - 4.6 ns, skew 0.5 ns, capture flops within 0.3 ns
    * - ``cclk``
      - board oscillator
      - 105 MHz (9.524 ns)
      - ``u_ring.u_cclk_gate``
-     - 3.761 ns, skew 0.605 ns across the block
+     - 4.028 ns, skew 0.868 ns across the block (missed)
      - 5.1 ns, skew 0.7 ns
    * - ``rclk``
      - host controller
      - 25 MHz (40 ns)
      - ``u_ring.u_rclk_gate``
-     - 2.617 to 3.048 ns
+     - 2.757 ns, skew 0.420 ns among the top's flops
      - none
 
 Insertion is the latest late arrival at a sink, counted from the clock port
 at the slow corner in mode ``func`` with the sign-off constraints' 5% derate.
 Skew is the latest late arrival less the earliest early arrival, less the
 late-minus-early difference at the two sinks' last common point of the tree.
-The figures are those of the release 1.2 floorplan after detailed routing
-(run record r35). The ``rclk`` figures are the mean of early and late arrival
-on release 1.1.
+Two targets are missed on run U. The block-wide ``cclk`` skew is set by the
+synchronizers on the ungated ``cclk`` beside the root gate (earliest early
+arrival 3.132 ns at ``u_ring.u_link_reset_sync``), whose branch leaves the
+gated tree 0.288 ns from the port, against the raster output registers
+(latest late arrival 4.028 ns). The capture flops of each link spread over
+two branches of the gated ``lclk`` tree below its root buffer. Both are open
+items of the block and are to be repaired in the clock trees.
 
 Each gate opens only while one of the conditions in the interface
 specification (Run and stop) holds, and then closes after a stated number of
@@ -288,8 +270,8 @@ frame is in the ring. Each also runs for a pending ring access into its
 domain and while the reset of that domain is asserted, and ``cclk`` also while
 a link reset is seen. In the idle state (no
 video, ``lclk`` running, analysis stopped, no ring traffic) all gates are
-closed and the macros are deselected. Idle standard-cell power is then 2.11%
-of full load (2.25 mW against 106.30 mW at the typical corner). Only the
+closed and the macros are deselected. Idle standard-cell power is then 2.38%
+of full load (2.69 mW against 112.79 mW at the typical corner). Only the
 gates, their enable and request synchronizers, the reset synchronizers and
 the ring's first input stage run on the ungated clocks.
 
@@ -302,7 +284,8 @@ At the block's pins, ``linkN_data`` is valid from 2.6 ns before to 2.4 ns
 after the rising edge of ``lclkN``. This window already allows for the
 deserializer and for board and pad skew, so the chip's routing from the pads
 to the block must keep each link's clock and its 40 data bits matched. The
-capture slack inside that window is the same for all four links:
+capture slack inside that window is the same for all four links within
+1 ps (the worst link is given):
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +294,18 @@ capture slack inside that window is the same for all four links:
      - setup slack (ns)
      - hold slack (ns)
    * - slow (1.08 V, 125 C)
-     - 2.115
-     - 1.559
+     - 1.980
+     - 1.614
    * - fast (1.32 V, -40 C)
-     - 2.224
-     - 1.954
+     - 2.179
+     - 1.962
 
 The raster and ring budgets are counted from the mean arrival of ``cclk``
 and ``rclk`` at the block's registers (Timing budgets). The neighbouring
 blocks' port registers must therefore be clocked from trees balanced to that
-arrival. The top's flops receive ``cclk`` between 3.675 and 4.084 ns after
-its pin, and ``rclk`` between 2.902 and 3.048 ns after its pin, at the slow
-corner.
+arrival. At the slow corner with the derate, the top's flops receive
+``cclk`` from 3.132 ns (earliest early arrival) to 4.028 ns (latest late
+arrival) after its pin, and ``rclk`` from 2.337 to 2.757 ns.
 
 Resets
 ------
@@ -454,13 +437,13 @@ A budget is counted from one of two references:
 The scan ports keep half a ``cclk`` period in mode ``func`` so that they
 stay timed while ``scan_en`` holds the chains off.
 
-Sign-off of the top on run N finds the link data inputs short of hold by up
-to 0.561 ns in mode ``shift`` at the partitions' pins, because the shift budget
+Sign-off of the top on run U finds the link data inputs short of hold by up
+to 0.516 ns in mode ``shift`` at the partitions' pins, because the shift budget
 is counted from the ``lclk`` pin at the top. The hand-off shift SDC keeps that
 budget, so a chip that times the block with it will see the same miss. Timed
 flat across both levels, with the budget counted from the mean ``lclk``
-arrival at the link's registers, the same inputs meet hold by 1.591 ns at the
-slow corner and 0.601 ns at the fast corner. In shift mode the capture flops
+arrival at the link's registers, the same inputs meet hold by 1.564 ns at the
+slow corner and 0.581 ns at the fast corner. In shift mode the capture flops
 take their scan input, and a shift with the link data held at X flushes all
 four chains of the partition clean. This item stays open in the block's
 sign-off.
@@ -478,7 +461,7 @@ chain's clock is the clock of all its flops.
 In shift mode ``scan_en`` and ``test_mode`` are high and all clock ports are
 driven at 25 MHz. ``test_mode`` opens all root gates and holds the
 synchronized resets inactive. A shift simulation through all 20 chains of
-the final netlists passed on run N (32,467 bits in 2,196 cycles). No capture
+the final netlists passed on run U (34,261 bits in 2,303 cycles). No capture
 mode is constrained and no test patterns were generated.
 
 Raster stream
@@ -537,47 +520,49 @@ Sources of the figures
      - what was run
    * - pin positions, edges and layers, supply straps
      - Edges and pins
-     - ``make pin-table`` on run N's final top database
+     - ``make pin-table`` on run U's final top database
    * - distances from the outline, fill
      - Placement in the chip
-     - ``make edge-clearance`` on run N's final top GDS
+     - ``make edge-clearance`` on run U's final top GDS
    * - feed points
      - 826 ``VDD``, 840 ``VSS``
      - ``scripts/feed_points.py``, which writes the top's sign-off IR sources
    * - static IR drop, top
-     - 0.08% (0.95 mV)
-     - ir check of the top's sign-off run on run N
+     - 0.12% (1.39 mV)
+     - ir check of the top's sign-off run on run U
    * - static IR drop, partition
-     - 0.55% (6.64 mV)
-     - ir check of the partition's sign-off run on run N
+     - 0.52% (6.28 mV)
+     - ir check of the partition's sign-off run on run U
    * - clock insertion and skew
      - Clocks
-     - ``make clock-report`` on run N with sign-off's extracted parasitics,
+     - ``make clock-report`` on run U with sign-off's extracted parasitics,
        slow corner
    * - link capture slack
      - Clocks
-     - ``make capture-slack`` on run N, slow and fast corners
+     - ``make capture-slack`` on run U, slow and fast corners
    * - idle power ratio
-     - 2.11%
-     - ``make power-ratio`` on run N, typical corner, from the idle and
+     - 2.38%
+     - ``make power-ratio`` on run U, typical corner, from the idle and
        workload bench runs
    * - shift-mode hold on the link data, top against the ``lclk`` pin
-     - -0.561 ns
-     - timing check of the top's sign-off run on run N
+     - -0.516 ns
+     - timing check of the top's sign-off run on run U
    * - shift-mode hold on the link data, flat
-     - +1.591 ns slow, +0.601 ns fast
+     - +1.564 ns slow, +0.581 ns fast
      - ``scripts/timing_view.py flat`` (the ``flat-timing`` target) on run
-       N with sign-off's extracted parasitics
+       U with sign-off's extracted parasitics
    * - link data in shift mode at X
      - all four partition chains clean
-     - ``make scan-shift-link-x`` on run N's partition netlist
+     - ``make scan-shift-link-x`` on run U's partition netlist, with the scan
+       chain tracer of commit 167e094
    * - scan chains
      - Scan chains
-     - ``make chain-table`` on run N's final top database and the chain
+     - ``make chain-table`` on run U's final top database and the chain
        orders of both levels
    * - scan shift
      - 20 chains pass
-     - ``make scan-shift`` on run N's final netlists
+     - ``make scan-shift`` on run U's final netlists, with the scan chain
+       tracer of commit 167e094
    * - ring latency
      - Register ring
      - ``make ring-latency``, an Icarus simulation of the RTL
@@ -595,7 +580,7 @@ Hand-off views
 --------------
 
 ``make handoff RUN=K`` builds the views of the top and of the partition from
-the final layouts of a run, here run N, into ``build/handoff/badajoz`` and
+the final layouts of a run, here run U, into ``build/handoff/badajoz`` and
 ``build/handoff/sdi_link``. The top's folder is complete in itself. Each
 folder holds a ``manifest.json`` with the size and SHA-256 of every file, the
 commit and whether the work tree had changes, the run as given, the tools,
@@ -705,7 +690,7 @@ more than 50 ps.
 
 The Liberty views carry no OCV, because OpenSTA leaves the derates out of a
 timing model it writes. The flat timing with the block's 5% derate is worse
-than the Liberty shows by the margins below (run N, the larger of setup and
+than the Liberty shows by the margins below (run U, the larger of setup and
 hold, ns). A chip that times the block through its Liberty must keep them at
 the ports, or time the block's netlist with its parasitics and the SDC above.
 
@@ -721,27 +706,27 @@ the ports, or time the block's netlist with its parasitics and the SDC above.
      - 0.15
      - 0.10
    * - raster outputs
-     - 0.34
-     - 0.21
-     - 0.14
+     - 0.23
+     - 0.15
+     - 0.10
    * - ``raster_ready``
      - 0.36
-     - 0.22
-     - 0.14
+     - 0.23
+     - 0.15
    * - ring inputs
-     - 0.21
-     - 0.13
-     - 0.09
-   * - ring outputs
-     - 0.19
-     - 0.12
+     - 0.17
+     - 0.11
      - 0.08
+   * - ring outputs
+     - 0.17
+     - 0.11
+     - 0.07
 
 The Liberty views also take an ideal edge at the clock ports. The ``cclk``
-pin carries 0.12 pF, and with the 0.20 ns edge that ``sg13g2_buf_4`` gives
-it at the slow corner, the raster outputs leave up to 74 ps later and the
-ring outputs 62 ps later than the Liberty shows, and ``raster_ready`` and the
-ring inputs need up to 55 ps more setup.
+pin carries 0.076 pF, and with the edge that ``sg13g2_buf_4`` gives the
+clock pins at the slow corner, the raster outputs leave up to 58 ps later
+and the ring outputs 78 ps later than the Liberty shows, and
+``raster_ready`` and the ring inputs need up to 37 ps and 71 ps more setup.
 
 The per-link capture slack at both corners and the measured idle-to-full
 power ratio are handed over with the views.

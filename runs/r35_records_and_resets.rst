@@ -173,13 +173,19 @@ Layout runs
        and routes those nets again (3df2d73). Stopped.
    * - U
      - 3df2d73
-     - The layout of the repaired design, started at 04:52 UTC. Partition:
-       SIGNOFF OPEN at 05:16, 28 checks passed, mutants open (survivors 13,
-       15, 16, 20, 21 and 30), setup +0.190 ns and hold +0.046 ns, 11,267
-       cells; its route stage put a ``sg13g2_buf_8`` after ``_09615_``. The
-       top's global route had no overflow (+0.050 ns setup, +0.051 ns hold
-       after the repair stage) and its detailed route no violation, and it
-       was in its eco stage when this record was written.
+     - The layout of the repaired design, started at 04:52 UTC, stopped at
+       05:56 in the top's eco stage and resumed at 06:41 in the same
+       folder (the eco stage again from its routed database, the
+       partition's sign-off again with the same figures), ended at 09:07.
+       Partition: SIGNOFF OPEN, 28 checks passed, mutants open (survivors
+       13, 15, 16, 20, 21 and 30), setup +0.190 ns and hold +0.046 ns,
+       11,267 cells; its route stage put a ``sg13g2_buf_8`` after
+       ``_09615_``. Top: global route with no overflow (+0.050 ns setup,
+       +0.051 ns hold after the repair stage), detailed route with no
+       violation, eco stage at +0.113 ns and +0.012 ns (1,983 cells new,
+       resized or moved, 46,869 nets routed again), antenna stage with 8
+       drivers strengthened and 169 fixes in three rounds, SIGNOFF OPEN
+       with 28 checks passed (below).
 
 The top's antenna stage of commit 1a1679b then ran on run R's eco database,
 with the partition's antenna abstract given the diffusion of a diode at
@@ -196,10 +202,19 @@ limit or within 10% of it::
     antenna round 3: 0 pins within 10% of their limit or over it
     antenna: 0 pins over their limit, 0 within 10% of it or over
 
-Not run on any layout of the repaired design yet: the top's sign-off, the
-project's scripts (among them the new far-reset section of the flat timing,
-the clock report under the derated measure and ``make reset-reach`` on final
-netlists), and the hand-off.
+Run U's antenna stage strengthened two drivers (``wire31357`` and
+``wire31362``, 0.70 and 0.62 ns of transition on the eco routes) and routed
+the whole block again. On the new routes four row-crossing buffers
+(``cross_launch_*``) reached up to 1.43 ns, so a second round strengthened
+them and two more drivers and routed their 12 nets again. The stage then put
+diodes at 162, 6 and 1 pins in three rounds.
+One diode left ``fanout33785/A`` at 194.95 on Metal2, so a buffer took its
+place::
+
+    antenna round 0: 162 pins within 10% of their limit or over it
+    antenna round 1: 6 pins within 10% of their limit or over it
+    antenna round 2: 1 pins within 10% of their limit or over it
+    antenna: 0 pins over their limit, 0 within 10% of it or over
 
 Before the top's antenna stage was run on a layout of the release 1.2
 floorplan, a copy of it ran on the working build's routed database. Its
@@ -219,3 +234,122 @@ stopped on ``DRT-0206`` (checkConnectivity)::
 
 The stage's first route now takes every signal wire off and routes the
 block again from a full global route, as the eco stage does (6ff377e).
+
+Run U's sign-off and checks
+---------------------------
+
+Both sign-offs ended OPEN on the items that release 1.1 left open::
+
+    SIGNOFF OPEN sdi_link (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN badajoz (not signed off): 28 passed; open: slack, electrical, levels
+
+The top's slack and electrical items are the two tool rows (shift-mode hold
+on the link data at the partitions' pins, -0.516 ns at the slow corner, and
+180 ports behind the partitions' own buffers), and levels follows the
+partition. Release 1.1 (run N) against run U:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run N
+     - run U
+   * - top setup, slow, func
+     - +0.310 ns
+     - +0.243 ns
+   * - top hold, fast, func
+     - +0.011 ns
+     - +0.043 ns
+   * - partition setup / hold
+     - +0.268 / +0.038 ns
+     - +0.190 / +0.046 ns
+   * - top cells after synthesis / routed
+     - 39,633 / 45,137
+     - 41,871 / 51,056
+   * - workload power
+     - 112.64 mW
+     - 119.38 mW
+   * - idle power ratio
+     - 2.11%
+     - 2.38%
+   * - top IR drop, VSS
+     - 0.08%
+     - 0.12%
+
+``make signoff`` ran fifteen project scripts beside the top's sign-off. Ten
+passed: xcheck, clock-gating, reset-known, proofs, partition-ports,
+async-pins, clock-slew, capture-slack, power-ratio and the flat timing with
+its new far-reset section (2,800 paths through the asynchronous clears,
++1.577 ns setup at the slow corner and +0.247 ns hold at the fast corner).
+The strict antenna check and the hand-off's ``check-lef`` and
+``check-liberty`` passed as well. Five failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on run U
+     - cause, and with commit 167e094
+   * - ``reset-reach``
+     - 98 failures, ``clock unresolved`` at clock-tree buffers, and 17
+       exemptions matching no endpoint
+     - the clock tracer popped the pin from a cached result, so every buffer
+       after the first of its master read as unresolved; the synthesized
+       netlists have no clock buffers. PASS on run U's final netlists
+   * - ``scan-shift``, ``scan-shift-link-x``
+     - the partition's chain 3 traced to no flop
+     - repair had resized ``scan_out_gate_3`` to ``sg13g2_and2_2``, which the
+       tracer did not take. PASS, 20 chains, 34,261 bits in 2,303 cycles
+   * - ``check-floorplan``
+     - 8 crossings of the macro rows
+     - seven are the link resets, which now also reach the core gate's
+       synchronizer above the partitions and are exempt like the other
+       reset ports. One stays: ``_22264_``, the NAND of
+       ``u_ring.links_out_of_reset`` into the ``cclk`` gate's enable, with
+       no buffer on the launch side and two beyond the upper row, because
+       the placer put three of the four ``u_ring.u_link_reset_sync`` bits
+       in the north band at y = 2143 um, 760 um from the gate
+   * - ``clock-report``
+     - two limits missed
+     - below
+
+The clock report on run U::
+
+    lclk0 capture skew      0.368    0.30  FAIL     u_link0/u_capture.captured[4]$_DFF_PN0_/CLK to u_link0/u_capture.captured[15]$_DFF_PN0_/CLK
+    cclk skew               0.868    0.70  FAIL     u_ring.u_link_reset_sync.stage1[2]$_DFF_PN0_/CLK to u_raster_out.main[20]$_DFFE_PN0P_/CLK
+    cclk: 4.028 - 3.132 - 0.027 credit = 0.868
+      late     4.028   3.644  u_raster_out.main[20]$_DFFE_PN0P_/CLK
+      early    3.462   3.132  u_ring.u_link_reset_sync.stage1[2]$_DFF_PN0_/CLK
+      common   0.288   0.261  wire35203/X
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - working build (old RTL)
+     - run U
+     - limit
+   * - ``cclk`` insertion / skew
+     - 3.761 / 0.605
+     - 4.028 / 0.868
+     - 5.1 / 0.7
+   * - ``lclk`` insertion / skew
+     - 2.594 / 0.273
+     - 2.729 / 0.477
+     - 4.6 / 0.5
+   * - capture skew
+     - 0.224
+     - 0.368
+     - 0.3
+
+The ``cclk`` miss comes from the new synchronizer of the link resets on the
+ungated clock. Its branch leaves the tree next to the port, so the pair
+shares only 0.288 ns of tree, and the derate of the rest counts in full. The
+capture flops' late arrivals spread by 0.085 ns at the tree stage, but on
+the routes ``captured[15]`` arrives 0.286 ns after ``captured[4]``, below
+the gated tree's root buffer. Neither was repaired in run U. They stand in
+``signoff/pending`` under ``scripts``, with the crossing above, for a repair
+of the clock trees on run U's routed databases.
+
+Not run on run U: the top's extra drc decks, density, and any layout
+comparison with release 1.1, since the whole layout is new.

@@ -97,3 +97,6 @@ r35_records_and_resets,signoff (sdi_link run U; commit 3df2d73; OPEN: mutants),0
 r35_records_and_resets,antenna (badajoz; stage of commit 1a1679b on run R's eco database; 0 pins over or within 10%),,,,not run,0,
 r35_records_and_resets,global route (badajoz run U; after the repair stage),0.050,,0.051,0,not run,
 r35_records_and_resets,route (badajoz run U; detailed route),,,,not run,0,
+r35_records_and_resets,eco (badajoz run U; estimate on the new routes),0.113,,0.012,not run,0,
+r35_records_and_resets,antenna (badajoz run U; 8 drivers strengthened; 169 fixes; 0 pins over or within 10%),0.243,,0.043,not run,0,
+r35_records_and_resets,signoff (badajoz run U; commit 3df2d73; OPEN: slack and electrical tool rows and levels),0.243,,0.043,0,0,859354
