@@ -15,7 +15,7 @@ SDI_LINK_RTL ?= $(call rtl_files,$(firstword $(wildcard designs/sdi_link.json) d
 all: gds abstract-sdi_link
 
 # stages of each level
-STAGES := synth floorplan scan pdn gpl stitch place cts grt route final gds
+STAGES := synth floorplan scan pdn gpl stitch place cts grt route clock_eco final gds
 LEVELS := sdi_link badajoz
 stage_file = $(BUILD)/$(2)/$(if $(filter synth,$(1)),synth.v,$(if $(filter gds,$(1)),final.gds,$(1).odb))
 .PHONY: $(STAGES) $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) abstract-sdi_link abstract-badajoz
@@ -49,10 +49,15 @@ PARTITION_ONLY_RTL := $(wildcard rtl/link_*.v) rtl/sram_2p_256x32.v
 $(BUILD)/badajoz/synth.v: $(filter-out $(PARTITION_ONLY_RTL),$(BADAJOZ_RTL)) flow/badajoz/config.mk
 	$(call synthesize,badajoz,$(BADAJOZ_RTL))
 
-# own stages in OpenROAD, each from the database of the stage before
+# own stages in OpenROAD, each from the database of the stage before. The
+# top's stages up to its antenna ECO read the partition's views as routed,
+# ahead of the partition's clock ECO, as the top was laid out; its clock ECO
+# and final stage read the partition's final views.
 COMMON := flow/common/setup.tcl flow/common/pins.tcl
+ROUTED_VIEWS := $(BUILD)/sdi_link/route
+stage_env = $(if $(and $(filter badajoz,$(2)),$(filter-out clock_eco final,$(1))),PARTITION_VIEWS=$(ROUTED_VIEWS))
 define run_stage
-	$(OPENROAD) flow/$*/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 || (tail -30 $(BUILD)/$*/$(1).log; false)
+	$(call stage_env,$(1),$*) $(OPENROAD) flow/$*/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 || (tail -30 $(BUILD)/$*/$(1).log; false)
 	@grep -E '^(Design area|worst|Total +[0-9]|link capture|chain [0-9]|[a-z]+clk[0-9]*: )' $(BUILD)/$*/$(1).log || true
 endef
 
@@ -72,7 +77,7 @@ $(BUILD)/%/gpl.odb: $(BUILD)/%/pdn.odb flow/%/gpl.tcl
 .PHONY: bands-badajoz
 bands-badajoz: $(BUILD)/badajoz/bands.odb
 $(BUILD)/badajoz/bands.odb: $(BUILD)/badajoz/gpl.odb flow/badajoz/bands.tcl
-	$(OPENROAD) flow/badajoz/bands.tcl > $(BUILD)/badajoz/bands.log 2>&1 || (tail -30 $(BUILD)/badajoz/bands.log; false)
+	PARTITION_VIEWS=$(ROUTED_VIEWS) $(OPENROAD) flow/badajoz/bands.tcl > $(BUILD)/badajoz/bands.log 2>&1 || (tail -30 $(BUILD)/badajoz/bands.log; false)
 	@grep -E '^(release|north) band|copies' $(BUILD)/badajoz/bands.log
 
 # scan chains stitched by location, and their order for the shift simulation
@@ -108,14 +113,26 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/corner_paras
 # the top's antenna ECO on its routed database: a diode on the free sites
 # next to each pin that the eco stage leaves over its ratio
 $(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/strengthen.tcl flow/common/report.tcl \
-		$(BUILD)/sdi_link/sdi_link_antenna.lef
+		$(ROUTED_VIEWS)/sdi_link_antenna.lef
 	$(call run_stage,antenna)
 
-$(BUILD)/badajoz/final.odb: $(BUILD)/badajoz/antenna.odb
+# clock ECO on the routed database of each level: sinks moved between the
+# tree's buffers, delay cells taken out, added or resized, and the changed
+# nets routed again. The top's reads the partition's final views.
+$(BUILD)/sdi_link/clock_eco.odb: $(BUILD)/sdi_link/route.odb
+$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/antenna.odb $(BUILD)/sdi_link/abstract.done $(BUILD)/sdi_link/sdi_link_antenna.lef
+$(BUILD)/%/clock_eco.odb: flow/%/clock_eco.tcl flow/common/clocks.tcl
+	$(call run_stage,clock_eco)
 
 # fill, netlist, DEF and parasitics
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/%/final.tcl flow/common/report.tcl
+$(BUILD)/%/final.odb: $(BUILD)/%/clock_eco.odb flow/%/final.tcl flow/common/report.tcl
 	$(call run_stage,final)
+
+# the partition as routed, ahead of its clock ECO, finished in a folder of
+# its own for the views that the top's stages up to its antenna ECO read
+$(ROUTED_VIEWS)/final.odb: $(BUILD)/sdi_link/route.odb flow/sdi_link/final.tcl flow/common/report.tcl $(COMMON)
+	mkdir -p $(@D)
+	FINAL_STAGE=route FINAL_DIR=$(@D) $(OPENROAD) flow/sdi_link/final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; false)
 
 # GDS
 # the kit's cell and macro layouts are merged into the DEF, as in the stock
@@ -151,30 +168,35 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb
 # its clock tree and not to its floorplan.
 define write_abstract
 	for corner in slow typ fast; do \
-		LEVEL=$(1) CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$$corner.log 2>&1 \
-			|| { tail -30 $(BUILD)/$(1)/abstract_$$corner.log; exit 1; }; \
+		LEVEL=$(1) CORNER=$$corner VIEW_DIR=$(2) $(OPENROAD) flow/common/abstract.tcl > $(2)/abstract_$$corner.log 2>&1 \
+			|| { tail -30 $(2)/abstract_$$corner.log; exit 1; }; \
 	done
-	cmp -s $(BUILD)/$(1)/$(1)_new.lef $(BUILD)/$(1)/$(1).lef || cp $(BUILD)/$(1)/$(1)_new.lef $(BUILD)/$(1)/$(1).lef
+	cmp -s $(2)/$(1)_new.lef $(2)/$(1).lef || cp $(2)/$(1)_new.lef $(2)/$(1).lef
 	touch $@
 endef
 
 $(BUILD)/%/abstract.done: $(BUILD)/%/final.odb flow/common/abstract.tcl sdc/%_func.sdc
-	$(call write_abstract,$*)
+	$(call write_abstract,$*,$(BUILD)/$*)
+
+$(ROUTED_VIEWS)/abstract.done: $(ROUTED_VIEWS)/final.odb flow/common/abstract.tcl sdc/sdi_link_func.sdc
+	$(call write_abstract,sdi_link,$(ROUTED_VIEWS))
 
 $(BUILD)/sdi_link/sdi_link.lef: | $(BUILD)/sdi_link/abstract.done ;
+$(ROUTED_VIEWS)/sdi_link.lef: | $(ROUTED_VIEWS)/abstract.done ;
 
 # the partition's abstract with the antenna properties of its pins, for the
 # top's antenna stage, its sign-off and the hand-off. The top's stages up to
 # its eco read the abstract without them, as release 1.0 was built.
 OPENROAD_PYTHON := openroad -python -no_splash -exit
-$(BUILD)/sdi_link/sdi_link_antenna.lef: $(BUILD)/sdi_link/sdi_link.lef flow/common/antenna_lef.py
+$(BUILD)/sdi_link/sdi_link_antenna.lef $(ROUTED_VIEWS)/sdi_link_antenna.lef: %/sdi_link_antenna.lef: %/sdi_link.lef flow/common/antenna_lef.py
 	$(OPENROAD_PYTHON) flow/common/antenna_lef.py --odb $(@D)/final.odb --lef $< --out $@ \
 		$(addprefix --macro-lef ,$(sdi_link_GDS_LEFS)) > $(@D)/antenna_lef.log 2>&1 || (tail -30 $(@D)/antenna_lef.log; false)
 	@tail -1 $(@D)/antenna_lef.log
 
-# the top reads the partition's final abstract
-$(BUILD)/badajoz/floorplan.odb: $(BUILD)/sdi_link/sdi_link.lef
-$(BUILD)/badajoz/cts.odb: $(BUILD)/sdi_link/abstract.done
+# the top's stages up to its antenna ECO read the partition's abstract as
+# routed
+$(BUILD)/badajoz/floorplan.odb: $(ROUTED_VIEWS)/sdi_link.lef
+$(BUILD)/badajoz/cts.odb: $(ROUTED_VIEWS)/abstract.done
 
 # layout pictures
 KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef

@@ -71,7 +71,7 @@ proc route_changes {nets report} {
 # the partitions' inputs. Their gate and diffusion areas are given to the
 # partition's master here from its antenna abstract, and the metal behind
 # each pin is counted with the macros' own below.
-set partition_lef build/flow/sdi_link/sdi_link_antenna.lef
+set partition_lef $partition_views/sdi_link_antenna.lef
 set partition_pins [dict create]
 set lef [open $partition_lef]
 set pin ""

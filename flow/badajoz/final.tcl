@@ -1,7 +1,7 @@
 set level badajoz
 set clock_tree_built 1
 source flow/common/setup.tcl
-open_stage antenna
+open_stage clock_eco
 
 # fill
 # plain fill cells only, because the kit's decap cells break M1.b beside

@@ -1,6 +1,12 @@
 set level $::env(LEVEL)
 set corners [list $::env(CORNER)]
 source flow/common/setup.tcl
+
+# the views of the final layout, or with VIEW_DIR those of the layout that
+# the final stage finished in that folder
+if {[info exists ::env(VIEW_DIR)]} {
+    set build $::env(VIEW_DIR)
+}
 read_db $build/final.odb
 
 # the views are written without the ports' driving cell, which the timing

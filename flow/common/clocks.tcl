@@ -35,7 +35,7 @@ proc report_link_capture {ports} {
 # top's registers and SRAM clock pins, and each partition's registers as its
 # clock pin plus the insertion that its Liberty view gives
 proc partition_insertion {clock} {
-    set source [open build/flow/sdi_link/sdi_link_slow.lib]
+    set source [open $::partition_views/sdi_link_slow.lib]
     set text [read $source]
     close $source
     set start [string first "pin(\"$clock\")" $text]

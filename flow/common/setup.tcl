@@ -3,6 +3,15 @@ set_thread_count 8
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build build/flow/$level
+
+# the partition's views: its final ones, from the layout after its clock ECO.
+# The top's stages up to its antenna ECO read those of the partition as
+# routed, ahead of that ECO, from the folder that PARTITION_VIEWS names.
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_views $::env(PARTITION_VIEWS)
+} else {
+    set partition_views build/flow/sdi_link
+}
 set macros [dict get {
     sdi_link {RM_IHPSG13_2P_256x32_c2_bm_bist}
     badajoz {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
@@ -22,7 +31,7 @@ foreach corner $corners {
         read_liberty -corner $corner $sram_dir/lib/${macro}_[dict get $sram_corner $corner].lib
     }
     if {$level eq "badajoz"} {
-        read_liberty -corner $corner build/flow/sdi_link/sdi_link_$corner.lib
+        read_liberty -corner $corner $partition_views/sdi_link_$corner.lib
     }
 }
 
@@ -32,7 +41,7 @@ foreach macro $macros {
     read_lef $sram_dir/lef/$macro.lef
 }
 if {$level eq "badajoz"} {
-    read_lef build/flow/sdi_link/sdi_link.lef
+    read_lef $partition_views/sdi_link.lef
 }
 
 # the functional constraints, by default with scan_en and test_mode left

@@ -1,7 +1,16 @@
 set level sdi_link
 set clock_tree_built 1
 source flow/common/setup.tcl
-open_stage route
+
+# the final layout is the clock ECO's. With FINAL_STAGE=route and a folder in
+# FINAL_DIR, the layout as routed, ahead of the clock ECO, is finished there
+# for the views that the top's stages up to its antenna ECO read.
+if {[info exists ::env(FINAL_STAGE)]} {
+    open_stage $::env(FINAL_STAGE)
+    set build $::env(FINAL_DIR)
+} else {
+    open_stage clock_eco
+}
 
 # fill
 # plain fill cells only, because the kit's decap cells break M1.b beside
