@@ -41,8 +41,11 @@ set nets {}
 # tree on the routes (run record r36). Two buffers at the root of the branch
 # delay all of them alike. The pair u_link_reset_sync stage1[0] and
 # stage2[0] carry two delay cells each, which would put them 0.28 ns behind
-# the others, so those come out first.
-foreach name {clock_delay35564 clock_delay35565 clock_delay35566 clock_delay35567} {
+# the others, so the second cell of each comes out first. The first stays:
+# it stands beside its flop in the north band, 0.6 mm from the branch's
+# buffer, and without it that wire alone would take the flop's clock pin
+# over the clock transition limit of sign-off at the typical corner.
+foreach name {clock_delay35565 clock_delay35567} {
     set net [bypass_buffer $name]
     dict set nets [$net getName] $net
 }
