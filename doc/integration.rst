@@ -16,10 +16,11 @@ Its outline is a 2:1 rectangle. The block routes signals on Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. The behaviour at the ports is
 given in the interface specification.
 
-Unless a figure names another source, it was measured on run U, the layouts
-of both levels made from the repaired RTL on the release 1.2 floorplan. Run
-U is not a release, and release 1.1 (run N) differs from it as the section
-Changes from release 1.1 gives. The section Sources of the figures lists
+Unless a figure names another source, it was measured on run V, the layouts
+of both levels made from the repaired RTL on the release 1.2 floorplan, with
+their clock trees repaired on the routed layouts. Run V is not a release,
+and release 1.1 (run N) differs from it as the section Changes from release
+1.1 gives. The section Sources of the figures lists
 what was run for each figure and what was not run.
 
 Changes from release 1.1
@@ -47,11 +48,14 @@ Floorplan and layout
   registers under their pins, and the SRAMs' Metal5 supply stripes are 30 um
   apart. Every cell of both levels was placed and routed again. Transition
   limits of 1.0 ns on data and 0.5 ns on clock paths stand in the
-  constraints of every mode.
+  constraints of every mode. The clock trees of both levels were then
+  repaired on the routed layouts: two capture flops of each link and
+  twenty cells of the top's ``cclk`` tree changed, and every other cell
+  kept its place.
 
 Timing
   Sign-off's setup and hold at each corner and mode, release 1.1 (run N)
-  and this layout (run U):
+  and this layout (run V):
 
   .. list-table::
      :header-rows: 1
@@ -61,11 +65,11 @@ Timing
        - typical
        - fast
      * - func setup
-       - +0.310 / +0.243 ns
-       - +2.318 / +2.237 ns
-       - +2.333 / +2.284 ns
+       - +0.310 / +0.247 ns
+       - +2.318 / +2.343 ns
+       - +2.333 / +2.344 ns
      * - func hold
-       - +0.128 / +0.127 ns
+       - +0.128 / +0.125 ns
        - +0.084 / +0.073 ns
        - +0.011 / +0.043 ns
      * - shift setup
@@ -79,9 +83,9 @@ Timing
 
 Clocks
   The clock figures are now given as the derated late arrival and the
-  derated skew with the common-path credit (Clocks). Under that measure this
-  layout misses two targets, the block-wide ``cclk`` skew and the capture
-  skew of each link, which release 1.1 was not measured against.
+  derated skew with the common-path credit (Clocks). This layout meets
+  every clock target under that measure; release 1.1 was not measured
+  against it.
 
 Hand-off views
   Every view of both levels is written again from the new layouts. The
@@ -193,25 +197,25 @@ budget.
 
    * - level
      - share
-     - worst drop on run U, ``VDD``
-     - worst drop on run U, ``VSS``
+     - worst drop on run V, ``VDD``
+     - worst drop on run V, ``VSS``
    * - inside a partition, from its TopMetal1 straps
      - 1% (12 mV)
      - 0.38% (4.53 mV)
-     - 0.52% (6.28 mV)
+     - 0.52% (6.27 mV)
    * - top, from the feed points to every cell and partition strap
      - 2% (24 mV)
-     - 0.09% (1.12 mV)
-     - 0.12% (1.39 mV)
+     - 0.09% (1.13 mV)
+     - 0.11% (1.28 mV)
    * - block
      - 3% (36 mV)
      - 0.47%
-     - 0.64%
+     - 0.63%
 
-The top's figures come from the ir check of the top's sign-off run on run U,
-with the feed points above and the 119.4 mW of total power that the check
+The top's figures come from the ir check of the top's sign-off run on run V,
+with the feed points above and the 119.3 mW of total power that the check
 took. The partition's figures come from the partition's sign-off run on run
-U. Both are static. Dynamic drop and
+V. Both are static. Dynamic drop and
 current density were not analysed.
 
 Clocks
@@ -229,38 +233,37 @@ them for the block's sake.
      - source
      - frequency (period in the SDC)
      - root gate
-     - insertion on run U
+     - insertion on run V
      - limit
    * - ``lclk0`` to ``lclk3``
      - forwarded by each link's deserializer
      - 74.25 MHz or 74.25/1.001 MHz (13.468 ns)
      - ``u_linkN.u_clocks.u_lclk_gate``
-     - 2.729 ns, skew 0.477 ns, capture flops within 0.368 ns (missed)
+     - 2.729 ns, skew 0.478 ns, capture flops within 0.130 ns
      - 4.6 ns, skew 0.5 ns, capture flops within 0.3 ns
    * - ``cclk``
      - board oscillator
      - 105 MHz (9.524 ns)
      - ``u_ring.u_cclk_gate``
-     - 4.028 ns, skew 0.868 ns across the block (missed)
+     - 3.914 ns, skew 0.636 ns across the block
      - 5.1 ns, skew 0.7 ns
    * - ``rclk``
      - host controller
      - 25 MHz (40 ns)
      - ``u_ring.u_rclk_gate``
-     - 2.757 ns, skew 0.420 ns among the top's flops
+     - 2.749 ns, skew 0.415 ns among the top's flops
      - none
 
 Insertion is the latest late arrival at a sink, counted from the clock port
 at the slow corner in mode ``func`` with the sign-off constraints' 5% derate.
 Skew is the latest late arrival less the earliest early arrival, less the
 late-minus-early difference at the two sinks' last common point of the tree.
-Two targets are missed on run U. The block-wide ``cclk`` skew is set by the
-synchronizers on the ungated ``cclk`` beside the root gate (earliest early
-arrival 3.132 ns at ``u_ring.u_link_reset_sync``), whose branch leaves the
-gated tree 0.288 ns from the port, against the raster output registers
-(latest late arrival 4.028 ns). The capture flops of each link spread over
-two branches of the gated ``lclk`` tree below its root buffer. Both are open
-items of the block and are to be repaired in the clock trees.
+The block-wide ``cclk`` skew is set by the synchronizers on the ungated
+``cclk`` beside the root gate (earliest early arrival 3.225 ns at
+``u_ring.u_link_reset_sync``), whose branch leaves the gated tree 0.288 ns
+from the port, against the line buffer's write registers (latest late
+arrival 3.889 ns at ``u_lb_write``). The capture flops of each link hang on
+delay cells of one branch of the gated ``lclk`` tree.
 
 Each gate opens only while one of the conditions in the interface
 specification (Run and stop) holds, and then closes after a stated number of
@@ -270,8 +273,8 @@ frame is in the ring. Each also runs for a pending ring access into its
 domain and while the reset of that domain is asserted, and ``cclk`` also while
 a link reset is seen. In the idle state (no
 video, ``lclk`` running, analysis stopped, no ring traffic) all gates are
-closed and the macros are deselected. Idle standard-cell power is then 2.38%
-of full load (2.69 mW against 112.79 mW at the typical corner). Only the
+closed and the macros are deselected. Idle standard-cell power is then 2.39%
+of full load (2.69 mW against 112.74 mW at the typical corner). Only the
 gates, their enable and request synchronizers, the reset synchronizers and
 the ring's first input stage run on the ungated clocks.
 
@@ -294,18 +297,18 @@ capture slack inside that window is the same for all four links within
      - setup slack (ns)
      - hold slack (ns)
    * - slow (1.08 V, 125 C)
-     - 1.980
-     - 1.614
+     - 2.114
+     - 1.615
    * - fast (1.32 V, -40 C)
-     - 2.179
+     - 2.236
      - 1.962
 
 The raster and ring budgets are counted from the mean arrival of ``cclk``
 and ``rclk`` at the block's registers (Timing budgets). The neighbouring
 blocks' port registers must therefore be clocked from trees balanced to that
 arrival. At the slow corner with the derate, the top's flops receive
-``cclk`` from 3.132 ns (earliest early arrival) to 4.028 ns (latest late
-arrival) after its pin, and ``rclk`` from 2.337 to 2.757 ns.
+``cclk`` from 3.225 ns (earliest early arrival) to 3.889 ns (latest late
+arrival) after its pin, and ``rclk`` from 2.334 to 2.749 ns.
 
 Resets
 ------
@@ -437,13 +440,13 @@ A budget is counted from one of two references:
 The scan ports keep half a ``cclk`` period in mode ``func`` so that they
 stay timed while ``scan_en`` holds the chains off.
 
-Sign-off of the top on run U finds the link data inputs short of hold by up
+Sign-off of the top on run V finds the link data inputs short of hold by up
 to 0.516 ns in mode ``shift`` at the partitions' pins, because the shift budget
 is counted from the ``lclk`` pin at the top. The hand-off shift SDC keeps that
 budget, so a chip that times the block with it will see the same miss. Timed
 flat across both levels, with the budget counted from the mean ``lclk``
-arrival at the link's registers, the same inputs meet hold by 1.564 ns at the
-slow corner and 0.581 ns at the fast corner. In shift mode the capture flops
+arrival at the link's registers, the same inputs meet hold by 1.566 ns at the
+slow corner and 0.582 ns at the fast corner. In shift mode the capture flops
 take their scan input, and a shift with the link data held at X flushes all
 four chains of the partition clean. This item stays open in the block's
 sign-off.
@@ -461,7 +464,7 @@ chain's clock is the clock of all its flops.
 In shift mode ``scan_en`` and ``test_mode`` are high and all clock ports are
 driven at 25 MHz. ``test_mode`` opens all root gates and holds the
 synchronized resets inactive. A shift simulation through all 20 chains of
-the final netlists passed on run U (34,261 bits in 2,303 cycles). No capture
+the final netlists passed on run V (34,261 bits in 2,303 cycles). No capture
 mode is constrained and no test patterns were generated.
 
 Raster stream
@@ -520,49 +523,47 @@ Sources of the figures
      - what was run
    * - pin positions, edges and layers, supply straps
      - Edges and pins
-     - ``make pin-table`` on run U's final top database
+     - ``make pin-table`` on run V's final top database
    * - distances from the outline, fill
      - Placement in the chip
-     - ``make edge-clearance`` on run U's final top GDS
+     - ``make edge-clearance`` on run V's final top GDS
    * - feed points
      - 826 ``VDD``, 840 ``VSS``
      - ``scripts/feed_points.py``, which writes the top's sign-off IR sources
    * - static IR drop, top
-     - 0.12% (1.39 mV)
-     - ir check of the top's sign-off run on run U
+     - 0.11% (1.28 mV)
+     - ir check of the top's sign-off run on run V
    * - static IR drop, partition
-     - 0.52% (6.28 mV)
-     - ir check of the partition's sign-off run on run U
+     - 0.52% (6.27 mV)
+     - ir check of the partition's sign-off run on run V
    * - clock insertion and skew
      - Clocks
-     - ``make clock-report`` on run U with sign-off's extracted parasitics,
+     - ``make clock-report`` on run V with sign-off's extracted parasitics,
        slow corner
    * - link capture slack
      - Clocks
-     - ``make capture-slack`` on run U, slow and fast corners
+     - ``make capture-slack`` on run V, slow and fast corners
    * - idle power ratio
-     - 2.38%
-     - ``make power-ratio`` on run U, typical corner, from the idle and
+     - 2.39%
+     - ``make power-ratio`` on run V, typical corner, from the idle and
        workload bench runs
    * - shift-mode hold on the link data, top against the ``lclk`` pin
      - -0.516 ns
-     - timing check of the top's sign-off run on run U
+     - timing check of the top's sign-off run on run V
    * - shift-mode hold on the link data, flat
-     - +1.564 ns slow, +0.581 ns fast
+     - +1.566 ns slow, +0.582 ns fast
      - ``scripts/timing_view.py flat`` (the ``flat-timing`` target) on run
-       U with sign-off's extracted parasitics
+       V with sign-off's extracted parasitics
    * - link data in shift mode at X
      - all four partition chains clean
-     - ``make scan-shift-link-x`` on run U's partition netlist, with the scan
-       chain tracer of commit 167e094
+     - ``make scan-shift-link-x`` on run V's partition netlist
    * - scan chains
      - Scan chains
-     - ``make chain-table`` on run U's final top database and the chain
+     - ``make chain-table`` on run V's final top database and the chain
        orders of both levels
    * - scan shift
      - 20 chains pass
-     - ``make scan-shift`` on run U's final netlists, with the scan chain
-       tracer of commit 167e094
+     - ``make scan-shift`` on run V's final netlists
    * - ring latency
      - Register ring
      - ``make ring-latency``, an Icarus simulation of the RTL
@@ -580,7 +581,7 @@ Hand-off views
 --------------
 
 ``make handoff RUN=K`` builds the views of the top and of the partition from
-the final layouts of a run, here run U, into ``build/handoff/badajoz`` and
+the final layouts of a run, here run V, into ``build/handoff/badajoz`` and
 ``build/handoff/sdi_link``. The top's folder is complete in itself. Each
 folder holds a ``manifest.json`` with the size and SHA-256 of every file, the
 commit and whether the work tree had changes, the run as given, the tools,
@@ -690,7 +691,7 @@ more than 50 ps.
 
 The Liberty views carry no OCV, because OpenSTA leaves the derates out of a
 timing model it writes. The flat timing with the block's 5% derate is worse
-than the Liberty shows by the margins below (run U, the larger of setup and
+than the Liberty shows by the margins below (run V, the larger of setup and
 hold, ns). A chip that times the block through its Liberty must keep them at
 the ports, or time the block's netlist with its parasitics and the SDC above.
 
@@ -706,8 +707,8 @@ the ports, or time the block's netlist with its parasitics and the SDC above.
      - 0.15
      - 0.10
    * - raster outputs
-     - 0.23
-     - 0.15
+     - 0.22
+     - 0.14
      - 0.10
    * - ``raster_ready``
      - 0.36

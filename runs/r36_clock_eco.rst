@@ -1,10 +1,14 @@
-Clock ECO on run U
-==================
+Clock ECO on run U: run V
+=========================
 
 Run U's final layout misses two clock targets of the specification at the
-slow corner (``make clock-report``): the link capture skew is 0.368 ns
-against 0.3 ns in every link, and the cclk skew is 0.868 ns against 0.7 ns.
-Both come from ``balance_clock`` deciding delay cells on estimated wires.
+slow corner (``make clock-report``, run record r35): the link capture skew
+is 0.368 ns against 0.3 ns in every link, and the cclk skew is 0.868 ns
+against 0.7 ns. Both come from ``balance_clock`` deciding delay cells on
+estimated wires. The clock trees are repaired by a ``clock_eco`` stage on
+each level's routed database, so that the block keeps run U's placement and
+routes apart from the changed clock nets. Run V is run U's layout with
+these stages.
 
 Capture skew
 ------------
@@ -20,6 +24,7 @@ detailed routes kept it (0.368 ns)::
 
 ``flow/sdi_link/clock_eco.tcl`` moves the two flops onto the delay cells of
 ``captured[2]`` and ``captured[5]`` and routes the three clock nets again.
+No cell is added, removed or moved.
 
 cclk skew
 ---------
@@ -33,42 +38,86 @@ tree alone measured 0.695 ns, set by six delay cells of the global-route
 balance in the north band that feed their leaves across the upper macro row
 (44 flops at 4.00 to 4.03 ns), and by the u_link3 and u_link0 cclk pins.
 
-``flow/badajoz/clock_eco.tcl`` takes out the pair's four delay cells and the
-six north-band cells, puts two ``sg13g2_buf_4`` at the root of the ungated
-branch, sizes the delay cells ahead of the u_link3 and u_link0 pins to
-``sg13g2_buf_8``, and gives eight synchronizer scan inputs a
-``sg13g2_dlygate4sd2_1``, because the later clock took their shift paths
-below hold at the fast corner (-0.009 ns without it).
+``flow/badajoz/clock_eco.tcl`` takes out the second delay cell of each of
+the pair's two chains and the six north-band cells, puts two
+``sg13g2_buf_4`` at the root of the ungated branch, sizes the delay cells
+ahead of the u_link3 and u_link0 pins to ``sg13g2_buf_8``, and gives eight
+synchronizer scan inputs a ``sg13g2_dlygate4sd2_1``, because the later clock
+took their shift paths below hold at the fast corner (-0.009 ns without it,
+on the trial routes).
 
-Results
--------
+Trials
+------
 
-The stages were run on copies of run U's ``route.odb`` and ``antenna.odb``,
-filled as the final stages do, and extracted as sign-off extracts (the
-partition's extraction of run U reproduces sign-off's file).
+Both stages were first tried on copies of run U's ``route.odb`` and
+``antenna.odb``, filled as the final stages do and extracted as sign-off
+extracts. That trial took all four delay cells of the pair out and gave the
+capture skew 0.130 ns and the cclk skew 0.590 ns; the project's clock-slew
+check passed on it, against the specification's 0.5 ns.
 
-=========================  ========  ========
-figure                     run U     ECO
-=========================  ========  ========
-capture skew, every link   0.368     0.130
-lclk skew                  0.477     0.477
-cclk skew                  0.868     0.590
-cclk insertion             4.028     3.914
-capture setup slow/fast    1.980     2.114 / 2.236
-capture hold slow/fast     1.615     1.615 / 1.962
-flat setup WNS slow        0.243     0.248
-flat hold WNS slow         0.127     0.125
-flat hold WNS fast         0.043     0.031
-=========================  ========  ========
+The first sign-off of the top with the stages (commit f3d29b1) failed
+clocks: with all four cells out, the pair hung straight on
+``clkbuf_2_2_0_cclk_regs`` over 0.6 mm, and their clock pins reached
+168.65 ps against sign-off's clock transition limit of 150 ps at the typical
+corner. Commit 594b631 keeps the first cell of each chain, which stands
+beside its flop.
 
-Both detailed routes ended with no violations and no antenna violation. The
-clock-path slew passed on the first trial of the top, before the scan hold
-cells were added.
+Run V
+-----
 
-The fast hold figure is now ``captured[3]`` SCD from ``descrambled[13]``
-(0.031 ns), since the flop's clock is 0.28 ns later. It is still met, but a
-delay cell on that scan input was not tried. The clock-path slew of the
-second trial, the partition's new Liberty views and the top's abstract
-timing, sign-off, DRC and LVS were not run. The floorplan check's failure on
-``_22264_`` is a placement finding (``check-floorplan`` reads
-``place.odb``), so the ECO does not clear it.
+The build folder of run U (commit 3df2d73), with the partition's final
+layout and views moved to ``build/flow/sdi_link/route``, where the flow now
+keeps them for the top's stages up to its antenna ECO. The flow's files
+other than the new stages differ from 3df2d73 only in where they find those
+views, so the stages up to ``route`` (partition) and ``antenna`` (top) were
+marked up to date with ``make -t`` rather than run again. Then, on
+2026-12-28: the partition's ``clock_eco``, ``final``, views and GDS from
+14:52 to 14:57 UTC (commit f3d29b1), its sign-off from 14:57 to 15:10; the
+top's ``clock_eco``, ``final`` and GDS from 15:59 to 16:05 (commit 594b631),
+and its sign-off, the project's checks and the strict antenna check from
+16:06 to 16:37, then the hand-off views and their checks to 16:45.
+
+A comparison of the DEF components of run U and run V (fill cells left
+out): in the partition none changed; at the top the eight cells taken out,
+the ten added and the two resized are the only changes, and every other
+placed cell stands where run U placed it (51,074 components against run U's
+51,072).
+
+=========================  =============  ==============
+figure                     run U          run V
+=========================  =============  ==============
+capture skew, every link   0.368          0.130
+lclk insertion, skew       2.729, 0.478   2.729, 0.478
+cclk insertion             4.028          3.914
+cclk skew                  0.868          0.636
+clock-path slew, worst     0.418          0.349
+capture setup slow/fast    1.980 / 2.179  2.114 / 2.236
+capture hold slow/fast     1.614 / 1.962  1.615 / 1.962
+partition setup, hold      0.190, 0.046   0.190, 0.031
+top setup slow             0.243          0.247
+top hold func fast         0.043          0.043
+flat setup WNS slow        0.243          0.247
+flat hold WNS fast         0.043          0.031
+far resets setup, hold     1.577, 0.247   1.298, 0.247
+link data shift hold       1.564 / 0.581  1.566 / 0.582
+idle power ratio           2.38%          2.39%
+top power                  119.38 mW      119.33 mW
+=========================  =============  ==============
+
+The cclk skew's worst pair is now ``u_lb_write.wr_data[302]`` (late
+3.889 ns) against ``u_ring.u_link_reset_sync.stage1[0]`` (early 3.225 ns),
+with 0.027 ns of common-path credit. The capture skew's is
+``captured[37]`` (late 2.713 ns) against ``captured[2]`` (early 2.401 ns),
+0.183 ns of credit.
+
+The partition's and the flat timing's worst fast-corner hold is now
+``captured[3]`` SCD from ``descrambled[13]`` (+0.031 ns), since that flop's
+clock is 0.28 ns later than on run U. It is met; a delay cell on that scan
+input was not tried.
+
+Sign-off: the partition ends SIGNOFF OPEN (28 passed, mutants open, as on
+run U) and the top SIGNOFF OPEN (28 passed; slack and electrical open only
+on their two tool rows, levels open while the partition is). Every project
+check passes except ``check-floorplan``, which fails on the same net
+``_22264_`` as on run U: it reads ``place.odb``, which the clock ECO does
+not change.

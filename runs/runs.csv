@@ -100,3 +100,8 @@ r35_records_and_resets,route (badajoz run U; detailed route),,,,not run,0,
 r35_records_and_resets,eco (badajoz run U; estimate on the new routes),0.113,,0.012,not run,0,
 r35_records_and_resets,antenna (badajoz run U; 8 drivers strengthened; 169 fixes; 0 pins over or within 10%),0.243,,0.043,not run,0,
 r35_records_and_resets,signoff (badajoz run U; commit 3df2d73; OPEN: slack and electrical tool rows and levels),0.243,,0.043,0,0,859354
+r36_clock_eco,clock_eco (sdi_link run V; on run U's route.odb; 2 clock pins moved; 3 nets routed again),0.241,,0.036,not run,0,
+r36_clock_eco,signoff (sdi_link run V; commit f3d29b1; OPEN: mutants),0.190,,0.031,0,0,196800
+r36_clock_eco,signoff (badajoz run V first clock ECO; commit f3d29b1; 10 cells taken out; FAIL: clocks; two clock pins at 168.65 ps over 150 ps at the typical corner),0.248,,,0,0,859370
+r36_clock_eco,clock_eco (badajoz run V; commit 594b631; on run U's antenna.odb; 8 cells taken out; 10 added; 2 resized; 25 nets routed again),0.638,,0.046,not run,0,
+r36_clock_eco,signoff (badajoz run V; commit 594b631; OPEN: slack and electrical tool rows and levels),0.247,,0.043,0,0,859400

@@ -2,7 +2,7 @@ name,figure,value
 badajoz,bench_idle_end_ns,48221
 badajoz,bench_idle_start_ns,18221
 badajoz,bench_line_pair_cycles,960
-badajoz,cell_area_um2,859372
+badajoz,cell_area_um2,859401
 badajoz,core_area_um2,1.00431e+07
 badajoz,die_area_um2,1.00905e+07
 badajoz,excepted_endpoints,612
@@ -10,11 +10,11 @@ badajoz,exceptions,20
 badajoz,hold_slack_ns,-0.515935
 badajoz,max_delays_ns,9.5
 badajoz,period_ns,9.524
-badajoz,power_mw,119.316
-badajoz,setup_slack_ns,0.247615
+badajoz,power_mw,119.327
+badajoz,setup_slack_ns,0.246917
 badajoz,synth_cells,41871
 badajoz,timed_endpoints,30124
-badajoz,wire_length_um,5.10066e+06
+badajoz,wire_length_um,5.10063e+06
 sdi_link,bench_idle_end_ns,48221
 sdi_link,bench_idle_start_ns,18221
 sdi_link,bench_line_pair_cycles,960

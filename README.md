@@ -30,11 +30,11 @@ in run records r30 and r31.
 
 ### Main: the repaired design on the release 1.2 floorplan
 
-Main carries two RTL repairs and a new floorplan of the top. Its layout is
-run U, and every figure below comes from run U unless it names another run.
-Run U is not released: it misses two clock targets and one floorplan rule
-(open items below), and the clock trees are to be repaired on its routed
-databases.
+Main carries two RTL repairs, a new floorplan of the top and a clock-tree
+ECO on both levels. Its layout is run V, and every figure below comes from
+run V unless it names another run. Run V is run U's layout (run record r35)
+with the clock ECO stages (run record r36). It is not released: it misses
+one floorplan rule (open items below).
 
 RTL repairs (plan, section RTL freeze, and run record r35):
 - Error records. Each line pair's counts stay in accumulators tagged with
@@ -49,7 +49,7 @@ RTL repairs (plan, section RTL freeze, and run record r35):
   reset does not clear sees it between clock edges. `make reset-reach`
   traces every reset across both levels: it failed 1,341 pins on the
   netlists before the repair and passes after it, on the synthesized and on
-  run U's final netlists. The interface specification (Resets) gives what
+  run V's final netlists. The interface specification (Resets) gives what
   each reset clears at once and what on another domain's clock.
 
 Floorplan (run records r32 to r34): the lower macro row at y = 790.02 and
@@ -66,24 +66,29 @@ its guides from a full global route; the antenna stage first strengthens
 the drivers of pins over the transition limit on the routes and routes the
 whole block again, as the eco stage does; the partition puts a diode at
 each scan input and at `link_rst_n` on its south edge, where the top has no
-rows; both hold repairs of the partition keep 0.1 ns of setup; and the
+rows; both hold repairs of the partition keep 0.1 ns of setup; the
 partition's route stage strengthens drivers near the transition limit on
-its extracted routes.
+its extracted routes; and a `clock_eco` stage on each level's routed
+database repairs the clock trees (run record r36). In the partition it
+moves two capture flops onto their neighbours' delay cells. At the top it
+takes out eight delay cells, adds two buffers at the root of the ungated
+`cclk` branch, sizes two delay cells ahead of partition pins and puts a
+delay cell on eight synchronizer scan inputs. The top's stages up to its
+antenna stage read the partition's views as routed, ahead of its clock
+ECO, and its clock ECO, final stage and sign-off read the partition's
+final views.
 
 Run U (run record r35) is `make signoff RUN=U` from a clean clone of commit
-3df2d73 with an empty build folder, started at 04:52 UTC on 2026-12-28. It
-was stopped at 05:56 in the top's eco stage and resumed at 06:41 by the
-same command in the same folder, which ran the eco stage again from its
-routed database and the partition's sign-off again with the same figures.
-It ended at 09:07. The commits since 3df2d73 change no RTL, constraint,
-flow script or sign-off configuration other than the pending list, so
-`make signoff` on main gives the
-same layouts. They fix three project scripts that failed on run U's final
-netlists for faults of their own (`make reset-reach`, the scan chain tracer
-of `make scan-shift` and `make scan-shift-link-x`, and the link resets'
-exemption in the floorplan check), which were run again with commit 167e094
-on run U's layouts, and make the proof of survivor 21 take the design's own
-reset structure.
+3df2d73 with an empty build folder, from 04:52 to 09:07 UTC on 2026-12-28
+(stopped at 05:56 in the top's eco stage and resumed at 06:41 in the same
+folder). Run V (run record r36) continues in a copy of run U's build
+folder: the stages up to the partition's route and the top's antenna
+stage were marked up to date with `make -t`, since the flow's files change
+for them only in where they find the partition's views, and the clock ECO
+stages, the final stages, both sign-offs, the project's checks and the
+hand-off views ran with commit 594b631 from 14:52 to 16:45 UTC on
+2026-12-28. Every placed cell outside the clock ECO stands where run U
+placed it (a comparison of the two layouts' DEF components).
 
 The partition ends SIGNOFF OPEN: 28 checks pass, and only mutants is open
 (24 of 30 caught, bar 26). Its six survivors change no port at the
@@ -93,18 +98,19 @@ and `make reset-known` catch the other three (13, 15 and 16), which
 signoff's bench cannot see because it may not reach inside the design.
 The top's levels check stays open while the partition is OPEN.
 
-The top ends SIGNOFF OPEN: 28 checks pass, drc, lvs, routing and antenna
-among them, and slack, electrical and levels are open. Slack and electrical
-are open only on the two items that the partitions' abstracts hide from
-the check (port buffers, and shift-mode hold on the link data inputs), each
-with a project check in its place. Setup is met at every corner (+0.243 ns
-at the slow corner) and functional hold too (+0.043 ns at the fast corner).
-The top's drc ran the kit's main rules only: the extra decks are left out
-above 10,000 cells, as the command's release bars leave them out. The
-project's flat timing across both levels meets setup and hold in both modes
-at both corners (+0.243 ns and +0.043 ns), and the far resets through the
-asynchronous clears meet them by +1.577 ns and +0.247 ns. The strict
-antenna check passes with no marker at the kit's limit.
+The top ends SIGNOFF OPEN: 28 checks pass, drc, lvs, routing, antenna and
+clocks among them, and slack, electrical and levels are open. Slack and
+electrical are open only on the two items that the partitions' abstracts
+hide from the check (port buffers, and shift-mode hold on the link data
+inputs), each with a project check in its place. Setup is met at every
+corner (+0.247 ns at the slow corner) and functional hold too (+0.043 ns at
+the fast corner). The top's drc ran the kit's main rules only: the extra
+decks are left out above 10,000 cells, as the command's release bars leave
+them out. The project's flat timing across both levels meets setup and hold
+in both modes at both corners (+0.247 ns and +0.031 ns), and the far resets
+through the asynchronous clears meet them by +1.298 ns and +0.247 ns. The
+strict antenna check passes with no marker at the kit's limit. Every clock
+target of the specification is met with the derate (Targets and results).
 
 The design is not signed off. Only SIGNOFF PASS from `signoff` is signed
 off.
@@ -112,20 +118,18 @@ off.
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
 | `sdi_link` | 8,351 (plan 14,000) | 11,267 in the routed netlist | 1,093.92 x 616.56 | 53.5% at placement; 196,800 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 41,871 (plan 16,500) | 51,056 in the routed netlist | 4,492.32 x 2,246.16 | 53.4% flat at placement; 859,354 um2 of cells routed |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 41,871 (plan 16,500) | 51,058 in the routed netlist | 4,492.32 x 2,246.16 | 53.4% flat at placement; 859,401 um2 of cells routed |
 
 Open items. Rows of `signoff/pending` under `sdi_link` and `badajoz` are
 sign-off's items, and rows under `scripts` are the project's own checks.
 
 | item | state |
 |---|---|
-| `cclk` skew, block-wide (`scripts:clock-report:cclk-skew`) | 0.868 ns against 0.7 ns. The latest sink is `u_raster_out.main[20]` (late arrival 4.028 ns) and the earliest `u_ring.u_link_reset_sync.stage1[2]` (early arrival 3.132 ns), a synchronizer on the ungated `cclk` whose branch leaves the gated tree 0.288 ns from the port. Insertion (4.028 ns) meets its limit |
-| link capture skew (`scripts:clock-report:capture-skew`) | 0.368 ns against 0.3 ns in every link, between `u_capture.captured[15]` (late 2.711 ns) and `u_capture.captured[4]` (early 2.194 ns), whose last common pin is the gated tree's root buffer. The tree stage gave 0.085 ns of spread in late arrival at placement. `lclk` insertion (2.729 ns) and skew (0.477 ns) meet their limits, and the capture slack of the link window does too |
 | row crossing of the core gate's enable (`scripts:check-floorplan:crossing`) | one net, `_22264_`, the NAND of the four synchronized link resets into the `cclk` root gate's enable, crosses the upper row from a gate with two buffer stages beyond it, because three of the synchronizer's four bits were placed in the north band, about 760 um from the gate. Its paths meet setup and hold at sign-off |
 | `sdi_link` mutants | 24 of 30 (bar 26), 17 of 20 in control logic, as above |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184) |
-| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.564 ns slow and +0.581 ns fast on every link |
+| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link |
 | far resets through the asynchronous clears | each buffer's write side, the `lclk` end of a link's ring crossing and the top's two crossing ends take a reset through their clears, and are timed through them only by `make flat-timing`, since sign-off leaves the clear-to-output arcs out |
 | top drc, extra decks | not run, as on every earlier run (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level; fill and density belong to the chip |
@@ -146,13 +150,20 @@ Weaknesses found by probes and proofs:
   side only once `lclk` runs; the integration notes ask for that link's
   reset together with the core reset.
 - The records test reads records 0 to 31 only.
+- The clock ECO stages name cells of the trees that the flow builds now.
+  A change ahead of them in the flow that renames or moves those cells
+  stops the stages with an error, and the ECO has to be worked out again
+  on the new trees.
+- The worst fast-corner hold inside the partition is +0.031 ns, on the
+  scan input of `u_capture.captured[3]`, whose clock the clock ECO made
+  0.28 ns later.
 - Survivor 13 of the partition's draw, the read side's core reset held
   inactive, is caught by `make reset-known` only; no bench run shows it at
   the ports, and whether some order of resets would was not examined.
 
 ## Targets and results
 
-Every figure is of run U, from `signoff` or from the project's scripts on
+Every figure is of run V, from `signoff` or from the project's scripts on
 the same layouts with sign-off's extracted parasitics.
 
 | target | limit | measured | source |
@@ -169,24 +180,24 @@ the same layouts with sign-off's extracted parasitics.
 | resets reach only registers that they clear | every register, gate enable and SRAM input | pass on the final netlists | `make reset-reach` |
 | scan shift, partition | every chain flushes | 4 chains, 2,391 bits in 964 cycles, PASS; also with the link data at X | scan-shift scripts |
 | scan shift, top | every chain flushes | 20 chains, 34,261 bits in 2,303 cycles, PASS | scan-shift script |
-| partition setup and hold, routed, all corners | not negative | setup +0.190 ns (output setup), hold +0.046 ns | `sdi_link` sign-off |
-| top setup, all corners | not negative | +0.243 ns at the slow corner (func) | top sign-off |
+| partition setup and hold, routed, all corners | not negative | setup +0.190 ns (output setup), hold +0.031 ns | `sdi_link` sign-off |
+| top setup, all corners | not negative | +0.247 ns at the slow corner (func) | top sign-off |
 | top hold, all corners | not negative | func +0.043 ns (fast); shift -0.516 ns on the link data inputs (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup +0.243 ns, hold +0.043 ns (fast) | flat-timing script |
-| far resets through the clears, flat | not negative | setup +1.577 ns, hold +0.247 ns (fast), 2,800 paths | flat-timing script |
-| link data hold in shift mode, flat | not negative | +1.564 ns slow, +0.581 ns fast on every link | flat-timing script |
+| flat setup and hold | not negative | setup +0.247 ns, hold +0.031 ns (fast) | flat-timing script |
+| far resets through the clears, flat | not negative | setup +1.298 ns, hold +0.247 ns (fast), 2,800 paths | flat-timing script |
+| link data hold in shift mode, flat | not negative | +1.566 ns slow, +0.582 ns fast on every link | flat-timing script |
 | outline | the die-area goal, 9.95 to 10.25 mm2 (partition 0.665 to 0.690 mm2) | 4,492.32 x 2,246.16 um (10.09 mm2); partition 1,093.92 x 616.56 um | both sign-offs |
 | starting utilization | 52% | partition 53.5%, top 53.4% flat | floorplan check |
 | floorplan rules of the top | every rule | one row crossing fails (open items) | floorplan check |
-| link capture, slow and fast | setup and hold in the window | setup 1.980 / 2.179 ns, hold 1.614 / 1.962 ns, every link | capture-slack script |
-| lclk insertion and skew, with the derate | 4.6 ns, 0.5 ns | 2.729 ns, 0.477 ns | clock-report script |
-| link capture skew, with the derate | 0.3 ns | **0.368 ns, missed** (open items) | clock-report script |
-| cclk insertion and skew, block-wide, with the derate | 5.1 ns, 0.7 ns | 4.028 ns, **0.868 ns, skew missed** (open items) | clock-report script |
-| clock-path transition | 0.5 ns | 0.418 ns at most (top, slow corner) | clock-slew script |
-| idle power | at most 15% of full load | 2.38% (2.690 of 112.79 mW, typical corner) | power-ratio script |
-| power, workload | reported | 119.38 mW, the run's own total (the top's cells and macros, and each partition with its own run's 15.19 mW) | top sign-off |
-| static IR drop, partition | 1% of the 3% per rail | 0.52% (VSS 6.28 mV; VDD 0.38%) | `sdi_link` sign-off |
-| static IR drop, top | 2% | 0.12% (VSS 1.39 mV; VDD 0.09%, 1.12 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
+| link capture, slow and fast | setup and hold in the window | setup 2.114 / 2.236 ns, hold 1.615 / 1.962 ns, every link | capture-slack script |
+| lclk insertion and skew, with the derate | 4.6 ns, 0.5 ns | 2.729 ns, 0.478 ns (worst link) | clock-report script |
+| link capture skew, with the derate | 0.3 ns | 0.130 ns, every link | clock-report script |
+| cclk insertion and skew, block-wide, with the derate | 5.1 ns, 0.7 ns | 3.914 ns, 0.636 ns | clock-report script |
+| clock-path transition | 0.5 ns | 0.349 ns at most (top, slow corner) | clock-slew script |
+| idle power | at most 15% of full load | 2.39% (2.689 of 112.74 mW, typical corner) | power-ratio script |
+| power, workload | reported | 119.33 mW, the run's own total (the top's cells and macros, and each partition with its own run's 15.19 mW) | top sign-off |
+| static IR drop, partition | 1% of the 3% per rail | 0.52% (VSS 6.27 mV; VDD 0.38%) | `sdi_link` sign-off |
+| static IR drop, top | 2% | 0.11% (VSS 1.28 mV; VDD 0.09%, 1.13 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
 | top slew, capacitance | none over | none over | top sign-off |
 | antennas | none over | none over at either level (OpenROAD's count on the routed database; at the top with the partitions' inputs counted) | both sign-offs |
 | antennas, strict deck on the top's GDS | none over the kit's limit of 200 | no marker | `make antenna-strict` |
