@@ -121,3 +121,46 @@ on their two tool rows, levels open while the partition is). Every project
 check passes except ``check-floorplan``, which fails on the same net
 ``_22264_`` as on run U: it reads ``place.odb``, which the clock ECO does
 not change.
+
+Run W: a clean build
+--------------------
+
+Run W is ``make signoff RUN=W`` from a clean clone of commit 594b631 with an
+empty build folder, started at 15:59 UTC on 2026-12-28 and stopped at 18:01
+in the top's antenna stage (an earlier start from commit f3d29b1 at 15:11
+was stopped at 15:59 for the fix above). Its partition came out as run U's
+and run V's: the same final DEF and netlist after its clock ECO. Its top
+matched run U's through global placement (DEFs written from each stage's
+database compared), and then:
+
+- its bands stage made 374 band-edge copies, run U's 373. The stage looped
+  over ``lsort -unique`` of the cells' handles, whose text holds their
+  addresses in memory, so the order of the copies, and whether a copy was
+  made or reused, could change between runs;
+- its place stage, and every stage after it, differed from run U's. Run
+  U's place stage run again from run U's own ``stitch.odb``, twice, gave
+  run U's result exactly, so the place stage itself repeats;
+- its eco stage ended at +0.144 ns of setup and +0.023 ns of hold against
+  run U's +0.113 ns and +0.012 ns, and in its trees ``clock_delay35564`` to
+  ``clock_delay35567`` were other cells: ``clock_delay35565``, for one,
+  feeds ``clkbuf_2_1_0_cclk_gated_regs`` and not a synchronizer. The clock
+  ECO as committed then would have removed the wrong cells without an
+  error.
+
+Changes that follow:
+
+- the bands stage takes the cells in the order of their names. Two runs
+  from run U's ``gpl.odb`` made the same 374 copies and the same DEF;
+- each clock ECO stage first checks every cell that it names: the top's,
+  the driver and the loads of each of eleven tree cells as run U's trees
+  have them; the partition's, that both capture flops hang on
+  ``clknet_leaf_102_lclk_gated_regs``. On run W's ``eco.odb`` given as the
+  antenna database, the top's stage stopped at the first check
+  (``clock_delay35565 is driven by clkbuf_1_0_1_cclk_gated_regs``). From
+  run U's ``route.odb`` and ``antenna.odb``, the stages with the checks
+  and the final stages gave run V's final DEF and netlist exactly at both
+  levels.
+
+So a clean build of main makes a top layout of its own from the bands
+stage on, and its clock ECO stage stops there. That layout was not made in
+this run, and its clock ECO has to be worked out on it.

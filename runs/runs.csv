@@ -105,3 +105,4 @@ r36_clock_eco,signoff (sdi_link run V; commit f3d29b1; OPEN: mutants),0.190,,0.0
 r36_clock_eco,signoff (badajoz run V first clock ECO; commit f3d29b1; 10 cells taken out; FAIL: clocks; two clock pins at 168.65 ps over 150 ps at the typical corner),0.248,,,0,0,859370
 r36_clock_eco,clock_eco (badajoz run V; commit 594b631; on run U's antenna.odb; 8 cells taken out; 10 added; 2 resized; 25 nets routed again),0.638,,0.046,not run,0,
 r36_clock_eco,signoff (badajoz run V; commit 594b631; OPEN: slack and electrical tool rows and levels),0.247,,0.043,0,0,859400
+r36_clock_eco,eco (badajoz run W; clean build of commit 594b631; bands stage made 374 copies against run U's 373; stopped in the antenna stage),0.144,,0.023,not run,0,

@@ -145,7 +145,16 @@ set first_place {}
 foreach inst [concat $release_cells $raster_cells] {
     dict set first_place [$inst getName] [$inst getLocation]
 }
-foreach inst [lsort -unique [concat $release_cells $raster_cells]] {
+
+# in the order of the cells' names: the copies, their numbers and their
+# reuse follow this order, so it must not depend on where the cells' handles
+# lie in memory
+set gates {}
+foreach inst [concat $release_cells $raster_cells] {
+    dict set gates [$inst getName] $inst
+}
+foreach name [lsort [dict keys $gates]] {
+    set inst [dict get $gates $name]
     if {[is_register $inst]} {
         continue
     }

@@ -28,6 +28,45 @@ proc bypass_buffer {name} {
     return $input
 }
 
+# the trees that this ECO was worked out on
+# every cell that it names must still stand where the trees of the layout
+# it was made for put it: the driver of its input and the pins that its
+# output drives. On other trees the names may belong to other cells, and
+# the stage stops here.
+proc expect_tree {name driver loads} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock eco: no cell $name; the ECO was made for other trees"
+    }
+    set found_driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    set found_loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[$found_driver getName] ne $driver || [lsort $found_loads] ne [lsort $loads]} {
+        error "clock eco: $name is driven by [$found_driver getName] and drives $found_loads,\
+            not $driver and $loads; the ECO was made for other trees"
+    }
+}
+foreach {name driver loads} {
+    clock_delay35565 clock_delay35564 {{u_ring.u_link_reset_sync.stage1\[0\]$_DFF_PN0_/CLK}}
+    clock_delay35567 clock_delay35566 {{u_ring.u_link_reset_sync.stage2\[0\]$_DFF_PN0_/CLK}}
+    clock_delay35631 clkbuf_7_30__f_cclk_gated_regs {clkbuf_leaf_304_cclk_gated_regs/A}
+    clock_delay35632 clkbuf_7_30__f_cclk_gated_regs {clkbuf_leaf_302_cclk_gated_regs/A}
+    clock_delay35633 clkbuf_7_30__f_cclk_gated_regs {clkbuf_leaf_301_cclk_gated_regs/A}
+    clock_delay35664 clkbuf_7_30__f_cclk_gated_regs {clkbuf_leaf_307_cclk_gated_regs/A}
+    clock_delay35665 clkbuf_7_30__f_cclk_gated_regs {clkbuf_leaf_306_cclk_gated_regs/A}
+    clock_delay35666 clkbuf_7_30__f_cclk_gated_regs {clkbuf_leaf_305_cclk_gated_regs/A}
+    clock_delay35662 wire35205 {u_link3/cclk}
+    clock_delay35663 wire35204 {u_link0/cclk}
+    clkbuf_0_cclk_regs clkbuf_regs_0_ {clock_delay35281/A clock_delay35274/A clkbuf_2_2_0_cclk_regs/A clkbuf_2_1_0_cclk_regs/A}
+} {
+    expect_tree $name $driver $loads
+}
+
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

@@ -22,6 +22,9 @@ set nets {}
 foreach {flop neighbour} $moves {
     set pin [[$block findInst $flop] findITerm CLK]
     set old [$pin getNet]
+    if {[$old getName] ne "clknet_leaf_102_lclk_gated_regs"} {
+        error "clock eco: $flop is clocked by [$old getName], not clknet_leaf_102_lclk_gated_regs; the ECO was made for other trees"
+    }
     set new [[[$block findInst $neighbour] findITerm CLK] getNet]
     set driver [[$new getFirstOutput] getInst]
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength [$new getITerms]] != 2} {

@@ -34,7 +34,8 @@ Main carries two RTL repairs, a new floorplan of the top and a clock-tree
 ECO on both levels. Its layout is run V, and every figure below comes from
 run V unless it names another run. Run V is run U's layout (run record r35)
 with the clock ECO stages (run record r36). It is not released: it misses
-one floorplan rule (open items below).
+one floorplan rule, and a clean build of main does not rebuild it (open
+items below).
 
 RTL repairs (plan, section RTL freeze, and run record r35):
 - Error records. Each line pair's counts stay in accumulators tagged with
@@ -68,7 +69,8 @@ whole block again, as the eco stage does; the partition puts a diode at
 each scan input and at `link_rst_n` on its south edge, where the top has no
 rows; both hold repairs of the partition keep 0.1 ns of setup; the
 partition's route stage strengthens drivers near the transition limit on
-its extracted routes; and a `clock_eco` stage on each level's routed
+its extracted routes; the bands stage takes the cells in the order of
+their names; and a `clock_eco` stage on each level's routed
 database repairs the clock trees (run record r36). In the partition it
 moves two capture flops onto their neighbours' delay cells. At the top it
 takes out eight delay cells, adds two buffers at the root of the ungated
@@ -89,6 +91,25 @@ stages, the final stages, both sign-offs, the project's checks and the
 hand-off views ran with commit 594b631 from 14:52 to 16:45 UTC on
 2026-12-28. Every placed cell outside the clock ECO stands where run U
 placed it (a comparison of the two layouts' DEF components).
+
+A clean build of main does not give run V's top layout (open items).
+Run W, `make signoff RUN=W` from a clean clone of commit 594b631 with an
+empty build folder (15:59 to 18:01 UTC on 2026-12-28, stopped in the top's
+antenna stage), gave run U's partition and run U's top up to global
+placement, but its bands stage made 374 band-edge copies where run U's
+made 373. That stage took the release and raster cells in the order of
+their handles' addresses in memory, so its result could change from one
+run to the next, and everything after it changed with it. On run W's
+trees the clock ECO's cell names belonged to other cells. Main's bands
+stage now takes the cells in the order of their names (two runs from run
+U's global placement made the same 374 copies), and the clock ECO stages
+check the driver and the loads of every cell that they name and stop on
+other trees (they stop on run W's). From run U's routed databases, main's
+clock ECO and final stages give run V's final layouts exactly (the same
+DEF and netlist at both levels). From an empty build folder, main's flow
+makes a top layout of its own from the bands stage on, and the top's clock
+ECO stage stops on it. That layout has not been made, and its clock ECO
+has to be worked out on it.
 
 The partition ends SIGNOFF OPEN: 28 checks pass, and only mutants is open
 (24 of 30 caught, bar 26). Its six survivors change no port at the
@@ -131,6 +152,7 @@ sign-off's items, and rows under `scripts` are the project's own checks.
 | top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184) |
 | link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link |
 | far resets through the asynchronous clears | each buffer's write side, the `lclk` end of a link's ring crossing and the top's two crossing ends take a reset through their clears, and are timed through them only by `make flat-timing`, since sign-off leaves the clear-to-output arcs out |
+| clean build of the top | `make` from an empty build folder does not rebuild run V: main's bands stage, now independent of memory addresses, places differently from run U's, and the top's clock ECO stage then stops on trees that it was not made for. The layout of main's flow and its clock ECO have not been made |
 | top drc, extra decks | not run, as on every earlier run (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level; fill and density belong to the chip |
 
@@ -150,10 +172,9 @@ Weaknesses found by probes and proofs:
   side only once `lclk` runs; the integration notes ask for that link's
   reset together with the core reset.
 - The records test reads records 0 to 31 only.
-- The clock ECO stages name cells of the trees that the flow builds now.
-  A change ahead of them in the flow that renames or moves those cells
-  stops the stages with an error, and the ECO has to be worked out again
-  on the new trees.
+- The clock ECO stages name cells of run V's trees. They check each of
+  those cells' driver and loads and stop on other trees, and then the ECO
+  has to be worked out again on the new trees.
 - The worst fast-corner hold inside the partition is +0.031 ns, on the
   scan input of `u_capture.captured[3]`, whose clock the clock ECO made
   0.28 ns later.
