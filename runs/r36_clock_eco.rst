@@ -164,3 +164,11 @@ Changes that follow:
 So a clean build of main makes a top layout of its own from the bands
 stage on, and its clock ECO stage stops there. That layout was not made in
 this run, and its clock ECO has to be worked out on it.
+
+Run X, ``make signoff RUN=X`` from a clean clone of commit 1bd4cd6 with an
+empty build folder, started at 18:12 UTC on 2026-12-28. Its bands stage
+wrote the same DEF as the two runs from run U's ``gpl.odb`` (374 copies).
+Its global route had no overflow, and its repair stage ended at +0.058 ns
+of setup and +0.050 ns of hold (run U's: +0.050 ns and +0.051 ns). At the
+time of this record it was in the top's route stage. Its top clock ECO is
+expected to stop at the stage's checks, since its trees are not run U's.
