@@ -428,7 +428,10 @@ order, up to 16 from one beat, and then stops. ``LOG_DEPTH`` is 16.
      - zero
 
 Error map. Each line pair has a 64-bit record, written once the pair's last
-beat has left or the pair has been abandoned or aborted. Records are cleared
+beat has left or the pair has been abandoned or aborted. When the pair's
+status entries are popped, or the pair is aborted, after that, the record is
+written again within four ``cclk`` cycles, with the fields of those entries
+or of the abort added. Records are cleared
 to zero when ``CONTROL.RUN`` is set. They are held in SRAM, which no reset
 clears, so they are undefined after power-up until the first run starts.
 

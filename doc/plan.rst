@@ -1082,6 +1082,22 @@ finding or a failing test, and is listed in this section with it.
        end of a link's ring crossing. The reset-reach check (``make
        reset-reach``) traces every reset across both levels and listed
        these on the netlists before the change.
+   * - A status event that comes after its pair has closed (status
+       entries popped late, or a late abort after the last beat left)
+       writes the pair's record again with its fields and, for an abort,
+       the abandoned flag. The error map keeps the record of the pair
+       closed last until the release starts another pair. A status event
+       in the cycle of its pair's close goes into that record, and the
+       status accumulators keep an abort flag. The read side takes a late
+       abort that comes with the hand-over of its own pair in the next
+       cycle, once the pair is pending.
+     - A status event after the close was lost from the record and held a
+       status accumulator that no close freed. After four such pairs every
+       later status event was dropped, and every later record lost its CRC
+       and checksum bits. A late abort after the last beat left never set
+       the abandoned flag, and one in the cycle of the hand-over was
+       dropped, so the pair was sent whole. The bench runs ``late_status``,
+       ``late_abort`` and ``handover_race`` cover the three cases.
 
 Starting utilization is taken as the flow takes it: the cells and macros of
 the placed netlist, before the clock tree and timing repair, over the core.

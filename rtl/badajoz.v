@@ -558,6 +558,8 @@ module badajoz #(
         .pair_status_index  (pair_status_index),
         .pair_status        (pair_status),
         .pair_break         (pair_break),
+        .pair_status_abort  (late_abort_valid),
+        .pair_start         (take_first),
         .pair_end_valid     (pair_end_valid),
         .pair_end_index     (pair_end_index),
         .pair_end_abandoned (pair_end_abandoned),

@@ -11,6 +11,8 @@ module error_map (
     input  [10:0] pair_status_index,
     input  [15:0] pair_status,
     input  [11:0] pair_break,
+    input         pair_status_abort,
+    input         pair_start,
     input         pair_end_valid,
     input  [10:0] pair_end_index,
     input         pair_end_abandoned,
@@ -35,6 +37,8 @@ module error_map (
     reg  [10:0] status_pair;
     reg  [15:0] status_bits;
     reg  [11:0] break_bits;
+    reg         status_abort;
+    reg         start_seen;
     reg         end_valid;
     reg  [10:0] end_pair;
     reg         end_abandoned;
@@ -55,6 +59,8 @@ module error_map (
             status_pair <= 11'd0;
             status_bits <= 16'd0;
             break_bits <= 12'd0;
+            status_abort <= 1'b0;
+            start_seen <= 1'b0;
             end_valid <= 1'b0;
             end_pair <= 11'd0;
             end_abandoned <= 1'b0;
@@ -73,6 +79,8 @@ module error_map (
             status_pair <= pair_status_index;
             status_bits <= pair_status;
             break_bits <= pair_break;
+            status_abort <= pair_status_abort;
+            start_seen <= pair_start;
             end_valid <= pair_end_valid;
             end_pair <= pair_end_index;
             end_abandoned <= pair_end_abandoned;
@@ -185,21 +193,27 @@ module error_map (
     end
 
     // status accumulators, tagged with their pair
-    // A pair takes one status event, at its last pops or at a late abort, and keeps it until it
-    // closes. At most four pairs hold one at a time: the two in the line buffer and two whose
-    // last beats are still queued in lb_read or held in raster_out. One entry is left free
-    // for the event of a fifth, which cannot come before one of them closes.
+    // A pair takes one status event, at its last pops or at a late abort. One that comes
+    // before the pair closes waits here for the close. At most four pairs hold one at a time:
+    // the two in the line buffer and two whose last beats are still queued in lb_read or held
+    // in raster_out. One entry is left free for the event of a fifth, which cannot come
+    // before one of them closes.
     localparam integer ENTRIES = 4;
+
+    wire status_take = status_valid & ~clear_start;
+    wire close_same = close_valid & (close_pair == status_pair);
 
     reg  [ENTRIES-1:0] entry_valid;
     reg  [10:0]        entry_pair [0:ENTRIES-1];
     reg  [15:0]        entry_status [0:ENTRIES-1];
     reg  [11:0]        entry_break [0:ENTRIES-1];
+    reg  [ENTRIES-1:0] entry_abort;
     reg  [ENTRIES-1:0] entry_close;
     reg  [ENTRIES-1:0] entry_same;
     reg  [ENTRIES-1:0] entry_take;
     reg  [15:0]        closing_status;
     reg  [11:0]        closing_break;
+    reg                closing_abort;
     reg                placed;
     integer            entry;
     integer            position;
@@ -207,15 +221,26 @@ module error_map (
     always @* begin
         closing_status = 16'd0;
         closing_break = 12'd0;
+        closing_abort = 1'b0;
         for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
             entry_close[entry] = close_valid & entry_valid[entry] & (entry_pair[entry] == close_pair);
             entry_same[entry] = entry_valid[entry] & (entry_pair[entry] == status_pair);
             if (entry_close[entry]) begin
                 closing_status = closing_status | entry_status[entry];
                 closing_break = closing_break | entry_break[entry];
+                closing_abort = closing_abort | entry_abort[entry];
             end
         end
     end
+
+    // the pair closed last, kept until the release starts another pair
+    // Its status event can still come after its close (the status entries popped late, or a
+    // late abort after its last beat left), and then writes its record again with the fields
+    // of that event added.
+    reg         closed_valid;
+    reg  [10:0] closed_pair;
+    reg  [63:0] closed_record;
+    wire        status_late = status_take & closed_valid & (closed_pair == status_pair) & ~close_same;
 
     // a repeated pair number, possible only under a stall of more than a frame, reuses its entry
     always @* begin
@@ -229,7 +254,7 @@ module error_map (
                 placed = 1'b1;
             end
         end
-        entry_take = entry_take & {ENTRIES{status_valid & ~clear_start}};
+        entry_take = entry_take & {ENTRIES{status_take & ~close_same & ~status_late}};
     end
 
     genvar slot;
@@ -241,6 +266,7 @@ module error_map (
                     entry_pair[slot] <= 11'd0;
                     entry_status[slot] <= 16'd0;
                     entry_break[slot] <= 12'd0;
+                    entry_abort[slot] <= 1'b0;
                 end else if (clear_start) begin
                     entry_valid[slot] <= 1'b0;
                 end else if (entry_take[slot]) begin
@@ -248,6 +274,7 @@ module error_map (
                     entry_pair[slot] <= status_pair;
                     entry_status[slot] <= status_bits;
                     entry_break[slot] <= break_bits;
+                    entry_abort[slot] <= status_abort;
                 end else if (entry_close[slot]) begin
                     entry_valid[slot] <= 1'b0;
                 end
@@ -255,33 +282,77 @@ module error_map (
         end
     endgenerate
 
-    // record of the closing pair
-    wire [BEAT_BITS-1:0] beat_word = close_current ? current : (close_previous ? previous : beat_empty);
-    wire [15:0] status_word = closing_status;
-    wire [11:0] break_word = close_break | closing_break;
-    wire [63:0] record;
+    // status and break fields of a record
+    function [63:0] status_fields;
+        input [15:0] status;
+        input [11:0] break_links;
+        input        aborted;
+        begin
+            status_fields = 64'd0;
+            status_fields[28] = status[0];
+            status_fields[29] = status[1];
+            status_fields[30] = status[4];
+            status_fields[31] = status[5];
+            status_fields[32] = status[8];
+            status_fields[33] = status[9];
+            status_fields[34] = status[12];
+            status_fields[35] = status[13];
+            status_fields[36] = status[2];
+            status_fields[37] = status[6];
+            status_fields[38] = status[10];
+            status_fields[39] = status[14];
+            status_fields[43:40] = break_links[3:0];
+            status_fields[44] = aborted;
+            status_fields[54:47] = break_links[11:4];
+        end
+    endfunction
 
-    assign record[13:0] = beat_word[29:16];
-    assign record[26:14] = beat_word[14:2];
-    assign record[27] = beat_word[1];
-    assign record[28] = status_word[0];
-    assign record[29] = status_word[1];
-    assign record[30] = status_word[4];
-    assign record[31] = status_word[5];
-    assign record[32] = status_word[8];
-    assign record[33] = status_word[9];
-    assign record[34] = status_word[12];
-    assign record[35] = status_word[13];
-    assign record[36] = status_word[2];
-    assign record[37] = status_word[6];
-    assign record[38] = status_word[10];
-    assign record[39] = status_word[14];
-    assign record[43:40] = break_word[3:0];
-    assign record[44] = close_abandoned;
-    assign record[45] = beat_word[0];
-    assign record[46] = 1'b1;
-    assign record[54:47] = break_word[11:4];
-    assign record[63:55] = 9'd0;
+    // record of the closing pair, with a status event of the same cycle
+    wire [BEAT_BITS-1:0] beat_word = close_current ? current : (close_previous ? previous : beat_empty);
+    wire        same_status = status_take & close_same;
+    wire [15:0] status_word = closing_status | (same_status ? status_bits : 16'd0);
+    wire [11:0] break_word = close_break | closing_break | (same_status ? break_bits : 12'd0);
+    wire        aborted_word = close_abandoned | closing_abort | (same_status & status_abort);
+    wire [63:0] closing_fields = status_fields(status_word, break_word, aborted_word);
+    wire [63:0] record = closing_fields | {17'd0, 1'b1, beat_word[0], 17'd0, beat_word[1], beat_word[14:2], beat_word[29:16]};
+
+    // record written again for a late status event, in the next cycle without a close
+    reg         rewrite_valid;
+    reg  [10:0] rewrite_pair;
+    reg  [63:0] rewrite_record;
+    wire        rewrite_step = rewrite_valid & ~close_valid;
+    wire [63:0] late_record = closed_record | status_fields(status_bits, break_bits, status_abort);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            closed_valid <= 1'b0;
+            closed_pair <= 11'd0;
+            closed_record <= 64'd0;
+            rewrite_valid <= 1'b0;
+            rewrite_pair <= 11'd0;
+            rewrite_record <= 64'd0;
+        end else if (clear_start) begin
+            closed_valid <= 1'b0;
+            rewrite_valid <= 1'b0;
+        end else begin
+            if (close_valid) begin
+                closed_valid <= 1'b1;
+                closed_pair <= close_pair;
+                closed_record <= record;
+            end else if (status_late) begin
+                closed_record <= late_record;
+            end else if (start_seen) begin
+                closed_valid <= 1'b0;
+            end
+            if (status_late) begin
+                rewrite_valid <= 1'b1;
+                rewrite_pair <= status_pair;
+                rewrite_record <= late_record;
+            end else if (rewrite_step) begin
+                rewrite_valid <= 1'b0;
+            end
+        end
+    end
 
     // clear sequence and pending read
     reg         clearing;
@@ -290,10 +361,13 @@ module error_map (
     reg  [11:0] read_target;
 
     // macro arbitration: record write, then clear, then read
-    wire read_to_odd = read_target[1];
-    wire write_even = close_valid & ~close_pair[0];
-    wire write_odd = close_valid & close_pair[0];
-    wire clear_step = clearing & ~close_valid;
+    wire        read_to_odd = read_target[1];
+    wire        write_valid = close_valid | rewrite_step;
+    wire [10:0] write_pair = close_valid ? close_pair : rewrite_pair;
+    wire [63:0] write_record = close_valid ? record : rewrite_record;
+    wire        write_even = write_valid & ~write_pair[0];
+    wire        write_odd = write_valid & write_pair[0];
+    wire        clear_step = clearing & ~write_valid;
     wire read_zero = read_waiting & clearing;
     wire read_even = read_waiting & ~clearing & ~read_to_odd & ~write_even;
     wire read_odd = read_waiting & ~clearing & read_to_odd & ~write_odd;
@@ -340,8 +414,8 @@ module error_map (
         if (write_even) begin
             even_enable <= 1'b1;
             even_write <= 1'b1;
-            even_address <= close_pair[10:1];
-            even_data <= record;
+            even_address <= write_pair[10:1];
+            even_data <= write_record;
         end else if (clear_step) begin
             even_enable <= 1'b1;
             even_write <= 1'b1;
@@ -361,8 +435,8 @@ module error_map (
         if (write_odd) begin
             odd_enable <= 1'b1;
             odd_write <= 1'b1;
-            odd_address <= close_pair[10:1];
-            odd_data <= record;
+            odd_address <= write_pair[10:1];
+            odd_data <= write_record;
         end else if (clear_step) begin
             odd_enable <= 1'b1;
             odd_write <= 1'b1;
@@ -455,6 +529,6 @@ module error_map (
 
     // The core gate stays open until the macros are deselected, so that a
     // core reset, which opens it between edges, finds them idle.
-    assign busy = clearing | read_waiting | (|read_stage) | end_valid | close_valid | even_enable | odd_enable;
+    assign busy = clearing | read_waiting | (|read_stage) | status_valid | end_valid | close_valid | rewrite_valid | even_enable | odd_enable;
 
 endmodule

@@ -65,13 +65,31 @@ module lb_read (
     wire active = pending[bank];
     wire [10:0] current_pair = bank ? pair_of_bank[21:11] : pair_of_bank[10:0];
 
+    // an abort that comes with the hand-over of its own pair is taken in the next cycle,
+    // once the pair is pending
+    reg        abort_next;
+    reg [10:0] abort_next_index;
+    wire        abort_in = abort_valid | abort_next;
+    wire [10:0] abort_in_index = abort_next ? abort_next_index : abort_index;
+
     // abandonment, one pair per cycle
     wire [1:0] abort_match;
-    assign abort_match[0] = pending[0] & (pair_of_bank[10:0] == abort_index);
-    assign abort_match[1] = pending[1] & (pair_of_bank[21:11] == abort_index);
+    assign abort_match[0] = pending[0] & (pair_of_bank[10:0] == abort_in_index);
+    assign abort_match[1] = pending[1] & (pair_of_bank[21:11] == abort_in_index);
 
     wire start_hit = start_valid & pending[start_bank];
-    wire abort_hit = abort_valid & (|abort_match);
+    wire abort_hit = abort_in & (|abort_match);
+    wire abort_with_ready = abort_valid & ~abort_next & ~(|abort_match) & ready_valid & (ready_index == abort_index);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abort_next <= 1'b0;
+            abort_next_index <= 11'd0;
+        end else begin
+            abort_next <= abort_with_ready & ~run_start;
+            abort_next_index <= abort_index;
+        end
+    end
     wire stop_hit = ~run & (|pending);
     wire abandon = start_hit | abort_hit | stop_hit;
     reg  target;
