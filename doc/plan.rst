@@ -1096,8 +1096,11 @@ finding or a failing test, and is listed in this section with it.
        later status event was dropped, and every later record lost its CRC
        and checksum bits. A late abort after the last beat left never set
        the abandoned flag, and one in the cycle of the hand-over was
-       dropped, so the pair was sent whole. The bench runs ``late_status``,
-       ``late_abort`` and ``handover_race`` cover the three cases.
+       dropped, so the pair was sent whole. The bench's ``late_status``,
+       ``late_abort`` and ``handover_race`` tests cover the three cases
+       (``golden`` runs the first and the last after its own checks, and
+       ``resets_ring_all`` runs ``late_abort``). Each failed on the RTL
+       before the change and passes after it.
 
 Starting utilization is taken as the flow takes it: the cells and macros of
 the placed netlist, before the clock tree and timing repair, over the core.
