@@ -118,11 +118,22 @@ $(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_di
 
 # clock ECO on the routed database of each level: sinks moved between the
 # tree's buffers, delay cells taken out, added or resized, and the changed
-# nets routed again. The top's reads the partition's final views.
-$(BUILD)/sdi_link/clock_eco.odb: $(BUILD)/sdi_link/route.odb
-$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/antenna.odb $(BUILD)/sdi_link/abstract.done $(BUILD)/sdi_link/sdi_link_antenna.lef
-$(BUILD)/%/clock_eco.odb: flow/%/clock_eco.tcl flow/common/clocks.tcl
+# nets routed again. The top's runs twice and reads the partition's final
+# views.
+CLOCK_ECO := flow/common/clocks.tcl flow/common/extract.tcl flow/common/corner_parasitics.tcl
+$(BUILD)/sdi_link/clock_eco.odb: $(BUILD)/sdi_link/route.odb flow/sdi_link/clock_eco.tcl $(CLOCK_ECO)
 	$(call run_stage,clock_eco)
+
+$(BUILD)/badajoz/clock_eco_1.odb: $(BUILD)/badajoz/antenna.odb $(BUILD)/sdi_link/abstract.done $(BUILD)/sdi_link/sdi_link_antenna.lef \
+		flow/badajoz/clock_eco.tcl $(CLOCK_ECO)
+	CLOCK_ECO_FROM=antenna CLOCK_ECO_TO=clock_eco_1 $(OPENROAD) flow/badajoz/clock_eco.tcl > $(BUILD)/badajoz/clock_eco_1.log 2>&1 \
+		|| (tail -30 $(BUILD)/badajoz/clock_eco_1.log; false)
+	@grep -E '^clock eco: [0-9]+ cells|^clock eco: top' $(BUILD)/badajoz/clock_eco_1.log
+
+$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/clock_eco_1.odb
+	CLOCK_ECO_FROM=clock_eco_1 CLOCK_ECO_TO=clock_eco $(OPENROAD) flow/badajoz/clock_eco.tcl > $(BUILD)/badajoz/clock_eco.log 2>&1 \
+		|| (tail -30 $(BUILD)/badajoz/clock_eco.log; false)
+	@grep -E '^clock eco: [0-9]+ cells|^clock eco: top' $(BUILD)/badajoz/clock_eco.log
 
 # fill, netlist, DEF and parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/clock_eco.odb flow/%/final.tcl flow/common/report.tcl
