@@ -104,9 +104,10 @@ proc lone_delay_cell {inst} {
 # the balance of the tree stages decides its delay cells on estimated wires.
 # A delay cell whose every sink ends more than 0.05 ns behind the bulk of the
 # top's sinks (the latest but one in a hundred) comes out, when it feeds a
-# tree buffer or when it follows another delay cell. Of two stacked cells
-# only the second comes out, because the first keeps the flop's clock pin
-# within the transition limit over a long wire.
+# tree buffer, or a sink within 100 um of the cell's own driver. A cell
+# farther from its sink stays, because it keeps the sink's clock pin within
+# the transition limit over the long wire, and of two stacked cells only
+# the second one can come out.
 set top_arrivals {}
 dict for {name range} $sinks {
     if {![string match u_link*/cclk $name]} {
@@ -123,9 +124,19 @@ foreach inst [$block getInsts] {
         continue
     }
     set load [lindex [input_loads [tree_output $inst]] 0]
-    set stacked [lone_delay_cell [driver_inst [$inst findITerm A]]]
-    if {(![tree_cell [$load getInst]] && !$stacked) || [lone_delay_cell [$load getInst]]} {
+    if {[lone_delay_cell [$load getInst]]} {
         continue
+    }
+    if {![tree_cell [$load getInst]]} {
+        set driver [driver_inst [$inst findITerm A]]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {[ord::dbu_to_microns [expr {abs($x - $load_x) + abs($y - $load_y)}]] > 100} {
+            continue
+        }
     }
     set below {}
     foreach sink [sinks_below [tree_output $inst]] {
