@@ -122,7 +122,8 @@ $(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_di
 # views.
 CLOCK_ECO := flow/common/clocks.tcl flow/common/extract.tcl flow/common/corner_parasitics.tcl
 $(BUILD)/sdi_link/clock_eco.odb: $(BUILD)/sdi_link/route.odb flow/sdi_link/clock_eco.tcl $(CLOCK_ECO)
-	$(call run_stage,clock_eco)
+	$(OPENROAD) flow/sdi_link/clock_eco.tcl > $(BUILD)/sdi_link/clock_eco.log 2>&1 || (tail -30 $(BUILD)/sdi_link/clock_eco.log; false)
+	@grep -E '^clock eco' $(BUILD)/sdi_link/clock_eco.log
 
 $(BUILD)/badajoz/clock_eco_1.odb: $(BUILD)/badajoz/antenna.odb $(BUILD)/sdi_link/abstract.done $(BUILD)/sdi_link/sdi_link_antenna.lef \
 		flow/badajoz/clock_eco.tcl $(CLOCK_ECO)
