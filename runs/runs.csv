@@ -106,3 +106,6 @@ r36_clock_eco,signoff (badajoz run V first clock ECO; commit f3d29b1; 10 cells t
 r36_clock_eco,clock_eco (badajoz run V; commit 594b631; on run U's antenna.odb; 8 cells taken out; 10 added; 2 resized; 25 nets routed again),0.638,,0.046,not run,0,
 r36_clock_eco,signoff (badajoz run V; commit 594b631; OPEN: slack and electrical tool rows and levels),0.247,,0.043,0,0,859400
 r36_clock_eco,eco (badajoz run W; clean build of commit 594b631; bands stage made 374 copies against run U's 373; stopped in the antenna stage),0.144,,0.023,not run,0,
+r37_late_status_clean_build,eco (badajoz run Y; clean clone of commit 5cc1e64),0.065,,0.013,0,0,
+r37_late_status_clean_build,signoff (sdi_link run Y; commit 135bf04; OPEN: mutants),,,0.033,0,0,
+r37_late_status_clean_build,signoff (badajoz run Y; commit 135bf04; FAIL: rtl registers and macros; antenna on cclk at a clock ECO delay cell; two pins at 1.036 ns of slew),0.014,,0.009,0,0,888791

@@ -30,12 +30,13 @@ in run records r30 and r31.
 
 ### Main: the repaired design on the release 1.2 floorplan
 
-Main carries two RTL repairs, a new floorplan of the top and a clock-tree
-ECO on both levels. Its layout is run V, and every figure below comes from
-run V unless it names another run. Run V is run U's layout (run record r35)
-with the clock ECO stages (run record r36). It is not released: it misses
-one floorplan rule, and a clean build of main does not rebuild it (open
-items below).
+Main carries three RTL repairs, a new floorplan of the top and a clock-tree
+ECO by query on both levels. Its layout is run Y (run record r37), made by
+`make signoff RUN=Y` from a clean clone. Run Y is not signed off: the top
+ends SIGNOFF FAIL on three checks (open items below). The figures of the
+sections below are of run V, the layout before the last RTL repair (run
+records r35 and r36), except where they name run Y; run Y's own figures
+are in run record r37.
 
 RTL repairs (plan, section RTL freeze, and run record r35):
 - Error records. Each line pair's counts stay in accumulators tagged with
@@ -44,6 +45,13 @@ RTL repairs (plan, section RTL freeze, and run record r35):
   once. The bench's records test (run by `stall`) failed 22 checks in seven
   records before the repair and passes after it, and fault e1 makes it fail
   again.
+- Late status events (run record r37). A status pop or a late abort that
+  comes after its pair's last beat has left writes the pair's record
+  again with its CRC, checksum and break fields and the abandoned flag,
+  and holds no accumulator. The read side takes a late abort that comes
+  with its own pair's hand-over a cycle later, so that pair is abandoned.
+  The bench's `late_status`, `late_abort` and `handover_race` tests failed
+  before the repair and pass after it.
 - Reset crossings. A reset reaches another domain's registers only through
   a `reset_cross` on that domain's clock, and the elastic buffers' read
   sides take the link reset as a synchronous clear, so no register that a
@@ -80,36 +88,32 @@ antenna stage read the partition's views as routed, ahead of its clock
 ECO, and its clock ECO, final stage and sign-off read the partition's
 final views.
 
-Run U (run record r35) is `make signoff RUN=U` from a clean clone of commit
-3df2d73 with an empty build folder, from 04:52 to 09:07 UTC on 2026-12-28
-(stopped at 05:56 in the top's eco stage and resumed at 06:41 in the same
-folder). Run V (run record r36) continues in a copy of run U's build
-folder: the stages up to the partition's route and the top's antenna
-stage were marked up to date with `make -t`, since the flow's files change
-for them only in where they find the partition's views, and the clock ECO
-stages, the final stages, both sign-offs, the project's checks and the
-hand-off views ran with commit 594b631 from 14:52 to 16:45 UTC on
-2026-12-28. Every placed cell outside the clock ECO stands where run U
-placed it (a comparison of the two layouts' DEF components).
+The clock ECO stages measure the routed trees and decide their changes
+from the measurements (run record r37): the partition moves early capture
+flops onto a neighbour's delay cell, and the top, in two passes, takes out
+late delay cells of the tree stages' balance, resizes or takes out the
+delay cell ahead of a late partition pin, delays early branches and repairs
+hold on the moved clocks. Run V's clock ECO, which named cells of run U's
+trees, is kept in `eco/run_v` and runs at commit 594b631, outside the build
+and CI.
 
-A clean build of main does not give run V's top layout (open items).
-Run W, `make signoff RUN=W` from a clean clone of commit 594b631 with an
-empty build folder (15:59 to 18:01 UTC on 2026-12-28, stopped in the top's
-antenna stage), gave run U's partition and run U's top up to global
-placement, but its bands stage made 374 band-edge copies where run U's
-made 373. That stage took the release and raster cells in the order of
-their handles' addresses in memory, so its result could change from one
-run to the next, and everything after it changed with it. On run W's
-trees the clock ECO's cell names belonged to other cells. Main's bands
-stage now takes the cells in the order of their names (two runs from run
-U's global placement made the same 374 copies), and the clock ECO stages
-check the driver and the loads of every cell that they name and stop on
-other trees (they stop on run W's). From run U's routed databases, main's
-clock ECO and final stages give run V's final layouts exactly (the same
-DEF and netlist at both levels). From an empty build folder, main's flow
-makes a top layout of its own from the bands stage on, and the top's clock
-ECO stage stops on it. That layout has not been made, and its clock ECO
-has to be worked out on it.
+Run Y is `make signoff RUN=Y` from a clean clone of commit 5cc1e64 with an
+empty build folder, from 20:37 UTC on 2026-12-28. Its old clock ECO stopped
+at the top on run U's cell names, and the clone went on in the same folder
+from 23:38 at commit 135bf04, which changes only the bench, the plan, the
+clock ECO stages and their rules, to about 01:50 on 2026-12-29. On run Y
+every clock target is met with the derate: capture skew 0.127 ns, `lclk`
+2.729 ns and 0.478 ns, `cclk` 4.234 ns and 0.579 ns. The top's floorplan
+check passes (no row crossing fails), flat timing meets setup and hold
+(+0.015 ns, +0.009 ns), and every project check of `make signoff` passes
+except the strict antenna check. The partition ends SIGNOFF OPEN (28
+passed, mutants open). The top ends SIGNOFF FAIL: rtl (1,363 registers'
+next states and 91 macro inputs differ from the RTL, cause not examined),
+antenna (`cclk` on Metal5 at a clock ECO delay cell, ratio 211.80 against
+200) and electrical (two pins at 1.036 ns against 1.0 ns, at a hold buffer
+of the clock ECO), besides the two tool rows.
+
+The paragraphs below describe run V's sign-off.
 
 The partition ends SIGNOFF OPEN: 28 checks pass, and only mutants is open
 (24 of 30 caught, bar 26). Its six survivors change no port at the
@@ -146,13 +150,14 @@ sign-off's items, and rows under `scripts` are the project's own checks.
 
 | item | state |
 |---|---|
-| row crossing of the core gate's enable (`scripts:check-floorplan:crossing`) | one net, `_22264_`, the NAND of the four synchronized link resets into the `cclk` root gate's enable, crosses the upper row from a gate with two buffer stages beyond it, because three of the synchronizer's four bits were placed in the north band, about 760 um from the gate. Its paths meet setup and hold at sign-off |
+| top rtl check (run Y) | 1,363 of 6,140 registers' next states and 91 of 3,996 macro inputs differ from the RTL; the cause was not examined. equiv and gatesim pass on the same netlist |
+| top antenna on `cclk` (run Y) | ratio 211.80 against 200 on Metal5 at `clock_eco_delay38488/A`; the clock ECO stage routes its nets without the antenna stage's repair, and the strict antenna check fails on the same net |
+| top slew (run Y) | two pins at 1.036 ns against 1.0 ns at a hold buffer of the clock ECO, whose stage has no transition repair after its routes |
 | `sdi_link` mutants | 24 of 30 (bar 26), 17 of 20 in control logic, as above |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184) |
 | link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link |
 | far resets through the asynchronous clears | each buffer's write side, the `lclk` end of a link's ring crossing and the top's two crossing ends take a reset through their clears, and are timed through them only by `make flat-timing`, since sign-off leaves the clear-to-output arcs out |
-| clean build of the top | `make` from an empty build folder does not rebuild run V: main's bands stage, now independent of memory addresses, places differently from run U's, and the top's clock ECO stage then stops on trees that it was not made for. The layout of main's flow and its clock ECO have not been made |
 | top drc, extra decks | not run, as on every earlier run (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level; fill and density belong to the chip |
 
@@ -172,9 +177,10 @@ Weaknesses found by probes and proofs:
   side only once `lclk` runs; the integration notes ask for that link's
   reset together with the core reset.
 - The records test reads records 0 to 31 only.
-- The clock ECO stages name cells of run V's trees. They check each of
-  those cells' driver and loads and stop on other trees, and then the ECO
-  has to be worked out again on the new trees.
+- The `handover_race` test aims its link reset pulses with an offset
+  found once from the release unit's signals. If a change moves the
+  hand-over by more than the two cycles that its sweep covers on either
+  side, the test passes without reaching the race.
 - The worst fast-corner hold inside the partition is +0.031 ns, on the
   scan input of `u_capture.captured[3]`, whose clock the clock ECO made
   0.28 ns later.
@@ -185,7 +191,8 @@ Weaknesses found by probes and proofs:
 ## Targets and results
 
 Every figure is of run V, from `signoff` or from the project's scripts on
-the same layouts with sign-off's extracted parasitics.
+the same layouts with sign-off's extracted parasitics. Run Y's figures,
+and the checks that it fails, are in run record r37.
 
 | target | limit | measured | source |
 |---|---|---|---|
