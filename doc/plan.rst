@@ -1101,6 +1101,18 @@ finding or a failing test, and is listed in this section with it.
        (``golden`` runs the first and the last after its own checks, and
        ``resets_ring_all`` runs ``late_abort``). Each failed on the RTL
        before the change and passes after it.
+   * - The error map holds bits 54:0 of the record of the pair closed
+       last and of a record to be written again. Bits 63:55, which are zero
+       in every record, are no longer kept in registers.
+     - The sign-off RTL check on run Y's top failed: 1,363 of 6,140
+       registers' next states and 91 macro inputs (the record macros'
+       ``A_DIN[55]`` and up) differed from the RTL, and 194 of the RTL's
+       registers had no partner. The 18 registers of those bits load only
+       zero or their own value. The flow's synthesis removed them, while the
+       check's reading of the RTL kept them, and the registers and macro
+       inputs behind them could not be paired. On a netlist synthesized
+       from the changed RTL the check passes (6,191 of 6,191 registers'
+       next states, 3,996 of 3,996 macro inputs), and so does the bench.
 
 Starting utilization is taken as the flow takes it: the cells and macros of
 the placed netlist, before the clock tree and timing repair, over the core.

@@ -239,7 +239,8 @@ module error_map (
     // of that event added.
     reg         closed_valid;
     reg  [10:0] closed_pair;
-    reg  [63:0] closed_record;
+    // record bits 63:55 are always zero, so the kept records hold bits 54:0 only
+    reg  [54:0] closed_record;
     wire        status_late = status_take & closed_valid & (closed_pair == status_pair) & ~close_same;
 
     // a repeated pair number, possible only under a stall of more than a frame, reuses its entry
@@ -319,18 +320,19 @@ module error_map (
     // record written again for a late status event, in the next cycle without a close
     reg         rewrite_valid;
     reg  [10:0] rewrite_pair;
-    reg  [63:0] rewrite_record;
+    reg  [54:0] rewrite_record;
     wire        rewrite_step = rewrite_valid & ~close_valid;
-    wire [63:0] late_record = closed_record | status_fields(status_bits, break_bits, status_abort);
+    wire [63:0] late_fields = status_fields(status_bits, break_bits, status_abort);
+    wire [54:0] late_record = closed_record | late_fields[54:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             closed_valid <= 1'b0;
             closed_pair <= 11'd0;
-            closed_record <= 64'd0;
+            closed_record <= 55'd0;
             rewrite_valid <= 1'b0;
             rewrite_pair <= 11'd0;
-            rewrite_record <= 64'd0;
+            rewrite_record <= 55'd0;
         end else if (clear_start) begin
             closed_valid <= 1'b0;
             rewrite_valid <= 1'b0;
@@ -338,7 +340,7 @@ module error_map (
             if (close_valid) begin
                 closed_valid <= 1'b1;
                 closed_pair <= close_pair;
-                closed_record <= record;
+                closed_record <= record[54:0];
             end else if (status_late) begin
                 closed_record <= late_record;
             end else if (start_seen) begin
@@ -364,7 +366,7 @@ module error_map (
     wire        read_to_odd = read_target[1];
     wire        write_valid = close_valid | rewrite_step;
     wire [10:0] write_pair = close_valid ? close_pair : rewrite_pair;
-    wire [63:0] write_record = close_valid ? record : rewrite_record;
+    wire [63:0] write_record = close_valid ? record : {9'd0, rewrite_record};
     wire        write_even = write_valid & ~write_pair[0];
     wire        write_odd = write_valid & write_pair[0];
     wire        clear_step = clearing & ~write_valid;
