@@ -112,7 +112,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/corner_paras
 
 # the top's antenna ECO on its routed database: a diode on the free sites
 # next to each pin that the eco stage leaves over its ratio
-$(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/strengthen.tcl flow/common/report.tcl \
+$(BUILD)/%/antenna.odb: $(BUILD)/%/eco.odb flow/%/antenna.tcl flow/badajoz/antenna_setup.tcl flow/common/pin_diodes.tcl flow/common/corner_parasitics.tcl flow/common/strengthen.tcl flow/common/report.tcl \
 		$(ROUTED_VIEWS)/sdi_link_antenna.lef
 	$(call run_stage,antenna)
 
@@ -131,10 +131,17 @@ $(BUILD)/badajoz/clock_eco_1.odb: $(BUILD)/badajoz/antenna.odb $(BUILD)/sdi_link
 		|| (tail -30 $(BUILD)/badajoz/clock_eco_1.log; false)
 	@grep -E '^clock eco: [0-9]+ cells|^clock eco: top' $(BUILD)/badajoz/clock_eco_1.log
 
-$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/clock_eco_1.odb
-	CLOCK_ECO_FROM=clock_eco_1 CLOCK_ECO_TO=clock_eco $(OPENROAD) flow/badajoz/clock_eco.tcl > $(BUILD)/badajoz/clock_eco.log 2>&1 \
-		|| (tail -30 $(BUILD)/badajoz/clock_eco.log; false)
-	@grep -E '^clock eco: [0-9]+ cells|^clock eco: top' $(BUILD)/badajoz/clock_eco.log
+$(BUILD)/badajoz/clock_eco_2.odb: $(BUILD)/badajoz/clock_eco_1.odb
+	CLOCK_ECO_FROM=clock_eco_1 CLOCK_ECO_TO=clock_eco_2 $(OPENROAD) flow/badajoz/clock_eco.tcl > $(BUILD)/badajoz/clock_eco_2.log 2>&1 \
+		|| (tail -30 $(BUILD)/badajoz/clock_eco_2.log; false)
+	@grep -E '^clock eco: [0-9]+ cells|^clock eco: top' $(BUILD)/badajoz/clock_eco_2.log
+
+# transitions and antennas on the clock ECO's routes
+$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/clock_eco_2.odb flow/badajoz/route_fix.tcl flow/badajoz/antenna_setup.tcl \
+		flow/common/pin_diodes.tcl flow/common/strengthen.tcl
+	ROUTE_FIX_FROM=clock_eco_2 ROUTE_FIX_TO=clock_eco $(OPENROAD) flow/badajoz/route_fix.tcl > $(BUILD)/badajoz/route_fix.log 2>&1 \
+		|| (tail -30 $(BUILD)/badajoz/route_fix.log; false)
+	@grep -E '^route fix: [0-9]+ (drivers|pins)' $(BUILD)/badajoz/route_fix.log
 
 # fill, netlist, DEF and parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/clock_eco.odb flow/%/final.tcl flow/common/report.tcl

@@ -29,17 +29,27 @@ proc hold_slack {pin} {
 }
 
 # the pins lie on the partitions' south edge, where the top has no rows, so
-# the cells stand in the first rows above the partition. They are made in
-# the database, because insert_buffer with a location off the rows crashes
-# the legalizer.
+# the cells stand in the first rows above the partition, at the corner
+# nearer to the pin. There the nets from the port and to the pin rise beside
+# the partition: on run Y the cells stood above the pin, and the port's
+# route went round the far side of the partition and back along its north
+# edge, 2.0 mm on Metal2 and Metal3, which left the port's net at 1.036 ns
+# against the 1.0 ns transition limit. The cells are made in the database,
+# because insert_buffer with a location off the rows crashes the legalizer.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set scan_delays 0
 foreach pin [get_pins u_link*/scan_in*] {
     set iterm [sta::sta_to_db_pin $pin]
     set box [$iterm getBBox]
     set partition [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$pin_x - [$partition xMin] < [$partition xMax] - $pin_x} {
+        set x [expr {max([$partition xMin] - 5000, [$core xMin])}]
+    } else {
+        set x [expr {min([$partition xMax] + 5000, [$core xMax] - 5000)}]
+    }
     set y [expr {[$partition yMax] + 8000}]
     set count 0
     while {[hold_slack $pin] < 0.1 && $count < 12} {
