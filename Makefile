@@ -137,7 +137,7 @@ $(BUILD)/badajoz/clock_eco_2.odb: $(BUILD)/badajoz/clock_eco_1.odb
 	@grep -E '^clock eco: [0-9]+ cells|^clock eco: top' $(BUILD)/badajoz/clock_eco_2.log
 
 # transitions and antennas on the clock ECO's routes
-$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/clock_eco_2.odb flow/badajoz/route_fix.tcl flow/badajoz/antenna_setup.tcl \
+$(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/clock_eco_2.odb $(BUILD)/sdi_link/sdi_link_antenna.lef flow/badajoz/route_fix.tcl flow/badajoz/antenna_setup.tcl \
 		flow/common/pin_diodes.tcl flow/common/strengthen.tcl
 	ROUTE_FIX_FROM=clock_eco_2 ROUTE_FIX_TO=clock_eco $(OPENROAD) flow/badajoz/route_fix.tcl > $(BUILD)/badajoz/route_fix.log 2>&1 \
 		|| (tail -30 $(BUILD)/badajoz/route_fix.log; false)
