@@ -31,12 +31,19 @@ in run records r30 and r31.
 ### Main: the repaired design on the release 1.2 floorplan
 
 Main carries three RTL repairs, a new floorplan of the top and a clock-tree
-ECO by query on both levels. Its layout is run Y (run record r37), made by
-`make signoff RUN=Y` from a clean clone. Run Y is not signed off: the top
-ends SIGNOFF FAIL on three checks (open items below). The figures of the
-sections below are of run V, the layout before the last RTL repair (run
-records r35 and r36), except where they name run Y; run Y's own figures
-are in run record r37.
+ECO by query on both levels. Run Y (run record r37), `make signoff RUN=Y`
+from a clean clone of commit 5cc1e64, is its last complete layout, and is
+not signed off: the top ended SIGNOFF FAIL on three checks. Commits 7237cbd
+to e2b5a37 answer those three (run record r38): the error map no longer
+keeps the record's always-zero bits 63:55 in registers, which the sign-off
+RTL check could not pair; a `route_fix` stage after the top's clock ECO
+repairs transitions and antennas on its routes; and the repair stage puts
+the scan delay cells of a partition's scan input at the partition's corner
+nearer to the pin. Run Z, `make signoff RUN=Z` from a clean clone of commit
+e2b5a37 with an empty build folder, lays out main with them. The figures of
+the sections below are of run V, the layout before the last two RTL
+repairs (run records r35 and r36), except where they name run Y or run Z;
+run Y's own figures are in run record r37.
 
 RTL repairs (plan, section RTL freeze, and run record r35):
 - Error records. Each line pair's counts stay in accumulators tagged with
@@ -150,9 +157,9 @@ sign-off's items, and rows under `scripts` are the project's own checks.
 
 | item | state |
 |---|---|
-| top rtl check (run Y) | 1,363 of 6,140 registers' next states and 91 of 3,996 macro inputs differ from the RTL; the cause was not examined. equiv and gatesim pass on the same netlist |
-| top antenna on `cclk` (run Y) | ratio 211.80 against 200 on Metal5 at `clock_eco_delay38488/A`; the clock ECO stage routes its nets without the antenna stage's repair, and the strict antenna check fails on the same net |
-| top slew (run Y) | two pins at 1.036 ns against 1.0 ns at a hold buffer of the clock ECO, whose stage has no transition repair after its routes |
+| top rtl check (run Y) | 1,363 of 6,140 registers' next states and 91 of 3,996 macro inputs differed from the RTL. Cause: 18 registers held the record's bits 63:55, which are always zero; the flow's synthesis removed them and the check's reading of the RTL kept them, so nothing behind them could be paired. Commit 7237cbd drops them from the RTL; on a netlist synthesized from it `signoff run --only rtl` passes every item (6,191 registers, 3,996 macro inputs). Open until run Z's sign-off |
+| top antenna on `cclk` (run Y) | ratio 211.80 against 200 on Metal5 at `clock_eco_delay38488/A`, and the strict antenna check on the same net: the clock ECO routed its nets without the antenna stage's repair. The `route_fix` stage (commit 310d7fc) put a diode beside it on run Y's database, after which OpenROAD's count left no pin over. Open until run Z's sign-off |
+| top slew (run Y) | two pins at 1.036 ns against 1.0 ns on `scan_in[12]`, whose route from the port under `u_link3` went round the partition's far side (2.0 mm) to its scan delay cells above it. The repair stage now puts those cells at the partition's nearer corner, and the `route_fix` stage buffers input ports near the limit and routes their nets again (on run Y's database: 1.48 mm, and no pin over on the flow's extraction). Open until run Z's sign-off |
 | `sdi_link` mutants | 24 of 30 (bar 26), 17 of 20 in control logic, as above |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184) |
