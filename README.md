@@ -286,7 +286,7 @@ the bad input of the strict antenna check, and
 |---|---|
 | `synth-sdi_link`, `synth-badajoz` | netlists under `build/flow/LEVEL/` |
 | `bands-badajoz` | the top's release loop and raster cells moved into their bands after global placement, with the gates copied at the band edges |
-| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `clock_eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, and `antenna.odb`, a diode, or a buffer where a diode does not help, on the free sites next to each pin within 10% of its antenna ratio). `clock_eco.odb` is each level's clock-tree ECO on its routed database (the top's after `antenna.odb`): sinks moved between the tree's buffers, delay cells taken out, added or resized, and the changed nets routed again |
+| `floorplan-LEVEL`, `scan-LEVEL`, `pdn-LEVEL`, `gpl-LEVEL`, `stitch-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `clock_eco-LEVEL`, `final-LEVEL`, `gds-LEVEL` | a database after each stage (the top also has `build/flow/badajoz/repair.odb` between global and detailed routing, `eco.odb`, a repair on the routed database routed again, then a last repair on the new routes with only its nets routed again, and `antenna.odb`, a diode, or a buffer where a diode does not help, on the free sites next to each pin within 10% of its antenna ratio). `clock_eco.odb` is each level's clock-tree ECO on its routed database (the top's after `antenna.odb`): sinks moved between the tree's buffers, delay cells taken out, added or resized, and the changed nets routed again. At the top the ECO runs twice (`clock_eco_1.odb`, `clock_eco_2.odb`), and the `route_fix` stage then repairs transitions and antennas on its routes and writes `clock_eco.odb` |
 | `abstract-sdi_link` | the partition's LEF and Liberty (slow, typical, fast) for the top, and `build/flow/sdi_link/sdi_link_antenna.lef`, the LEF with the antenna properties of its pins, from its final layout; the top's clock ECO, final stage and sign-off and the hand-off read them. The top's stages up to `antenna` read the same views of the partition as routed, ahead of its clock ECO, which the flow finishes and writes under `build/flow/sdi_link/route/` |
 | `handoff RUN=I` | the hand-off views of both levels and their manifests under `build/handoff/`, from the layouts of the named run |
 | `abstract-badajoz` | the top's LEF and Liberty views of the hand-off |
