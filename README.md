@@ -117,8 +117,10 @@ except the strict antenna check. The partition ends SIGNOFF OPEN (28
 passed, mutants open). The top ends SIGNOFF FAIL: rtl (1,363 registers'
 next states and 91 macro inputs differ from the RTL, cause not examined),
 antenna (`cclk` on Metal5 at a clock ECO delay cell, ratio 211.80 against
-200) and electrical (two pins at 1.036 ns against 1.0 ns, at a hold buffer
-of the clock ECO), besides the two tool rows.
+200) and electrical (two pins at 1.036 ns against 1.0 ns on the net of
+the port `scan_in[12]`; run record r37 put them on the clock ECO's hold
+repair, but the hold buffer there came from the eco stage, and the cause is
+the port's route, run record r38), besides the two tool rows.
 
 The paragraphs below describe run V's sign-off.
 
