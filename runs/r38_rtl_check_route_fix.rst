@@ -49,7 +49,10 @@ on ``scan_in[12]``: the port lies on the south edge under ``u_link3``, and
 its net went round the partition's far side and back along its north edge
 to the scan delay cells above the pin, 2,019 um on Metal2 and Metal3. The
 antenna stage's transition repair reads only nets that a cell drives, and
-left it.
+left it. Run record r37 put these two pins on a hold buffer of the clock
+ECO's hold repair; the buffer (``hold38323``) is already in the antenna
+stage's database, from the eco stage's hold repair, and what breaks the
+limit is the port's route.
 
 A ``route_fix`` stage now follows the clock ECO's second pass (which writes
 ``clock_eco_2.odb``) and writes ``clock_eco.odb``. It extracts the routes in
