@@ -34,8 +34,9 @@ the check passes every item: 6,191 of 6,191 registers' next states, 3,996 of
 ``abort_next_index`` register a load enable (it merges with the error map's
 ``status_pair``, a copy of the same index) passed as well, and was not
 kept, since the record change alone passes. The top's bench and coverage
-pass on the changed RTL (20 of 20 items, 3 of 3), and its mutant draw
-passed on the trial RTL with both changes.
+pass on the changed RTL (20 of 20 items, 3 of 3), and so does its mutant
+draw (a CI dry run of commit e2b5a37 from a clean clone with an empty
+HOME: 20 passed, 0 failed).
 
 Antenna and transition repair after the clock ECO
 -------------------------------------------------
