@@ -72,11 +72,15 @@ source flow/badajoz/antenna_setup.tcl
 # the working build of run record r34 its routes left seven pins on three
 # nets over the 1.0 ns limit (up to 1.17 ns). Their drivers are strengthened
 # here on the extracted routes, at the slow corner with sign-off's 12% more
-# capacitance and a 5% margin, and their nets routed again.
+# capacitance and a 5% margin, and their nets routed again. One round only:
+# on run Z a second round's resize (after the first round's full route and
+# in-session extraction) stopped the stage with EST-0104, inconsistent
+# parasitics state. What is left is repaired by the route_fix stage, which
+# reads the routes in a session of its own after the clock ECO.
 source flow/common/corner_parasitics.tcl
 source flow/common/strengthen.tcl
 set slew_round 0
-while {$slew_round < 2} {
+while {$slew_round < 1} {
     # after a round the routes cover every net, and the resized drivers leave
     # the estimates in a state that estimate_parasitics refuses (EST-0104)
     if {$slew_round == 0} {
