@@ -82,11 +82,39 @@ database the worst of those nets fell from 1.83 to 1.31 ns at that stage
 them under it), with 15 delay cells instead of 27, and the worst hold of
 the partitions' scan inputs at 0.122 ns against a target of 0.1 ns.
 
-The three rows of ``signoff/pending`` are removed, since the repairs
-answer them; run Z's sign-off judges them.
+The three rows of ``signoff/pending`` stay, with the repairs named in
+their reasons, until a sign-off run judges them.
 
 Run Z
 -----
 
 ``make signoff RUN=Z`` from a clean clone of commit e2b5a37 with an empty
 build folder, from 04:02 UTC on 2026-12-29.
+The clone was brought to commit 98f58a8 (README, pending and this record
+only) at about 04:10, before any sign-off step.
+
+- The partition's layout is identical to run Y's (the same ``final.def``
+  and Liberty views, by checksum); its flow and RTL did not change.
+- The top: synthesis, 15 scan delay cells in the repair stage (27 on run
+  Y), routing, and the eco stage at +0.123 ns of setup and +0.062 ns of
+  hold on its own figures (run Y: +0.065 ns, +0.013 ns), at 06:04.
+- The antenna stage's first transition round strengthened one driver and
+  routed the whole block again. Its second round resized
+  ``cross_launch_4`` (``sg13g2_buf_8`` to ``sg13g2_buf_16``) and stopped
+  with ``[ERROR EST-0104] inconsistent parasitics state`` at about 06:26.
+  ``make signoff`` went on to the partition's sign-off and the hand-off
+  steps, which failed for want of the top's layout.
+- Both rounds left the scan inputs' port nets (``route_diode_2_0/A``,
+  ``hold38073/A`` and others) over the limit with the 5% margin: 1.28 ns
+  before the round's full route and 1.10 ns after it, against 1.09 ns on
+  run Y. The new place of the scan delay cells did not bring these nets
+  under the limit by itself; the ``route_fix`` stage is what would.
+
+Commit eaa9ee0 keeps one transition round in the antenna stage. The stage
+was started again in run Z's folder at that commit at 08:47 (``make
+build/flow/badajoz/antenna.odb``, from the same eco database), and was
+stopped unfinished at the end of the session, so neither that fix nor the
+clock ECO passes, ``route_fix``, the final stage and the sign-offs have run
+on main. A session's time was lost to interruptions while run Z was
+unattended; the failure was seen only at 08:45.
+
