@@ -112,9 +112,13 @@ only) at about 04:10, before any sign-off step.
 
 Commit eaa9ee0 keeps one transition round in the antenna stage. The stage
 was started again in run Z's folder at that commit at 08:47 (``make
-build/flow/badajoz/antenna.odb``, from the same eco database), and was
-stopped unfinished at the end of the session, so neither that fix nor the
-clock ECO passes, ``route_fix``, the final stage and the sign-offs have run
-on main. A session's time was lost to interruptions while run Z was
+build/flow/badajoz/antenna.odb``, from the same eco database). Its one
+transition round strengthened one driver and routed the block again; its
+first antenna round then placed 173 diodes, one of them
+(``antenna_fix_0_164``, beside ``wire34334/A`` at ratio 257.84 on Metal3)
+off the rows, and ``check_placement`` stopped the stage with DPL-0033 at
+about 09:12. The diode site search of ``flow/common/pin_diodes.tcl`` is not
+yet mended, so neither the clock ECO passes, ``route_fix``, the final stage
+nor the sign-offs have run on main. A session's time was lost to interruptions while run Z was
 unattended; the failure was seen only at 08:45.
 

@@ -111,3 +111,4 @@ r37_late_status_clean_build,signoff (sdi_link run Y; commit 135bf04; OPEN: mutan
 r37_late_status_clean_build,signoff (badajoz run Y; commit 135bf04; FAIL: rtl registers and macros; antenna on cclk at a clock ECO delay cell; two pins at 1.036 ns of slew),0.014,,0.009,0,0,888791
 r38_rtl_check_route_fix,eco (badajoz run Z; clean clone of commit e2b5a37),0.123,,0.062,0,0,
 r38_rtl_check_route_fix,antenna (badajoz run Z; stopped with EST-0104 in its second transition round),,,,,,
+r38_rtl_check_route_fix,antenna (badajoz run Z again at commit eaa9ee0; stopped with DPL-0033: one of 173 diodes off the rows),,,,,,

@@ -46,9 +46,11 @@ out the partition (identical to run Y's) and the top through its eco stage
 stopped in the top's antenna stage: a second transition round's resize
 ended with EST-0104 (inconsistent parasitics state). Commit eaa9ee0 keeps
 one transition round and leaves the rest to `route_fix`; the antenna stage
-was started again from run Z's eco database with it, but the session's
-time ran out before it, the clock ECO, the final stage and the sign-offs
-could run, so that fix is untried to its end and main has no complete
+was started again from run Z's eco database with it. It passed the
+transition round, then stopped in its first antenna round: of 173 diodes,
+`antenna_fix_0_164` (beside `wire34334/A`) was placed off the rows, and
+`check_placement` failed (DPL-0033). That diode site search
+(`flow/common/pin_diodes.tcl`) is not yet mended, so main has no complete
 layout of its own yet. The first transition round of run Z also showed
 that the scan inputs' port nets are still over the limit at the antenna
 stage (up to 1.10 ns with the 5% margin after its full route, against 1.09
@@ -174,7 +176,7 @@ sign-off's items, and rows under `scripts` are the project's own checks.
 | top rtl check (run Y) | 1,363 of 6,140 registers' next states and 91 of 3,996 macro inputs differed from the RTL. Cause: 18 registers held the record's bits 63:55, which are always zero; the flow's synthesis removed them and the check's reading of the RTL kept them, so nothing behind them could be paired. Commit 7237cbd drops them from the RTL; on a netlist synthesized from it `signoff run --only rtl` passes every item (6,191 registers, 3,996 macro inputs). Open: run Z stopped before its sign-off |
 | top antenna on `cclk` (run Y) | ratio 211.80 against 200 on Metal5 at `clock_eco_delay38488/A`, and the strict antenna check on the same net: the clock ECO routed its nets without the antenna stage's repair. The `route_fix` stage (commit 310d7fc) put a diode beside it on run Y's database, after which OpenROAD's count left no pin over. Open: run Z stopped before its sign-off |
 | top slew (run Y) | two pins at 1.036 ns against 1.0 ns on `scan_in[12]`, whose route from the port under `u_link3` went round the partition's far side (2.0 mm) to its scan delay cells above it. The repair stage now puts those cells at the partition's nearer corner, and the `route_fix` stage buffers input ports near the limit and routes their nets again (on run Y's database: 1.48 mm, and no pin over on the flow's extraction). Open: run Z stopped before its sign-off |
-| top flow at the antenna stage (run Z) | run Z stopped there with EST-0104 in a second transition round; commit eaa9ee0 keeps one round. Its rerun from run Z's eco database was started but not finished in the session, so the fix, the clock ECO passes, `route_fix` and the sign-offs of main are untried |
+| top flow at the antenna stage (run Z) | run Z stopped there with EST-0104 in a second transition round; commit eaa9ee0 keeps one round, and its rerun from run Z's eco database passed that round but stopped in the first antenna round with DPL-0033: one of 173 diodes (`antenna_fix_0_164`) was placed off the rows. The clock ECO passes, `route_fix` and the sign-offs of main have not run |
 | `sdi_link` mutants | 24 of 30 (bar 26), 17 of 20 in control logic, as above |
 | top levels | open while the partition's run is OPEN |
 | top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184) |
