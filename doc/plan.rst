@@ -931,7 +931,10 @@ plusarg.
        flagged in ``RATE``
    * - ``+test=errors``
      - 16 mismatches in one beat, a full log, records, ``MISMATCHES``, 180
-       ``lclk`` cycles of skew read back from ``SKEW``
+       ``lclk`` cycles of skew read back from ``SKEW``; then wrong line
+       numbers sent on links 0 to 3 once, twice, three and four times, read
+       back as four different counts in ``FLUSH_LINK0`` to ``FLUSH_LINK3``,
+       with ``HIGH_WATER``, the pairs lost and their records
    * - ``+test=stop``
      - a stop while a pair is read, no beat repeated, counter reads while
        stopped change no counter, restart
