@@ -29,6 +29,7 @@ signoff_step() {
 
 step model python3 -m pytest -q -p no:cacheprovider model
 step function-badajoz signoff_step signoff/badajoz.toml --only lock,design,bench,coverage,mutants -j 8
+step faults-badajoz signoff_step signoff/badajoz.toml --only faults -j 8 --out build/signoff/badajoz_faults
 step function-sdi_link signoff_step signoff/sdi_link.toml --only lock,design,bench,coverage -j 8
 step partition-place make ci-place
 step floorplan-check make check-floorplan FLOORPLAN_LEVELS=sdi_link

@@ -107,6 +107,12 @@ fails = "bench:run/test=stop"
 patch = "tests/faults/e1_parity_accumulators.patch"
 fails = "bench:run/test=stall"
 
+# the FLUSH_LINK2 register reading another slice of the counters; only the
+# flush counter part of the errors run flushes link 2
+[[fault]]
+patch = "tests/faults/m1_flush_link2_slice.patch"
+fails = "bench:run/test=errors"
+
 # scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -82,6 +82,19 @@ RTL repairs (plan, section RTL freeze, and run record r35):
   run V's final netlists. The interface specification (Resets) gives what
   each reset clears at once and what on another domain's clock.
 
+Bench addition (no RTL change): the `errors` run goes on to send a wrong
+line number on one link at a time, once on link 0, twice on link 1, three
+times on link 2 and four times on link 3, and reads `FLUSH_LINK0` to
+`FLUSH_LINK3` back as those four counts, with `HIGH_WATER`, the pairs lost
+and their records. No other run expects a count other than zero for link
+1 or link 2, so a register select that returned a wrong slice of the counters for
+`FLUSH_LINK2` passed every CI test; as planted fault m1
+(`tests/faults/m1_flush_link2_slice.patch`) it now fails the `errors` run,
+and CI runs the planted faults (`signoff run --only faults`). The same
+fault planted in each other counter register fails at least one run,
+except in `PARITY_ERRORS` (run record r39); in `FLUSH_LINK1` only the new
+part catches it.
+
 Floorplan (run records r32 to r34): the lower macro row at y = 790.02 and
 the upper row at 1,750.14, the release loop in a band over the partitions'
 pins and the raster port registers under their pins, every
@@ -201,6 +214,10 @@ Weaknesses found by probes and proofs:
   side only once `lclk` runs; the integration notes ask for that link's
   reset together with the core reset.
 - The records test reads records 0 to 31 only.
+- A `PARITY_ERRORS` select that reads bits 23:0 of the parity count
+  shifted up over bits 31:24 of `FLUSH_LINK3` passes every run (run record
+  r39): no input at the ports makes a line-buffer parity error, and those
+  bits of `FLUSH_LINK3` need 2^24 flushes.
 - The `handover_race` test aims its link reset pulses with an offset
   found once from the release unit's signals. If a change moves the
   hand-over by more than the two cycles that its sweep covers on either
@@ -225,7 +242,7 @@ and the checks that it fails, are in run record r37.
 | bench, coverage, partition | the same | 17 of 17 items; 98.33% lines, 97.45% branches | `sdi_link` sign-off |
 | mutants, top draw | 85% of 30, 70% of 20 in control | 26 of 30 (survivors 1, 3, 9, 24), control 17 of 20 | top sign-off |
 | mutants, partition draw | the same | 24 of 30 (open; survivors 13, 15, 16, 20, 21, 30), control 17 of 20 | `sdi_link` sign-off |
-| planted review faults | each fails its run | 13 of 13 | top sign-off |
+| planted faults | each fails its run | 13 of 13 on run V (the review faults); 14 of 14 with the register select fault m1, `signoff run --only faults` on the change that adds m1 (run record r39) | top sign-off; CI |
 | gate-level bench | every run from every start | 24 of 24 at each level | both sign-offs |
 | root clock gating | each gated clock stops as the interface specification says | pass, and every bad input fails | `make clock-gating` |
 | registers known after each reset | every register that a reset clears, four-state | pass, and every bad input fails | `make reset-known` |
@@ -270,7 +287,8 @@ reference model's tests use Python 3 and pytest.
     make ci
 
 runs the reference model's tests, `signoff run` with
-`lock,design,bench,coverage,mutants` at the top and
+`lock,design,bench,coverage,mutants` at the top, `faults` at the top (each
+planted fault under `tests/faults/` must fail the run that it names), and
 `lock,design,bench,coverage` for the partition, the partition through
 placement with its constraint and supply checks, the floorplan and scan check
 on the placed partition with its bad inputs, the top's floorplan rules on a
