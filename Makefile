@@ -500,6 +500,12 @@ early-sdi_link: $(BUILD)/sdi_link/place.odb
 early-badajoz: $(BUILD)/badajoz/synth.v
 	$(SIGNOFF) signoff/badajoz.toml --early $<
 
+# the antenna diode site search clear of hard placement blockages
+.PHONY: test-diode-sites
+test-diode-sites:
+	OUT=build/diode_sites $(OPENROAD) tests/cases/diode_site_blockage.tcl > build/diode_sites.log 2>&1 || { cat build/diode_sites.log; false; }
+	@grep -E '^(diode|FAIL)' build/diode_sites.log
+
 ci:
 	scripts/ci.sh
 

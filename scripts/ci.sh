@@ -46,6 +46,7 @@ step clock-gating-bad-inputs make clock-gating-bad
 step reset-known make reset-known
 step reset-known-bad-inputs make reset-known-bad
 step antenna-strict-bad-input make antenna-strict-bad
+step diode-sites make test-diode-sites
 step early-sdi_link make early-sdi_link
 step early-badajoz make early-badajoz
 

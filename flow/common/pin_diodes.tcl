@@ -10,8 +10,13 @@
 # cheapest join to it is the pin's own short wire.
 
 # the rows by height, as {y {segment ...}} with each segment
-# {x0 x1 orient site_width site_height}, and the placed cells' spans on each
-# row height, as {y {{x0 x1} ...}}. Rows that macros cut share a height.
+# {x0 x1 orient site_width site_height}, and the spans taken on each row
+# height, as {y {{x0 x1} ...}}. Rows that macros cut share a height. A span is
+# taken by a placed cell or by a hard placement blockage: the legalizer's
+# grid holds no site on a row that such a blockage covers even in part, so a
+# cell there is off the rows for check_placement (DPL-0033). The top's
+# partition row and the pockets beside its error maps are such blockages,
+# over rows that stay in place.
 proc diode_row_spans {block} {
     set rows [dict create]
     set height 0
@@ -23,15 +28,23 @@ proc diode_row_spans {block} {
     }
     set ys [lsort -integer [dict keys $rows]]
     set first [lindex $ys 0]
-    set taken [dict create]
+    set boxes {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
             continue
         }
-        set box [$inst getBBox]
+        lappend boxes [$inst getBBox]
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend boxes [$blockage getBBox]
+        }
+    }
+    set taken [dict create]
+    foreach box $boxes {
         set y0 [$box yMin]
         set y1 [$box yMax]
-        # every row height that the cell overlaps
+        # every row height that the box overlaps
         set y [expr {$first + max(0, ($y0 - $first) / $height) * $height}]
         for {} {$y < $y1} {incr y $height} {
             if {$y + $height > $y0 && [dict exists $rows $y]} {
