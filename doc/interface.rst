@@ -185,7 +185,12 @@ Writing. A link writes active lines into its elastic buffer while the link
 run bit (link ``CONTROL.RUN``) and the analysis run bit (top
 ``CONTROL.RUN``) are both set. A line is written when the SAV that opens it
 has V = 0 and its predicted number lies in 42 to 1121. Writing begins with
-the first such line that starts after both bits are set. A line is written
+the first such line that starts after both bits are set. Each link takes
+both run bits through a synchronizer on its ``lclk``, by the third ``lclk``
+edge after the node takes the write, so links may begin or end their runs a
+few cycles apart. The first line after a start can be written by some links
+only and then lost to a high-water flush. After a stop, a link can still
+write and count a line that the release no longer takes. A line is written
 as 960 sample entries, each holding four consecutive active words (C, Y, C,
 Y), followed by one status entry. The status entry is written at the SAV that
 ends the line, once its CRC words and its ancillary space have been checked.
@@ -777,6 +782,10 @@ it is asserted, and it is held until then while that clock is stopped.
        the links' ring crossings
      - the lclk end of each link's ring crossing (``lclkN``) and the core end
        of the top's ring crossing (``cclk``)
+
+After ``core_rst_n`` is released, each write side writes from the next line
+start. A line whose SAV reaches the port within three ``lclk`` cycles of the
+release may or may not be written.
 
 The core clock runs while a link reset is seen, so the read side is cleared
 within the reset's length. A link whose ``lclk`` is stopped takes a core or
