@@ -297,8 +297,9 @@ asynchronous pins on its synthesized netlist with its bad input, the trace
 of every reset across both synthesized levels (`make reset-reach`) with its
 bad input, the four-state reset, clock gating and reset-known checks with
 their bad inputs,
-the bad input of the strict antenna check, and
-`signoff run --early` on both levels. It ends with a line
+the bad input of the strict antenna check, the antenna diode site search
+on a small block with a hard placement blockage (`make test-diode-sites`),
+and `signoff run --early` on both levels. It ends with a line
 `N passed, N failed`. CI runs it as `bash .ci/run`.
 
 ## Layout of the repository
@@ -340,6 +341,7 @@ the bad input of the strict antenna check, and
 | `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
 | `read-cosim`, `read-cosim-bad` | the read side with its head register against its version with the select, and the bad input |
+| `test-diode-sites` | the antenna stages' diode site search on a small block whose rows a hard placement blockage covers in part: the diode must pass `check_placement` |
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
 | `antenna-compare` | the strict deck's ratio of every gate from 50 upward set beside the router's count of the same pin and layer, at the top and in the partition, as a measurement (`COMPARE_GDS`, `COMPARE_ODB`, `COMPARE_PARTITION`, `COMPARE_OUT`; run record r28) |
 | `layout-changes OLD_GDS=... NEW_GDS=... OLD_DEF=... NEW_DEF=... OUT=...`, `layout-changes-bad` | what an ECO changed between two layouts of the top: a flat XOR of every layer, the components, pins, nets and special nets of the DEFs, and a verdict that passes only when every placed cell that changed is an addition of a master in `ONLY_ADDED` (default `sg13g2_antennanp`) or a move named in `ALLOW_MOVED`, every removed cell is named in `ALLOW_REMOVED`, with the fill re-placed on exactly the sites that they free; the bad inputs are generated. It compared release 1.1 with release 1.0 at commit 10b0275. A layout of release 1.2 is made whole and needs no such comparison, so it stays outside the flow and CI |
