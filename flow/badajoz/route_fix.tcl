@@ -107,6 +107,11 @@ proc route_nets {nets report} {
 # strengthen_slew has just read them at.
 proc buffer_port_nets {routes} {
     global build
+    # a swap by strengthen_slew leaves its nets marked for new parasitics,
+    # which insert_buffer refuses (EST-0104): estimate them again, and read
+    # the routes back at both corners
+    estimate_parasitics -placement
+    read_spef -corner fast $build/${routes}_fast.spef
     read_spef -corner slow $build/${routes}_slew_margin.spef
     sta::redirect_string_begin
     report_check_types -max_slew -violators

@@ -1,3 +1,18 @@
+# A replace_cell leaves the nets of the swapped cell marked for new
+# parasitics, and the resizer's next edit in the same session (insert_buffer,
+# or another replace_cell) then refuses to start: EST-0104, inconsistent
+# parasitics state. The route_fix stage of run AC stopped so, an insert_buffer
+# after a replace_cell. So each edit after a swap first estimates the
+# parasitics again (estimate_parasitics -placement), which clears the marks;
+# the edits are decided before any is made, from the routes as read, so the
+# estimates change no decision. A call with one edit is as before.
+proc strengthen_settle {swapped} {
+    if {$swapped} {
+        estimate_parasitics -placement
+    }
+    return 0
+}
+
 # drivers near their capacitance limit on the routed nets
 # repair_design buffers a net along its Steiner estimate, so a net whose
 # route goes round a partition or a macro row reads short to it and keeps
@@ -28,6 +43,7 @@ proc strengthen_drivers {routes margin} {
     read_spef -corner slow $build/${routes}_slow.spef
 
     set count 0
+    set swapped 0
     foreach line [split $report \n] {
         if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name limit load]} {
             if {[string match *VIOLATED* $line]} {
@@ -51,10 +67,13 @@ proc strengthen_drivers {routes margin} {
                 puts "strengthen: no larger cell for $name ($master, $slow_load pF)"
                 continue
             }
+            set swapped [strengthen_settle $swapped]
             replace_cell [get_full_name $inst] $cell
+            set swapped 1
             puts "strengthen: $name $master -> $cell ($slow_load pF, limit $limit)"
         } else {
             set cell [expr {$load < 0.6 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+            set swapped [strengthen_settle $swapped]
             set dbinst [sta::sta_to_db_inst $inst]
             set location [$dbinst getLocation]
             set x [expr {[lindex $location 0] / 1000.0}]
@@ -116,6 +135,7 @@ proc strengthen_slew {routes margin} {
     }
 
     set count 0
+    set swapped 0
     dict for {driver_name slew} $drivers {
         set driver [get_pins $driver_name]
         set inst [get_cells -of_objects $driver]
@@ -126,13 +146,16 @@ proc strengthen_slew {routes margin} {
         }
         if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 16} {
             set cell sg13g2_${kind}_[expr {$size < 2 ? 2 : $size * 2}]
+            set swapped [strengthen_settle $swapped]
             replace_cell [get_full_name $inst] $cell
+            set swapped 1
             puts "strengthen: $driver_name $master -> $cell (transition $slew ns)"
         } else {
             set net [get_full_name [get_nets -of_objects $driver]]
             set dbinst [sta::sta_to_db_inst $inst]
             lassign [$dbinst getLocation] x y
             set name slew_buffer_$count
+            set swapped [strengthen_settle $swapped]
             insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name $name -net_name ${name}_net
