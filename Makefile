@@ -506,6 +506,12 @@ test-diode-sites:
 	OUT=build/diode_sites $(OPENROAD) tests/cases/diode_site_blockage.tcl > build/diode_sites.log 2>&1 || { cat build/diode_sites.log; false; }
 	@grep -E '^(diode|FAIL)' build/diode_sites.log
 
+# two edits in one call of strengthen_slew, a swap before an inserted buffer
+.PHONY: test-strengthen
+test-strengthen:
+	OUT=build/strengthen_edits $(OPENROAD) tests/cases/strengthen_two_edits.tcl > build/strengthen_edits.log 2>&1 || { cat build/strengthen_edits.log; false; }
+	@grep -E '^(strengthen|FAIL)' build/strengthen_edits.log
+
 ci:
 	scripts/ci.sh
 

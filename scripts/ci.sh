@@ -47,6 +47,7 @@ step reset-known make reset-known
 step reset-known-bad-inputs make reset-known-bad
 step antenna-strict-bad-input make antenna-strict-bad
 step diode-sites make test-diode-sites
+step strengthen-two-edits make test-strengthen
 step early-sdi_link make early-sdi_link
 step early-badajoz make early-badajoz
 

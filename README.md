@@ -299,6 +299,7 @@ bad input, the four-state reset, clock gating and reset-known checks with
 their bad inputs,
 the bad input of the strict antenna check, the antenna diode site search
 on a small block with a hard placement blockage (`make test-diode-sites`),
+two driver edits in one transition repair call (`make test-strengthen`),
 and `signoff run --early` on both levels. It ends with a line
 `N passed, N failed`. CI runs it as `bash .ci/run`.
 
@@ -341,6 +342,7 @@ and `signoff run --early` on both levels. It ends with a line
 | `async-pins`, `async-pins-bad` | the trace of the partition pins `core_rst_n` and `analysis_run`, which the top times as crossings without hold, to the synchronizers that alone may take them, and its bad input |
 | `log-cosim`, `log-cosim-bad` | the mismatch log against its version before the slot packing, and the bad input |
 | `read-cosim`, `read-cosim-bad` | the read side with its head register against its version with the select, and the bad input |
+| `test-strengthen` | the transition repair of the routed stages (`strengthen_slew`) on a small block whose two drivers are far over the limit: a swap and then an inserted buffer, both of which must be made |
 | `test-diode-sites` | the antenna stages' diode site search on a small block whose rows a hard placement blockage covers in part: the diode must pass `check_placement` |
 | `antenna-strict`, `antenna-strict-bad` | the kit's antenna deck in a stricter copy, written at run time, on the top's GDS, and its bad input |
 | `antenna-compare` | the strict deck's ratio of every gate from 50 upward set beside the router's count of the same pin and layer, at the top and in the partition, as a measurement (`COMPARE_GDS`, `COMPARE_ODB`, `COMPARE_PARTITION`, `COMPARE_OUT`; run record r28) |
