@@ -28,3 +28,67 @@ DPL-0033; with the fix it lands at (29.28, 22.68) and the check passes.
 The fix changes where the search may put a diode, and nothing else: the
 antenna stage's transition round, its rounds of diodes and its routes are
 as before.
+
+Run AC
+------
+
+``make signoff RUN=AC`` from a clean clone of commit 915464e with an empty
+build folder, from 03:31 UTC on 2026-12-30, with eight threads for each
+OpenROAD step.
+
+- The partition: its final layout and views by 03:42, identical in its
+  stage figures to runs Y and Z (worst setup +0.241 ns on
+  ``cclk``, worst hold +0.038 ns on ``lclk`` after its clock ECO, which
+  moved ``u_capture.captured[3]`` and ``[4]`` onto ``clock_delay3770`` and
+  ``clock_delay3771``). Its sign-off: SIGNOFF OPEN, 28 passed, mutants
+  open (24 of 30, the same six survivors).
+- The top: synthesis, placement, the tree, global and detailed routing
+  (04:31), and the eco stage at +0.123 ns of setup and +0.062 ns of hold on
+  its own figures (05:23), as on run Z.
+- The antenna stage (05:23 to 05:56): one transition round, one driver
+  strengthened, the block routed again; then 173 pins in its first antenna
+  round, none off the rows, one pin in each of the next two rounds and
+  none in the fourth.
+- The clock ECO: the first pass delayed 51 early branches of the gated
+  ``cclk`` tree behind one delay cell each, resized and took out no cell,
+  and put 109 hold buffers; the second delayed two branches and put 11.
+- ``route_fix`` stopped with EST-0104 (inconsistent parasitics state) at
+  06:12, as below.
+
+Cause of the stop in route_fix
+------------------------------
+
+``route_fix`` reads the clock ECO's routes extracted in a session of its
+own and strengthens the drivers of pins within 5% of the transition limit
+(``strengthen_slew``, ``flow/common/strengthen.tcl``). On run AC that round
+had two drivers: ``cross_launch_4/X``, swapped from ``sg13g2_buf_8`` to
+``sg13g2_buf_16`` (1.10 ns), and ``_51884_/Y``, a ``sg13g2_nand4_1`` that
+gets a ``sg13g2_buf_8`` after it (1.02 ns). A ``replace_cell`` leaves the
+nets of the swapped cell marked for new parasitics, and the resizer refuses
+its next edit while any are marked: the ``insert_buffer`` stopped the stage
+with EST-0104. The same happens in any stage that makes a swap and then
+another edit in one call; the partition's route stage and the top's eco and
+antenna stages made one edit each on run AC, and run Z's antenna stage
+stopped in the same way in a second transition round (run record r38).
+
+Commit b9161dd estimates the parasitics again (``estimate_parasitics
+-placement``) before an edit that follows a swap, in ``strengthen_slew``
+and ``strengthen_drivers``, and before ``route_fix`` buffers input ports;
+the edits are decided from the routes as read before any is made. A call
+with one edit runs as before. A session on run AC's ``clock_eco_2``
+database that repeats ``route_fix`` up to its port buffering made both
+edits and buffered ``scan_in[12]``, ``scan_in[13]`` and ``scan_in[14]``
+(1.10, 1.08 and 1.03 ns) without an error.
+
+``tests/cases/strengthen_two_edits.tcl`` (commit 8a4b889) puts a
+``sg13g2_buf_1`` and a ``sg13g2_nand2_1`` on a small block with written
+routes of 1.5 pF and 0.6 pF (11.01 ns and 6.48 ns at the slow corner). With
+``strengthen.tcl`` before commit b9161dd the call stops with EST-0104 after
+the swap; with it both edits are made. ``make test-strengthen`` runs it, and
+CI runs it as a step.
+
+Run AC went on in its own folder at commit b9161dd from 06:20: the stages
+up to ``clock_eco_2`` were kept (their only changed input,
+``strengthen.tcl``, does what it did before for their single edits, and was
+given its earlier date so that make kept them), and ``make signoff RUN=AC``
+ran again from ``route_fix``.
