@@ -141,7 +141,7 @@ $(BUILD)/badajoz/clock_eco.odb: $(BUILD)/badajoz/clock_eco_2.odb $(BUILD)/sdi_li
 		flow/common/pin_diodes.tcl flow/common/strengthen.tcl
 	ROUTE_FIX_FROM=clock_eco_2 ROUTE_FIX_TO=clock_eco $(OPENROAD) flow/badajoz/route_fix.tcl > $(BUILD)/badajoz/route_fix.log 2>&1 \
 		|| (tail -30 $(BUILD)/badajoz/route_fix.log; false)
-	@grep -E '^route fix: [0-9]+ (drivers|pins)' $(BUILD)/badajoz/route_fix.log
+	@grep -E '^route fix: ([0-9]+ (drivers|pins)|setup, [0-9]+ cells)|^worst slack' $(BUILD)/badajoz/route_fix.log
 
 # fill, netlist, DEF and parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/clock_eco.odb flow/%/final.tcl flow/common/report.tcl

@@ -243,3 +243,57 @@ foreach line [split $report \n] {
     }
 }
 puts "route fix: $left pins over their transition limit on the final routes"
+
+# setup on the final routes
+# the clock ECO delays early branches of the gated cclk tree to meet the
+# skew target, which takes setup from the paths that those branches launch.
+# On run AC one endpoint, u_lb_write.wr_data[191], was left at -0.018 ns at
+# the slow corner, on these routes as at sign-off. Gates on each path within
+# 0.05 ns of the limit are sized up (repair_timing with sizing alone, no new
+# buffers), and their nets routed again; the block is then written, extracted
+# and read again as above.
+estimate_parasitics -placement
+read_spef -corner slow $build/${to}_final_routes_slow.spef
+read_spef -corner fast $build/${to}_final_routes_fast.spef
+set before [snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        puts "route fix: setup, $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
+        incr resized
+    }
+}
+puts "route fix: setup, $resized cells sized up"
+if {$resized > 0} {
+    set nets [changed_nets $before]
+    puts "route fix: setup, [route_nets $nets $build/reports/route_fix/${to}_setup_drc.rpt] nets routed again"
+    set over [pins_over $pin_car 0.0 $build/reports/route_fix/pins_setup.rpt $shared_nets $shared_factor]
+    dict for {pin entry} $over {
+        puts "route fix: left $pin on [lindex $entry 0], ratio [lindex $entry 1] on [lindex $entry 2]"
+    }
+    puts "route fix: [dict size $over] pins over their antenna limit after the setup repair"
+    global_connect
+    write_stage $to
+    extract_stage $to ${to}_setup_routes
+    read_spef -corner slow $build/${to}_setup_routes_slow.spef
+    read_spef -corner fast $build/${to}_setup_routes_fast.spef
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set left 0
+    foreach line [split $report \n] {
+        if {[string match *VIOLATED* $line]} {
+            puts "route fix: transition left: [string trim $line]"
+            incr left
+        }
+    }
+    puts "route fix: $left pins over their transition limit after the setup repair"
+} else {
+    global_route -end_incremental
+}
+report_worst_slack -max
+report_worst_slack -min
