@@ -784,8 +784,8 @@ it is asserted, and it is held until then while that clock is stopped.
        of the top's ring crossing (``cclk``)
 
 After ``core_rst_n`` is released, each write side writes from the next line
-start. A line whose SAV reaches the port within three ``lclk`` cycles of the
-release may or may not be written.
+start. A line whose SAV's last words (XYZ) reach the port within three
+``lclk`` cycles of the release may or may not be written.
 
 The core clock runs while a link reset is seen, so the read side is cleared
 within the reset's length. A link whose ``lclk`` is stopped takes a core or
