@@ -92,3 +92,75 @@ up to ``clock_eco_2`` were kept (their only changed input,
 ``strengthen.tcl``, does what it did before for their single edits, and was
 given its earlier date so that make kept them), and ``make signoff RUN=AC``
 ran again from ``route_fix``.
+
+Run AC's sign-off at commit b9161dd
+-----------------------------------
+
+``route_fix`` ran through on the kept ``clock_eco_2`` database: it
+strengthened ``cross_launch_4`` (``sg13g2_buf_8`` to ``sg13g2_buf_16``) and
+put a ``sg13g2_buf_8`` after ``_51884_``, buffered ``scan_in[12]`` to
+``scan_in[14]``, put diodes at four pins (three of them on the new port
+buffers' nets, at ratios of 232.84, 225.48 and 223.75 on Metal4) and left
+no pin over the transition or antenna limit on its extraction.
+
+The top's sign-off then ended SIGNOFF FAIL. The rtl, antenna and slew
+checks that failed on run Y passed. Setup failed by 0.018 ns at the slow
+corner in ``func``, at ``u_lb_write.wr_data[191]``, on a path launched by
+``entry_first`` behind ``clock_eco_delay38388``, a branch that the clock ECO
+had delayed: the delay that it gave the launch clock came off the path's
+setup. ``make flat-timing`` failed on the same path. The flow's own view
+after ``route_fix``, with the slow corner's parasitics scaled as sign-off
+scales them, gave the same -0.018 ns.
+
+Commit a33943e ends ``route_fix`` with a setup repair on its extracted
+routes: ``repair_timing -setup`` with sizing only (no buffers, no pin
+swaps, no gate cloning), a margin of 0.05 ns, then the changed nets routed
+again, the transition and antenna check repeated and the routes extracted
+again. Run AC went on in its folder at that commit from 07:17, again from
+``route_fix``, with ``strengthen.tcl`` given its earlier date. The repair
+made ``fanout28891`` an ``sg13g2_buf_2`` (from ``sg13g2_buf_1``), and the
+flow's view then gave a worst slack of +0.06 ns on setup and +0.03 ns on
+hold.
+
+Run AC's sign-off at commit a33943e
+-----------------------------------
+
+- The partition (from the first part of the run, unchanged): SIGNOFF OPEN,
+  28 passed, mutants open (24 of 30 caught, survivors 13, 15, 16, 20, 21
+  and 30; 17 of 20 in control logic). Setup +0.190 ns (output setup at
+  ``buf_data[28]``), hold +0.033 ns at the fast corner, static IR drop
+  0.52% (VSS, 6.27 mV) and 0.38% (VDD, 4.53 mV), power 15.19 mW,
+  coverage 98.33% of lines and 97.45% of branches, 11,269 cells in the
+  final netlist.
+- The top: SIGNOFF OPEN, 28 passed, with three open: slack (hold in shift
+  mode on the 160 link data inputs, -0.516 ns slow, -0.433 ns typical,
+  -0.363 ns fast; a tool row), electrical (180 top ports wired straight to
+  a partition counted as unbuffered; a tool row) and levels (open while
+  the partition is OPEN). Setup +0.062 ns at the slow corner in ``func``
+  (``u_lb_write.wr_data[191]``), hold +0.197 ns at the slow corner in
+  ``func``, recovery +2.33 ns. Static IR drop 0.145% (VSS, 1.75 mV) and
+  0.118% (VDD, 1.42 mV) from 826 VDD and 840 VSS feed points. Power
+  120.96 mW on the workload at the typical corner. Coverage 99.12% of
+  lines (1,685 of 1,700) and 99.01% of branches (700 of 707); mutants 26
+  of 30, 17 of 20 in control logic; bench 20 of 20; gate-level bench 24 of
+  24; planted faults 14 of 14. DRC on the kit's main rules (590 rules) and
+  LVS passed, no antenna over. 43,076 cells after synthesis, 883,510 um2
+  of cells, 5.17 m of wire, 30,820 timed endpoints.
+- The project's checks beside the top's sign-off all passed: the
+  floorplan check at both levels (53.5% utilization at placement at each),
+  the four-state checks, proofs, scan shift (top: 20 chains, 35,041 bits in
+  2,349 cycles; partition: 4 chains, 2,391 bits in 964 cycles, also with
+  the link data at X), partition ports (184 of 184), asynchronous pins,
+  reset reach, clock report, clock slew, capture slack, flat timing,
+  power ratio and the strict antenna deck.
+- The clock report: ``lclk`` insertion 2.729 ns and skew 0.478 ns at the
+  worst link, capture skew 0.127 ns; ``cclk`` insertion 4.054 ns (at a
+  line-buffer macro of ``u_link2``'s buffer, ``eb0`` B_CLK) and skew
+  0.659 ns, with the earliest early arrival 3.395 ns at
+  ``u_ring.u_request_sync.stage2``.
+
+The session ended while the hand-off views and their checks were being
+made; their result was not read, and the run's folder was not kept, so
+the figures above are those taken from its logs during the run. Run AC is
+no single build of one commit: every stage up to the clock ECO is of
+commit 915464e, and ``route_fix`` and what follows are of commit a33943e.

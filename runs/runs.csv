@@ -112,3 +112,8 @@ r37_late_status_clean_build,signoff (badajoz run Y; commit 135bf04; FAIL: rtl re
 r38_rtl_check_route_fix,eco (badajoz run Z; clean clone of commit e2b5a37),0.123,,0.062,0,0,
 r38_rtl_check_route_fix,antenna (badajoz run Z; stopped with EST-0104 in its second transition round),,,,,,
 r38_rtl_check_route_fix,antenna (badajoz run Z again at commit eaa9ee0; stopped with DPL-0033: one of 173 diodes off the rows),,,,,,
+r40_diode_sites_clean_build,signoff (sdi_link run AC; commit 915464e; OPEN: mutants),,,0.033,0,0,
+r40_diode_sites_clean_build,eco (badajoz run AC; clean clone of commit 915464e),0.123,,0.062,0,0,
+r40_diode_sites_clean_build,route_fix (badajoz run AC; stopped with EST-0104 after the clock ECO),,,,,,
+r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit b9161dd; FAIL: setup -0.018 ns at u_lb_write.wr_data[191]),-0.018,,,0,0,
+r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit a33943e; OPEN: hold in shift mode and port buffers (tool) and levels),0.062,,0.197,0,0,883510
