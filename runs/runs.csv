@@ -116,4 +116,4 @@ r40_diode_sites_clean_build,signoff (sdi_link run AC; commit 915464e; OPEN: muta
 r40_diode_sites_clean_build,eco (badajoz run AC; clean clone of commit 915464e),0.123,,0.062,0,0,
 r40_diode_sites_clean_build,route_fix (badajoz run AC; stopped with EST-0104 after the clock ECO),,,,,,
 r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit b9161dd; FAIL: setup -0.018 ns at u_lb_write.wr_data[191]),-0.018,,,0,0,
-r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit a33943e; OPEN: hold in shift mode and port buffers (tool) and levels),0.062,,0.197,0,0,883510
+r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit a33943e; OPEN: hold in shift mode and port buffers (tool) and levels),0.062,,,0,0,883510
