@@ -117,3 +117,5 @@ r40_diode_sites_clean_build,eco (badajoz run AC; clean clone of commit 915464e),
 r40_diode_sites_clean_build,route_fix (badajoz run AC; stopped with EST-0104 after the clock ECO),,,,,,
 r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit b9161dd; FAIL: setup -0.018 ns at u_lb_write.wr_data[191]),-0.018,,,0,0,
 r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit a33943e; OPEN: hold in shift mode and port buffers (tool) and levels),0.062,,,0,0,883510
+r41_main_one_build,signoff (sdi_link run AD; commit a33943e; OPEN: mutants),0.190,,0.033,0,0,196801
+r41_main_one_build,eco (badajoz run AD; clean clone of commit a33943e),0.123,,0.062,0,0,

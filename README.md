@@ -30,126 +30,99 @@ in run records r30 and r31.
 
 ### Main: the repaired design on the release 1.2 floorplan
 
-Main carries three RTL repairs, a new floorplan of the top and a clock-tree
-ECO by query on both levels. Run Y (run record r37), `make signoff RUN=Y`
-from a clean clone of commit 5cc1e64, is its last complete layout, and is
-not signed off: the top ended SIGNOFF FAIL on three checks. Commits 7237cbd
-to e2b5a37 answer those three (run record r38): the error map no longer
-keeps the record's always-zero bits 63:55 in registers, which the sign-off
-RTL check could not pair; a `route_fix` stage after the top's clock ECO
-repairs transitions and antennas on its routes; and the repair stage puts
-the scan delay cells of a partition's scan input at the partition's corner
-nearer to the pin. Run Z, `make signoff RUN=Z` from a clean clone of commit
-e2b5a37 with an empty build folder (from 04:02 UTC on 2026-12-29), laid
-out the partition (identical to run Y's) and the top through its eco stage
-(+0.123 ns setup, +0.062 ns hold on the stage's own figures), and then
-stopped in the top's antenna stage: a second transition round's resize
-ended with EST-0104 (inconsistent parasitics state). Commit eaa9ee0 keeps
-one transition round and leaves the rest to `route_fix`; the antenna stage
-was started again from run Z's eco database with it. It passed the
-transition round, then stopped in its first antenna round: of 173 diodes,
-`antenna_fix_0_164` (beside `wire34334/A`) was placed off the rows, and
-`check_placement` failed (DPL-0033). That diode site search
-(`flow/common/pin_diodes.tcl`) is not yet mended, so main has no complete
-layout of its own yet. The first transition round of run Z also showed
-that the scan inputs' port nets are still over the limit at the antenna
-stage (up to 1.10 ns with the 5% margin after its full route, against 1.09
-on run Y), so the new place of the scan delay cells did not cure them by
-itself. The figures of the sections below are of run V, the layout before
-the last two RTL repairs (run records r35 and r36), except where they name
-run Y; run Y's own figures are in run record r37, run Z's in r38.
+Main carries three RTL repairs, a new floorplan of the top and flow changes
+since release 1.1. Its layout is being made by run AD (run record r41):
+`make signoff RUN=AD` from a clean clone of commit a33943e with an empty
+build folder, from 22:31 UTC on 2026-12-30, which lays out both levels to
+GDS with every ECO and the `route_fix` stage in one build. At this commit
+the run had laid out the partition and signed it off OPEN (28 passed,
+mutants open), and the top had passed its eco stage, with the same figures
+as run AC, and was in its antenna stage. The commits after a33943e change
+only documents and run records.
 
-RTL repairs (plan, section RTL freeze, and run record r35):
+The last layout of main that finished is run AC (run record r40). Its
+stages up to the top's clock ECO are of commit 915464e, and its
+`route_fix` stage and what follows are of commit a33943e. Both of its
+sign-offs ended SIGNOFF OPEN: the partition on mutants, and the top on hold
+in shift mode and port buffers (two tool rows) and levels, with setup
++0.062 ns at the slow corner. No layout has passed sign-off, so the record
+repair is in no signed-off layout.
+
+RTL repairs (plan, section RTL freeze):
 - Error records. Each line pair's counts stay in accumulators tagged with
-  its pair number until it closes, so that a record no longer takes another
-  pair's counts or status bits when two pairs of one parity are open at
-  once. The bench's records test (run by `stall`) failed 22 checks in seven
-  records before the repair and passes after it, and fault e1 makes it fail
-  again.
-- Late status events (run record r37). A status pop or a late abort that
-  comes after its pair's last beat has left writes the pair's record
-  again with its CRC, checksum and break fields and the abandoned flag,
-  and holds no accumulator. The read side takes a late abort that comes
-  with its own pair's hand-over a cycle later, so that pair is abandoned.
-  The bench's `late_status`, `late_abort` and `handover_race` tests failed
-  before the repair and pass after it.
+  its pair number until it closes, so that a record takes no other pair's
+  counts or status bits when two pairs of one parity are open at once. The
+  bench's `stall` run reads the records of such pairs, and fault e1 makes
+  it fail.
+- Late status events. A status pop or a late abort that comes after its
+  pair's last beat has left writes the pair's record again with its CRC,
+  checksum and break fields and the abandoned flag, and holds no
+  accumulator. The read side takes a late abort that comes with its own
+  pair's hand-over a cycle later, so that pair is abandoned. The bench's
+  `late_status`, `late_abort` and `handover_race` runs send these cases;
+  each fails on the RTL before the repair. The error map keeps no register
+  for the record's bits 63:55, which are always zero.
 - Reset crossings. A reset reaches another domain's registers only through
   a `reset_cross` on that domain's clock, and the elastic buffers' read
   sides take the link reset as a synchronous clear, so no register that a
   reset does not clear sees it between clock edges. `make reset-reach`
-  traces every reset across both levels: it failed 1,341 pins on the
-  netlists before the repair and passes after it, on the synthesized and on
-  run V's final netlists. The interface specification (Resets) gives what
-  each reset clears at once and what on another domain's clock.
+  traces every reset across both levels, on the synthesized netlists and on
+  the final ones. The interface specification (Resets) gives what each
+  reset clears at once and what on another domain's clock.
 
-Bench addition (no RTL change): the `errors` run goes on to send a wrong
-line number on one link at a time, once on link 0, twice on link 1, three
-times on link 2 and four times on link 3, and reads `FLUSH_LINK0` to
-`FLUSH_LINK3` back as those four counts, with `HIGH_WATER`, the pairs lost
-and their records. No other run expects a count other than zero for link
-1 or link 2, so a register select that returned a wrong slice of the counters for
-`FLUSH_LINK2` passed every CI test; as planted fault m1
-(`tests/faults/m1_flush_link2_slice.patch`) it now fails the `errors` run,
-and CI runs the planted faults (`signoff run --only faults`). The same
-fault planted in each other counter register fails at least one run,
-except in `PARITY_ERRORS` (run record r39); in `FLUSH_LINK1` only the new
-part catches it.
+The `errors` run of the bench sends a wrong line number on one link at a
+time, once on link 0, twice on link 1, three times on link 2 and four times
+on link 3, and reads `FLUSH_LINK0` to `FLUSH_LINK3` back as those four
+counts, with `HIGH_WATER`, the pairs lost and their records. Planted fault
+m1 (`tests/faults/m1_flush_link2_slice.patch`), a register select that
+returns a wrong slice of the counters for `FLUSH_LINK2`, fails that run,
+and CI runs the planted faults (`signoff run --only faults`).
 
-Floorplan (run records r32 to r34): the lower macro row at y = 790.02 and
-the upper row at 1,750.14, the release loop in a band over the partitions'
-pins and the raster port registers under their pins, every
-register-launched net that crosses a row with one buffer on each side,
-66.67 um gaps under the raster pins, TopMetal1 tracks 3.28 um apart and the
-SRAMs' Metal5 supply stripes every 30 um. Transition limits of 1.0 ns on
-data and 0.5 ns on clock paths stand in every mode's constraints at both
-levels. The die, the partitions' places and every pin are release 1.1's.
+Floorplan: the lower macro row at y = 790.02 and the upper row at
+1,750.14, the release loop in a band over the partitions' pins and the
+raster port registers under their pins, every register-launched net that
+crosses a row with one buffer on each side, 66.67 um gaps under the raster
+pins, TopMetal1 tracks 3.28 um apart and the SRAMs' Metal5 supply stripes
+every 30 um. Transition limits of 1.0 ns on data and 0.5 ns on clock paths
+stand in every mode's constraints at both levels. The die, the partitions'
+places and every pin are release 1.1's.
 
-Flow changes since release 1.1 besides the floorplan: the eco stage takes
-its guides from a full global route; the antenna stage first strengthens
-the drivers of pins over the transition limit on the routes and routes the
-whole block again, as the eco stage does; the partition puts a diode at
-each scan input and at `link_rst_n` on its south edge, where the top has no
-rows; both hold repairs of the partition keep 0.1 ns of setup; the
-partition's route stage strengthens drivers near the transition limit on
-its extracted routes; the bands stage takes the cells in the order of
-their names; and a `clock_eco` stage on each level's routed
-database repairs the clock trees (run record r36). In the partition it
-moves two capture flops onto their neighbours' delay cells. At the top it
-takes out eight delay cells, adds two buffers at the root of the ungated
-`cclk` branch, sizes two delay cells ahead of partition pins and puts a
-delay cell on eight synchronizer scan inputs. The top's stages up to its
-antenna stage read the partition's views as routed, ahead of its clock
-ECO, and its clock ECO, final stage and sign-off read the partition's
-final views.
+The flow, besides the floorplan:
+- The eco stage takes its guides from a full global route.
+- The antenna stage first strengthens the drivers of pins over the
+  transition limit on the routes and routes the whole block again, in one
+  round; its diodes keep clear of placed cells and of hard placement
+  blockages.
+- The partition puts a diode at each scan input and at `link_rst_n` on its
+  south edge, where the top has no rows; both hold repairs of the partition
+  keep 0.1 ns of setup, and its route stage strengthens drivers near the
+  transition limit on its extracted routes.
+- The top's repair stage puts the scan delay cells of a partition's scan
+  input at the partition's corner nearer to the pin.
+- A `clock_eco` stage on each level's routed database measures the routed
+  tree and decides its changes from the measurements. The partition moves
+  early capture flops onto a neighbour's delay cell. The top, in two
+  passes, takes out late delay cells of the tree stages' balance, resizes
+  or takes out the delay cell ahead of a late partition pin, delays early
+  branches and repairs hold on the moved clocks.
+- A `route_fix` stage after the top's clock ECO repairs transitions and
+  antennas on its routes, buffers input ports near the transition limit,
+  and sizes up gates on setup paths within 0.05 ns of the limit on its
+  extracted routes, since the clock ECO's delayed branches take setup from
+  the paths that they launch.
+- Each driver edit of a transition repair that follows a swap first
+  estimates the parasitics again, since the resizer refuses an edit while a
+  swap's nets wait for new ones (EST-0104).
+- The top's stages up to its antenna stage read the partition's views as
+  routed, ahead of its clock ECO, and its clock ECO, final stage and
+  sign-off read the partition's final views.
 
-The clock ECO stages measure the routed trees and decide their changes
-from the measurements (run record r37): the partition moves early capture
-flops onto a neighbour's delay cell, and the top, in two passes, takes out
-late delay cells of the tree stages' balance, resizes or takes out the
-delay cell ahead of a late partition pin, delays early branches and repairs
-hold on the moved clocks. Run V's clock ECO, which named cells of run U's
-trees, is kept in `eco/run_v` and runs at commit 594b631, outside the build
-and CI.
+Run V's clock ECO, which named cells of run U's trees, is kept in
+`eco/run_v` and runs at commit 594b631, outside the build and CI.
 
-Run Y is `make signoff RUN=Y` from a clean clone of commit 5cc1e64 with an
-empty build folder, from 20:37 UTC on 2026-12-28. Its old clock ECO stopped
-at the top on run U's cell names, and the clone went on in the same folder
-from 23:38 at commit 135bf04, which changes only the bench, the plan, the
-clock ECO stages and their rules, to about 01:50 on 2026-12-29. On run Y
-every clock target is met with the derate: capture skew 0.127 ns, `lclk`
-2.729 ns and 0.478 ns, `cclk` 4.234 ns and 0.579 ns. The top's floorplan
-check passes (no row crossing fails), flat timing meets setup and hold
-(+0.015 ns, +0.009 ns), and every project check of `make signoff` passes
-except the strict antenna check. The partition ends SIGNOFF OPEN (28
-passed, mutants open). The top ends SIGNOFF FAIL: rtl (1,363 registers'
-next states and 91 macro inputs differ from the RTL, cause not examined),
-antenna (`cclk` on Metal5 at a clock ECO delay cell, ratio 211.80 against
-200) and electrical (two pins at 1.036 ns against 1.0 ns on the net of
-the port `scan_in[12]`; run record r37 put them on the clock ECO's hold
-repair, but the hold buffer there came from the eco stage, and the cause is
-the port's route, run record r38), besides the two tool rows.
-
-The paragraphs below describe run V's sign-off.
+On run AC every clock target is met with the derate: capture skew 0.127 ns,
+`lclk` 2.729 ns and 0.478 ns, `cclk` 4.054 ns and 0.659 ns, and every
+project check of `make signoff` passed.
 
 The partition ends SIGNOFF OPEN: 28 checks pass, and only mutants is open
 (24 of 30 caught, bar 26). Its six survivors change no port at the
@@ -159,41 +132,27 @@ and `make reset-known` catch the other three (13, 15 and 16), which
 signoff's bench cannot see because it may not reach inside the design.
 The top's levels check stays open while the partition is OPEN.
 
-The top ends SIGNOFF OPEN: 28 checks pass, drc, lvs, routing, antenna and
-clocks among them, and slack, electrical and levels are open. Slack and
-electrical are open only on the two items that the partitions' abstracts
-hide from the check (port buffers, and shift-mode hold on the link data
-inputs), each with a project check in its place. Setup is met at every
-corner (+0.247 ns at the slow corner) and functional hold too (+0.043 ns at
-the fast corner). The top's drc ran the kit's main rules only: the extra
-decks are left out above 10,000 cells, as the command's release bars leave
-them out. The project's flat timing across both levels meets setup and hold
-in both modes at both corners (+0.247 ns and +0.031 ns), and the far resets
-through the asynchronous clears meet them by +1.298 ns and +0.247 ns. The
-strict antenna check passes with no marker at the kit's limit. Every clock
-target of the specification is met with the derate (Targets and results).
+The top ends SIGNOFF OPEN on run AC: 28 checks pass, and slack (hold in
+shift mode), electrical (port buffers) and levels are open; the first two
+are tool rows below.
 
 The design is not signed off. Only SIGNOFF PASS from `signoff` is signed
 off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
-| `sdi_link` | 8,351 (plan 14,000) | 11,267 in the routed netlist | 1,093.92 x 616.56 | 53.5% at placement; 196,800 um2 of cells routed |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 41,871 (plan 16,500) | 51,058 in the routed netlist | 4,492.32 x 2,246.16 | 53.4% flat at placement; 859,401 um2 of cells routed |
+| `sdi_link` | 8,351 (plan 14,000) | 11,267 placed (run AD) | 1,093.92 x 616.56 | 53.5% at placement; 196,801 um2 of cells in the final layout |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 43,076 (plan 16,500; run AC) | not kept for run AC | 4,492.32 x 2,246.16 | 53.5% flat at placement; 883,510 um2 of cells in the final layout (run AC) |
 
 Open items. Rows of `signoff/pending` under `sdi_link` and `badajoz` are
 sign-off's items, and rows under `scripts` are the project's own checks.
 
 | item | state |
 |---|---|
-| top rtl check (run Y) | 1,363 of 6,140 registers' next states and 91 of 3,996 macro inputs differed from the RTL. Cause: 18 registers held the record's bits 63:55, which are always zero; the flow's synthesis removed them and the check's reading of the RTL kept them, so nothing behind them could be paired. Commit 7237cbd drops them from the RTL; on a netlist synthesized from it `signoff run --only rtl` passes every item (6,191 registers, 3,996 macro inputs). Open: run Z stopped before its sign-off |
-| top antenna on `cclk` (run Y) | ratio 211.80 against 200 on Metal5 at `clock_eco_delay38488/A`, and the strict antenna check on the same net: the clock ECO routed its nets without the antenna stage's repair. The `route_fix` stage (commit 310d7fc) put a diode beside it on run Y's database, after which OpenROAD's count left no pin over. Open: run Z stopped before its sign-off |
-| top slew (run Y) | two pins at 1.036 ns against 1.0 ns on `scan_in[12]`, whose route from the port under `u_link3` went round the partition's far side (2.0 mm) to its scan delay cells above it. The repair stage now puts those cells at the partition's nearer corner, and the `route_fix` stage buffers input ports near the limit and routes their nets again (on run Y's database: 1.48 mm, and no pin over on the flow's extraction). Open: run Z stopped before its sign-off |
-| top flow at the antenna stage (run Z) | run Z stopped there with EST-0104 in a second transition round; commit eaa9ee0 keeps one round, and its rerun from run Z's eco database passed that round but stopped in the first antenna round with DPL-0033: one of 173 diodes (`antenna_fix_0_164`) was placed off the rows. The clock ECO passes, `route_fix` and the sign-offs of main have not run |
 | `sdi_link` mutants | 24 of 30 (bar 26), 17 of 20 in control logic, as above |
 | top levels | open while the partition's run is OPEN |
-| top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184) |
-| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link |
+| top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184 on run AC) |
+| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast; run AC) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link (run AC) |
 | far resets through the asynchronous clears | each buffer's write side, the `lclk` end of a link's ring crossing and the top's two crossing ends take a reset through their clears, and are timed through them only by `make flat-timing`, since sign-off leaves the clear-to-output arcs out |
 | top drc, extra decks | not run, as on every earlier run (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level; fill and density belong to the chip |
@@ -222,18 +181,22 @@ Weaknesses found by probes and proofs:
   found once from the release unit's signals. If a change moves the
   hand-over by more than the two cycles that its sweep covers on either
   side, the test passes without reaching the race.
-- The worst fast-corner hold inside the partition is +0.031 ns, on the
+- The worst fast-corner hold inside the partition is +0.033 ns, on the
   scan input of `u_capture.captured[3]`, whose clock the clock ECO made
-  0.28 ns later.
+  later.
 - Survivor 13 of the partition's draw, the read side's core reset held
   inactive, is caught by `make reset-known` only; no bench run shows it at
   the ports, and whether some order of resets would was not examined.
+- The top's worst setup slack on run AC, +0.062 ns at the slow corner, is on a
+  path that a branch delayed by the clock ECO launches; `route_fix` sizes
+  gates on such paths up to a margin of 0.05 ns and no further.
 
 ## Targets and results
 
-Every figure is of run V, from `signoff` or from the project's scripts on
-the same layouts with sign-off's extracted parasitics. Run Y's figures,
-and the checks that it fails, are in run record r37.
+Every figure is of run V (commit 594b631, the RTL before the last two
+repairs), the last run whose every figure was kept, from `signoff` or from
+the project's scripts on the same layouts with sign-off's extracted
+parasitics. Run AC's sign-off figures are in run record r40.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -257,7 +220,7 @@ and the checks that it fails, are in run record r37.
 | link data hold in shift mode, flat | not negative | +1.566 ns slow, +0.582 ns fast on every link | flat-timing script |
 | outline | the die-area goal, 9.95 to 10.25 mm2 (partition 0.665 to 0.690 mm2) | 4,492.32 x 2,246.16 um (10.09 mm2); partition 1,093.92 x 616.56 um | both sign-offs |
 | starting utilization | 52% | partition 53.5%, top 53.4% flat | floorplan check |
-| floorplan rules of the top | every rule | one row crossing fails (open items) | floorplan check |
+| floorplan rules of the top | every rule | one row crossing fails on run V; every rule passes on run AC | floorplan check |
 | link capture, slow and fast | setup and hold in the window | setup 2.114 / 2.236 ns, hold 1.615 / 1.962 ns, every link | capture-slack script |
 | lclk insertion and skew, with the derate | 4.6 ns, 0.5 ns | 2.729 ns, 0.478 ns (worst link) | clock-report script |
 | link capture skew, with the derate | 0.3 ns | 0.130 ns, every link | clock-report script |
