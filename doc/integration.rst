@@ -16,11 +16,11 @@ Its outline is a 2:1 rectangle. The block routes signals on Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. The behaviour at the ports is
 given in the interface specification.
 
-Unless a figure names another source, it was measured on run V, the layouts
-of both levels made from the repaired RTL on the release 1.2 floorplan, with
-their clock trees repaired on the routed layouts. Run V is not a release,
-and release 1.1 (run N) differs from it as the section Changes from release
-1.1 gives. The section Sources of the figures lists
+Unless a figure names another source, it was measured on run AD, the
+layouts of both levels made from the repaired RTL of commit a33943e on the
+release 1.2 floorplan in one build, with their clock trees repaired on the
+routed layouts. Run AD is not a release, and release 1.1 (run N) differs
+from it as the section Changes from release 1.1 gives. The section Sources of the figures lists
 what was run for each figure and what was not run.
 
 Changes from release 1.1
@@ -49,13 +49,17 @@ Floorplan and layout
   apart. Every cell of both levels was placed and routed again. Transition
   limits of 1.0 ns on data and 0.5 ns on clock paths stand in the
   constraints of every mode. The clock trees of both levels were then
-  repaired on the routed layouts: two capture flops of each link and
-  twenty cells of the top's ``cclk`` tree changed, and every other cell
-  kept its place.
+  repaired on the routed layouts: two capture flops of each link moved
+  onto a neighbouring delay cell, and the top's
+  ``cclk`` tree had 53 early branches delayed behind a delay cell each and
+  120 hold buffers added on the moved clocks. Transitions, antennas and
+  setup were then repaired once more on the top's routes: five drivers
+  strengthened, among them buffers at ``scan_in[12]`` to ``scan_in[14]``,
+  diodes at four pins and one buffer sized up.
 
 Timing
   Sign-off's setup and hold at each corner and mode, release 1.1 (run N)
-  and this layout (run V):
+  and this layout (run AD):
 
   .. list-table::
      :header-rows: 1
@@ -65,17 +69,17 @@ Timing
        - typical
        - fast
      * - func setup
-       - +0.310 / +0.247 ns
-       - +2.318 / +2.343 ns
+       - +0.310 / +0.062 ns
+       - +2.318 / +2.313 ns
        - +2.333 / +2.344 ns
      * - func hold
-       - +0.128 / +0.125 ns
-       - +0.084 / +0.073 ns
-       - +0.011 / +0.043 ns
+       - +0.128 / +0.197 ns
+       - +0.084 / +0.116 ns
+       - +0.011 / +0.029 ns
      * - shift setup
-       - +4.123 / +4.259 ns
-       - +6.367 / +6.449 ns
-       - +7.584 / +7.635 ns
+       - +4.123 / +4.158 ns
+       - +6.367 / +6.385 ns
+       - +7.584 / +7.599 ns
      * - shift hold, link data inputs at the partitions' pins (Timing budgets)
        - -0.561 / -0.516 ns
        - -0.456 / -0.433 ns
@@ -197,25 +201,25 @@ budget.
 
    * - level
      - share
-     - worst drop on run V, ``VDD``
-     - worst drop on run V, ``VSS``
+     - worst drop on run AD, ``VDD``
+     - worst drop on run AD, ``VSS``
    * - inside a partition, from its TopMetal1 straps
      - 1% (12 mV)
      - 0.38% (4.53 mV)
      - 0.52% (6.27 mV)
    * - top, from the feed points to every cell and partition strap
      - 2% (24 mV)
-     - 0.09% (1.13 mV)
-     - 0.11% (1.28 mV)
+     - 0.12% (1.42 mV)
+     - 0.15% (1.75 mV)
    * - block
      - 3% (36 mV)
-     - 0.47%
-     - 0.63%
+     - 0.50%
+     - 0.67%
 
-The top's figures come from the ir check of the top's sign-off run on run V,
-with the feed points above and the 119.3 mW of total power that the check
-took. The partition's figures come from the partition's sign-off run on run
-V. Both are static. Dynamic drop and
+The top's figures come from the ir check of the top's sign-off run on run
+AD, with the feed points above and the 121.0 mW of total power that the
+check took. The partition's figures come from the partition's sign-off run
+on run AD. Both are static. Dynamic drop and
 current density were not analysed.
 
 Clocks
@@ -233,25 +237,25 @@ them for the block's sake.
      - source
      - frequency (period in the SDC)
      - root gate
-     - insertion on run V
+     - insertion on run AD
      - limit
    * - ``lclk0`` to ``lclk3``
      - forwarded by each link's deserializer
      - 74.25 MHz or 74.25/1.001 MHz (13.468 ns)
      - ``u_linkN.u_clocks.u_lclk_gate``
-     - 2.729 ns, skew 0.478 ns, capture flops within 0.130 ns
+     - 2.729 ns, skew 0.478 ns, capture flops within 0.127 ns
      - 4.6 ns, skew 0.5 ns, capture flops within 0.3 ns
    * - ``cclk``
      - board oscillator
      - 105 MHz (9.524 ns)
      - ``u_ring.u_cclk_gate``
-     - 3.914 ns, skew 0.636 ns across the block
+     - 4.054 ns, skew 0.659 ns across the block
      - 5.1 ns, skew 0.7 ns
    * - ``rclk``
      - host controller
      - 25 MHz (40 ns)
      - ``u_ring.u_rclk_gate``
-     - 2.749 ns, skew 0.415 ns among the top's flops
+     - 2.782 ns, skew 0.444 ns among the top's flops
      - none
 
 Insertion is the latest late arrival at a sink, counted from the clock port
@@ -259,10 +263,11 @@ at the slow corner in mode ``func`` with the sign-off constraints' 5% derate.
 Skew is the latest late arrival less the earliest early arrival, less the
 late-minus-early difference at the two sinks' last common point of the tree.
 The block-wide ``cclk`` skew is set by the synchronizers on the ungated
-``cclk`` beside the root gate (earliest early arrival 3.225 ns at
-``u_ring.u_link_reset_sync``), whose branch leaves the gated tree 0.288 ns
-from the port, against the line buffer's write registers (latest late
-arrival 3.889 ns at ``u_lb_write``). The capture flops of each link hang on
+``cclk`` beside the root gate (earliest early arrival 3.395 ns at
+``u_ring.u_request_sync.stage2``) against the read port of the elastic
+buffer's first macro in ``u_link2`` (latest late arrival 4.054 ns at
+``u_link2/u_ebuf.u_eb0.u_macro/B_CLK``); the two share no point of the tree
+past the port, so no common-path credit is taken. The capture flops of each link hang on
 delay cells of one branch of the gated ``lclk`` tree.
 
 Each gate opens only while one of the conditions in the interface
@@ -273,8 +278,8 @@ frame is in the ring. Each also runs for a pending ring access into its
 domain and while the reset of that domain is asserted, and ``cclk`` also while
 a link reset is seen. In the idle state (no
 video, ``lclk`` running, analysis stopped, no ring traffic) all gates are
-closed and the macros are deselected. Idle standard-cell power is then 2.39%
-of full load (2.69 mW against 112.74 mW at the typical corner). Only the
+closed and the macros are deselected. Idle standard-cell power is then 2.32%
+of full load (2.66 mW against 114.36 mW at the typical corner). Only the
 gates, their enable and request synchronizers, the reset synchronizers and
 the ring's first input stage run on the ungated clocks.
 
@@ -307,8 +312,8 @@ The raster and ring budgets are counted from the mean arrival of ``cclk``
 and ``rclk`` at the block's registers (Timing budgets). The neighbouring
 blocks' port registers must therefore be clocked from trees balanced to that
 arrival. At the slow corner with the derate, the top's flops receive
-``cclk`` from 3.225 ns (earliest early arrival) to 3.889 ns (latest late
-arrival) after its pin, and ``rclk`` from 2.334 to 2.749 ns.
+``cclk`` from 3.388 ns (earliest early arrival) to 3.929 ns (latest late
+arrival) after its pin, and ``rclk`` from 2.337 to 2.782 ns.
 
 Resets
 ------
@@ -440,7 +445,7 @@ A budget is counted from one of two references:
 The scan ports keep half a ``cclk`` period in mode ``func`` so that they
 stay timed while ``scan_en`` holds the chains off.
 
-Sign-off of the top on run V finds the link data inputs short of hold by up
+Sign-off of the top on run AD finds the link data inputs short of hold by up
 to 0.516 ns in mode ``shift`` at the partitions' pins, because the shift budget
 is counted from the ``lclk`` pin at the top. The hand-off shift SDC keeps that
 budget, so a chip that times the block with it will see the same miss. Timed
@@ -464,7 +469,7 @@ chain's clock is the clock of all its flops.
 In shift mode ``scan_en`` and ``test_mode`` are high and all clock ports are
 driven at 25 MHz. ``test_mode`` opens all root gates and holds the
 synchronized resets inactive. A shift simulation through all 20 chains of
-the final netlists passed on run V (34,261 bits in 2,303 cycles). No capture
+the final netlists passed on run AD (35,041 bits in 2,349 cycles). No capture
 mode is constrained and no test patterns were generated.
 
 Raster stream
@@ -523,47 +528,47 @@ Sources of the figures
      - what was run
    * - pin positions, edges and layers, supply straps
      - Edges and pins
-     - ``make pin-table`` on run V's final top database
+     - ``make pin-table`` on run AD's final top database
    * - distances from the outline, fill
      - Placement in the chip
-     - ``make edge-clearance`` on run V's final top GDS
+     - ``make edge-clearance`` on run AD's final top GDS
    * - feed points
      - 826 ``VDD``, 840 ``VSS``
      - ``scripts/feed_points.py``, which writes the top's sign-off IR sources
    * - static IR drop, top
-     - 0.11% (1.28 mV)
-     - ir check of the top's sign-off run on run V
+     - 0.15% (1.75 mV)
+     - ir check of the top's sign-off run on run AD
    * - static IR drop, partition
      - 0.52% (6.27 mV)
-     - ir check of the partition's sign-off run on run V
+     - ir check of the partition's sign-off run on run AD
    * - clock insertion and skew
      - Clocks
-     - ``make clock-report`` on run V with sign-off's extracted parasitics,
+     - ``make clock-report`` on run AD with sign-off's extracted parasitics,
        slow corner
    * - link capture slack
      - Clocks
-     - ``make capture-slack`` on run V, slow and fast corners
+     - ``make capture-slack`` on run AD, slow and fast corners
    * - idle power ratio
-     - 2.39%
-     - ``make power-ratio`` on run V, typical corner, from the idle and
+     - 2.32%
+     - ``make power-ratio`` on run AD, typical corner, from the idle and
        workload bench runs
    * - shift-mode hold on the link data, top against the ``lclk`` pin
      - -0.516 ns
-     - timing check of the top's sign-off run on run V
+     - timing check of the top's sign-off run on run AD
    * - shift-mode hold on the link data, flat
      - +1.566 ns slow, +0.582 ns fast
      - ``scripts/timing_view.py flat`` (the ``flat-timing`` target) on run
-       V with sign-off's extracted parasitics
+       AD with sign-off's extracted parasitics
    * - link data in shift mode at X
      - all four partition chains clean
-     - ``make scan-shift-link-x`` on run V's partition netlist
+     - ``make scan-shift-link-x`` on run AD's partition netlist
    * - scan chains
      - Scan chains
-     - ``make chain-table`` on run V's final top database and the chain
+     - ``make chain-table`` on run AD's final top database and the chain
        orders of both levels
    * - scan shift
      - 20 chains pass
-     - ``make scan-shift`` on run V's final netlists
+     - ``make scan-shift`` on run AD's final netlists
    * - ring latency
      - Register ring
      - ``make ring-latency``, an Icarus simulation of the RTL
@@ -581,7 +586,7 @@ Hand-off views
 --------------
 
 ``make handoff RUN=K`` builds the views of the top and of the partition from
-the final layouts of a run, here run V, into ``build/handoff/badajoz`` and
+the final layouts of a run, here run AD, into ``build/handoff/badajoz`` and
 ``build/handoff/sdi_link``. The top's folder is complete in itself. Each
 folder holds a ``manifest.json`` with the size and SHA-256 of every file, the
 commit and whether the work tree had changes, the run as given, the tools,

@@ -119,3 +119,5 @@ r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit b91
 r40_diode_sites_clean_build,signoff (badajoz run AC from route_fix at commit a33943e; OPEN: hold in shift mode and port buffers (tool) and levels),0.062,,,0,0,883510
 r41_main_one_build,signoff (sdi_link run AD; commit a33943e; OPEN: mutants),0.190,,0.033,0,0,196801
 r41_main_one_build,eco (badajoz run AD; clean clone of commit a33943e),0.123,,0.062,0,0,
+r41_main_one_build,route_fix (badajoz run AD; 5 drivers strengthened; 4 diodes; 1 cell sized up for setup),0.06,,0.03,,,
+r41_main_one_build,signoff (badajoz run AD; commit a33943e; OPEN: hold in shift mode and port buffers (tool) and levels),0.062,,0.029,0,0,883506

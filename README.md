@@ -31,22 +31,14 @@ in run records r30 and r31.
 ### Main: the repaired design on the release 1.2 floorplan
 
 Main carries three RTL repairs, a new floorplan of the top and flow changes
-since release 1.1. Its layout is being made by run AD (run record r41):
-`make signoff RUN=AD` from a clean clone of commit a33943e with an empty
-build folder, from 22:31 UTC on 2026-12-30, which lays out both levels to
-GDS with every ECO and the `route_fix` stage in one build. At this commit
-the run had laid out the partition and signed it off OPEN (28 passed,
-mutants open), and the top had passed its eco stage, with the same figures
-as run AC, and was in its antenna stage. The commits after a33943e change
-only documents and run records.
-
-The last layout of main that finished is run AC (run record r40). Its
-stages up to the top's clock ECO are of commit 915464e, and its
-`route_fix` stage and what follows are of commit a33943e. Both of its
-sign-offs ended SIGNOFF OPEN: the partition on mutants, and the top on hold
-in shift mode and port buffers (two tool rows) and levels, with setup
-+0.062 ns at the slow corner. No layout has passed sign-off, so the record
-repair is in no signed-off layout.
+since release 1.1. Its layout is run AD (run record r41): `make signoff
+RUN=AD` from a clean clone of commit a33943e with an empty build folder,
+from 22:31 UTC on 2026-12-30, in which both levels were laid out to GDS
+with every ECO and the `route_fix` stage; both sign-offs and the project's
+checks ended by 04:49 UTC on 2026-12-31. The commits after a33943e change
+only documents and run records. Both sign-offs ended SIGNOFF OPEN, with
+only the items of `signoff/pending` failing (below). No layout of main has
+passed sign-off, so the record repair is in no signed-off layout.
 
 RTL repairs (plan, section RTL freeze):
 - Error records. Each line pair's counts stay in accumulators tagged with
@@ -120,9 +112,10 @@ The flow, besides the floorplan:
 Run V's clock ECO, which named cells of run U's trees, is kept in
 `eco/run_v` and runs at commit 594b631, outside the build and CI.
 
-On run AC every clock target is met with the derate: capture skew 0.127 ns,
-`lclk` 2.729 ns and 0.478 ns, `cclk` 4.054 ns and 0.659 ns, and every
-project check of `make signoff` passed.
+On run AD every clock target is met with the derate: capture skew 0.127 ns,
+`lclk` 2.729 ns and 0.478 ns, `cclk` 4.054 ns and 0.659 ns (Targets and
+results). The top's floorplan check passes, and every project check of
+`make signoff` passes, with the strict antenna deck.
 
 The partition ends SIGNOFF OPEN: 28 checks pass, and only mutants is open
 (24 of 30 caught, bar 26). Its six survivors change no port at the
@@ -132,17 +125,19 @@ and `make reset-known` catch the other three (13, 15 and 16), which
 signoff's bench cannot see because it may not reach inside the design.
 The top's levels check stays open while the partition is OPEN.
 
-The top ends SIGNOFF OPEN on run AC: 28 checks pass, and slack (hold in
-shift mode), electrical (port buffers) and levels are open; the first two
-are tool rows below.
+The top ends SIGNOFF OPEN: 28 checks pass, and three are open: slack
+(hold in shift mode at the partitions' pins) and electrical (port buffers),
+both tool rows below, and levels while the partition is OPEN. Setup passes
+by +0.062 ns at the slow corner and hold in `func` by +0.029 ns at the fast
+corner. Mutants pass at the top (26 of 30).
 
 The design is not signed off. Only SIGNOFF PASS from `signoff` is signed
 off.
 
 | level | cells after synthesis | placed cells | outline (um) | utilization |
 |---|---|---|---|---|
-| `sdi_link` | 8,351 (plan 14,000) | 11,267 placed (run AD) | 1,093.92 x 616.56 | 53.5% at placement; 196,801 um2 of cells in the final layout |
-| `badajoz`, own logic, `LOG_DEPTH` 16 | 43,076 (plan 16,500; run AC) | not kept for run AC | 4,492.32 x 2,246.16 | 53.5% flat at placement; 883,510 um2 of cells in the final layout (run AC) |
+| `sdi_link` | 8,351 (plan 14,000) | 11,267 placed | 1,093.92 x 616.56 | 53.5% at placement; 196,801 um2 of cells in the final layout |
+| `badajoz`, own logic, `LOG_DEPTH` 16 | 43,076 (plan 16,500) | 52,820 in the final netlist | 4,492.32 x 2,246.16 | 53.5% flat at placement; 883,506 um2 of cells in the final layout |
 
 Open items. Rows of `signoff/pending` under `sdi_link` and `badajoz` are
 sign-off's items, and rows under `scripts` are the project's own checks.
@@ -151,8 +146,8 @@ sign-off's items, and rows under `scripts` are the project's own checks.
 |---|---|
 | `sdi_link` mutants | 24 of 30 (bar 26), 17 of 20 in control logic, as above |
 | top levels | open while the partition's run is OPEN |
-| top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184 on run AC) |
-| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast; run AC) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link (run AC) |
+| top port buffers (tool) | `signoff` counts the 180 top ports wired straight to a partition as unbuffered, because the partition's abstract hides its own port buffers. `make partition-ports` stands in: one buffer behind each of the 184 partition ports that the top wires to its own ports (184 of 184 on run AD) |
+| link data hold in shift mode (tool) | `signoff` takes the shift budget against `lclk` at the top, where it has no registers, and finds up to 0.516 ns (slow corner; 0.433 ns typical, 0.363 ns fast) of hold missing at the partitions' pins. `make flat-timing` stands in, with the budget counted from the mean `lclk` arrival at each link's registers, as the partition counts it: +1.566 ns slow and +0.582 ns fast on every link |
 | far resets through the asynchronous clears | each buffer's write side, the `lclk` end of a link's ring crossing and the top's two crossing ends take a reset through their clears, and are timed through them only by `make flat-timing`, since sign-off leaves the clear-to-output arcs out |
 | top drc, extra decks | not run, as on every earlier run (main rules pass). On run J the front, wells and two of the six extra decks ended with no marker before that run was stopped |
 | density | not checked at either level; fill and density belong to the chip |
@@ -187,55 +182,53 @@ Weaknesses found by probes and proofs:
 - Survivor 13 of the partition's draw, the read side's core reset held
   inactive, is caught by `make reset-known` only; no bench run shows it at
   the ports, and whether some order of resets would was not examined.
-- The top's worst setup slack on run AC, +0.062 ns at the slow corner, is on a
+- The top's worst setup slack, +0.062 ns at the slow corner, is on a
   path that a branch delayed by the clock ECO launches; `route_fix` sizes
   gates on such paths up to a margin of 0.05 ns and no further.
 
 ## Targets and results
 
-Every figure is of run V (commit 594b631, the RTL before the last two
-repairs), the last run whose every figure was kept, from `signoff` or from
-the project's scripts on the same layouts with sign-off's extracted
-parasitics. Run AC's sign-off figures are in run record r40.
+Every figure is of run AD, from `signoff` or from the project's scripts on
+the same layouts with sign-off's extracted parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | raster throughput | 960 cycles per line pair | 960 | bench `workload`, `FIGURE line_pair_cycles` |
-| bench, coverage, top | every run passes, 90% lines and branches | 20 of 20 items; 99.08% lines, 98.98% branches | top sign-off |
+| bench, coverage, top | every run passes, 90% lines and branches | 20 of 20 items; 99.12% lines, 99.01% branches | top sign-off |
 | bench, coverage, partition | the same | 17 of 17 items; 98.33% lines, 97.45% branches | `sdi_link` sign-off |
 | mutants, top draw | 85% of 30, 70% of 20 in control | 26 of 30 (survivors 1, 3, 9, 24), control 17 of 20 | top sign-off |
 | mutants, partition draw | the same | 24 of 30 (open; survivors 13, 15, 16, 20, 21, 30), control 17 of 20 | `sdi_link` sign-off |
-| planted faults | each fails its run | 13 of 13 on run V (the review faults); 14 of 14 with the register select fault m1, `signoff run --only faults` on the change that adds m1 (run record r39) | top sign-off; CI |
+| planted faults | each fails its run | 14 of 14 (with the register select fault m1) | top sign-off; CI |
 | gate-level bench | every run from every start | 24 of 24 at each level | both sign-offs |
-| root clock gating | each gated clock stops as the interface specification says | pass, and every bad input fails | `make clock-gating` |
-| registers known after each reset | every register that a reset clears, four-state | pass, and every bad input fails | `make reset-known` |
+| root clock gating | each gated clock stops as the interface specification says | pass; its bad inputs fail (CI) | `make clock-gating` |
+| registers known after each reset | every register that a reset clears, four-state | pass; its bad inputs fail (CI) | `make reset-known` |
 | resets reach only registers that they clear | every register, gate enable and SRAM input | pass on the final netlists | `make reset-reach` |
 | scan shift, partition | every chain flushes | 4 chains, 2,391 bits in 964 cycles, PASS; also with the link data at X | scan-shift scripts |
-| scan shift, top | every chain flushes | 20 chains, 34,261 bits in 2,303 cycles, PASS | scan-shift script |
-| partition setup and hold, routed, all corners | not negative | setup +0.190 ns (output setup), hold +0.031 ns | `sdi_link` sign-off |
-| top setup, all corners | not negative | +0.247 ns at the slow corner (func) | top sign-off |
-| top hold, all corners | not negative | func +0.043 ns (fast); shift -0.516 ns on the link data inputs (pending, tool) | top sign-off |
-| flat setup and hold | not negative | setup +0.247 ns, hold +0.031 ns (fast) | flat-timing script |
-| far resets through the clears, flat | not negative | setup +1.298 ns, hold +0.247 ns (fast), 2,800 paths | flat-timing script |
+| scan shift, top | every chain flushes | 20 chains, 35,041 bits in 2,349 cycles, PASS | scan-shift script |
+| partition setup and hold, routed, all corners | not negative | setup +0.190 ns (output setup), hold +0.033 ns (fast) | `sdi_link` sign-off |
+| top setup, all corners | not negative | +0.062 ns at the slow corner (func), at `u_lb_write.wr_data[191]` | top sign-off |
+| top hold, all corners | not negative | func +0.029 ns (fast); shift -0.516 ns on the link data inputs (pending, tool) | top sign-off |
+| flat setup and hold | not negative | setup +0.062 ns (slow), hold +0.029 ns (fast) | flat-timing script |
+| far resets through the clears, flat | not negative | setup +0.135 ns, hold +0.247 ns (fast), 2,800 paths | flat-timing script |
 | link data hold in shift mode, flat | not negative | +1.566 ns slow, +0.582 ns fast on every link | flat-timing script |
 | outline | the die-area goal, 9.95 to 10.25 mm2 (partition 0.665 to 0.690 mm2) | 4,492.32 x 2,246.16 um (10.09 mm2); partition 1,093.92 x 616.56 um | both sign-offs |
-| starting utilization | 52% | partition 53.5%, top 53.4% flat | floorplan check |
-| floorplan rules of the top | every rule | one row crossing fails on run V; every rule passes on run AC | floorplan check |
+| starting utilization | 52% | partition 53.5%, top 53.5% flat | floorplan check |
+| floorplan rules of the top | every rule | every rule passes | floorplan check |
 | link capture, slow and fast | setup and hold in the window | setup 2.114 / 2.236 ns, hold 1.615 / 1.962 ns, every link | capture-slack script |
 | lclk insertion and skew, with the derate | 4.6 ns, 0.5 ns | 2.729 ns, 0.478 ns (worst link) | clock-report script |
-| link capture skew, with the derate | 0.3 ns | 0.130 ns, every link | clock-report script |
-| cclk insertion and skew, block-wide, with the derate | 5.1 ns, 0.7 ns | 3.914 ns, 0.636 ns | clock-report script |
-| clock-path transition | 0.5 ns | 0.349 ns at most (top, slow corner) | clock-slew script |
-| idle power | at most 15% of full load | 2.39% (2.689 of 112.74 mW, typical corner) | power-ratio script |
-| power, workload | reported | 119.33 mW, the run's own total (the top's cells and macros, and each partition with its own run's 15.19 mW) | top sign-off |
-| static IR drop, partition | 1% of the 3% per rail | 0.52% (VSS 6.27 mV; VDD 0.38%) | `sdi_link` sign-off |
-| static IR drop, top | 2% | 0.11% (VSS 1.28 mV; VDD 0.09%, 1.13 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
-| top slew, capacitance | none over | none over | top sign-off |
+| link capture skew, with the derate | 0.3 ns | 0.127 ns, every link | clock-report script |
+| cclk insertion and skew, block-wide, with the derate | 5.1 ns, 0.7 ns | 4.054 ns, 0.659 ns | clock-report script |
+| clock-path transition | 0.5 ns | 0.313 ns at most (top, slow corner) | clock-slew script |
+| idle power | at most 15% of full load | 2.32% (2.656 of 114.36 mW, typical corner) | power-ratio script |
+| power, workload | reported | 120.96 mW, the run's own total (the top's cells and macros, and each partition with its own run's 15.19 mW) | top sign-off |
+| static IR drop, partition | 1% of the 3% per rail | 0.52% (VSS 6.27 mV; VDD 0.38%, 4.53 mV) | `sdi_link` sign-off |
+| static IR drop, top | 2% | 0.15% (VSS 1.75 mV; VDD 0.12%, 1.42 mV), from the 826 VDD and 840 VSS feed points of the integration notes | top sign-off |
+| top slew, capacitance | none over | none over (worst slew 0.933 ns against 1.0 ns) | top sign-off |
 | antennas | none over | none over at either level (OpenROAD's count on the routed database; at the top with the partitions' inputs counted) | both sign-offs |
 | antennas, strict deck on the top's GDS | none over the kit's limit of 200 | no marker | `make antenna-strict` |
-| drc | no violation | pass at both levels (the top on the kit's main rules) | both sign-offs |
+| drc | no violation | pass at both levels (the top on the kit's main rules, 590 rules; the partition 862 rules) | both sign-offs |
 | lvs | clean | pass at both levels | both sign-offs |
-| hand-off views | LEF and Liberty held to the layout | `make check-lef` and `make check-liberty` pass | hand-off checks |
+| hand-off views | LEF and Liberty held to the layout | not finished at this commit: run AD was writing the hand-off views, and `make check-lef` and `make check-liberty` had not run | hand-off checks |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (two tool rows, and levels) | both sign-offs |
 
 ## Tools
