@@ -696,7 +696,7 @@ more than 50 ps.
 
 The Liberty views carry no OCV, because OpenSTA leaves the derates out of a
 timing model it writes. The flat timing with the block's 5% derate is worse
-than the Liberty shows by the margins below (run V, the larger of setup and
+than the Liberty shows by the margins below (run AD, the larger of setup and
 hold, ns). A chip that times the block through its Liberty must keep them at
 the ports, or time the block's netlist with its parasitics and the SDC above.
 
@@ -712,16 +712,16 @@ the ports, or time the block's netlist with its parasitics and the SDC above.
      - 0.15
      - 0.10
    * - raster outputs
-     - 0.22
-     - 0.14
-     - 0.10
-   * - ``raster_ready``
-     - 0.36
      - 0.23
      - 0.15
+     - 0.10
+   * - ``raster_ready``
+     - 0.37
+     - 0.23
+     - 0.16
    * - ring inputs
-     - 0.17
-     - 0.11
+     - 0.18
+     - 0.12
      - 0.08
    * - ring outputs
      - 0.17

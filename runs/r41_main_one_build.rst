@@ -98,5 +98,10 @@ resets), and the strict antenna deck on the top's GDS (no marker).
 - Idle power: 2.32% of full load (2.656 of 114.36 mW of cells, typical
   corner).
 
+The hand-off views (``make handoff RUN=AD``, run by ``make signoff``) were
+written by 04:59; ``make check-lef`` passed at both levels (9 items each)
+and ``make check-liberty`` passed. ``make signoff`` ended with no part
+failed.
+
 The layout pictures in ``runs/`` and the chain and edge tables of the
 integration notes were made from this run's databases and GDS.

@@ -35,7 +35,8 @@ since release 1.1. Its layout is run AD (run record r41): `make signoff
 RUN=AD` from a clean clone of commit a33943e with an empty build folder,
 from 22:31 UTC on 2026-12-30, in which both levels were laid out to GDS
 with every ECO and the `route_fix` stage; both sign-offs and the project's
-checks ended by 04:49 UTC on 2026-12-31. The commits after a33943e change
+checks ended by 04:49 UTC on 2026-12-31, and the hand-off views and their
+checks by 04:59. The commits after a33943e change
 only documents and run records. Both sign-offs ended SIGNOFF OPEN, with
 only the items of `signoff/pending` failing (below). No layout of main has
 passed sign-off, so the record repair is in no signed-off layout.
@@ -228,7 +229,7 @@ the same layouts with sign-off's extracted parasitics.
 | antennas, strict deck on the top's GDS | none over the kit's limit of 200 | no marker | `make antenna-strict` |
 | drc | no violation | pass at both levels (the top on the kit's main rules, 590 rules; the partition 862 rules) | both sign-offs |
 | lvs | clean | pass at both levels | both sign-offs |
-| hand-off views | LEF and Liberty held to the layout | not finished at this commit: run AD was writing the hand-off views, and `make check-lef` and `make check-liberty` had not run | hand-off checks |
+| hand-off views | LEF and Liberty held to the layout | `make check-lef` passes at both levels and `make check-liberty` passes | hand-off checks |
 | sign-off | SIGNOFF PASS at both levels | partition OPEN (mutants); top OPEN (two tool rows, and levels) | both sign-offs |
 
 ## Tools
