@@ -36,8 +36,8 @@ RUN=AD` from a clean clone of commit a33943e with an empty build folder,
 from 22:31 UTC on 2026-12-30, in which both levels were laid out to GDS
 with every ECO and the `route_fix` stage; both sign-offs and the project's
 checks ended by 04:49 UTC on 2026-12-31, and the hand-off views and their
-checks by 04:59. The commits after a33943e change
-only documents and run records. Both sign-offs ended SIGNOFF OPEN, with
+checks by 04:59. The commits after a33943e change only documents, run
+records, layout pictures and the reasons in `signoff/pending`. Both sign-offs ended SIGNOFF OPEN, with
 only the items of `signoff/pending` failing (below). No layout of main has
 passed sign-off, so the record repair is in no signed-off layout.
 
